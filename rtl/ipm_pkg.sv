@@ -65,4 +65,116 @@ package ipm_pkg;
     logic [15:0] skip_count;
   } ipm_res_t;
 
+  // SINE AND COSINE TABLES
+  // Quarter wave of round(16384 * cos(j * pi / 64)) for j = 0 to 32; the full tables of
+  // codes 0 to 63 follow by symmetry, which holds exactly for the rounded values.
+  function automatic logic [14:0] quarter_cos_q14(input logic [5:0] index);
+    case (index)
+      6'd0: return 15'd16384;
+      6'd1: return 15'd16364;
+      6'd2: return 15'd16305;
+      6'd3: return 15'd16207;
+      6'd4: return 15'd16069;
+      6'd5: return 15'd15893;
+      6'd6: return 15'd15679;
+      6'd7: return 15'd15426;
+      6'd8: return 15'd15137;
+      6'd9: return 15'd14811;
+      6'd10: return 15'd14449;
+      6'd11: return 15'd14053;
+      6'd12: return 15'd13623;
+      6'd13: return 15'd13160;
+      6'd14: return 15'd12665;
+      6'd15: return 15'd12140;
+      6'd16: return 15'd11585;
+      6'd17: return 15'd11003;
+      6'd18: return 15'd10394;
+      6'd19: return 15'd9760;
+      6'd20: return 15'd9102;
+      6'd21: return 15'd8423;
+      6'd22: return 15'd7723;
+      6'd23: return 15'd7005;
+      6'd24: return 15'd6270;
+      6'd25: return 15'd5520;
+      6'd26: return 15'd4756;
+      6'd27: return 15'd3981;
+      6'd28: return 15'd3196;
+      6'd29: return 15'd2404;
+      6'd30: return 15'd1606;
+      6'd31: return 15'd804;
+      default: return 15'd0;
+    endcase
+  endfunction
+
+  function automatic logic signed [15:0] cos_q14(input logic [5:0] code);
+    logic signed [15:0] magnitude;
+    if (code <= 6'd32) begin
+      return signed'({1'b0, quarter_cos_q14(code)});
+    end
+    magnitude = signed'({1'b0, quarter_cos_q14(6'd0 - code)});
+    return -magnitude;
+  endfunction
+
+  function automatic logic signed [15:0] sin_q14(input logic [5:0] code);
+    if (code <= 6'd32) begin
+      return signed'({1'b0, quarter_cos_q14(6'd32 - code)});
+    end
+    return signed'({1'b0, quarter_cos_q14(code - 6'd32)});
+  endfunction
+
+  // Either table through one quarter-wave lookup, for units that need one value at a time.
+  function automatic logic signed [15:0] trig_q14(input logic [5:0] code, input logic sine);
+    logic [5:0]         index;
+    logic signed [15:0] magnitude;
+    if (sine) begin
+      index = (code <= 6'd32) ? 6'd32 - code : code - 6'd32;
+    end else begin
+      index = (code <= 6'd32) ? code : 6'd0 - code;
+    end
+    magnitude = signed'({1'b0, quarter_cos_q14(index)});
+    if (!sine && (code > 6'd32)) begin
+      return -magnitude;
+    end
+    return magnitude;
+  endfunction
+
+  // CONFIGURATION RESET VALUES
+  function automatic ipm_cfg_t cfg_reset();
+    ipm_cfg_t value;
+    value.cx = 11'd960;
+    value.cy = 11'd540;
+    value.focal = 12'd1000;
+    value.inv_focal = 18'd16777;
+    value.row_top = 11'd540;
+    value.row_bottom = 11'd1000;
+    value.line_period = 16'd4000;
+    value.lines_per_frame = 11'd1125;
+    value.warp_row = 11'd1081;
+    value.split = 11'd960;
+    value.base_left = 6'd8;
+    value.base_right = 6'd40;
+    value.rho_shift = 3'd4;
+    value.off_left = -10'sd32;
+    value.off_right = -10'sd32;
+    value.threshold = 16'd16;
+    value.det_min = 15'd2048;
+    value.win_x = 11'd1000;
+    value.win_y = 11'd500;
+    value.ka_pitch = 16'd16384;
+    value.kr_pitch = 16'd4096;
+    value.ka_roll = 16'd16384;
+    value.kr_roll = 16'd4096;
+    value.ground_sx = 16'd41;
+    value.ground_x0 = -18'sd10496;
+    value.ground_sz = 16'd205;
+    value.ground_zfar = 16'd61440;
+    value.ground_h = 16'd2560;
+    value.view_width = 10'd512;
+    value.view_height = 9'd256;
+    value.luma_base = 27'd0;
+    value.luma_stride = 11'd64;
+    value.border = 8'd0;
+    return value;
+  endfunction
+
 endpackage

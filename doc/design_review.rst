@@ -1,0 +1,150 @@
+=====================
+Design review table
+=====================
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
+failing case, its severity, the fix now in the specification and the test or run that covers it. Bench
+runs are named by their plusargs (``test=NAME``). The status column says whether the covering test exists
+and passes on the current RTL.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - End-of-frame work waited for the next frame's first beat. With a clear sky and the region starting at
+       row 540, drain and scan held ``edge_tready`` low for about 265 cycles at full rate, and a frame with
+       no beats got no close, interrupt or warp.
+     - high
+     - a line counter on a programmable line period closes the frame when the region ends, so the clear
+       runs below the region and in blanking
+     - ``test=frames``: clear-sky frame at full rate with ``edge_tready`` never low, a frame with no beats
+       that still gives its interrupt and view, a misprogrammed region whose hold-off is counted
+   * - R2
+     - Vote A to bin 2m is written on the edge at which vote B, three beats later, reads word m for bin
+       2m+1. Bin compares missed it and the 2P macro does not resolve it.
+     - high
+     - whole-word writes, word-address compares over the three pending writes, read enable dropped on a
+       same-edge write, an assertion in the bank wrapper
+     - ``test=same_bin`` at the chosen lane count; the Murphi model of the bank pipeline
+   * - R3
+     - A commit during frame n changed the band base that frame n's scan used, so its peak was read at the
+       wrong theta code.
+     - medium
+     - a shadow copy, a vote copy loaded at frame start, and the frame's back-end fields carried with it
+     - ``test=commit``: commits in mid-frame that change band bases and rho offsets, checked against the
+       model with one configuration per frame; a commit at boot with no frames running
+   * - R4
+     - Toggle handshakes misfired when one side alone was reset: a fabric reset made a false commit, a core
+       reset a false result and a spurious interrupt.
+     - high
+     - four-phase level handshakes that reset to idle, captures kept only while the sender's reset stayed
+       clear, a configuration request after a core reset
+     - ``test=reset_core``, ``test=reset_fabric``: each reset alone in mid-commit and mid-publish, no
+       spurious interrupt, an AHB access and an edge beat in the first cycle after each reset ends
+   * - R5
+     - AXI reads were in flight across ``rst_n``, and their beats were taken as the next tile's data.
+     - high
+     - the read port drains its outstanding beats before it resets; handshake outputs from flops; an error
+       response fills the tile with the border value and sets a status bit
+     - ``test=reset_core`` with ``rst_n`` in mid-fill at 100 cycles of latency, then a correct frame;
+       ``test=axi_error`` with SLVERR and DECERR
+   * - R6
+     - Near-parallel lines had no defined intersection.
+     - medium
+     - a programmable minimum determinant and a vanishing point window; outside them the frame has no
+       measurement and the filters only predict
+     - ``test=near_parallel``: both bands at one code, and codes one apart
+   * - R7
+     - SRAM input hold (1.02 ns at slow) had been read as setup and was not budgeted.
+     - medium
+     - SRAM clock pins taken ahead of the register leaves by about 0.8 ns, the rest repaired at both corners
+     - placed and routed hold at both corners at every macro input, in the full run's record
+   * - R8
+     - Three lanes cost a lane for no throughput.
+     - medium
+     - ``THETA_LANES`` is 2 or 4
+     - ``test=sustained_vote`` prints ``FIGURE theta_lanes`` and ``FIGURE edge_px_per_cycle``, held by the
+       locked goal
+   * - R9
+     - The first frame start after reset warped a frame that was never received.
+     - medium
+     - after ``rst_n`` beats are dropped until the first ``edge_tuser``
+     - ``test=reset_core``: reset in mid-frame, then exactly one interrupt and one view per received frame
+   * - N1
+     - Utilization read over the bounding rectangle gives 45.6% for the first cut.
+     - not adopted
+     - the target is over the notched core, which is the area that can hold cells; the project's floorplan
+       check measures it
+     - ``flow/check_floorplan.py`` in CI
+   * - N2
+     - The locked cell limit (64,000) read as the size bar.
+     - not adopted
+     - the planned size stays about 32,000 and is set by ``THETA_LANES`` at the first synthesis
+     - the cell counts in the run table
+
+Second review
+=============
+
+These cases were found by reading the plan against the requirements. Each now has a rule in the
+specification and a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The warp started at the region's close and, at 0.5 to 1 pixel per cycle, finished about 60 lines
+       later, before the camera had written the rows nearest the truck. It read an older frame's luma there.
+     - high
+     - the warp of frame n starts only after the line counter reaches a programmable warp row, set past the
+       frame writer's last row and latency
+     - ``test=frames``: no read address is issued before the warp row
+   * - S2
+     - Tile slots were made invalid only after ``rst_n``, so with a reused luma base a later warp hit on the
+       earlier frame's tiles and repeated its pixels.
+     - high
+     - all 32 slots are made invalid at the start of every warp, after the previous warp's last fill
+     - ``test=multi_frame``: consecutive frames on one luma base with new content, checked against the model
+   * - S3
+     - The AXI port's only reset waited for a drain. At power-up an unknown outstanding count, or beats lost
+       by a memory reset, left it waiting forever.
+     - high
+     - with ``rst_n`` and ``hresetn`` both asserted the port clears at once; with ``rst_n`` alone it drains,
+       and the memory path must keep running
+     - ``test=reset_core`` (both resets at power-up, then a warp), gate-level runs from random starts
+   * - S4
+     - A configuration write while the core was in reset stalled ``ahb_hreadyout`` for the whole core reset,
+       and could deadlock a processor that releases ``rst_n`` over the same bus.
+     - high
+     - while the core's synchronized reset is asserted a commit completes on the fabric side at once; the
+       core requests the configuration when it leaves reset
+     - ``test=reset_core``: commit and configuration writes during a long core reset, with a bound on the
+       wait
+   * - S5
+     - The line counter had no frame length. Without a wrap a frame with no beat was never closed. With a
+       wrap, a late first beat carrying ``edge_tuser`` closed the frame that the wrap had just opened.
+     - medium
+     - a lines-per-frame register at which the counter wraps and starts a frame; in a frame opened by the
+       wrap with no beat yet, ``edge_tuser`` only re-aligns the counter
+     - ``test=frames``: a frame with no beat closed by the wrap, a late first beat that does not close its
+       frame
+   * - S6
+     - A core reset during a configuration update sent the core a mix of the old and the new registers.
+     - medium
+     - the fabric keeps a committed copy, loaded only by a commit, and sends only that copy
+     - ``test=reset_core``: a core reset with an uncommitted partial update still runs on the last committed
+       configuration

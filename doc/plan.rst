@@ -1,0 +1,486 @@
+=========================
+Hakea-IPM block plan
+=========================
+
+Hakea-IPM takes the edge pixels of each camera frame, votes them into a Hough accumulator over two lane
+bands, finds one line in each band, intersects the two lines into a vanishing point, filters pitch and roll
+over frames, rebuilds the ground-plane homography and warps the luma frame from memory into a 512x256 top
+view. It is one flat block, ``hakea_ipm``, on IHP SG13G2. The core clock runs at 137 MHz (7.30 ns) at the
+slow corner (1.08 V, 125 C). The block has about 32,000 cells and eight SRAMs.
+
+This document is the specification. The ports and registers, and what happens where requests meet, are in
+:doc:`interface`. Integration notes are in :doc:`integration`. The design review table is in
+:doc:`design_review`.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   edge stream --> ipm_edge_rx --> ipm_vote_lane x LANES --> ipm_accum_bank x 4 --+
+                                                                                   | scan
+   AHB-Lite <--> ipm_ahb_regs <==(handshakes)==> ipm_frame_ctrl                    v
+                                                   |                        ipm_peak_find
+                                                   v                               |
+                            ipm_pose_est <---------------------------------------- +
+                                 | homography
+                                 v
+   AXI read <--> ipm_tile_cache <-- ipm_warp_coord          ipm_bilinear --> top view stream
+
+Units
+=====
+
+Each unit is one module in one file. Cell counts are measured at the first synthesis and recorded in the
+run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - unit
+     - clock
+     - function
+   * - ``ipm_edge_rx``
+     - clk
+     - port register and skid buffer, beat decode, region and band checks, coordinates about the principal point
+   * - ``ipm_vote_lane``
+     - clk
+     - theta code of the lane, sine and cosine table, x cos theta + y sin theta, rho rounding, bank word address
+   * - ``ipm_accum_bank``
+     - clk
+     - read-modify-write of one bank with write-back bypass, scan and clear
+   * - ``ipm_peak_find``
+     - clk
+     - strongest bin per band during the scan, line intersection with its own multiplier and divider
+   * - ``ipm_pose_est``
+     - clk
+     - pitch and roll filters and homography rebuild on one 18x18 multiply-accumulate, microcoded
+   * - ``ipm_warp_coord``
+     - clk
+     - incremental projective coordinates and the pipelined 24-bit reciprocal
+   * - ``ipm_tile_cache``
+     - clk
+     - tags, lookahead queue, miss logic, AXI read master, fill, four single-port banks
+   * - ``ipm_bilinear``
+     - clk
+     - 2x2 byte select, bilinear blend, output queue and view stream
+   * - ``ipm_frame_ctrl``
+     - clk
+     - line counter, frame sequence, configuration copies, core side of the crossings
+   * - ``ipm_ahb_regs``
+     - hclk
+     - AHB-Lite slave, register map, commit and result handshakes, interrupt
+   * - wrappers
+     - both
+     - ``ipm_sram_2p_256x32``, ``ipm_sram_1p_256x64``, ``ipm_clock_gate``, ``ipm_sync``, ``ipm_reset_sync``
+
+The sizing parameter is ``THETA_LANES``, 2 or 4. Four lanes take one edge pixel per cycle. Two lanes each
+serve two banks on alternate cycles, so the edge input takes one pixel every two cycles. Three lanes would
+split four votes into two cycles, which gives the throughput of two lanes at the cost of three.
+
+Arithmetic
+==========
+
+Every result below is bit-exact to the reference model in ``model/``. The operator ``>>>`` is an arithmetic
+shift (floor). ``sat18`` and ``sat24`` saturate to signed 18 and 24 bits.
+
+Vote path
+---------
+
+An edge beat carries column c, row r, gradient code g (theta = g * pi / 64) and weight w. We use
+x = c - cx and y = r - cy. The tables hold C[k] = round(16384 cos(k pi / 64)) and
+S[k] = round(16384 sin(k pi / 64)) for k = 0 to 63, as signed 16-bit Q1.14 values.
+
+A pixel votes only while its frame is open and row_top <= r <= row_bottom. Its band is 1 when
+c >= split, else 0. It votes for the four codes g-1, g, g+1 and g+2. Lane l takes the code k with
+k mod 4 = l. A vote is dropped when k lies outside 0 to 63, when idx = k - base[band] lies outside 0 to 15,
+or when the bin lies outside 0 to 63::
+
+   acc = x * C[k] + y * S[k]
+   rr  = (acc + 2^(13 + shift)) >>> (14 + shift)
+   bin = rr - off[band]
+
+The rounding is half up. Bank k mod 4 holds the vote at word {band, idx[3:2], bin[5:1]}, half bin[0]. Half 0
+is bits 15:0 of the word and half 1 is bits 31:16. A count is 16-bit unsigned, adds w and saturates at
+65,535. The two bands give 2 x 16 x 64 = 2,048 bins in 4 x 256 words.
+
+Peak and intersection
+---------------------
+
+The scan reads word addresses 0 to 255, and within one address banks 0 to 3, half 0 before half 1. Bin
+(bank b, word a, half h) belongs to band a[7], with idx = {a[6:5], (b - base) mod 4}, k = base + idx and
+bin = {a[4:0], h}. Each band keeps its largest count. A later bin replaces the kept one only if its count is
+strictly greater, so ties go to the first bin in scan order. A band is found when its count reaches the
+threshold.
+
+The line of a band has rho_c = (bin + off) << shift. With kL, kR the two codes::
+
+   det = (C[kL] * S[kR] - S[kL] * C[kR]) >>> 14
+   nx  = rho_L * S[kR] - rho_R * S[kL]
+   ny  = rho_R * C[kL] - rho_L * C[kR]
+   vx  = trunc(16 nx / det),  vy = trunc(16 ny / det)
+
+The quotients are truncated toward zero and saturated to signed 16 bits, so the vanishing point is in
+Q12.4 pixels about the principal point. A frame is measured when both bands are found, |det| >= det_min and
+|vx| <= 16 win_x and |vy| <= 16 win_y. Otherwise it has no measurement, the filters only predict and the
+published vanishing point is zero. Near-parallel lines give a small determinant and are caught by det_min.
+
+Pose estimator
+--------------
+
+Angles are signed 18-bit Q1.16 radians. T(a) = a >>> 16. Every product is 18 x 18 bits into a 40-bit
+accumulator, and every operand is saturated to 18 bits before use. The measurements are::
+
+   mp = sat18((-(vy * inv_f)) >>> 12)
+   mr = sat18((kL + kR - 64) * 1608)
+
+Here inv_f = round(2^24 / f) comes from a register, and 1608 is pi / 128 in Q.16. The pitch measurement
+follows from the vanishing point's height, and the roll measurement from the mean angle of the two lane
+lines, which is 90 degrees with no roll. Each axis has an angle A and a rate R with steady-state gains ka
+and kr (unsigned Q0.16), computed by software from the noise figures::
+
+   Ap = sat18(A + R)
+   measured:     e = sat18(m - Ap),  A = sat18(T((Ap << 16) + ka * e)),  R = sat18(T((R << 16) + kr * e))
+   not measured: A = Ap
+
+Sine and cosine of a filtered angle a use a short series, which holds to 3e-6 over the +/-0.2 rad that a
+truck camera sees::
+
+   a2 = sat18(T(a * a)),  a3 = sat18(T(a2 * a)),  a4 = sat18(T(a2 * a2))
+   s  = sat18(T((a << 16) - a3 * 10923))
+   c  = sat18(T((65536 << 16) - a2 * 32768 + a4 * 2731))
+
+The homography maps a view pixel (u, v, 1) to the image as H = K Rr Rp G, where G places the view on the
+ground (G = [[sx, 0, x0], [0, 0, h], [0, -sz, zfar]]), Rp and Rr rotate by pitch and roll, and K holds the
+focal length and principal point::
+
+   m00 = sx   m01 = 0                 m02 = x0
+   m10 = 0    m11 = sat18(T(sp sz))   m12 = sat18(T(cp h - sp zfar))
+   m20 = 0    m21 = sat18(T(-cp sz))  m22 = sat18(T(sp h + cp zfar))
+   n0j = sat18(T(cr m0j - sr m1j)),  n1j = sat18(T(sr m0j + cr m1j)),  n2j = m2j
+   h0j = sat24((f n0j + cx n2j) >>> 5),  h1j = sat24((f n1j + cy n2j) >>> 5),  h2j = sat24(n2j)
+
+Rows 0 and 1 are scaled by 2^-5 against row 2 so that they fit 24 bits. The warp puts the factor back.
+
+Warp
+----
+
+The view is width x height pixels (512 x 256 after reset) in raster order. For view pixel (u, v)::
+
+   X = h00 u + h01 v + h02,   Y = h10 u + h11 v + h12,   W = h20 u + h21 v + h22
+
+These are exact 36-bit values, stepped by a column per pixel and by a row at each row start. A pixel is a
+border pixel when W <= 0. Otherwise W is normalized and its reciprocal truncated to 24 bits::
+
+   e  = floor(log2 W),  sh = e - 23,  m = W normalized by sh to [2^23, 2^24)
+   r  = min(floor(2^47 / m), 2^24 - 1)
+   Xs = X >>> (sh + 8),  Ys = Y >>> (sh + 8)      (a left shift when sh + 8 < 0)
+   x  = (Xs * r) >>> 28, y = (Ys * r) >>> 28      (Q.6 pixels)
+
+The pixel is also a border pixel when Xs or Ys leaves the signed 24-bit range, or when its 2x2 footprint
+leaves the 1920 x 1080 frame (xi = x >>> 6 outside 0 to 1918, or yi = y >>> 6 outside 0 to 1078). With
+fx = x mod 64 and fy = y mod 64 the blend is::
+
+   p = ((p00 (64 - fx) + p01 fx) (64 - fy) + (p10 (64 - fx) + p11 fx) fy + 2048) >> 12
+
+where p00 is the luma at (xi, yi), p01 at (xi + 1, yi), p10 at (xi, yi + 1) and p11 at (xi + 1, yi + 1). A
+border pixel takes the BORDER register. The truncation of X and Y to Xs and Ys costs at most 1/16 of the
+last fraction bit.
+
+Vote pipeline
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - stage
+   * - E0
+     - beat registered at the port
+   * - E1
+     - fields decoded, region and band checked, x and y about the principal point
+   * - E2
+     - theta code of the lane, table lookup
+   * - E3
+     - products x C and y S
+   * - E4
+     - sum, half-bin rounding, range check, word address registered; drives bank port A
+   * - E5
+     - bank samples the read address
+   * - E6
+     - read data registered at the bank pins
+   * - E7
+     - word compare, bypass select, saturating add, write data registered
+   * - E8
+     - port B writes the word
+
+A pixel on the port reaches its bins at E8, inside the limit of 10 cycles. The read at E5 misses the writes
+of the three votes before it on that bank, which land at E6, E7 and on the same edge as the read. The bypass
+compares the word address against those three pending writes, newest first, and takes the pending word in
+place of the read data. The compares are made a cycle early and registered, because the addresses are known
+one stage ahead. Port A's read enable is dropped when the same word is written on the same edge, so the macro
+never sees a read and a write of one address together. Writes are whole words with the bit mask tied high,
+because two votes to the two halves of one word three cycles apart would otherwise read a word in the cycle
+it is written. A simulation assertion in the bank wrapper checks the read-enable rule.
+
+The loop that sets the clock runs from the write data register through the bypass mux, the half select and
+the 16-bit saturating add back to the write data register.
+
+Frame sequence
+==============
+
+The stream carries edge pixels only, so a frame can begin with no beat in its sky rows, or have no beat at
+all. ``ipm_frame_ctrl`` keeps a line counter that steps on a programmable line period (core cycles per
+camera line) and wraps at a programmable number of lines per frame, blanking included. The wrap starts a
+frame. An accepted ``edge_tuser`` sets the counter to the beat's row. Every accepted beat re-aligns the
+counter to its row field.
+
+Frame n closes at the first of these events:
+
+- an accepted beat with a row below the vote region,
+- the line counter passing the region's last row,
+- the start of a new frame, by the counter's wrap or by ``edge_tuser``.
+
+When the counter's wrap has opened a frame and no beat has been accepted in it yet, ``edge_tuser`` only
+re-aligns the counter and does not close that frame. The close starts the end-of-frame work, which runs in
+the rows below the region and in vertical blanking:
+
+1. Drain the vote pipeline (at most 8 cycles).
+2. Scan all four banks in parallel (256 reads), clearing each word behind the read. The peak finder sees
+   8 bins a cycle.
+3. Intersect the two lines into the vanishing point, or decide that the frame has no measurement.
+4. Run both filters, then rebuild the homography.
+5. Publish the results to the fabric domain and raise the interrupt.
+6. Warp frame n from its luma base address.
+
+Steps 1 to 5 take well under one camera line (about 4,000 cycles at 1080p30). The warp of frame n starts
+only when steps 1 to 5 are done and the line counter has reached the programmable warp row of frame n, or
+frame n's counter frame has ended. Software sets the warp row past the last row that the frame writer
+stores, plus its write latency, so the warp never reads luma that the camera has not written. Before the warp
+starts, all 32 tile slots are made invalid, after the previous warp's last fill has completed. A warp that
+is still running when the next one is due finishes first, and the frame that it skips is counted.
+
+The region must end at least one line before the next frame's region starts, counting blanking lines, so
+the clear always ends before the next in-region beat. Beats outside the region are accepted and dropped at
+any time. An in-region beat of a new frame that arrives before the clear ends, which only a misprogrammed
+line period or region can cause, is held off with ``edge_tready`` low, and each held cycle is counted.
+After ``rst_n``, beats are dropped until the first ``edge_tuser``, so no partial frame is processed or
+warped.
+
+Configuration follows the frame. A commit lands in a core shadow copy. At each frame start a vote copy is
+loaded from the shadow, and at the frame's close the fields that steps 2 to 6 use are taken from that same
+vote copy and carried with the frame. A commit therefore applies to the first frame that starts after it
+lands, through that frame's warp.
+
+Warp engine and tile cache
+==========================
+
+The cache holds 8 KB in four 256 x 64 banks. A word is 8 horizontal pixels. The bank of a pixel is
+{y[0], x[3]}, so a 2x2 footprint touches each bank at most once and reads in one cycle. A tile is 32 pixels
+by 8 rows (32 words, 8 per bank), and the cache holds 32 tiles. Within a bank the word address is
+{slot, y[2:1], x[4]}.
+
+The tag check runs ahead of the bank read through a lookahead queue, so misses are requested while earlier
+hits still read. A footprint can touch up to four tiles. A missing tile takes 8 AXI bursts of 4 beats
+(INCR, 64-bit, 32-byte aligned, one per tile row, never across 4 KB) on one ID, so the responses return in
+order. Fill writes take a bank cycle from reads. A slot is not replaced while a queued pixel still needs it.
+An error response (SLVERR or DECERR) fills the tile with the border value and sets a status bit. The output
+queue gives credits back to the issue stage, so ``view_tready`` never stalls the pipeline combinationally.
+
+The queue depth and the replacement policy are sized on the sustained run (a 128 x 128 patch at 100 cycles
+of memory latency) to give at least 0.5 pixels per cycle, and we aim at 0.6.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - accumulator banks 0 to 3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - port A reads, port B writes
+   * - tile cache banks 0 to 3
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - read or fill each cycle
+
+Signal pins are on Metal2 along one long edge. Supply pins are Metal4 stripes, and the macros block Metal1
+to Metal4, so only Metal5 crosses them. At the slow corner the read data appears 5.15 to 5.4 ns after the
+clock. After 0.22 ns of uncertainty and a 5% derate that leaves about 1.3 ns for the wire and the setup of
+the read data register, so that register sits at the pins and nothing else is in its cycle. The inputs have
+negative setup and a large hold (about 1.02 ns on data and 0.89 ns on address at slow, 0.38 and 0.36 ns at
+fast), against about 0.42 and 0.19 ns of clock-to-output from a flop at the pins. We take the SRAM clock
+pins from the clock tree ahead of the register leaves by about 0.8 ns at slow. That meets most of the hold
+and gives the read path the same time back. The rest is repaired at both corners, budgeted as one delay
+cell per driven input (about 500 inputs). The wrappers tie the bit masks high, the BIST inputs off, and
+A_DLY and B_DLY to 1.
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reset
+     - domain
+   * - ``clk``
+     - 7.30 ns
+     - ``rst_n``
+     - everything but the register file
+   * - ``hclk``
+     - 15.15 ns, asynchronous to ``clk``
+     - ``hresetn``
+     - ``ipm_ahb_regs`` and ``irq``
+
+Both resets are asserted asynchronously and released synchronously by ``ipm_reset_sync``. There are no
+generated or divided clocks. Clock gates (``ipm_clock_gate``, around ``sg13g2_slgcp_1``) stop the pose
+estimator, the peak finder, the warp engine and each vote lane when idle.
+
+The fabric side keeps two copies of the configuration. Software writes the live registers and then sets the
+commit bit, which loads the committed copy. Only the committed copy crosses to the core, so a core reset in
+the middle of an update still delivers the last committed configuration. The request crosses to ``clk`` as
+a four-phase level handshake: a level request through a two-flop synchronizer, the core copies the committed
+copy (held stable, a qualified crossing) into its shadow copy, and a level acknowledge returns. A write to a
+configuration register while a commit is pending waits with ``ahb_hreadyout`` low for the few cycles of the
+handshake. While the core is in reset, as seen through a synchronized copy of its reset level, a commit
+completes on the fabric side at once and never stalls the bus. The core asks for the configuration again
+when it leaves reset.
+
+Results cross the other way by the same handshake, and the fabric side raises ``irq`` when they land. Both
+levels reset to idle, so a reset on either side can only withdraw a request. Each domain's reset is sent to
+the other as a synchronized level, and a receiver keeps a capture only if the sender's reset level stayed
+clear through it. After ``rst_n`` the core clears the accumulator before ``edge_tready`` rises, and every
+tile slot is invalid.
+
+The AXI read port must not forget reads in flight. When ``rst_n`` alone is asserted, the tile cache stops
+issuing, completes an address handshake in progress, accepts and drops the outstanding beats, and only then
+resets its fill state. The memory path must keep running in that case. When ``rst_n`` and ``hresetn`` are
+both asserted, as at power-up, the port and its outstanding count are cleared asynchronously, so an unknown
+count can never wait for beats that will not come. The handshake outputs of every port come from flops.
+
+Every path between the clocks is bounded by a ``set_max_delay`` of one ``clk`` period with no hold check.
+AHB-Lite outputs are registered, because a combinational path from an AHB input to an AHB output would need
+7.6 + 7.6 ns of a 15.15 ns period.
+
+Test
+====
+
+Every flop is scanned. Chains do not mix clocks: nine chains on ``clk`` and one on ``hclk`` (``scan_in`` and
+``scan_out`` are 10 bits wide), so that no chain exceeds about 1,000 flops. Clock gates take their test enable
+from ``scan_en``. ``test_mode`` bypasses the reset synchronizers so that the resets come from the pins. The
+``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis, with both clocks at 40 ns.
+
+Floorplan
+=========
+
+The outline is a rectangle with its northeast corner notched out, 35% of the width by 40% of the height,
+for the image signal processor's line buffers. The first cut is 2400 x 1400 um with the notch at
+x >= 1560 um and y >= 840 um. The notched core then has 3.36 - 0.84 x 0.56 = 2.89 mm2. The eight macros
+take 4 x 702.83 x 136.97 + 4 x 784.48 x 118.78 um2 = 0.758 mm2, so 53% utilization leaves
+0.53 x 2.89 - 0.758 = 0.774 mm2 for cells. Utilization is cells and macros over the notched core, which is
+the area that can hold them, and the project's floorplan check measures it. The bounding rectangle is not
+used for this figure. The outline is set again from the synthesized area at RTL freeze and then fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lower-left (um)
+     - orientation
+     - pins face
+   * - cache bank 0, 1
+     - (20, 20), (1200, 20)
+     - MX
+     - north
+   * - cache bank 2, 3
+     - (20, 420), (1200, 420)
+     - R0
+     - south
+   * - accumulator bank 0, 1
+     - (20, 860), (780, 860)
+     - MX
+     - north
+   * - accumulator bank 2, 3
+     - (20, 1243), (780, 1243)
+     - R0
+     - south
+
+- Each quad of macros faces one logic channel. The accumulator channel (y 997 to 1243) holds the vote lanes
+  and the bank logic, and its east end meets the edge pins on the notch's inner edges. The cache channel
+  (y 139 to 420) holds the bank read registers, the byte select and the blend.
+- The band between the quads (y 539 to 860) holds the peak finder, the pose estimator and the frame control.
+  The AHB registers sit at its west end, by their pins.
+- The region east of the cache banks and under the notch holds the coordinate generator and the reciprocal.
+- AXI, top view, ``clk``, ``rst_n`` and the scan pins are on the south edge between the lower cache banks
+  (x 805 to 1200). AHB-Lite, ``hclk``, ``hresetn`` and ``irq`` are on the west edge.
+- The edge pins follow the upstream processor's pin order, which is kept in one file that the pin script
+  reads.
+- Power: Metal1 followpins and TopMetal1 stripes for the cells, Metal5 stripes across every macro's Metal4
+  supply pins, and TopMetal1 as the block's supply pins. TopMetal2 is left to the chip. Signals use Metal1
+  to Metal5.
+
+The macro positions are derived from the outline by a Python script, and the pins are placed by a script
+that finds ports by query.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - budget
+     - value
+     - basis
+   * - setup at slow
+     - 7.30 ns less 0.22 ns uncertainty and a 5% derate
+     - specification
+   * - hold at slow and fast
+     - 50 ps uncertainty, 5% derate
+     - specification
+   * - SRAM input hold
+     - 1.02 ns (slow), 0.38 ns (fast)
+     - kit Liberty; met by early SRAM clocks and delay cells
+   * - crossing bound
+     - 7.30 ns
+     - one ``clk`` period
+   * - port budgets (func)
+     - edge 2.6 ns, AXI 3.65 ns, view 3.3 ns, AHB-Lite and ``irq`` 7.6 ns, others 2.6 ns; 0.1 ns minimum input
+     - specification
+   * - port budgets (shift)
+     - 10 ns of 40 ns
+     - specification
+   * - static IR drop
+     - 3% per rail, all of it the block's, since the block is flat
+     - specification
+   * - cells
+     - about 32,000, set by ``THETA_LANES`` at the first synthesis
+     - estimate
+   * - utilization
+     - 53% of the notched core
+     - specification
+   * - sustained warp
+     - at least 0.5 pixel per cycle
+     - specification
+   * - edge input
+     - one pixel per cycle at four lanes, one per two cycles at two
+     - specification
+
+The block is flat, so the sign-off timing is the flat timing.
+
+Verification
+============
+
+The Python reference model in ``model/`` is bit-exact and writes the bench's expected data into
+``tests/cases/`` with its generator. The self-checking testbench in ``tb/`` is written from this
+specification and runs on the RTL and on the netlists. Its sustained warp run measures the warp throughput
+and gives the activity for power. The tile cache's miss and fill protocol and the accumulator's
+read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).

@@ -1,0 +1,70 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = hakea_ipm
+export DESIGN_NICKNAME = hakea_ipm
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/func.sdc
+export IPM_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# Both corners are repaired; synthesis maps against the slow one.
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# SYNTHESIS
+# The default ABC script gives slow logic on IHP; the area script meets the clock.
+# Units are kept whole down to a few hundred gates, so that flat synthesis does not
+# merge one lane's registers with another's across the die.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Outline, macro slots and pin zones come from flow/floorplan.py.
+include $(FLOW_BUILD)/floorplan/floorplan.mk
+export IPM_FLOORPLAN = $(FLOW_BUILD)/floorplan/floorplan.tcl
+export IPM_EDGE_PIN_ORDER = $(PROJECT_ROOT)/flow/edge_pin_order.txt
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.2
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

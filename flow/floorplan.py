@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import pathlib
+import re
+import sys
+
+# OUTLINE
+DIE_WIDTH = 2400.0
+DIE_HEIGHT = 1400.0
+NOTCH_WIDTH_SHARE = 0.35
+NOTCH_HEIGHT_SHARE = 0.40
+
+# KIT GRID
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+# MARGINS
+CORE_MARGIN = 10.0
+MACRO_MARGIN = 20.0
+HALO = 10.0
+EDGE_PIN_PITCH = 7.56  # two rows
+
+CACHE_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+ACCUMULATOR_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+
+def macro_size(name):
+    lef = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef" / f"{name}.lef"
+    match = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", lef.read_text(), re.MULTILINE)
+    if not match:
+        sys.exit(f"floorplan: no SIZE in {lef}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def snap(value, origin, step, direction):
+    rounding = {"down": math.floor, "up": math.ceil, "near": round}[direction]
+    return round(origin + rounding(round((value - origin) / step, 6)) * step, 3)
+
+
+def inside(box, polygon_boxes):
+    x0, y0, x1, y1 = box
+    return any(x0 >= px0 - 1e-6 and y0 >= py0 - 1e-6 and x1 <= px1 + 1e-6 and y1 <= py1 + 1e-6 for px0, py0, px1, py1 in polygon_boxes)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def grow(box, amount):
+    return (box[0] - amount, box[1] - amount, box[2] + amount, box[3] + amount)
+
+
+def build():
+    notch_x = DIE_WIDTH * (1.0 - NOTCH_WIDTH_SHARE)
+    notch_y = DIE_HEIGHT * (1.0 - NOTCH_HEIGHT_SHARE)
+    die = [(0.0, 0.0), (DIE_WIDTH, 0.0), (DIE_WIDTH, notch_y), (notch_x, notch_y), (notch_x, DIE_HEIGHT), (0.0, DIE_HEIGHT)]
+
+    # CORE
+    core_x0 = snap(CORE_MARGIN, 0.0, SITE_WIDTH, "up")
+    core_y0 = snap(CORE_MARGIN, 0.0, ROW_HEIGHT, "up")
+    core_x1 = snap(DIE_WIDTH - CORE_MARGIN, core_x0, SITE_WIDTH, "down")
+    core_y1 = snap(DIE_HEIGHT - CORE_MARGIN, core_y0, ROW_HEIGHT, "down")
+    core_notch_x = snap(notch_x - CORE_MARGIN, core_x0, SITE_WIDTH, "down")
+    core_notch_y = snap(notch_y - CORE_MARGIN, core_y0, ROW_HEIGHT, "down")
+    core = [(core_x0, core_y0), (core_x1, core_y0), (core_x1, core_notch_y), (core_notch_x, core_notch_y),
+            (core_notch_x, core_y1), (core_x0, core_y1)]
+    core_boxes = [(core_x0, core_y0, core_x1, core_notch_y), (core_x0, core_y0, core_notch_x, core_y1)]
+    core_area = (core_x1 - core_x0) * (core_notch_y - core_y0) + (core_notch_x - core_x0) * (core_y1 - core_notch_y)
+
+    # MACRO SLOTS
+    # The cache quad fills the full-width part below the notch and the accumulator quad the part
+    # beside it. In each part the columns start at the margin and at half the part's width, and the
+    # two rows face the logic channel between them: the lower row is mirrored so that its pins face
+    # north, the upper row keeps them south. The gap between the lower cache banks takes the south pins.
+    cache_width, cache_height = macro_size(CACHE_MACRO)
+    accumulator_width, accumulator_height = macro_size(ACCUMULATOR_MACRO)
+    cache_columns = [MACRO_MARGIN, DIE_WIDTH / 2]
+    cache_rows = [(MACRO_MARGIN, "MX"), (notch_y / 2, "R0")]
+    accumulator_columns = [MACRO_MARGIN, notch_x / 2]
+    accumulator_rows = [(notch_y + MACRO_MARGIN, "MX"), (DIE_HEIGHT - MACRO_MARGIN - accumulator_height, "R0")]
+
+    slots = []
+    for role, master, width, height, columns, rows in (
+            ("cache", CACHE_MACRO, cache_width, cache_height, cache_columns, cache_rows),
+            ("accumulator", ACCUMULATOR_MACRO, accumulator_width, accumulator_height, accumulator_columns, accumulator_rows)):
+        for row_index, (row_y, orientation) in enumerate(rows):
+            for column_index, column_x in enumerate(columns):
+                x = snap(column_x, core_x0, SITE_WIDTH, "near")
+                y = snap(row_y, core_y0, ROW_HEIGHT, "near")
+                slots.append({"role": role, "bank": 2 * row_index + column_index, "master": master, "x": x, "y": y,
+                              "orientation": orientation, "box": (x, y, round(x + width, 3), round(y + height, 3))})
+
+    for slot in slots:
+        if not inside(slot["box"], core_boxes):
+            sys.exit(f"floorplan: {slot['role']} bank {slot['bank']} leaves the core")
+        for other in slots:
+            if other is not slot and overlap(grow(slot["box"], HALO), other["box"]):
+                sys.exit(f"floorplan: {slot['role']} bank {slot['bank']} meets {other['role']} bank {other['bank']}")
+
+    def box_of(role, bank):
+        return next(slot["box"] for slot in slots if slot["role"] == role and slot["bank"] == bank)
+
+    # PIN ZONES
+    # South: the gap between the lower cache banks. West: the band between the quads.
+    # Edge stream: along the notch's inner edges, centred on its inner corner.
+    south = (box_of("cache", 0)[2] + HALO, box_of("cache", 1)[0] - HALO)
+    west = (box_of("cache", 2)[3] + HALO, box_of("accumulator", 0)[1] - HALO)
+    zones = {
+        "south": {"layer": "Metal2", "line": 0.0, "from": south[0], "to": south[1]},
+        "west": {"layer": "Metal3", "line": 0.0, "from": west[0], "to": west[1]},
+        "notch_west": {"layer": "Metal3", "line": notch_x, "from": DIE_HEIGHT - MACRO_MARGIN, "to": notch_y},
+        "notch_south": {"layer": "Metal2", "line": notch_y, "from": notch_x, "to": DIE_WIDTH - MACRO_MARGIN},
+    }
+
+    macro_area = sum((slot["box"][2] - slot["box"][0]) * (slot["box"][3] - slot["box"][1]) for slot in slots)
+    return {"die": die, "core": core, "core_area": core_area, "notch": (notch_x, notch_y), "slots": slots,
+            "zones": zones, "macro_area": macro_area}
+
+
+def tcl_points(points):
+    return " ".join(f"{x:g} {y:g}" for x, y in points)
+
+
+def write(plan, out):
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "floorplan.mk").write_text(
+        f"export DIE_AREA = {tcl_points(plan['die'])}\n"
+        f"export CORE_AREA = {tcl_points(plan['core'])}\n")
+
+    lines = [
+        f"set floorplan_die {{{tcl_points(plan['die'])}}}",
+        f"set floorplan_core {{{tcl_points(plan['core'])}}}",
+        f"set floorplan_core_area {plan['core_area']:.3f}",
+        f"set floorplan_notch {{{plan['notch'][0]:g} {plan['notch'][1]:g}}}",
+        f"set floorplan_halo {HALO:g}",
+        f"set floorplan_edge_pin_pitch {EDGE_PIN_PITCH:g}",
+        "set floorplan_slots {",
+    ]
+    for slot in plan["slots"]:
+        lines.append(f"  {{{slot['role']} {slot['bank']} {slot['master']} {slot['x']:g} {slot['y']:g} {slot['orientation']}}}")
+    lines.append("}")
+    lines.append("set floorplan_zones {")
+    for name, zone in plan["zones"].items():
+        lines.append(f"  {name} {{{zone['layer']} {zone['line']:g} {zone['from']:g} {zone['to']:g}}}")
+    lines.append("}")
+    (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    args = parser.parse_args()
+    plan = build()
+    write(plan, args.out)
+    for slot in plan["slots"]:
+        print(f"{slot['role']:12} bank {slot['bank']}  ({slot['x']:8.2f}, {slot['y']:8.2f})  {slot['orientation']}")
+    print(f"notched core {plan['core_area'] / 1e6:.3f} mm2, macros {plan['macro_area'] / 1e6:.3f} mm2")
+
+
+if __name__ == "__main__":
+    main()

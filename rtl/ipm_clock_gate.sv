@@ -1,0 +1,16 @@
+// Clock gate on the kit's latch-based gating cell.
+module ipm_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 gate_cell (
+    .GATE(enable),
+    .SCE(test_enable),
+    .CLK(clk),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,445 @@
+// Frame sequencer: line counter, end-of-frame steps and the core copies of the configuration.
+module ipm_frame_ctrl
+  import ipm_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // CONFIGURATION CROSSING
+  input  logic            fab_rst_n,
+  input  logic            cfg_req,
+  input  ipm_cfg_t        cfg_committed,
+  output logic            cfg_ack,
+  output logic            cfg_need,
+
+  // CONFIGURATION COPIES
+  output ipm_cfg_t        shadow_cfg,
+  output ipm_cfg_t        vote_cfg,
+  output ipm_cfg_t        frame_cfg,
+
+  // EDGE RECEIVER
+  output logic            rx_enable,
+  output logic            frame_open,
+  output logic            tuser_starts_frame,
+  output logic            clear_busy,
+  output logic            reload_due,
+  output logic            reload_ready,
+  input  logic            beat_event,
+  input  logic            beat_user,
+  input  logic [10:0]     beat_row,
+  input  logic            pix_valid,
+  input  logic [15:0]     holdoff_count,
+
+  // VOTE, PEAK AND POSE
+  output logic            scan_start,
+  input  logic            scan_done,
+  input  logic            votes_busy,
+  input  logic            peak_done,
+  output logic            pose_start,
+  input  logic            pose_done,
+
+  // WARP
+  output logic            warp_start,
+  output logic [26:0]     warp_luma_base,
+  output logic [10:0]     warp_luma_stride,
+  output logic [7:0]      warp_border,
+  output logic [9:0]      warp_view_width,
+  output logic [8:0]      warp_view_height,
+  input  logic            warp_busy,
+  input  logic            fill_error,
+
+  // RESULT CROSSING
+  output logic            res_req,
+  input  logic            res_ack,
+  output logic [15:0]     res_holdoff_count,
+  output logic [15:0]     res_skip_count,
+  output logic            res_axi_error
+);
+
+  localparam logic [3:0] DRAIN_CYCLES = 4'd10;
+  localparam logic [1:0] VERIFY_CYCLES = 2'd3;
+
+  // CROSSING SYNCHRONIZERS
+  logic cfg_req_sync;
+  logic res_ack_sync;
+  logic fab_in_reset;
+
+  ipm_sync #(.WIDTH(2)) handshake_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .data_in({cfg_req, res_ack}),
+    .data_out({cfg_req_sync, res_ack_sync})
+  );
+
+  ipm_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) fabric_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .data_in(~fab_rst_n),
+    .data_out(fab_in_reset)
+  );
+
+  // JOB STATE
+  typedef enum logic [3:0] {
+    JOB_CLEAR_START,
+    JOB_CLEAR,
+    JOB_IDLE,
+    JOB_DRAIN,
+    JOB_SCAN,
+    JOB_PEAK,
+    JOB_POSE,
+    JOB_PUBLISH,
+    JOB_WARP_WAIT
+  } job_state_t;
+
+  job_state_t job_state;
+  logic       pend;
+  logic       job_busy;
+
+  assign job_busy = (job_state != JOB_IDLE);
+
+  // SHADOW LANDING
+  // A capture is staged and kept only if the fabric's reset level stays clear for three
+  // cycles after it, which covers the synchronizer delay of an assertion just before it.
+  typedef enum logic [1:0] {
+    CFG_IDLE,
+    CFG_VERIFY,
+    CFG_ACK
+  } cfg_state_t;
+
+  cfg_state_t cfg_state;
+  ipm_cfg_t   cfg_staged;
+  logic [1:0] verify_count;
+  logic       shadow_valid;
+  logic       land;
+
+  assign land = (cfg_state == CFG_VERIFY) & ~fab_in_reset & (verify_count == 2'd0) & ~reload_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_state <= CFG_IDLE;
+      verify_count <= 2'd0;
+      cfg_ack <= 1'b0;
+    end else begin
+      case (cfg_state)
+        CFG_IDLE: begin
+          if (cfg_req_sync && !fab_in_reset) begin
+            cfg_state <= CFG_VERIFY;
+            verify_count <= VERIFY_CYCLES - 2'd1;
+          end
+        end
+        CFG_VERIFY: begin
+          if (fab_in_reset) begin
+            cfg_state <= CFG_IDLE;
+          end else if (land) begin
+            cfg_state <= CFG_ACK;
+            cfg_ack <= 1'b1;
+          end else if (verify_count != 2'd0) begin
+            verify_count <= verify_count - 2'd1;
+          end
+        end
+        default: begin
+          if (!cfg_req_sync || fab_in_reset) begin
+            cfg_state <= CFG_IDLE;
+            cfg_ack <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_staged <= cfg_reset();
+    end else if (cfg_state == CFG_IDLE && cfg_req_sync && !fab_in_reset) begin
+      cfg_staged <= cfg_committed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_cfg <= cfg_reset();
+      shadow_valid <= 1'b0;
+      cfg_need <= 1'b0;
+    end else begin
+      if (land) begin
+        shadow_cfg <= cfg_staged;
+        shadow_valid <= 1'b1;
+      end
+      cfg_need <= ~(shadow_valid | land);
+    end
+  end
+
+  // LINE COUNTER
+  logic        started;
+  logic [10:0] row;
+  logic [15:0] phase;
+  logic        counter_no_beat;
+  logic        new_frame_user;
+  logic        realign;
+  logic        tick;
+  logic [15:0] phase_next;
+  logic [11:0] row_next;
+  logic        line_end;
+  logic        counter_start;
+  logic        counter_close;
+  logic        beat_close;
+  logic        frame_start;
+  logic        close;
+  logic        start_open;
+
+  assign tuser_starts_frame = ~started | ~counter_no_beat;
+  assign new_frame_user = beat_event & beat_user & tuser_starts_frame;
+  assign realign = beat_event & (started | beat_user) & (beat_user | (beat_row != row));
+  assign tick = started & ~realign;
+
+  assign phase_next = phase + 16'd1;
+  assign row_next = {1'b0, row} + 12'd1;
+  assign line_end = (phase_next >= vote_cfg.line_period);
+  assign counter_start = tick & line_end & (row_next >= {1'b0, vote_cfg.lines_per_frame});
+  assign counter_close = tick & line_end & (row == vote_cfg.row_bottom);
+  assign beat_close = beat_event & ~new_frame_user & (beat_row > vote_cfg.row_bottom);
+
+  // A frame started by a beat below the region has no row to vote and is not opened.
+  assign frame_start = new_frame_user | counter_start;
+  assign close = frame_open & (frame_start | counter_close | beat_close);
+  assign start_open = counter_start | (new_frame_user & (beat_row <= shadow_cfg.row_bottom));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      row <= 11'd0;
+      phase <= 16'd0;
+      counter_no_beat <= 1'b0;
+      frame_open <= 1'b0;
+    end else begin
+      if (beat_event && beat_user) begin
+        started <= 1'b1;
+      end
+
+      if (realign) begin
+        row <= beat_row;
+        phase <= 16'd0;
+      end else if (tick && line_end) begin
+        phase <= 16'd0;
+        row <= counter_start ? 11'd0 : row_next[10:0];
+      end else if (tick) begin
+        phase <= phase_next;
+      end
+
+      if (counter_start) begin
+        counter_no_beat <= 1'b1;
+      end else if (beat_event) begin
+        counter_no_beat <= 1'b0;
+      end
+
+      if (frame_start) begin
+        frame_open <= start_open;
+      end else if (close) begin
+        frame_open <= 1'b0;
+      end
+    end
+  end
+
+  // VOTE COPY
+  // A frame start while a closed frame waits for the sequencer keeps the vote copy, which is
+  // that frame's configuration, and loads the shadow once the waiting frame has taken it.
+  logic reload;
+
+  assign reload_ready = ~pend & ~(frame_open & job_busy) & shadow_valid;
+  assign reload = frame_start ? reload_ready : (reload_due & ~pend & shadow_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vote_cfg <= cfg_reset();
+      reload_due <= 1'b0;
+    end else begin
+      if (reload) begin
+        vote_cfg <= shadow_cfg;
+      end
+      reload_due <= (frame_start | reload_due) & ~reload;
+    end
+  end
+
+  // END OF FRAME SEQUENCE
+  logic [3:0]  drain_count;
+  logic        period_ended;
+  logic        pend_period_ended;
+  logic        job_take;
+  logic        job_end;
+  logic        job_free;
+  logic        warp_due;
+  logic [15:0] skip_count;
+  logic        publish_done;
+
+  assign warp_due = period_ended | ({1'b0, row} >= {1'b0, frame_cfg.warp_row});
+  assign job_end = (job_state == JOB_WARP_WAIT) & warp_due;
+  assign publish_done = fab_in_reset | (res_req & res_ack_sync);
+
+  // A close goes to the sequencer when it is free, or waits as the one pending frame
+  assign job_free = ~job_busy | job_end;
+  assign job_take = job_free & (pend | close);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_state <= JOB_CLEAR_START;
+      pend <= 1'b0;
+      pend_period_ended <= 1'b0;
+      period_ended <= 1'b0;
+      drain_count <= 4'd0;
+      scan_start <= 1'b0;
+      pose_start <= 1'b0;
+      warp_start <= 1'b0;
+      res_req <= 1'b0;
+      skip_count <= 16'd0;
+    end else begin
+      scan_start <= 1'b0;
+      pose_start <= 1'b0;
+      warp_start <= 1'b0;
+
+      if (frame_start) begin
+        period_ended <= 1'b1;
+        pend_period_ended <= 1'b1;
+      end
+
+      // A third frame closing while one waits has had every in-region beat held, and is dropped
+      if (job_free) begin
+        pend <= pend & close;
+        pend_period_ended <= frame_start;
+      end else if (close && !pend) begin
+        pend <= 1'b1;
+        pend_period_ended <= frame_start;
+      end
+
+      case (job_state)
+        JOB_CLEAR_START: begin
+          scan_start <= 1'b1;
+          job_state <= JOB_CLEAR;
+        end
+        JOB_CLEAR: begin
+          if (scan_done) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+        JOB_DRAIN: begin
+          if (drain_count != 4'd0) begin
+            drain_count <= drain_count - 4'd1;
+          end else if (!votes_busy && !pix_valid) begin
+            scan_start <= 1'b1;
+            job_state <= JOB_SCAN;
+          end
+        end
+        JOB_SCAN: begin
+          if (scan_done) begin
+            job_state <= JOB_PEAK;
+          end
+        end
+        JOB_PEAK: begin
+          if (peak_done) begin
+            pose_start <= 1'b1;
+            job_state <= JOB_POSE;
+          end
+        end
+        JOB_POSE: begin
+          if (pose_done) begin
+            job_state <= JOB_PUBLISH;
+          end
+        end
+        JOB_PUBLISH: begin
+          if (publish_done) begin
+            res_req <= 1'b0;
+            job_state <= JOB_WARP_WAIT;
+          end else if (!res_ack_sync) begin
+            res_req <= 1'b1;
+          end
+        end
+        JOB_WARP_WAIT: begin
+          if (warp_due && warp_busy && skip_count != 16'hffff) begin
+            skip_count <= skip_count + 16'd1;
+          end
+          if (warp_due && !warp_busy) begin
+            warp_start <= 1'b1;
+          end
+          if (warp_due) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      if (job_take) begin
+        job_state <= JOB_DRAIN;
+        drain_count <= DRAIN_CYCLES;
+        period_ended <= pend ? (pend_period_ended | frame_start) : frame_start;
+      end
+    end
+  end
+
+  // FRAME COPY
+  // The copy follows the vote copy while the sequencer is idle and stops when a close takes
+  // it, so the load enable does not wait for the beat and counter decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_cfg <= cfg_reset();
+    end else if (job_state == JOB_IDLE || (job_end && pend)) begin
+      frame_cfg <= vote_cfg;
+    end
+  end
+
+  // WARP COPY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      warp_luma_base <= 27'd0;
+      warp_luma_stride <= 11'd0;
+      warp_border <= 8'd0;
+      warp_view_width <= 10'd0;
+      warp_view_height <= 9'd0;
+    end else if (job_end && !warp_busy) begin
+      warp_luma_base <= frame_cfg.luma_base;
+      warp_luma_stride <= frame_cfg.luma_stride;
+      warp_border <= frame_cfg.border;
+      warp_view_width <= frame_cfg.view_width;
+      warp_view_height <= frame_cfg.view_height;
+    end
+  end
+
+  // RESULT FIELDS
+  logic fill_error_last;
+  logic error_seen;
+  logic publish_latch;
+
+  assign publish_latch = (job_state == JOB_POSE) & pose_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_error_last <= 1'b0;
+      error_seen <= 1'b0;
+      res_holdoff_count <= 16'd0;
+      res_skip_count <= 16'd0;
+      res_axi_error <= 1'b0;
+    end else begin
+      fill_error_last <= fill_error;
+      if (publish_latch) begin
+        res_holdoff_count <= holdoff_count;
+        res_skip_count <= skip_count;
+        res_axi_error <= error_seen | (fill_error & ~fill_error_last);
+        error_seen <= 1'b0;
+      end else if (fill_error && !fill_error_last) begin
+        error_seen <= 1'b1;
+      end
+    end
+  end
+
+  // RECEIVER CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_enable <= 1'b0;
+    end else begin
+      rx_enable <= shadow_valid & (job_state != JOB_CLEAR_START) & (job_state != JOB_CLEAR);
+    end
+  end
+
+  assign clear_busy = pend | (job_state == JOB_DRAIN) | (job_state == JOB_SCAN) |
+                      (job_state == JOB_CLEAR_START) | (job_state == JOB_CLEAR);
+
+endmodule

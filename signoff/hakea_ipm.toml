@@ -1,0 +1,104 @@
+include = "signoff/hakea_ipm.limits.toml"
+design = "design.json"
+
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/hakea_ipm/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/hakea_ipm/base/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/hakea_ipm/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc", "flow/constraints/test_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after placement, onto ports that the RTL declares and leaves unused"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "one read ID and fixed four-beat, 8-byte incrementing bursts"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every transfer completes with OKAY; an unmapped address reads 0 and ignores writes"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "every burst reads one 32-byte row of a tile, from a 32-byte aligned base and stride"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "tied low in the RTL until the chains are stitched in layout"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every register access is a whole word whatever its size, and only htrans[1] tells a transfer from an idle or busy cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid", "axi_rresp[0]"]
+reason = "all reads use ID 0 and return in order; SLVERR and DECERR both set rresp[1], and EXOKAY is never asked for"
+
+[[allow]]
+what = "unread_input"
+names = ["edge_tlast"]
+reason = "the line marker carries no information that the beat's row field lacks"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "read only once the chains are stitched in layout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_regs.cfg_req", "ahb_regs.res_ack", "frame_ctrl.cfg_ack", "frame_ctrl.cfg_need", "frame_ctrl.res_req"]
+reason = "request and acknowledge levels of the four-phase configuration and result handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset.release_n", "fabric_reset.release_n"]
+reason = "each domain's synchronized reset, sent to the other domain as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_regs.cfg_committed"]
+to = ["frame_ctrl.cfg_staged"]
+reason = "the committed configuration is held while cfg_req is high and copied once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["frame_ctrl.res_axi_error", "frame_ctrl.res_holdoff_count", "frame_ctrl.res_skip_count", "peak_find.left_count", "peak_find.left_found", "peak_find.left_rho", "peak_find.left_theta", "peak_find.measured", "peak_find.right_count", "peak_find.right_found", "peak_find.right_rho", "peak_find.right_theta", "peak_find.vanish_x", "peak_find.vanish_y", "pose_est.h21", "pose_est.h22", "pose_est.homography", "pose_est.pitch", "pose_est.pitch_rate", "pose_est.roll", "pose_est.roll_rate"]
+to = ["ahb_regs.res_staged"]
+reason = "the result word is held while res_req is high and copied once the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "hresetn"]
+reason = "asynchronous reset pins, each released through a two-flop synchronizer; the memory port's reset follows both pins"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "hresetn"]
+reason = "in shift the reset synchronizers are bypassed and the tester holds both reset pins inactive"

@@ -1,0 +1,1215 @@
+`timescale 1ns/1ps
+
+module hakea_ipm_tb;
+  import ipm_tb_pkg::*;
+
+  // LIMITS
+  localparam real HCLK_PERIOD_NS = 15.15;
+  localparam int SCAN_CHAINS = 10;
+  localparam int COMMIT_WAIT_LIMIT = 64;       // hclk cycles of a commit handshake
+  localparam int RESET_COMMIT_WAIT_LIMIT = 4;  // hclk cycles of a write while the core is in reset
+  localparam int DRAIN_CYCLES = 1000;
+  localparam int WARP_ROW_TOLERANCE = 4;
+  localparam int HOLDOFF_TOLERANCE = 2;
+  localparam int CORE_RESET_CYCLES = 400;
+  localparam int FABRIC_RESET_CYCLES = 24;
+  localparam logic [31:0] PARTIAL_UPDATE = 32'h0123_0456;
+
+  // CLOCKS AND RESETS
+  real clk_period_ns = 7.30;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  int cycle = 0;
+  int hclk_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 7.30;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #2.3;
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge hclk)
+    hclk_cycle <= hclk_cycle + 1;
+
+  // Control changes are made just after a rising edge, and monitors look just after a falling edge, when
+  // the drivers have set the values that the next rising edge samples.
+  task automatic clk_control_point();
+    @(posedge clk);
+    #0.5;
+  endtask
+
+  task automatic hclk_control_point();
+    @(posedge hclk);
+    #0.5;
+  endtask
+
+  // DESIGN UNDER TEST
+  logic [31:0] edge_tdata;
+  logic edge_tvalid;
+  logic edge_tuser;
+  logic edge_tlast;
+  logic edge_tready;
+  logic [1:0] axi_arid;
+  logic [31:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [1:0] axi_rid;
+  logic [63:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [7:0] view_tdata;
+  logic view_tvalid;
+  logic view_tuser;
+  logic view_tlast;
+  logic view_tready;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  hakea_ipm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .edge_tdata(edge_tdata),
+    .edge_tvalid(edge_tvalid),
+    .edge_tuser(edge_tuser),
+    .edge_tlast(edge_tlast),
+    .edge_tready(edge_tready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .view_tdata(view_tdata),
+    .view_tvalid(view_tvalid),
+    .view_tuser(view_tuser),
+    .view_tlast(view_tlast),
+    .view_tready(view_tready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // TESTBENCH PARTS
+  ipm_tb_edge_source source (
+    .clk(clk),
+    .edge_tdata(edge_tdata),
+    .edge_tvalid(edge_tvalid),
+    .edge_tuser(edge_tuser),
+    .edge_tlast(edge_tlast),
+    .edge_tready(edge_tready)
+  );
+
+  ipm_tb_axi_memory memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hresetn(hresetn),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready)
+  );
+
+  ipm_tb_view_sink sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .view_tdata(view_tdata),
+    .view_tvalid(view_tvalid),
+    .view_tuser(view_tuser),
+    .view_tlast(view_tlast),
+    .view_tready(view_tready)
+  );
+
+  ipm_tb_ahb_master bus (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // RUN SETTINGS
+  string test_name = "";
+  bit stalls_expected = 0;      // only the hold-off tail of the frames run may hold beats off
+  int watchdog_cycles = 0;
+  bit started = 0;
+  int pass = 0;
+
+  // FRAME RECORDS
+  int first_beat [MAX_FRAMES];
+  int commit_beat [MAX_FRAMES];
+  int tag_beat [MAX_FRAMES];
+  logic [31:0] status_bits [MAX_FRAMES];
+  bit warp_error [MAX_FRAMES];
+  int accepted_in_frame [MAX_FRAMES];
+  int accepted_in_region [MAX_FRAMES];
+
+  // COMMITS
+  int commit_request = 0;
+  int landed_frame = 0;
+  logic [31:0] live_config [CONFIG_REGISTERS];
+  bit reset_on_commit = 0;      // a fabric reset hits the next commit handshake
+
+  // LINE COUNTER MIRROR
+  bit mirror_active = 0;
+  int mirror_row = 0;
+  int mirror_phase = 0;
+  int mirror_frame = -1;
+  bit mirror_by_counter = 0;
+  int mirror_beats = 0;
+  bit mirror_due_marked = 0;
+  int due_in_epoch = 0;
+  int views_at_epoch = 0;
+  int address_check_cycle [$];
+  int address_check_views [$];
+
+  // EDGE STREAM MEASUREMENT
+  bit ready_seen = 0;
+  bit accepted_before = 0;
+  bit stall_open = 0;
+  bit rate_active = 0;
+  longint offered_cycles = 0;
+  longint accepted_beats = 0;
+  int back_to_back_offers = 0;
+  int pacing_stalls = 0;
+  int region_stalls = 0;
+  int rst_n_low_cycles = 0;
+  int rst_n_high_cycles = 0;
+
+  // PUBLISHES
+  bit bus_busy = 0;
+  bit fabric_reset_active = 0;
+  bit fabric_publish_reset_done = 0;
+  int publishes = 0;
+  int publishes_since_fabric_reset = 0;
+  int irq_error_beats = 0;
+  int previous_irq_error_beats = 0;
+  int irq_region_stalls = 0;
+  logic irq_before = 1'b0;
+
+  // WARP TIMING
+  bit warp_start_open = 1;
+  int warp_start_cycle [MAX_FRAMES];
+  int views_seen = 0;
+
+  // CASE LOADING
+  function automatic string case_of(string test);
+    case (test)
+      "frames": return "no_beat_frame";
+      "commit": return "commit_midframe";
+      "reset_core", "reset_fabric": return "reset_short";
+      default: return test;
+    endcase
+  endfunction
+
+  function automatic bit load_case();
+    string names [5] = '{"case.mem", "config.mem", "beats.mem", "results.mem", "view.mem"};
+    int idle_entries;
+    foreach (names[i]) begin
+      if (!file_exists(case_file(names[i]))) begin
+        fail($sformatf("case file %s is missing", case_file(names[i])));
+        return 0;
+      end
+    end
+    $readmemh(case_file("case.mem"), case_words);
+    $readmemh(case_file("config.mem"), config_words);
+    $readmemh(case_file("beats.mem"), beat_words);
+    $readmemh(case_file("results.mem"), result_words);
+    $readmemh(case_file("view.mem"), view_bytes);
+
+    frame_total = int'(case_words[0]);
+    view_width = int'(case_words[1]);
+    view_height = int'(case_words[2]);
+    beat_total = int'(case_words[8]);
+    idle_entries = int'(case_words[12]);
+    if (frame_total < 1 || frame_total > MAX_FRAMES || case_words[13] != RECORD_WORDS
+        || HEADER_WORDS + frame_total * RECORD_WORDS + 2 * idle_entries > CASE_WORDS) begin
+      fail($sformatf("case.mem gives %0d frames of %0d words and %0d idle entries", frame_total, case_words[13],
+                     idle_entries));
+      return 0;
+    end
+    if (view_width < 1 || view_width > 512 || view_height < 1 || view_height > 256
+        || frame_total * view_width * view_height > MAX_VIEW_BYTES) begin
+      fail($sformatf("case.mem gives a %0d x %0d view for %0d frames", view_width, view_height, frame_total));
+      return 0;
+    end
+    if (beat_total < 0 || beat_total >= MAX_BEATS || beat_words[beat_total] !== 56'hFF_FFFF_FFFF_FFFF) begin
+      fail($sformatf("beats.mem does not end after the %0d beats that case.mem gives", beat_total));
+      return 0;
+    end
+    for (int i = 0; i < MAX_BEATS; i++)
+      extra_idle[i] = 0;
+    for (int i = 0; i < idle_entries; i++)
+      extra_idle[case_words[HEADER_WORDS + frame_total * RECORD_WORDS + 2 * i]]
+        += int'(case_words[HEADER_WORDS + frame_total * RECORD_WORDS + 2 * i + 1]);
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      first_beat[f] = -1;
+      commit_beat[f] = -1;
+      tag_beat[f] = -1;
+      status_bits[f] = '0;
+      warp_error[f] = 0;
+      warp_start_cycle[f] = -1;
+      if (f < frame_total) begin
+        first_beat[f] = (frame_record(f, 0) == NO_BEAT) ? -1 : int'(frame_record(f, 0));
+        commit_beat[f] = (frame_record(f, 1) == NO_BEAT) ? -1 : int'(frame_record(f, 1));
+        tag_beat[f] = int'(frame_record(f, 2));
+        status_bits[f] = frame_record(f, 3);
+        warp_error[f] = frame_record(f, 4) != 0;
+        if (frame_config(f, REG_VIEW_SIZE) != ((view_height << 16) | view_width))
+          fail($sformatf("configuration of frame %0d sets VIEW_SIZE 0x%08h against a %0d x %0d view", f,
+                         frame_config(f, REG_VIEW_SIZE), view_width, view_height));
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int region_top(int frame);
+    return int'(frame_config(frame, REG_REGION) & 32'h7FF);
+  endfunction
+
+  function automatic int region_bottom(int frame);
+    return int'((frame_config(frame, REG_REGION) >> 16) & 32'h7FF);
+  endfunction
+
+  function automatic int clamp_frame(int frame);
+    if (frame < 0)
+      return 0;
+    return (frame >= frame_total) ? frame_total - 1 : frame;
+  endfunction
+
+  function automatic bit same_config(int frame, int other);
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      if (frame_config(frame, i) != frame_config(other, i))
+        return 0;
+    return 1;
+  endfunction
+
+  // PASSES
+  // A pass sends the case from its first beat. After rst_n the expected data equals a fresh run, so the
+  // reset test starts a new pass.
+  function automatic void begin_pass();
+    pass++;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      accepted_in_frame[f] = 0;
+      accepted_in_region[f] = 0;
+      result_outcome[f] = (f < frame_total) ? EXPECTED : LOST;
+      view_outcome[f] = (f < frame_total) ? EXPECTED : LOST;
+    end
+    sink.search_from = 0;
+    sink.after_case = 0;
+    commit_request = 0;
+    landed_frame = 0;
+    source.restart();
+    update_stop();
+  endfunction
+
+  // The first beat of a frame waits until the frame's configuration has landed.
+  function automatic void update_stop();
+    int stop;
+    stop = beat_total;
+    for (int f = frame_total - 1; f > landed_frame; f--)
+      if (first_beat[f] >= 0)
+        stop = first_beat[f];
+    source.stop_before = stop;
+  endfunction
+
+  // BUS ACCESS
+  task automatic bus_acquire();
+    while (bus_busy)
+      @(negedge hclk);
+    bus_busy = 1;
+  endtask
+
+  task automatic bus_release();
+    bus_busy = 0;
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] data);
+    int waits;
+    bus.transfer(0, address, '0, data, waits);
+  endtask
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data, output int waits);
+    logic [31:0] unused;
+    bus.transfer(1, address, data, unused, waits);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] data;
+    bus_read(address, data);
+    if (!bus.aborted && (data & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data & mask,
+                     expected & mask));
+  endtask
+
+  // REGISTER CHECKS
+  // CTRL.COMMIT may read 1 right after reset while the core fetches its configuration.
+  task automatic check_reset_values(input string when);
+    expect_read(ADDR_ID, '1, ID_VALUE, when);
+    expect_read(ADDR_CTRL, rst_n ? ~CTRL_COMMIT : '1, '0, when);
+    expect_read(ADDR_STATUS, ~STATUS_CORE_IN_RESET, '0, when);
+    expect_read(ADDR_FRAME_COUNT, '1, '0, when);
+    expect_read(ADDR_HOLDOFF_COUNT, '1, '0, when);
+    expect_read(ADDR_SKIP_COUNT, '1, '0, when);
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      expect_read(ADDR_CONFIG + 12'(4 * i), '1, CONFIG_RESET[i], when);
+    for (int i = 0; i < RESULT_WORDS; i++)
+      expect_read(ADDR_RESULTS + 12'(4 * i), '1, '0, when);
+    expect_read(12'h018, '1, '0, when);
+    expect_read(12'h074, '1, '0, when);
+    expect_read(12'h200, '1, '0, when);
+    expect_read(12'hFFC, '1, '0, when);
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      live_config[i] = CONFIG_RESET[i];
+  endtask
+
+  task automatic check_register_access();
+    int waits;
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      bus_write(ADDR_CONFIG + 12'(4 * i), '1, waits);
+    for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+      expect_read(ADDR_CONFIG + 12'(4 * i), '1, CONFIG_MASK[i], "fields of an all-ones write");
+      live_config[i] = CONFIG_MASK[i];
+    end
+    bus_write(ADDR_ID, 32'h0, waits);
+    bus_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF, waits);
+    bus_write(ADDR_STATUS, 32'hFFFF_FFFF, waits);
+    bus_write(12'h074, 32'hFFFF_FFFF, waits);
+    bus_write(ADDR_RESULTS, 32'hFFFF_FFFF, waits);
+    expect_read(ADDR_ID, '1, ID_VALUE, "write to a read-only register");
+    expect_read(ADDR_FRAME_COUNT, '1, '0, "write to a read-only register");
+    expect_read(ADDR_STATUS, ~STATUS_CORE_IN_RESET, '0, "write of ones to STATUS");
+    expect_read(12'h074, '1, '0, "write to an unmapped address");
+    expect_read(ADDR_RESULTS, '1, '0, "write to a result register");
+  endtask
+
+  task automatic read_back_config(input int frame);
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      expect_read(ADDR_CONFIG + 12'(4 * i), '1, frame_config(frame, i) & CONFIG_MASK[i], "configuration read-back");
+  endtask
+
+  // COMMIT
+  // Writes the registers of a frame that differ from the live copy, then commits. The configuration write
+  // placed right behind the commit waits for the handshake, so CTRL.COMMIT must read 0 after it.
+  task automatic commit_config(input int frame, input bit core_in_reset, input bit write_all);
+    int waits;
+    int limit;
+    logic [31:0] data;
+    limit = core_in_reset ? RESET_COMMIT_WAIT_LIMIT : COMMIT_WAIT_LIMIT;
+    for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+      if (write_all || live_config[i] != frame_config(frame, i)) begin
+        bus_write(ADDR_CONFIG + 12'(4 * i), frame_config(frame, i), waits);
+        if (core_in_reset && waits > limit)
+          fail($sformatf("configuration write waited %0d cycles while the core is in reset", waits));
+        live_config[i] = frame_config(frame, i);
+      end
+    end
+    bus_write(ADDR_CTRL, CTRL_IRQ_ENABLE | CTRL_COMMIT, waits);
+    if (waits > limit)
+      fail($sformatf("commit write waited %0d cycles", waits));
+    if (reset_on_commit) begin
+      reset_on_commit = 0;
+      hclk_control_point();
+      hresetn = 1'b0;
+      fabric_reset($sformatf("during the commit of frame %0d", frame), frame);
+      return;
+    end
+    bus_write(ADDR_CONFIG + 12'(4 * REG_BORDER), frame_config(frame, REG_BORDER), waits);
+    if (waits > limit)
+      fail($sformatf("write behind a commit waited %0d cycles (limit %0d%s)", waits, limit,
+                     core_in_reset ? ", core in reset" : ""));
+    bus_read(ADDR_CTRL, data);
+    if (!bus.aborted && data !== CTRL_IRQ_ENABLE)
+      fail($sformatf("CTRL reads 0x%08h after the write behind a commit, expected 0x%08h", data, CTRL_IRQ_ENABLE));
+  endtask
+
+  always begin : commit_handler
+    wait (started);
+    @(negedge hclk);
+    if (commit_request > landed_frame && !fabric_reset_active) begin
+      int frame;
+      int in_pass;
+      frame = commit_request;
+      in_pass = pass;
+      bus_acquire();
+      commit_config(frame, 0, 0);
+      bus_release();
+      if (pass == in_pass && frame > landed_frame) begin
+        landed_frame = frame;
+        update_stop();
+      end
+    end
+  end
+
+  // LINE COUNTER MIRROR
+  // Follows the frame sequence of the specification from the port, to know which frame is open, when the
+  // warp row passes and when a frame start retags a luma buffer.
+  function automatic void mark_due();
+    if (mirror_frame >= 0 && !mirror_due_marked) begin
+      mirror_due_marked = 1;
+      due_in_epoch++;
+    end
+  endfunction
+
+  function automatic void retag(int frame);
+    set_buffer_tag(frame_config(frame, REG_LUMA_BASE) & 32'hFFFF_FFE0,
+                   frame_config(frame, REG_LUMA_STRIDE) & 32'h0000_FFE0, frame);
+  endfunction
+
+  function automatic void start_frame(int frame, bit by_counter);
+    mark_due();
+    mirror_due_marked = 0;
+    mirror_frame = frame;
+    mirror_by_counter = by_counter;
+    mirror_beats = 0;
+    if (frame >= frame_total)
+      sink.after_case = 1;
+    if (frame < 0 || frame >= frame_total)
+      return;
+    retag(frame);
+    if (landed_frame < frame && !same_config(frame, landed_frame))
+      fail($sformatf("frame %0d starts before its configuration has landed", frame));
+  endfunction
+
+  function automatic void mirror_step();
+    int frame;
+    frame = clamp_frame(mirror_frame);
+    if (mirror_phase >= int'(frame_config(frame, REG_LINE_PERIOD) & 32'hFFFF) - 1) begin
+      mirror_phase = 0;
+      if (mirror_row + 1 >= int'(frame_config(frame, REG_FRAME_LINES) & 32'h7FF)) begin
+        mirror_row = 0;
+        start_frame(mirror_frame + 1, 1);
+      end else begin
+        mirror_row++;
+      end
+    end else begin
+      mirror_phase++;
+    end
+  endfunction
+
+  function automatic void mirror_cycle(bit accept, int beat);
+    int row;
+    int frame;
+    bit tuser;
+    if (accept) begin
+      row = source.beat_row(beat);
+      frame = source.beat_frame(beat);
+      tuser = beat_words[beat][33];
+    end
+    if (!mirror_active) begin
+      if (accept && tuser) begin
+        mirror_active = 1;
+        start_frame(frame, 0);
+        mirror_row = row;
+        mirror_phase = 0;
+        mirror_beats = 1;
+      end
+      return;
+    end
+    if (accept && tuser) begin
+      if (!(mirror_by_counter && mirror_beats == 0))
+        start_frame(frame, 0);
+      else if (frame != mirror_frame && frame < frame_total)
+        fail($sformatf("the line counter opened frame %0d, but its first beat belongs to case frame %0d",
+                       mirror_frame, frame));
+      mirror_row = row;
+      mirror_phase = 0;
+    end else if (accept && row != mirror_row) begin
+      mirror_row = row;
+      mirror_phase = 0;
+    end else begin
+      mirror_step();
+    end
+    if (accept)
+      mirror_beats++;
+    if (mirror_row >= int'((frame_config(clamp_frame(mirror_frame), REG_FRAME_LINES) >> 16) & 32'h7FF))
+      mark_due();
+  endfunction
+
+  // CORE RESET BOOKKEEPING
+  function automatic void enter_core_reset();
+    mirror_active = 0;
+    mirror_frame = -1;
+    mirror_due_marked = 0;
+    due_in_epoch = 0;
+    address_check_cycle.delete();
+    address_check_views.delete();
+    ready_seen = 0;
+    rate_active = 0;
+    region_stalls = 0;
+    memory.mark_reset();
+  endfunction
+
+  // EDGE AND READ ADDRESS MONITOR
+  always @(negedge clk) begin
+    #0.5;
+    monitor_clk();
+  end
+
+  function automatic void monitor_clk();
+    bit accept;
+    int beat;
+    int frame;
+    int row;
+    int views;
+
+    if (!rst_n) begin
+      rst_n_high_cycles = 0;
+      if (rst_n_low_cycles == 0 && started)
+        enter_core_reset();
+      rst_n_low_cycles++;
+      if (rst_n_low_cycles > 1 && edge_tready === 1'b1)
+        fail("edge_tready high while rst_n is asserted");
+      accepted_before = 0;
+      return;
+    end
+    rst_n_low_cycles = 0;
+    rst_n_high_cycles++;
+    if (!started)
+      return;
+
+    // EDGE STREAM
+    accept = (edge_tvalid === 1'b1) && (edge_tready === 1'b1);
+    beat = source.beat_index;
+    if (edge_tready === 1'b1)
+      ready_seen = 1;
+    if (edge_tvalid === 1'b1) begin
+      frame = source.beat_frame(beat);
+      row = source.beat_row(beat);
+      if (rate_active)
+        offered_cycles++;
+      if (accepted_before && ready_seen)
+        back_to_back_offers++;
+      if (!accept && ready_seen) begin
+        if (stalls_expected && row >= region_top(clamp_frame(frame)) && row <= region_bottom(clamp_frame(frame))
+            && !(accepted_before && pacing_stalls > 0)) begin
+          if (region_stalls < 65535)
+            region_stalls++;
+        end else if (accepted_before) begin
+          // two lanes take a pixel every second cycle
+          pacing_stalls++;
+        end else begin
+          if (!stall_open)
+            fail($sformatf("edge_tready low with beat %0d (frame %0d, row %0d) offered", beat, frame, row));
+          stall_open = 1;
+        end
+      end else begin
+        stall_open = 0;
+      end
+    end
+    if (accept) begin
+      if (!rate_active) begin
+        rate_active = 1;
+        offered_cycles = 1;
+      end
+      accepted_beats++;
+      frame = source.beat_frame(beat);
+      row = source.beat_row(beat);
+      if (frame < frame_total) begin
+        accepted_in_frame[frame]++;
+        if (row >= region_top(frame) && row <= region_bottom(frame))
+          accepted_in_region[frame]++;
+      end
+      for (int f = 0; f < frame_total; f++) begin
+        if (commit_beat[f] == beat && f > commit_request)
+          commit_request = f;
+        if (tag_beat[f] == beat)
+          retag(f);
+      end
+    end
+    accepted_before = accept;
+    mirror_cycle(accept, beat);
+
+    // READ ADDRESSES
+    // A read needs a warp that is due and whose view has not ended. The check waits a few cycles, because
+    // the line counter inside follows the port a cycle or two behind this mirror.
+    while (address_check_cycle.size() > 0 && address_check_cycle[0] + WARP_ROW_TOLERANCE <= cycle) begin
+      if (due_in_epoch <= address_check_views[0])
+        fail($sformatf("read address issued at cycle %0d before the line counter reached the warp row (%0d warps due, %0d views done)",
+                       address_check_cycle[0], due_in_epoch, address_check_views[0]));
+      void'(address_check_cycle.pop_front());
+      void'(address_check_views.pop_front());
+    end
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+      views = sink.views_done + sink.views_aborted - views_at_epoch;
+      address_check_cycle.push_back(cycle + 1);
+      address_check_views.push_back(views);
+      if (warp_start_open) begin
+        warp_start_open = 0;
+        if (views_seen < MAX_FRAMES)
+          warp_start_cycle[views_seen] = cycle + 1;
+      end
+    end
+    if (sink.views_done + sink.views_aborted != views_seen) begin
+      views_seen = sink.views_done + sink.views_aborted;
+      warp_start_open = 1;
+    end
+  endfunction
+
+  // FABRIC MONITOR
+  always @(negedge hclk) begin
+    #0.5;
+    if (!hresetn && irq === 1'b1 && hclk_cycle > 2)
+      fail("irq high while hresetn is asserted");
+    if (irq === 1'b1 && irq_before !== 1'b1) begin
+      previous_irq_error_beats = irq_error_beats;
+      irq_error_beats = memory.error_beats;
+      irq_region_stalls = region_stalls;
+    end
+    irq_before = irq;
+  end
+
+  // PUBLISH HANDLING
+  task automatic handle_publish();
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] holdoff;
+    logic [31:0] skip;
+    logic [31:0] words [RESULT_WORDS];
+    bit axi_error_expected;
+    int frame;
+    int mismatches;
+    int waits;
+
+    bus_read(ADDR_STATUS, status);
+    bus_read(ADDR_FRAME_COUNT, count);
+    for (int i = 0; i < RESULT_WORDS; i++)
+      bus_read(ADDR_RESULTS + 12'(4 * i), words[i]);
+    bus_read(ADDR_HOLDOFF_COUNT, holdoff);
+    bus_read(ADDR_SKIP_COUNT, skip);
+    if (bus.aborted)
+      return;
+    publishes++;
+    publishes_since_fabric_reset++;
+
+    // COMMON CHECKS
+    if ((status & STATUS_FRAME_DONE) == 0)
+      fail("irq high with FRAME_DONE clear");
+    if (count !== 32'(publishes_since_fabric_reset & 16'hFFFF))
+      fail($sformatf("FRAME_COUNT reads %0d, expected %0d", count, publishes_since_fabric_reset));
+    axi_error_expected = irq_error_beats > previous_irq_error_beats;
+    if (status[4] !== axi_error_expected)
+      fail($sformatf("STATUS AXI_ERROR reads %b, expected %b from %0d error beats since the last publish",
+                     status[4], axi_error_expected, irq_error_beats - previous_irq_error_beats));
+    if (rst_n_high_cycles > 64 && status[5] !== 1'b0)
+      fail("STATUS CORE_IN_RESET set with the core running");
+    if (stalls_expected) begin
+      note($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held in-region cycles", holdoff, irq_region_stalls));
+      if (pacing_stalls == 0
+          && (int'(holdoff) > irq_region_stalls + HOLDOFF_TOLERANCE || int'(holdoff) + HOLDOFF_TOLERANCE < irq_region_stalls))
+        fail($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held cycles", holdoff, irq_region_stalls));
+      if ((holdoff == 0) != (irq_region_stalls == 0))
+        fail($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held cycles", holdoff, irq_region_stalls));
+    end else if (holdoff !== 32'(case_words[10])) begin
+      fail($sformatf("HOLDOFF_COUNT reads %0d, expected %0d", holdoff, case_words[10]));
+    end
+    if (skip !== 32'(case_words[11]))
+      fail($sformatf("SKIP_COUNT reads %0d, expected %0d", skip, case_words[11]));
+
+    // WHICH FRAME
+    frame = -1;
+    for (int f = 0; f < frame_total && frame < 0; f++) begin
+      if (result_outcome[f] == EXPECTED || result_outcome[f] == OPTIONAL) begin
+        mismatches = 0;
+        for (int i = 0; i < RESULT_WORDS; i++)
+          if (words[i] !== frame_result(f, i))
+            mismatches++;
+        if (mismatches == 0) begin
+          frame = f;
+        end else if (result_outcome[f] == OPTIONAL) begin
+          result_outcome[f] = LOST;
+        end else begin
+          fail($sformatf("results of frame %0d differ in %0d words", f, mismatches));
+          for (int i = 0; i < RESULT_WORDS; i++)
+            if (words[i] !== frame_result(f, i))
+              $display("  register 0x%03h reads 0x%08h, expected 0x%08h", ADDR_RESULTS + 12'(4 * i), words[i],
+                       frame_result(f, i));
+          frame = f;
+        end
+      end
+    end
+    if (frame >= 0) begin
+      result_outcome[frame] = DONE;
+      note($sformatf("frame %0d published", frame));
+      if ((status & (STATUS_MEASURED | STATUS_LEFT_FOUND | STATUS_RIGHT_FOUND))
+          !== (status_bits[frame] & (STATUS_MEASURED | STATUS_LEFT_FOUND | STATUS_RIGHT_FOUND)))
+        fail($sformatf("STATUS reads 0x%02h after frame %0d, expected MEASURED, LEFT_FOUND, RIGHT_FOUND 0x%02h",
+                       status, frame, status_bits[frame] & 32'hE));
+    end else if (mirror_frame >= frame_total) begin
+      // The line counter keeps opening frames after the case's last one, and each is closed and published.
+      note("a frame of the line counter published after the case");
+    end else begin
+      fail($sformatf("interrupt with no frame left to publish (FRAME_COUNT %0d)", count));
+    end
+
+    // CLEAR
+    bus_write(ADDR_STATUS, STATUS_FRAME_DONE | STATUS_AXI_ERROR, waits);
+    repeat (6) begin
+      @(negedge hclk);
+      if (irq !== 1'b1)
+        break;
+    end
+    if (irq === 1'b1) begin
+      bus_read(ADDR_FRAME_COUNT, count);
+      if (count == 32'(publishes_since_fabric_reset & 16'hFFFF))
+        fail("irq stays high after FRAME_DONE is cleared");
+    end
+  endtask
+
+  // FABRIC RESET
+  // Entered with the bus held and hresetn just asserted. Checks the reset state, gives the first access in
+  // the first cycle after release and restores the landed configuration as software would.
+  task automatic fabric_reset(input string why, input int restore_frame);
+    logic [31:0] status;
+    fabric_reset_active = 1;
+    note($sformatf("hresetn asserted %s", why));
+    repeat (FABRIC_RESET_CYCLES) @(negedge hclk);
+    hclk_control_point();
+    hresetn = 1'b1;
+    source.skip_gap = 1;
+    expect_read(ADDR_ID, '1, ID_VALUE, "first access after hresetn");
+    expect_read(ADDR_CTRL, '1, '0, "after hresetn");
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      expect_read(ADDR_CONFIG + 12'(4 * i), '1, CONFIG_RESET[i], "after hresetn");
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      live_config[i] = CONFIG_RESET[i];
+
+    // A result withdrawn by the reset may be published again right after it, so the result registers are
+    // checked only when none has landed.
+    bus_read(ADDR_STATUS, status);
+    publishes_since_fabric_reset = 0;
+    if ((status & STATUS_FRAME_DONE) == 0) begin
+      if ((status & ~STATUS_CORE_IN_RESET) != 0)
+        fail($sformatf("STATUS reads 0x%02h after hresetn", status));
+      expect_read(ADDR_FRAME_COUNT, '1, '0, "after hresetn");
+      expect_read(ADDR_HOLDOFF_COUNT, '1, '0, "after hresetn");
+      expect_read(ADDR_SKIP_COUNT, '1, '0, "after hresetn");
+      for (int i = 0; i < RESULT_WORDS; i++)
+        expect_read(ADDR_RESULTS + 12'(4 * i), '1, '0, "after hresetn");
+    end
+    commit_config(restore_frame, 0, 1);
+    fabric_reset_active = 0;
+  endtask
+
+  always begin : publish_handler
+    wait (started);
+    @(negedge hclk);
+    if (irq === 1'b1 && hresetn && !fabric_reset_active) begin
+      bus_acquire();
+      if (irq === 1'b1 && hresetn) begin
+        if (test_name == "reset_fabric" && publishes == 0 && !fabric_publish_reset_done) begin
+          fabric_publish_reset_done = 1;
+          result_outcome[0] = OPTIONAL;
+          hclk_control_point();
+          hresetn = 1'b0;
+          fabric_reset("while frame 0 is being published", landed_frame);
+        end else begin
+          handle_publish();
+        end
+      end
+      bus_release();
+    end
+  end
+
+  // CORE RESET
+  // Asserted in mid-traffic with a commit in flight. During the reset the configuration of frame 0 is
+  // committed again for the next pass and an uncommitted partial update is left in the live registers.
+  task automatic core_reset(input string why);
+    int waits;
+    int start;
+    logic [31:0] data;
+
+    bus_acquire();
+    bus_write(ADDR_CTRL, CTRL_IRQ_ENABLE | CTRL_COMMIT, waits);
+    clk_control_point();
+    rst_n = 1'b0;
+    source.hold = 1;
+    start = cycle;
+    note($sformatf("rst_n asserted %s, %0d bursts outstanding", why, memory.queue_count));
+    for (int f = 0; f < frame_total; f++) begin
+      if (result_outcome[f] == EXPECTED)
+        result_outcome[f] = LOST;
+      if (view_outcome[f] == EXPECTED)
+        view_outcome[f] = LOST;
+    end
+
+    data = '0;
+    for (int i = 0; i < 16 && (data & STATUS_CORE_IN_RESET) == 0; i++)
+      bus_read(ADDR_STATUS, data);
+    if ((data & STATUS_CORE_IN_RESET) == 0)
+      fail("STATUS CORE_IN_RESET stays clear while rst_n is asserted");
+    expect_read(ADDR_CTRL, CTRL_COMMIT, '0, "commit pending across a core reset");
+    commit_config(0, 1, 1);
+    bus_write(ADDR_CONFIG + 12'(4 * REG_REGION), PARTIAL_UPDATE, waits);
+    live_config[REG_REGION] = PARTIAL_UPDATE;
+    bus_write(ADDR_CONFIG + 12'(4 * REG_BANDS), PARTIAL_UPDATE, waits);
+    live_config[REG_BANDS] = PARTIAL_UPDATE;
+    bus_write(ADDR_CONFIG + 12'(4 * REG_RHO), PARTIAL_UPDATE, waits);
+    live_config[REG_RHO] = PARTIAL_UPDATE;
+    if (waits > RESET_COMMIT_WAIT_LIMIT)
+      fail($sformatf("configuration write waited %0d cycles while the core is in reset", waits));
+
+    while (cycle < start + CORE_RESET_CYCLES || !memory.drained())
+      @(negedge clk);
+
+    // release, with an edge beat and a bus access in the first cycle after it
+    begin_pass();
+    clk_control_point();
+    rst_n = 1'b1;
+    source.hold = 0;
+    source.skip_gap = 1;
+    views_at_epoch = sink.views_done + sink.views_aborted;
+    expect_read(ADDR_ID, '1, ID_VALUE, "first access after rst_n");
+    bus_release();
+  endtask
+
+  // SCENARIOS
+  task automatic scenario_core_reset();
+    bit fill;
+    // mid-fill: frame 0 published, its warp reading
+    while (!(result_outcome[0] == DONE && memory.queue_count > 0) && accepted_in_frame[1] == 0)
+      @(negedge clk);
+    fill = memory.queue_count > 0;
+    if (!fill)
+      fail("no tile fill was in flight while frame 0's warp ran");
+    core_reset("while frame 0's warp fills a tile");
+
+    // mid-frame: in frame 0's region
+    while (accepted_in_region[0] < 16 && accepted_in_frame[0] < frame_beats(0))
+      @(negedge clk);
+    if (accepted_in_region[0] == 0)
+      fail("the second core reset came before frame 0's region");
+    core_reset("in the region of frame 0");
+  endtask
+
+  function automatic int frame_beats(int frame);
+    return int'(frame_record(frame, 5));
+  endfunction
+
+  task automatic scenario_fabric_reset();
+    // mid-commit: the commit of frame 1's configuration
+    reset_on_commit = 1;
+  endtask
+
+  // The hold-off tail after the case. It starts in the sky rows of a frame that the line counter opened,
+  // votes that frame and closes it with a beat below the region, and at once starts a new frame whose
+  // in-region beats arrive during the clear, so they must be held off and counted.
+  task automatic holdoff_tail();
+    int frame;
+    int top;
+    int bottom;
+    int index;
+    int target;
+    frame = frame_total - 1;
+    top = region_top(frame);
+    bottom = region_bottom(frame);
+    index = beat_total;
+    add_tail_beat(index, 0, 1, top, 7);
+    for (int i = 0; i < 64; i++)
+      add_tail_beat(index, 0, 0, top + i / 32, 100 + 13 * i);
+    add_tail_beat(index, 0, 0, bottom + 1, 5);
+    add_tail_beat(index, 0, 1, top, 11);
+    for (int i = 0; i < 400; i++)
+      add_tail_beat(index, 0, 0, top + i / 200, 40 + 4 * i);
+    beat_words[index] = '1;
+    source.stop_before = beat_total;
+    beat_total = index;
+    while (!(mirror_active && mirror_by_counter && mirror_beats == 0 && mirror_row + 2 < top))
+      @(negedge clk);
+    stalls_expected = 1;
+    target = publishes + 2;
+    source.stop_before = beat_total;
+    note("hold-off tail sent");
+    while (publishes < target)
+      @(negedge clk);
+    if (region_stalls == 0)
+      fail("the hold-off tail held no beat off");
+  endtask
+
+  function automatic void add_tail_beat(inout int index, input int gap, input bit tuser, input int row,
+                                        input int column);
+    beat_words[index] = {8'hFE, 8'(gap), 6'b0, tuser, 1'b0, 4'd9, 6'd16, 11'(row), 11'(column)};
+    extra_idle[index] = 0;
+    index++;
+  endfunction
+
+  // POWER-UP
+  task automatic power_up();
+    repeat (10) @(negedge clk);
+    #0.5;
+    if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0)
+      fail($sformatf("outputs in reset: edge_tready %b, axi_arvalid %b, view_tvalid %b, irq %b", edge_tready,
+                     axi_arvalid, view_tvalid, irq));
+    case (test_name)
+      "reset_core": begin
+        hclk_control_point();
+        hresetn = 1'b1;
+      end
+      "reset_fabric": begin
+        clk_control_point();
+        rst_n = 1'b1;
+        repeat (200) @(negedge clk);
+        hclk_control_point();
+        hresetn = 1'b1;
+      end
+      default: begin
+        clk_control_point();
+        rst_n = 1'b1;
+        hresetn = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] data;
+    bus_acquire();
+    expect_read(ADDR_ID, '1, ID_VALUE, "first access after hresetn");
+    check_reset_values("after power-up");
+    check_register_access();
+    if (test_name == "reset_core") begin
+      // a commit at boot with the core still in reset completes at once
+      data = '0;
+      for (int i = 0; i < 16 && (data & STATUS_CORE_IN_RESET) == 0; i++)
+        bus_read(ADDR_STATUS, data);
+      if ((data & STATUS_CORE_IN_RESET) == 0)
+        fail("STATUS CORE_IN_RESET clear while rst_n is asserted");
+      commit_config(0, 1, 1);
+      clk_control_point();
+      rst_n = 1'b1;
+    end else begin
+      commit_config(0, 0, 1);
+    end
+    read_back_config(0);
+    bus_release();
+  endtask
+
+  // RUN
+  function automatic void configure_run();
+    longint beat_cycles;
+    longint frame_period;
+    case (test_name)
+      "sustained_warp": sink.ready_pattern = 0;
+      "frames", "multi_frame": sink.ready_pattern = 3;
+      "reset_fabric": sink.ready_pattern = 2;
+      "axi_error": begin
+        sink.ready_pattern = 1;
+        memory.arready_pattern = 1;
+      end
+      "warp_border": begin
+        sink.ready_pattern = 2;
+        memory.rvalid_pattern = 1;
+      end
+      default: sink.ready_pattern = 1;
+    endcase
+    memory.latency = int'(case_words[3]);
+    memory.slverr_low = case_words[4];
+    memory.slverr_high = case_words[5];
+    memory.decerr_low = case_words[6];
+    memory.decerr_high = case_words[7];
+
+    beat_cycles = 0;
+    for (int i = 0; i < beat_total; i++)
+      beat_cycles += source.beat_gap(i) + 1;
+    frame_period = longint'(frame_config(0, REG_LINE_PERIOD) & 32'hFFFF)
+                   * longint'(frame_config(0, REG_FRAME_LINES) & 32'h7FF);
+    watchdog_cycles = int'(20000 + 2 * beat_cycles + 2 * frame_period + 4 * view_width * view_height);
+    if (test_name == "reset_core")
+      watchdog_cycles *= 3;
+  endfunction
+
+  function automatic bit all_done();
+    if (source.beat_index < beat_total)
+      return 0;
+    for (int f = 0; f < frame_total; f++)
+      if (result_outcome[f] == EXPECTED || view_outcome[f] == EXPECTED)
+        return 0;
+    return 1;
+  endfunction
+
+  // The lane count is read from the acceptance pattern: four lanes never lower edge_tready for a ready
+  // stream, two lanes lower it in the cycle after every accepted beat.
+  function automatic int lanes_seen();
+    if (pacing_stalls == 0)
+      return 4;
+    if (pacing_stalls * 10 >= back_to_back_offers * 9)
+      return 2;
+    return 0;
+  endfunction
+
+  task automatic final_checks();
+    int lanes;
+    bit any_error;
+    for (int f = 0; f < frame_total; f++) begin
+      if (result_outcome[f] == EXPECTED)
+        fail($sformatf("frame %0d was never published", f));
+      if (view_outcome[f] == EXPECTED)
+        fail($sformatf("view of frame %0d never completed", f));
+    end
+    lanes = lanes_seen();
+    if (lanes == 0)
+      fail($sformatf("edge_tready low after %0d of %0d accepted beats that had a beat behind them", pacing_stalls,
+                     back_to_back_offers));
+    if (lanes == 2 && !case_words[9][1])
+      fail("two-lane acceptance on a case that is valid only at four lanes");
+    if (lanes == 4 && !case_words[9][0])
+      fail("four-lane acceptance on a case that is valid only at two lanes");
+    any_error = 0;
+    for (int f = 0; f < frame_total; f++)
+      any_error |= warp_error[f];
+    if (any_error != (memory.error_beats > 0))
+      fail($sformatf("the memory returned %0d error beats where the case expects %s", memory.error_beats,
+                     any_error ? "some" : "none"));
+  endtask
+
+  task automatic report_figures();
+    int frame;
+    int lanes;
+    real rate;
+    if (test_name == "sustained_warp") begin
+      frame = 0;
+      if (sink.last_pixel_cycle[frame] < 0 || warp_start_cycle[0] < 0) begin
+        fail("no complete view to measure the warp rate on");
+      end else begin
+        rate = real'(view_width * view_height) / real'(sink.last_pixel_cycle[frame] - warp_start_cycle[0] + 1);
+        $display("bench warp of frame %0d: first read address at cycle %0d, first pixel at %0d, last at %0d",
+                 frame, warp_start_cycle[0], sink.first_pixel_cycle[frame], sink.last_pixel_cycle[frame]);
+        $display("FIGURE warp_px_per_cycle %0.4f", rate);
+        $display("FIGURE warp_start_ns %0.1f", warp_start_cycle[0] * clk_period_ns);
+        $display("FIGURE warp_end_ns %0.1f", sink.last_pixel_cycle[frame] * clk_period_ns);
+      end
+    end
+    if (test_name == "sustained_vote") begin
+      rate = (offered_cycles > 0) ? real'(accepted_beats) / real'(offered_cycles) : 0.0;
+      lanes = lanes_seen();
+      $display("bench edge stream: %0d beats accepted in %0d offered cycles, %0d held right after a beat",
+               accepted_beats, offered_cycles, pacing_stalls);
+      $display("FIGURE edge_px_per_cycle %0.4f", rate);
+      $display("FIGURE theta_lanes %0d", (lanes == 0) ? 4 : lanes);
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("bench summary: %0d publishes, %0d views, %0d views abandoned, %0d read bursts (%0d tiles, %0d error beats), %0d edge beats",
+             publishes, sink.views_done, sink.views_aborted, memory.address_total, memory.tile_total,
+             memory.error_beats, source.accepted_total);
+    report_figures();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks", failures);
+    $finish;
+  endtask
+
+  task automatic wait_case_done();
+    while (!all_done() && failures < FAILURE_PRINT_LIMIT)
+      @(negedge clk);
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "sustained_warp";
+    case_directory = {"tests/cases/", case_of(test_name)};
+    void'($value$plusargs("case=%s", case_directory));
+    note($sformatf("test %s, case %s, clk %0.3f ns", test_name, case_directory, clk_period_ns));
+    if (!load_case())
+      finish_run();
+    configure_run();
+
+    power_up();
+    bring_up();
+    begin_pass();
+    started = 1;
+    source.hold = 0;
+    if (test_name == "reset_core") begin
+      scenario_core_reset();
+    end else if (test_name == "reset_fabric") begin
+      scenario_fabric_reset();
+    end
+    wait_case_done();
+    if (test_name == "frames" && failures == 0) begin
+      final_checks();
+      holdoff_tail();
+    end else begin
+      repeat (DRAIN_CYCLES) @(negedge clk);
+      final_checks();
+    end
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    wait (watchdog_cycles > 0);
+    #(real'(watchdog_cycles) * clk_period_ns);
+    fail($sformatf("watchdog after %0d cycles: %0d of %0d beats accepted, %0d publishes, %0d views", cycle,
+                   source.accepted_total, beat_total, publishes, sink.views_done));
+    for (int f = 0; f < frame_total; f++)
+      $display("  frame %0d: result %s, view %s", f, result_outcome[f].name(), view_outcome[f].name());
+    finish_run();
+  end
+
+endmodule
