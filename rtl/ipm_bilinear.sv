@@ -86,7 +86,9 @@ module ipm_bilinear #(
 
   always_ff @(posedge clk) begin
     select_border <= read_border;
-    select_pixel <= position_pixel;
+    for (int j = 0; j < 4; j++) begin
+      select_pixel[j] <= position_pixel[j];
+    end
     select_fx <= read_fx;
     select_fy <= read_fy;
   end

@@ -27,6 +27,7 @@ module ipm_peak_find (
 
   ipm_clock_gate clock_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(finder_active),
     .test_enable(scan_en),
     .gated_clk(gated_clk)

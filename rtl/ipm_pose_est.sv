@@ -150,6 +150,7 @@ module ipm_pose_est
 
   ipm_clock_gate clock_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(busy),
     .test_enable(scan_en),
     .gated_clk(gated_clk)

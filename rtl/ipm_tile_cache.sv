@@ -1,6 +1,6 @@
 // Tile cache: tag lookahead, AXI tile fills and the four interleaved banks.
 module ipm_tile_cache #(
-  parameter int LOOKAHEAD = 32,
+  parameter int LOOKAHEAD = 24,
   parameter int OUTPUT_CREDITS = 16
 ) (
   input  logic              clk,
@@ -65,6 +65,15 @@ module ipm_tile_cache #(
     logic [5:0]  fy;
   } entry_t;
 
+  // Queue counts are {wrap, index} with the index modulo the queue depth
+  function automatic logic [COUNT_BITS-1:0] next_count(input logic [COUNT_BITS-1:0] count);
+    if (count[INDEX_BITS-1:0] == INDEX_BITS'(LOOKAHEAD - 1)) begin
+      next_count = {!count[COUNT_BITS-1], INDEX_BITS'(0)};
+    end else begin
+      next_count = count + 1'b1;
+    end
+  endfunction
+
   // LATCHED CONFIGURATION
   logic [26:0] base;
   logic [10:0] stride;
@@ -94,7 +103,7 @@ module ipm_tile_cache #(
     if (!core_rst_n) begin
       write_count <= '0;
     end else if (coord_valid) begin
-      write_count <= write_count + 1'b1;
+      write_count <= next_count(write_count);
     end
   end
 
@@ -146,7 +155,7 @@ module ipm_tile_cache #(
       tag_count <= '0;
     end else if (load_check) begin
       check_valid <= 1'b1;
-      tag_count <= tag_count + 1'b1;
+      tag_count <= next_count(tag_count);
     end else if (check_done) begin
       check_valid <= 1'b0;
     end
@@ -203,7 +212,7 @@ module ipm_tile_cache #(
     if (!core_rst_n) begin
       check_count <= '0;
     end else if (check_done) begin
-      check_count <= check_count + 1'b1;
+      check_count <= next_count(check_count);
     end
   end
 
@@ -237,7 +246,7 @@ module ipm_tile_cache #(
       coord_credit <= load_issue;
       if (load_issue) begin
         issue_valid <= 1'b1;
-        issue_count <= issue_count + 1'b1;
+        issue_count <= next_count(issue_count);
       end else if (fire) begin
         issue_valid <= 1'b0;
       end
@@ -268,7 +277,9 @@ module ipm_tile_cache #(
       issue_slot[1] <= {issue_entry.yi[3], issue_x_next[8:5]};
       issue_slot[2] <= {issue_y_next[3], issue_entry.xi[8:5]};
       issue_slot[3] <= {issue_y_next[3], issue_x_next[8:5]};
-      issue_address <= bank_request_address;
+      for (int b = 0; b < 4; b++) begin
+        issue_address[b] <= bank_request_address[b];
+      end
       issue_needed <= bank_request_needed;
     end
   end
@@ -292,7 +303,7 @@ module ipm_tile_cache #(
     end else begin
       output_credits <= output_credits + CREDIT_BITS'(output_credit) - CREDIT_BITS'(fire);
       if (fire) begin
-        fire_count <= fire_count + 1'b1;
+        fire_count <= next_count(fire_count);
       end
     end
   end
@@ -437,7 +448,7 @@ module ipm_tile_cache #(
     read_fy <= access_fy;
   end
 
-  // Read registers sit at the bank pins and load every cycle: the data arrives late in the cycle
+  // Read registers load every cycle with nothing in front of them, because the data arrives late in the cycle
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       read_data[b] <= bank_read_data[b];

@@ -133,21 +133,13 @@ module ipm_vote_lane #(
   assign index = {1'b0, code} - {1'b0, source_base};
   assign index_ok = (index[6:4] == 3'b000);
 
-  // The rounding half and the rho offset enter as one bias, (1 - 2 off) << (13 + shift), so that
-  // bin = (x C + y S + bias) >>> (14 + shift) exactly. Its low 8 bits are zero and are not kept.
-  logic signed [10:0] negative_offset;
-  logic signed [23:0] source_bias;
-
-  assign negative_offset = -11'(source_offset);
-  assign source_bias = 24'(signed'({negative_offset, 1'b1})) <<< (5'd5 + 5'(source_shift));
-
   logic [BANKS_PER_LANE-1:0] stage_valid_theta_bank;
   logic                      stage_valid_theta;
   logic signed [11:0]        theta_x;
   logic signed [11:0]        theta_y;
   logic signed [15:0]        theta_cos;
   logic [14:0]               theta_sin;
-  logic signed [23:0]        theta_bias;
+  logic signed [10:0]        theta_negative_offset;
   logic [2:0]                theta_shift;
   logic [2:0]                theta_word_high;
   logic [3:0]                theta_weight;
@@ -169,21 +161,21 @@ module ipm_vote_lane #(
     theta_y <= source_y;
     theta_cos <= ipm_pkg::cos_q14(code);
     theta_sin <= 15'(ipm_pkg::sin_q14(code));
-    theta_bias <= source_bias;
+    theta_negative_offset <= -11'(source_offset);
     theta_shift <= source_shift;
     theta_word_high <= {source_band, index[3:2]};
     theta_weight <= source_weight;
   end
 
   // PRODUCTS
-  // The table values are split at bit 8 and the partial products are added in the next stage, which
-  // keeps each stage to about half a multiply. The bias rides with the shorter sine product.
+  // The table values are split at bit 8 so that each partial product is a 12 x 8 multiply.
   logic [BANKS_PER_LANE-1:0] stage_valid_products_bank;
   logic                      stage_valid_products;
   logic signed [19:0]        product_x_high;
   logic signed [20:0]        product_x_low;
-  logic signed [23:0]        product_y_high;
+  logic signed [19:0]        product_y_high;
   logic signed [20:0]        product_y_low;
+  logic signed [10:0]        products_negative_offset;
   logic [2:0]                products_shift;
   logic [2:0]                products_word_high;
   logic [3:0]                products_weight;
@@ -201,42 +193,89 @@ module ipm_vote_lane #(
   always_ff @(posedge gated_clk) begin
     product_x_high <= theta_x * signed'(theta_cos[15:8]);
     product_x_low <= theta_x * signed'({1'b0, theta_cos[7:0]});
-    product_y_high <= theta_y * signed'({1'b0, theta_sin[14:8]}) + theta_bias;
+    product_y_high <= theta_y * signed'({1'b0, theta_sin[14:8]});
     product_y_low <= theta_y * signed'({1'b0, theta_sin[7:0]});
+    products_negative_offset <= theta_negative_offset;
     products_shift <= theta_shift;
     products_word_high <= theta_word_high;
     products_weight <= theta_weight;
   end
 
-  // SUM AND BIN
-  // The bin is sum[19 + shift : 14 + shift]; it is in range when the sum is not negative and no bit from
-  // 20 + shift upwards is set.
-  logic signed [31:0] sum;
-  logic [5:0]         bin;
-  logic               bin_ok;
+  // SUM
+  // The rounding half and the rho offset enter as one bias, (1 - 2 off) << (13 + shift), so that
+  // bin = (x C + y S + bias) >>> (14 + shift) exactly. The five terms are reduced in carry-save form,
+  // the shifted bias last, so that only one carry-propagate adder remains.
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] sum_bits;
+    logic [31:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a & b) | (a & c) | (b & c);
+    return {carry_bits[30:0], 1'b0, sum_bits};
+  endfunction
 
-  assign sum = ((32'(product_x_high) + 32'(product_y_high)) <<< 8) + 32'(product_x_low) + 32'(product_y_low);
-  assign bin = 6'(sum[26:14] >> products_shift);
-  assign bin_ok = (sum[31:28] == 4'b0000) && ((sum[27:20] >> products_shift) == 8'b0);
+  logic signed [31:0] bias;
+  logic [63:0]        reduce_first;
+  logic [63:0]        reduce_second;
+  logic [63:0]        reduce_third;
+  logic [31:0]        total;
+
+  assign bias = 32'(signed'({products_negative_offset, 1'b1})) <<< (5'd13 + 5'(products_shift));
+  assign reduce_first = carry_save(32'(product_x_high) <<< 8, 32'(product_y_high) <<< 8, 32'(product_x_low));
+  assign reduce_second = carry_save(reduce_first[63:32], reduce_first[31:0], 32'(product_y_low));
+  assign reduce_third = carry_save(reduce_second[63:32], reduce_second[31:0], bias);
+  assign total = reduce_third[63:32] + reduce_third[31:0];
+
+  logic [BANKS_PER_LANE-1:0] stage_valid_sum_bank;
+  logic                      stage_valid_sum;
+  logic [17:0]               sum;              // total[31:14], the lower bits only carry
+  logic [2:0]                sum_shift;
+  logic [2:0]                sum_word_high;
+  logic [3:0]                sum_weight;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid_sum_bank <= '0;
+    end else begin
+      stage_valid_sum_bank <= stage_valid_products_bank;
+    end
+  end
+
+  assign stage_valid_sum = |stage_valid_sum_bank;
+
+  always_ff @(posedge gated_clk) begin
+    sum <= total[31:14];
+    sum_shift <= products_shift;
+    sum_word_high <= products_word_high;
+    sum_weight <= products_weight;
+  end
+
+  // BIN
+  // The bin is total[19 + shift : 14 + shift]; it is in range when the total is not negative and no bit
+  // from 20 + shift upwards is set.
+  logic [5:0] bin;
+  logic       bin_ok;
+
+  assign bin = 6'(sum[12:0] >> sum_shift);
+  assign bin_ok = (sum[17:14] == 4'b0000) && ((sum[13:6] >> sum_shift) == 8'b0);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       vote_valid <= '0;
     end else if (bin_ok) begin
-      vote_valid <= stage_valid_products_bank;
+      vote_valid <= stage_valid_sum_bank;
     end else begin
       vote_valid <= '0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    vote_addr <= {products_word_high, bin[5:1]};
+    vote_addr <= {sum_word_high, bin[5:1]};
     vote_half <= bin[0];
-    vote_weight <= products_weight;
+    vote_weight <= sum_weight;
   end
 
   // ACTIVITY
-  assign busy = (|vote_valid) | stage_valid_products | stage_valid_theta | second_pending;
+  assign busy = (|vote_valid) | stage_valid_sum | stage_valid_products | stage_valid_theta | second_pending;
   assign lane_active = pix_valid | busy;
 
 endmodule

@@ -1,6 +1,6 @@
 // Warp coordinates: projective source position of each view pixel.
 module ipm_warp_coord #(
-  parameter int CREDITS = 32
+  parameter int CREDITS = 24
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,6 +24,7 @@ module ipm_warp_coord #(
   localparam logic [17:0] X_LIMIT = 18'(1919 * 64);
   localparam logic [17:0] Y_LIMIT = 18'(1079 * 64);
 
+  // ARITHMETIC
   // Trial subtractions are written as borrow ripples: 27 bits fit the cycle, and a prefix
   // adder would double the size of each divider stage
   function automatic logic [26:0] ripple_subtract(input logic [26:0] minuend, input logic [26:0] subtrahend);
@@ -39,11 +40,13 @@ module ipm_warp_coord #(
   // carries an inverted sign bit in place of its sign extension; the offset row holds the rest.
   localparam logic [45:0] BOOTH_OFFSET = 46'h1555_5600_0000;
 
-  function automatic logic [12:0][45:0] booth_rows(input logic [21:0] multiplier, input logic [23:0] multiplicand);
+  // Rows are kept as flat vectors of 46-bit fields, row k at bits [46k +: 46]
+  function automatic logic [13*46-1:0] booth_rows(input logic [21:0] multiplier, input logic [23:0] multiplicand);
     logic [24:0] bits;
-    logic [23:0] negative;
+    logic [45:0] negative;
     bits = {2'b00, multiplier, 1'b0};
     negative = '0;
+    booth_rows = '0;
     for (int k = 0; k < 12; k++) begin
       logic [2:0]  group;
       logic        one;
@@ -57,36 +60,37 @@ module ipm_warp_coord #(
       minus = group[2] && !(group[1] && group[0]);
       magnitude = one ? {1'b0, multiplicand} : (two ? {multiplicand, 1'b0} : 25'd0);
       partial = minus ? ~magnitude : magnitude;
-      booth_rows[k] = 46'({!minus, partial}) << (2 * k);
+      booth_rows[46 * k +: 46] = 46'({!minus, partial}) << (2 * k);
       negative[2 * k] = minus;
     end
-    booth_rows[12] = 46'(negative) | BOOTH_OFFSET;
+    booth_rows[46 * 12 +: 46] = negative | BOOTH_OFFSET;
   endfunction
 
-  function automatic logic [1:0][45:0] carry_save(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
-    carry_save[0] = a ^ b ^ c;
-    carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  function automatic logic [2*46-1:0] carry_save(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+    logic [45:0] carry;
+    carry = (a & b) | (a & c) | (b & c);
+    carry_save = {carry[44:0], 1'b0, a ^ b ^ c};
   endfunction
 
   // Wallace reduction 13 -> 9 -> 6 -> 4 -> 3 -> 2
-  function automatic logic [1:0][45:0] reduce_rows(input logic [12:0][45:0] rows);
-    logic [8:0][45:0] level1;
-    logic [5:0][45:0] level2;
-    logic [3:0][45:0] level3;
-    logic [2:0][45:0] level4;
+  function automatic logic [2*46-1:0] reduce_rows(input logic [13*46-1:0] rows);
+    logic [9*46-1:0] level1;
+    logic [6*46-1:0] level2;
+    logic [4*46-1:0] level3;
+    logic [3*46-1:0] level4;
     for (int g = 0; g < 4; g++) begin
-      level1[2 * g +: 2] = carry_save(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+      level1[92 * g +: 92] = carry_save(rows[138 * g +: 46], rows[138 * g + 46 +: 46], rows[138 * g + 92 +: 46]);
     end
-    level1[8] = rows[12];
+    level1[8 * 46 +: 46] = rows[12 * 46 +: 46];
     for (int g = 0; g < 3; g++) begin
-      level2[2 * g +: 2] = carry_save(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+      level2[92 * g +: 92] = carry_save(level1[138 * g +: 46], level1[138 * g + 46 +: 46], level1[138 * g + 92 +: 46]);
     end
     for (int g = 0; g < 2; g++) begin
-      level3[2 * g +: 2] = carry_save(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+      level3[92 * g +: 92] = carry_save(level2[138 * g +: 46], level2[138 * g + 46 +: 46], level2[138 * g + 92 +: 46]);
     end
-    level4[1:0] = carry_save(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    reduce_rows = carry_save(level4[0], level4[1], level4[2]);
+    level4[0 +: 92] = carry_save(level3[0 +: 46], level3[46 +: 46], level3[92 +: 46]);
+    level4[92 +: 46] = level3[138 +: 46];
+    reduce_rows = carry_save(level4[0 +: 46], level4[46 +: 46], level4[92 +: 46]);
   endfunction
 
   // LATCHED HOMOGRAPHY AND VIEW SIZE
@@ -156,31 +160,32 @@ module ipm_warp_coord #(
   end
 
   // W GENERATOR
-  logic signed [35:0] w_row_start;
+  // Each generator holds the current value and the start of the next row, so no operand mux
+  // sits in front of its adders
+  logic signed [35:0] w_next_row;
   logic signed [35:0] w_value;
-  logic signed [35:0] w_next;
-
-  assign w_next = (at_row_end ? w_row_start : w_value) + (at_row_end ? 36'(row_step_w) : 36'(column_step_w));
 
   always_ff @(posedge clk) begin
     if (start) begin
-      w_row_start <= 36'(signed'(homography[8]));
       w_value <= 36'(signed'(homography[8]));
+      w_next_row <= 36'(signed'(homography[8])) + 36'(signed'(homography[7]));
     end else if (issue) begin
-      w_value <= w_next;
       if (at_row_end) begin
-        w_row_start <= w_next;
+        w_value <= w_next_row;
+        w_next_row <= w_next_row + 36'(row_step_w);
+      end else begin
+        w_value <= w_value + 36'(column_step_w);
       end
     end
   end
 
   // LEADING ONE OF W
-  logic       s1_valid;
-  logic       s1_border;
-  logic       s1_row_end;
+  logic        s1_valid;
+  logic        s1_border;
+  logic        s1_row_end;
   logic [34:0] s1_w;
-  logic [5:0] s1_exponent;
-  logic [5:0] w_exponent;
+  logic [5:0]  s1_exponent;
+  logic [5:0]  w_exponent;
 
   always_comb begin
     w_exponent = '0;
@@ -311,21 +316,9 @@ module ipm_warp_coord #(
     assign minus_two = ripple_subtract(shifted, {2'b00, in_divisor, 1'b0});
     assign minus_three = ripple_subtract(shifted, 27'(in_divisor3));
 
-    always_comb begin
-      if (!minus_three[26]) begin
-        digit = 2'd3;
-        remainder = minus_three[23:0];
-      end else if (!minus_two[26]) begin
-        digit = 2'd2;
-        remainder = minus_two[23:0];
-      end else if (!minus_one[26]) begin
-        digit = 2'd1;
-        remainder = minus_one[23:0];
-      end else begin
-        digit = 2'd0;
-        remainder = shifted[23:0];
-      end
-    end
+    assign digit = !minus_three[26] ? 2'd3 : (!minus_two[26] ? 2'd2 : (!minus_one[26] ? 2'd1 : 2'd0));
+    assign remainder = !minus_three[26] ? minus_three[23:0]
+                     : (!minus_two[26] ? minus_two[23:0] : (!minus_one[26] ? minus_one[23:0] : shifted[23:0]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -352,30 +345,29 @@ module ipm_warp_coord #(
 
   logic               xy_step;
   logic               xy_row_end;
-  logic signed [35:0] x_row_start;
+  logic signed [35:0] x_next_row;
   logic signed [35:0] x_value;
-  logic signed [35:0] y_row_start;
+  logic signed [35:0] y_next_row;
   logic signed [35:0] y_value;
-  logic signed [35:0] x_next;
-  logic signed [35:0] y_next;
 
   assign xy_step = divide_valid[LAST];
   assign xy_row_end = divide_row_end[LAST];
-  assign x_next = (xy_row_end ? x_row_start : x_value) + (xy_row_end ? 36'(row_step_x) : 36'(column_step_x));
-  assign y_next = (xy_row_end ? y_row_start : y_value) + (xy_row_end ? 36'(row_step_y) : 36'(column_step_y));
 
   always_ff @(posedge clk) begin
     if (start) begin
-      x_row_start <= 36'(signed'(homography[2]));
       x_value <= 36'(signed'(homography[2]));
-      y_row_start <= 36'(signed'(homography[5]));
+      x_next_row <= 36'(signed'(homography[2])) + 36'(signed'(homography[1]));
       y_value <= 36'(signed'(homography[5]));
+      y_next_row <= 36'(signed'(homography[5])) + 36'(signed'(homography[4]));
     end else if (xy_step) begin
-      x_value <= x_next;
-      y_value <= y_next;
       if (xy_row_end) begin
-        x_row_start <= x_next;
-        y_row_start <= y_next;
+        x_value <= x_next_row;
+        x_next_row <= x_next_row + 36'(row_step_x);
+        y_value <= y_next_row;
+        y_next_row <= y_next_row + 36'(row_step_y);
+      end else begin
+        x_value <= x_value + 36'(column_step_x);
+        y_value <= y_value + 36'(column_step_y);
       end
     end
   end
@@ -395,65 +387,65 @@ module ipm_warp_coord #(
   assign y_outside = |y_shifted[50:22];
   assign last_trial = {divide_partial[LAST], 1'b0} - 25'(divide_divisor[LAST]);
 
-  logic        s15_valid;
-  logic        s15_border;
-  logic [23:0] s15_reciprocal;
-  logic [21:0] s15_x;
-  logic [21:0] s15_y;
+  logic        multiply_valid;
+  logic        multiply_border;
+  logic [23:0] multiply_reciprocal;
+  logic [21:0] multiply_x;
+  logic [21:0] multiply_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s15_valid <= 1'b0;
+      multiply_valid <= 1'b0;
     end else begin
-      s15_valid <= divide_valid[LAST];
+      multiply_valid <= divide_valid[LAST];
     end
   end
 
   always_ff @(posedge clk) begin
-    s15_border <= divide_border[LAST] || x_outside || y_outside;
-    s15_reciprocal <= {1'b1, divide_quotient[LAST], !last_trial[24]};
-    s15_x <= x_shifted[21:0];
-    s15_y <= y_shifted[21:0];
+    multiply_border <= divide_border[LAST] || x_outside || y_outside;
+    multiply_reciprocal <= {1'b1, divide_quotient[LAST], !last_trial[24]};
+    multiply_x <= x_shifted[21:0];
+    multiply_y <= y_shifted[21:0];
   end
 
   // PRODUCT ROWS
   // Radix-4 Booth rows of the shifted coordinate times r, reduced to carry-save form. Only the
   // carry out of the low 28 bits is kept, since x_q6 is bits [45:28] of the product.
-  logic [1:0][45:0] x_rows;
-  logic [1:0][45:0] y_rows;
-  logic [28:0]      x_low;
-  logic [28:0]      y_low;
+  logic [91:0] x_rows;
+  logic [91:0] y_rows;
+  logic [28:0] x_low;
+  logic [28:0] y_low;
 
-  assign x_rows = reduce_rows(booth_rows(s15_x, s15_reciprocal));
-  assign y_rows = reduce_rows(booth_rows(s15_y, s15_reciprocal));
-  assign x_low = {1'b0, x_rows[0][27:0]} + {1'b0, x_rows[1][27:0]};
-  assign y_low = {1'b0, y_rows[0][27:0]} + {1'b0, y_rows[1][27:0]};
+  assign x_rows = reduce_rows(booth_rows(multiply_x, multiply_reciprocal));
+  assign y_rows = reduce_rows(booth_rows(multiply_y, multiply_reciprocal));
+  assign x_low = {1'b0, x_rows[27:0]} + {1'b0, x_rows[73:46]};
+  assign y_low = {1'b0, y_rows[27:0]} + {1'b0, y_rows[73:46]};
 
-  logic        s16_valid;
-  logic        s16_border;
-  logic [17:0] s16_x_sum;
-  logic [17:0] s16_x_carry;
-  logic        s16_x_low_carry;
-  logic [17:0] s16_y_sum;
-  logic [17:0] s16_y_carry;
-  logic        s16_y_low_carry;
+  logic        product_valid;
+  logic        product_border;
+  logic [17:0] product_x_sum;
+  logic [17:0] product_x_carry;
+  logic        product_x_low_carry;
+  logic [17:0] product_y_sum;
+  logic [17:0] product_y_carry;
+  logic        product_y_low_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s16_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
-      s16_valid <= s15_valid;
+      product_valid <= multiply_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s16_border <= s15_border;
-    s16_x_sum <= x_rows[0][45:28];
-    s16_x_carry <= x_rows[1][45:28];
-    s16_x_low_carry <= x_low[28];
-    s16_y_sum <= y_rows[0][45:28];
-    s16_y_carry <= y_rows[1][45:28];
-    s16_y_low_carry <= y_low[28];
+    product_border <= multiply_border;
+    product_x_sum <= x_rows[45:28];
+    product_x_carry <= x_rows[91:74];
+    product_x_low_carry <= x_low[28];
+    product_y_sum <= y_rows[45:28];
+    product_y_carry <= y_rows[91:74];
+    product_y_low_carry <= y_low[28];
   end
 
   // PRODUCT SUM AND FRAME BORDER
@@ -461,20 +453,20 @@ module ipm_warp_coord #(
   logic [17:0] y_q6;
   logic        outside;
 
-  assign x_q6 = s16_x_sum + s16_x_carry + 18'(s16_x_low_carry);
-  assign y_q6 = s16_y_sum + s16_y_carry + 18'(s16_y_low_carry);
+  assign x_q6 = product_x_sum + product_x_carry + 18'(product_x_low_carry);
+  assign y_q6 = product_y_sum + product_y_carry + 18'(product_y_low_carry);
   assign outside = (x_q6 >= X_LIMIT) || (y_q6 >= Y_LIMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coord_valid <= 1'b0;
     end else begin
-      coord_valid <= s16_valid;
+      coord_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    coord_border <= s16_border || outside;
+    coord_border <= product_border || outside;
     coord_xi <= x_q6[16:6];
     coord_yi <= y_q6[16:6];
     coord_fx <= x_q6[5:0];

@@ -39,7 +39,7 @@ module ipm_warp_engine (
   input  logic             view_tready
 );
 
-  localparam int LOOKAHEAD = 32;
+  localparam int LOOKAHEAD = 24;
   localparam int OUTPUT_DEPTH = 16;
 
   // CLOCK GATE
@@ -50,6 +50,7 @@ module ipm_warp_engine (
 
   ipm_clock_gate clock_gate (
     .clk(clk),
+    .rst_n(core_rst_n && axi_rst_n),
     .enable(warp_start || warp_busy || fill_active),
     .test_enable(scan_en),
     .gated_clk(gated_clk)

@@ -19,8 +19,15 @@ module hakea_ipm_tb;
   real clk_period_ns = 7.30;
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  // Both resets fall just after time 0, so that flops behind a stopped clock gate see a reset edge
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
   int cycle = 0;
   int hclk_cycle = 0;
 
