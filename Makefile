@@ -4,22 +4,36 @@ PYTHON ?= python3
 
 FLOW_BUILD = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/base
-FLOORPLAN_DATA = $(FLOW_BUILD)/floorplan/floorplan.mk $(FLOW_BUILD)/floorplan/floorplan.tcl
+FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/hakea_ipm/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+SIGNOFF = signoff run signoff/hakea_ipm.toml
 
-.PHONY: floorplan place check-place ci-flow clean-flow
+.PHONY: ci ci-function ci-flow synth floorplan place check-place model cases check-model clean-flow
 
-# FLOORPLAN DATA
-$(FLOORPLAN_DATA) &: flow/floorplan.py
-	$(PYTHON) flow/floorplan.py --out $(FLOW_BUILD)/floorplan
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) -j2 ci-function ci-flow
 
-# FLOW THROUGH GLOBAL PLACEMENT
-floorplan: $(FLOORPLAN_DATA)
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function -j 4
+
+ci-flow: place
+	$(MAKE) check-place
+
+# SYNTHESIS
+# The flow reads the outline at every step, so the first cut stands in until synthesis has sized it.
+synth:
+	test -f $(FLOW_BUILD)/floorplan/floorplan.mk || $(PYTHON) flow/floorplan.py --out $(FLOW_BUILD)/floorplan
+	$(ORFS) synth
+
+# FLOORPLAN AND PLACEMENT
+floorplan: synth
+	$(PYTHON) flow/floorplan.py --out $(FLOW_BUILD)/floorplan --synth-stat $(FLOW_REPORTS)/synth_stat.txt
 	$(ORFS) floorplan
 
-place: $(FLOORPLAN_DATA)
-	$(ORFS) 3_3_place_gp
+place: floorplan
+	$(ORFS) place
 
 # PLACEMENT CHECKS
 # Constraints in both modes, macros and supplies on the placed database, then the
@@ -27,16 +41,23 @@ place: $(FLOORPLAN_DATA)
 # failure fails the target.
 check-place:
 	@status=0; \
-	rm -f $(FLOW_BUILD)/check/3_3_place_gp.def; \
+	rm -f $(FLOW_BUILD)/check/3_place.def; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place \
-	  IPM_CHECK_DEF=$(FLOW_BUILD)/check/3_3_place_gp.def || status=1; \
-	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/check/3_3_place_gp.def || status=1; \
-	signoff run signoff/hakea_ipm.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) \
-	  --out build/signoff/hakea_ipm.early || status=1; \
+	  IPM_CHECK_DEF=$(FLOW_BUILD)/check/3_place.def || status=1; \
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/check/3_place.def || status=1; \
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/hakea_ipm.early || status=1; \
 	exit $$status
-
-ci-flow: place
-	$(MAKE) check-place
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# REFERENCE MODEL
+# The Murphi runs need the Debian package rumur and take a few minutes, so they stay out of CI.
+model:
+	$(MAKE) -C model/murphi
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-model:
+	$(PYTHON) model/check_model.py

@@ -201,7 +201,8 @@ Edge stream
 A beat is accepted on a rising ``clk`` edge with ``edge_tvalid`` and ``edge_tready`` high. ``edge_tready``
 is low while ``rst_n`` is asserted, until the accumulator clear and the first configuration transfer after
 reset have finished, and while an in-region beat of a new frame waits for the previous frame's clear. With
-two lanes it is also low on every other cycle after an accepted beat. Beats before the first ``edge_tuser``
+two lanes it is also low in the cycle after each accepted beat that votes, so voting beats are taken at
+most every second cycle, while beats outside the region are taken at full rate. Beats before the first ``edge_tuser``
 after reset are accepted and dropped.
 
 Frame memory

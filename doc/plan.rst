@@ -203,20 +203,22 @@ Vote pipeline
    * - E2
      - theta code of the lane, table lookup
    * - E3
-     - products x C and y S
+     - four partial products of 12 x 8 bits (each table value split at bit 8)
    * - E4
-     - sum, half-bin rounding, range check, word address registered; drives bank port A
+     - carry-save sum of the partial products and the rounding constant
    * - E5
-     - bank samples the read address
+     - rho shift, range check, word address registered; drives bank port A
    * - E6
-     - read data registered at the bank pins
+     - bank samples the read address
    * - E7
-     - word compare, bypass select, saturating add, write data registered
+     - read data registered at the bank pins
    * - E8
+     - word compare, bypass select, saturating add, write data registered
+   * - E9
      - port B writes the word
 
-A pixel on the port reaches its bins at E8, inside the limit of 10 cycles. The read at E5 misses the writes
-of the three votes before it on that bank, which land at E6, E7 and on the same edge as the read. The bypass
+A pixel on the port reaches its bins at E9, inside the limit of 10 cycles. The read at E6 misses the writes
+of the three votes before it on that bank, which land at E7, E8 and on the same edge as the read. The bypass
 compares the word address against those three pending writes, newest first, and takes the pending word in
 place of the read data. The compares are made a cycle early and registered, because the addresses are known
 one stage ahead. Port A's read enable is dropped when the same word is written on the same edge, so the macro
@@ -246,7 +248,7 @@ When the counter's wrap has opened a frame and no beat has been accepted in it y
 re-aligns the counter and does not close that frame. The close starts the end-of-frame work, which runs in
 the rows below the region and in vertical blanking:
 
-1. Drain the vote pipeline (at most 8 cycles).
+1. Drain the vote pipeline (at most 9 cycles).
 2. Scan all four banks in parallel (256 reads), clearing each word behind the read. The peak finder sees
    8 bins a cycle.
 3. Intersect the two lines into the vanishing point, or decide that the frame has no measurement.

@@ -92,13 +92,24 @@ def flow_setting(name):
     return match.group(1) if match else None
 
 
+def die_size(path):
+    text = path.read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    match = re.search(r"^DIEAREA ([^;]*);", text, re.MULTILINE)
+    if not match:
+        sys.exit(f"check_floorplan: no DIEAREA in {path}")
+    numbers = [float(value) / units for value in re.findall(r"-?\d+", match.group(1))]
+    return max(numbers[0::2]), max(numbers[1::2])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
-    plan = floorplan.build()
     components, pins, special_layers, rows, blockages = read_def(args.def_file)
+    die_width, die_height = die_size(args.def_file)
+    plan = floorplan.build(die_width, die_height)
     sizes = lef_sizes([PLATFORM / "lef/sg13g2_stdcell.lef"] + [SRAM_DIR / "lef" / f"{name}.lef" for name in
                                                               (floorplan.CACHE_MACRO, floorplan.ACCUMULATOR_MACRO)])
     flops = liberty_flops(PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
@@ -155,7 +166,7 @@ def main():
             failures.append(f"row at ({box[0]}, {box[1]}) leaves the notched core")
         if any(floorplan.overlap(box, halo) for halo in halo_boxes):
             failures.append(f"row at ({box[0]}, {box[1]}) enters a macro halo")
-    notch_box = (plan["notch"][0], plan["notch"][1], floorplan.DIE_WIDTH, floorplan.DIE_HEIGHT)
+    notch_box = (plan["notch"][0], plan["notch"][1], plan["width"], plan["height"])
     for layer in layers_between(flow_setting("MIN_ROUTING_LAYER"), flow_setting("MAX_ROUTING_LAYER")):
         if not any(name == layer and floorplan.inside(notch_box, [box]) for name, *box in blockages):
             failures.append(f"no routing blockage over the notch on {layer}")

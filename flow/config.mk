@@ -52,6 +52,7 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/post_resize.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too.

@@ -7,10 +7,18 @@ import re
 import sys
 
 # OUTLINE
-DIE_WIDTH = 2400.0
-DIE_HEIGHT = 1400.0
+# The first cut is the smallest outline. Until RTL freeze the outline grows with the synthesized cell
+# area, at the plan's aspect ratio, so that cells and macros fill 53% of the notched core.
+FIRST_WIDTH = 2400.0
+FIRST_HEIGHT = 1400.0
 NOTCH_WIDTH_SHARE = 0.35
 NOTCH_HEIGHT_SHARE = 0.40
+OUTLINE_STEP = 20.0
+UTILIZATION = 0.53
+
+# Scan flops and repair buffers grow the synthesized cell area by 9% up to detailed placement
+# (1.052 to 1.146 mm2 on the first sized run), and the outline is judged there.
+CELL_GROWTH = 1.09
 
 # KIT GRID
 SITE_WIDTH = 0.48
@@ -52,16 +60,16 @@ def grow(box, amount):
     return (box[0] - amount, box[1] - amount, box[2] + amount, box[3] + amount)
 
 
-def build():
-    notch_x = DIE_WIDTH * (1.0 - NOTCH_WIDTH_SHARE)
-    notch_y = DIE_HEIGHT * (1.0 - NOTCH_HEIGHT_SHARE)
-    die = [(0.0, 0.0), (DIE_WIDTH, 0.0), (DIE_WIDTH, notch_y), (notch_x, notch_y), (notch_x, DIE_HEIGHT), (0.0, DIE_HEIGHT)]
+def build(die_width=FIRST_WIDTH, die_height=FIRST_HEIGHT):
+    notch_x = die_width * (1.0 - NOTCH_WIDTH_SHARE)
+    notch_y = die_height * (1.0 - NOTCH_HEIGHT_SHARE)
+    die = [(0.0, 0.0), (die_width, 0.0), (die_width, notch_y), (notch_x, notch_y), (notch_x, die_height), (0.0, die_height)]
 
     # CORE
     core_x0 = snap(CORE_MARGIN, 0.0, SITE_WIDTH, "up")
     core_y0 = snap(CORE_MARGIN, 0.0, ROW_HEIGHT, "up")
-    core_x1 = snap(DIE_WIDTH - CORE_MARGIN, core_x0, SITE_WIDTH, "down")
-    core_y1 = snap(DIE_HEIGHT - CORE_MARGIN, core_y0, ROW_HEIGHT, "down")
+    core_x1 = snap(die_width - CORE_MARGIN, core_x0, SITE_WIDTH, "down")
+    core_y1 = snap(die_height - CORE_MARGIN, core_y0, ROW_HEIGHT, "down")
     core_notch_x = snap(notch_x - CORE_MARGIN, core_x0, SITE_WIDTH, "down")
     core_notch_y = snap(notch_y - CORE_MARGIN, core_y0, ROW_HEIGHT, "down")
     core = [(core_x0, core_y0), (core_x1, core_y0), (core_x1, core_notch_y), (core_notch_x, core_notch_y),
@@ -76,10 +84,10 @@ def build():
     # north, the upper row keeps them south. The gap between the lower cache banks takes the south pins.
     cache_width, cache_height = macro_size(CACHE_MACRO)
     accumulator_width, accumulator_height = macro_size(ACCUMULATOR_MACRO)
-    cache_columns = [MACRO_MARGIN, DIE_WIDTH / 2]
+    cache_columns = [MACRO_MARGIN, die_width / 2]
     cache_rows = [(MACRO_MARGIN, "MX"), (notch_y / 2, "R0")]
     accumulator_columns = [MACRO_MARGIN, notch_x / 2]
-    accumulator_rows = [(notch_y + MACRO_MARGIN, "MX"), (DIE_HEIGHT - MACRO_MARGIN - accumulator_height, "R0")]
+    accumulator_rows = [(notch_y + MACRO_MARGIN, "MX"), (die_height - MACRO_MARGIN - accumulator_height, "R0")]
 
     slots = []
     for role, master, width, height, columns, rows in (
@@ -110,13 +118,35 @@ def build():
     zones = {
         "south": {"layer": "Metal2", "line": 0.0, "from": south[0], "to": south[1]},
         "west": {"layer": "Metal3", "line": 0.0, "from": west[0], "to": west[1]},
-        "notch_west": {"layer": "Metal3", "line": notch_x, "from": DIE_HEIGHT - MACRO_MARGIN, "to": notch_y},
-        "notch_south": {"layer": "Metal2", "line": notch_y, "from": notch_x, "to": DIE_WIDTH - MACRO_MARGIN},
+        "notch_west": {"layer": "Metal3", "line": notch_x, "from": die_height - MACRO_MARGIN, "to": notch_y},
+        "notch_south": {"layer": "Metal2", "line": notch_y, "from": notch_x, "to": die_width - MACRO_MARGIN},
     }
 
     macro_area = sum((slot["box"][2] - slot["box"][0]) * (slot["box"][3] - slot["box"][1]) for slot in slots)
     return {"die": die, "core": core, "core_area": core_area, "notch": (notch_x, notch_y), "slots": slots,
-            "zones": zones, "macro_area": macro_area}
+            "zones": zones, "macro_area": macro_area, "width": die_width, "height": die_height}
+
+
+def synthesized_cell_area(stat):
+    """Standard-cell area of the synthesized top, macros taken out."""
+    text = stat.read_text()
+    match = re.search(r"Chip area for top module '\\?hakea_ipm':\s+([\d.]+)", text)
+    if not match:
+        sys.exit(f"floorplan: no top-level area in {stat}")
+    macro_area = sum(width * height * 4 for width, height in (macro_size(CACHE_MACRO), macro_size(ACCUMULATOR_MACRO)))
+    return float(match.group(1)) - macro_area
+
+
+def outline(cell_area):
+    """Smallest outline on the step grid, at the first cut's aspect ratio, that holds the cells at the target."""
+    scale = 1.0
+    while True:
+        width = math.ceil(FIRST_WIDTH * scale / OUTLINE_STEP) * OUTLINE_STEP
+        height = math.ceil(FIRST_HEIGHT * scale / OUTLINE_STEP) * OUTLINE_STEP
+        plan = build(width, height)
+        if (cell_area * CELL_GROWTH + plan["macro_area"]) / plan["core_area"] <= UTILIZATION:
+            return plan
+        scale += 0.005
 
 
 def tcl_points(points):
@@ -151,8 +181,14 @@ def write(plan, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--synth-stat", type=pathlib.Path, help="synthesis statistics; without it the first cut")
     args = parser.parse_args()
-    plan = build()
+    if args.synth_stat:
+        cell_area = synthesized_cell_area(args.synth_stat)
+        plan = outline(cell_area)
+        print(f"synthesized cells {cell_area / 1e6:.3f} mm2, outline {plan['width']:g} x {plan['height']:g} um")
+    else:
+        plan = build()
     write(plan, args.out)
     for slot in plan["slots"]:
         print(f"{slot['role']:12} bank {slot['bank']}  ({slot['x']:8.2f}, {slot['y']:8.2f})  {slot['orientation']}")

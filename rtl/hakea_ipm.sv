@@ -2,7 +2,7 @@
 module hakea_ipm
   import ipm_pkg::*;
 #(
-  parameter int THETA_LANES = 4,
+  parameter int THETA_LANES = 2,
   parameter int SCAN_CHAINS = 10
 ) (
   input  logic                   clk,
@@ -205,6 +205,7 @@ module hakea_ipm
   ipm_frame_ctrl frame_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .fab_rst_n(fab_rst_n),
     .cfg_req(cfg_req),
     .cfg_committed(cfg_committed),
@@ -371,6 +372,7 @@ module hakea_ipm
   ipm_ahb_regs ahb_regs (
     .hclk(hclk),
     .rst_n(fab_rst_n),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

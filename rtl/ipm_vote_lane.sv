@@ -28,6 +28,7 @@ module ipm_vote_lane #(
 
   ipm_clock_gate clock_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(lane_active),
     .test_enable(scan_en),
     .gated_clk(gated_clk)

@@ -58,6 +58,10 @@ set_input_delay {*}$fabric_clock -max 2.6 [get_ports hresetn]
 set_input_delay {*}$fabric_clock -min 0.1 [get_ports hresetn]
 
 # TEST
+# Test mode is static in functional operation, so the resets come through their synchronizers.
+# The scan enable stays free here, so that the flow repairs the shift paths too.
+set_case_analysis 0 [get_ports test_mode]
+
 # The test ports reach registers of both clocks, so each is timed against both.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]

@@ -18,17 +18,22 @@ proc ::sta::sta_warn {id message} {
 }
 
 # DESIGN
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+load_design 3_place.odb 2_floorplan.sdc
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # CONSTRAINTS
 # Each mode's SDC is read afresh into the placed design, which is timed with ideal clocks.
-foreach sdc [list $::env(IPM_SDC) [file join [file dirname $::env(IPM_SDC)] shift.sdc]] {
-  set ::unmatched 0
-  read_sdc $sdc
-  if {$::unmatched > 0} {
-    fail "[file tail $sdc]: $::unmatched names match nothing"
+# The functional mode holds the scan enable off, as sign-off does.
+set constraints [file dirname $::env(IPM_SDC)]
+foreach mode [list [list $::env(IPM_SDC) $constraints/test_off.sdc] [list $constraints/shift.sdc]] {
+  set sdc [lindex $mode 0]
+  foreach file $mode {
+    set ::unmatched 0
+    read_sdc $file
+    if {$::unmatched > 0} {
+      fail "[file tail $file]: $::unmatched names match nothing"
+    }
   }
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
