@@ -344,7 +344,10 @@ Clocks, resets and crossings
 
 Both resets are asserted asynchronously and released synchronously by ``ipm_reset_sync``. There are no
 generated or divided clocks. Clock gates (``ipm_clock_gate``, around ``sg13g2_slgcp_1``) stop the pose
-estimator, the peak finder, the warp engine and each vote lane when idle.
+estimator, the peak finder, the warp engine and each vote lane when idle. The configuration and result
+copies on both clocks load through clock gates of their own in place of per-flop load enables, which
+roughly halves their cell count. Every gate also runs while its reset is asserted, so that each flop
+behind it sees the reset.
 
 The fabric side keeps two copies of the configuration. Software writes the live registers and then sets the
 commit bit, which loads the committed copy. Only the committed copy crosses to the core, so a core reset in

@@ -4,6 +4,7 @@ module ipm_ahb_regs
 (
   input  logic            hclk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // AHB-LITE
   input  logic            ahb_hsel,
@@ -32,6 +33,7 @@ module ipm_ahb_regs
 
   localparam logic [31:0] ID_VALUE = 32'h4950_4d01;
   localparam logic [1:0] VERIFY_CYCLES = 2'd3;
+  localparam int CONFIG_WORDS = 21;
 
   // WORD ADDRESSES
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -41,25 +43,6 @@ module ipm_ahb_regs
   localparam logic [9:0] ADDR_HOLDOFF_COUNT = 10'h004;
   localparam logic [9:0] ADDR_SKIP_COUNT = 10'h005;
   localparam logic [9:0] ADDR_CAM_CENTER = 10'h008;
-  localparam logic [9:0] ADDR_CAM_FOCAL = 10'h009;
-  localparam logic [9:0] ADDR_CAM_INV_FOCAL = 10'h00a;
-  localparam logic [9:0] ADDR_REGION = 10'h00b;
-  localparam logic [9:0] ADDR_LINE_PERIOD = 10'h00c;
-  localparam logic [9:0] ADDR_FRAME_LINES = 10'h00d;
-  localparam logic [9:0] ADDR_BANDS = 10'h00e;
-  localparam logic [9:0] ADDR_RHO = 10'h00f;
-  localparam logic [9:0] ADDR_PEAK = 10'h010;
-  localparam logic [9:0] ADDR_WINDOW = 10'h011;
-  localparam logic [9:0] ADDR_GAIN_PITCH = 10'h012;
-  localparam logic [9:0] ADDR_GAIN_ROLL = 10'h013;
-  localparam logic [9:0] ADDR_GROUND_X = 10'h014;
-  localparam logic [9:0] ADDR_GROUND_X0 = 10'h015;
-  localparam logic [9:0] ADDR_GROUND_Z = 10'h016;
-  localparam logic [9:0] ADDR_GROUND_ZFAR = 10'h017;
-  localparam logic [9:0] ADDR_GROUND_H = 10'h018;
-  localparam logic [9:0] ADDR_VIEW_SIZE = 10'h019;
-  localparam logic [9:0] ADDR_LUMA_BASE = 10'h01a;
-  localparam logic [9:0] ADDR_LUMA_STRIDE = 10'h01b;
   localparam logic [9:0] ADDR_BORDER = 10'h01c;
   localparam logic [9:0] ADDR_PITCH = 10'h040;
   localparam logic [9:0] ADDR_ROLL = 10'h041;
@@ -69,7 +52,38 @@ module ipm_ahb_regs
   localparam logic [9:0] ADDR_PEAK_LEFT = 10'h045;
   localparam logic [9:0] ADDR_PEAK_RIGHT = 10'h046;
   localparam logic [9:0] ADDR_H00 = 10'h048;
+  localparam logic [9:0] ADDR_H20 = 10'h04e;
+  localparam logic [9:0] ADDR_H21 = 10'h04f;
   localparam logic [9:0] ADDR_H22 = 10'h050;
+
+  // CONFIGURATION WORD LAYOUT
+  typedef logic [CONFIG_WORDS-1:0][31:0] config_words_t;
+
+  function automatic config_words_t config_words(input ipm_cfg_t cfg);
+    config_words_t words;
+    words[0] = {5'd0, cfg.cy, 5'd0, cfg.cx};
+    words[1] = {20'd0, cfg.focal};
+    words[2] = {14'd0, cfg.inv_focal};
+    words[3] = {5'd0, cfg.row_bottom, 5'd0, cfg.row_top};
+    words[4] = {16'd0, cfg.line_period};
+    words[5] = {5'd0, cfg.warp_row, 5'd0, cfg.lines_per_frame};
+    words[6] = {2'd0, cfg.base_right, 2'd0, cfg.base_left, 5'd0, cfg.split};
+    words[7] = {6'd0, cfg.off_right, 2'd0, cfg.off_left, 1'b0, cfg.rho_shift};
+    words[8] = {1'b0, cfg.det_min, cfg.threshold};
+    words[9] = {5'd0, cfg.win_y, 5'd0, cfg.win_x};
+    words[10] = {cfg.kr_pitch, cfg.ka_pitch};
+    words[11] = {cfg.kr_roll, cfg.ka_roll};
+    words[12] = {16'd0, cfg.ground_sx};
+    words[13] = {14'd0, cfg.ground_x0};
+    words[14] = {16'd0, cfg.ground_sz};
+    words[15] = {16'd0, cfg.ground_zfar};
+    words[16] = {16'd0, cfg.ground_h};
+    words[17] = {7'd0, cfg.view_height, 6'd0, cfg.view_width};
+    words[18] = {cfg.luma_base, 5'd0};
+    words[19] = {16'd0, cfg.luma_stride, 5'd0};
+    words[20] = {24'd0, cfg.border};
+    return words;
+  endfunction
 
   // CROSSING SYNCHRONIZERS
   logic cfg_ack_sync;
@@ -133,100 +147,119 @@ module ipm_ahb_regs
     end
   end
 
-  // LIVE CONFIGURATION
-  ipm_cfg_t live;
-  logic     irq_enable;
+  // CONTROL
+  logic irq_enable;
 
   assign commit = write_done & (address == ADDR_CTRL) & ahb_hwdata[0];
 
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
-      live <= cfg_reset();
       irq_enable <= 1'b0;
-    end else if (write_done) begin
-      case (address)
-        ADDR_CTRL: begin
-          irq_enable <= ahb_hwdata[1];
-        end
-        ADDR_CAM_CENTER: begin
-          live.cx <= ahb_hwdata[10:0];
-          live.cy <= ahb_hwdata[26:16];
-        end
-        ADDR_CAM_FOCAL: begin
-          live.focal <= ahb_hwdata[11:0];
-        end
-        ADDR_CAM_INV_FOCAL: begin
-          live.inv_focal <= ahb_hwdata[17:0];
-        end
-        ADDR_REGION: begin
-          live.row_top <= ahb_hwdata[10:0];
-          live.row_bottom <= ahb_hwdata[26:16];
-        end
-        ADDR_LINE_PERIOD: begin
-          live.line_period <= ahb_hwdata[15:0];
-        end
-        ADDR_FRAME_LINES: begin
-          live.lines_per_frame <= ahb_hwdata[10:0];
-          live.warp_row <= ahb_hwdata[26:16];
-        end
-        ADDR_BANDS: begin
-          live.split <= ahb_hwdata[10:0];
-          live.base_left <= ahb_hwdata[21:16];
-          live.base_right <= ahb_hwdata[29:24];
-        end
-        ADDR_RHO: begin
-          live.rho_shift <= ahb_hwdata[2:0];
-          live.off_left <= ahb_hwdata[13:4];
-          live.off_right <= ahb_hwdata[25:16];
-        end
-        ADDR_PEAK: begin
-          live.threshold <= ahb_hwdata[15:0];
-          live.det_min <= ahb_hwdata[30:16];
-        end
-        ADDR_WINDOW: begin
-          live.win_x <= ahb_hwdata[10:0];
-          live.win_y <= ahb_hwdata[26:16];
-        end
-        ADDR_GAIN_PITCH: begin
-          live.ka_pitch <= ahb_hwdata[15:0];
-          live.kr_pitch <= ahb_hwdata[31:16];
-        end
-        ADDR_GAIN_ROLL: begin
-          live.ka_roll <= ahb_hwdata[15:0];
-          live.kr_roll <= ahb_hwdata[31:16];
-        end
-        ADDR_GROUND_X: begin
-          live.ground_sx <= ahb_hwdata[15:0];
-        end
-        ADDR_GROUND_X0: begin
-          live.ground_x0 <= ahb_hwdata[17:0];
-        end
-        ADDR_GROUND_Z: begin
-          live.ground_sz <= ahb_hwdata[15:0];
-        end
-        ADDR_GROUND_ZFAR: begin
-          live.ground_zfar <= ahb_hwdata[15:0];
-        end
-        ADDR_GROUND_H: begin
-          live.ground_h <= ahb_hwdata[15:0];
-        end
-        ADDR_VIEW_SIZE: begin
-          live.view_width <= ahb_hwdata[9:0];
-          live.view_height <= ahb_hwdata[24:16];
-        end
-        ADDR_LUMA_BASE: begin
-          live.luma_base <= ahb_hwdata[31:5];
-        end
-        ADDR_LUMA_STRIDE: begin
-          live.luma_stride <= ahb_hwdata[15:5];
-        end
-        ADDR_BORDER: begin
-          live.border <= ahb_hwdata[7:0];
-        end
-        default: begin
-        end
-      endcase
+    end else if (write_done && address == ADDR_CTRL) begin
+      irq_enable <= ahb_hwdata[1];
     end
+  end
+
+  // LIVE CONFIGURATION
+  // Each word is kept as it reads, with one clock gate per word and unused bits constant zero.
+  // The reset and mask words are signals rather than parameters, because the four-state
+  // simulator cannot take structure fields in a constant expression.
+  config_words_t reset_words;
+  config_words_t mask_words;
+  logic [31:0]   live_words [CONFIG_WORDS];
+  ipm_cfg_t      live;
+
+  assign reset_words = config_words(cfg_reset());
+  assign mask_words = config_words('1);
+
+  for (genvar i = 0; i < CONFIG_WORDS; i++) begin : g_live
+    logic        word_clk;
+    logic [31:0] word;
+
+    ipm_clock_gate word_gate (
+      .clk(hclk),
+      .rst_n(rst_n),
+      .enable(write_done && (address == ADDR_CAM_CENTER + 10'(i))),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= reset_words[i];
+      end else begin
+        word <= ahb_hwdata & mask_words[i];
+      end
+    end
+
+    assign live_words[i] = word;
+  end
+
+  always_comb begin
+    live.cx = live_words[0][10:0];
+    live.cy = live_words[0][26:16];
+    live.focal = live_words[1][11:0];
+    live.inv_focal = live_words[2][17:0];
+    live.row_top = live_words[3][10:0];
+    live.row_bottom = live_words[3][26:16];
+    live.line_period = live_words[4][15:0];
+    live.lines_per_frame = live_words[5][10:0];
+    live.warp_row = live_words[5][26:16];
+    live.split = live_words[6][10:0];
+    live.base_left = live_words[6][21:16];
+    live.base_right = live_words[6][29:24];
+    live.rho_shift = live_words[7][2:0];
+    live.off_left = live_words[7][13:4];
+    live.off_right = live_words[7][25:16];
+    live.threshold = live_words[8][15:0];
+    live.det_min = live_words[8][30:16];
+    live.win_x = live_words[9][10:0];
+    live.win_y = live_words[9][26:16];
+    live.ka_pitch = live_words[10][15:0];
+    live.kr_pitch = live_words[10][31:16];
+    live.ka_roll = live_words[11][15:0];
+    live.kr_roll = live_words[11][31:16];
+    live.ground_sx = live_words[12][15:0];
+    live.ground_x0 = live_words[13][17:0];
+    live.ground_sz = live_words[14][15:0];
+    live.ground_zfar = live_words[15][15:0];
+    live.ground_h = live_words[16][15:0];
+    live.view_width = live_words[17][9:0];
+    live.view_height = live_words[17][24:16];
+    live.luma_base = live_words[18][31:5];
+    live.luma_stride = live_words[19][15:5];
+    live.border = live_words[20][7:0];
+  end
+
+  // COMMITTED COPY
+  // The copy has no reset, and its gate stays shut during reset, so that a fabric reset never
+  // changes it under a capture in the core. It takes the live reset values on the second edge
+  // after the reset ends, when the core has long seen the request drop and before a commit or
+  // a transfer can start.
+  logic [1:0] reset_age;
+  logic       committed_load;
+  logic       committed_clk;
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_age <= 2'b00;
+    end else begin
+      reset_age <= {reset_age[0], 1'b1};
+    end
+  end
+
+  assign committed_load = commit | (reset_age == 2'b01);
+
+  ipm_clock_gate committed_gate (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .enable(committed_load),
+    .test_enable(scan_en),
+    .gated_clk(committed_clk)
+  );
+
+  always_ff @(posedge committed_clk) begin
+    cfg_committed <= live;
   end
 
   // COMMIT HANDSHAKE
@@ -249,12 +282,7 @@ module ipm_ahb_regs
     if (!rst_n) begin
       cfg_state <= CFG_IDLE;
       cfg_req <= 1'b0;
-      cfg_committed <= cfg_reset();
     end else begin
-      if (commit) begin
-        cfg_committed <= live;
-      end
-
       case (cfg_state)
         CFG_IDLE: begin
           if ((commit && !core_in_reset) || need_start) begin
@@ -277,9 +305,62 @@ module ipm_ahb_regs
     end
   end
 
+  // RESULT FIELDS
+  // The bottom homography row is (0, m21, m22) of 18 bits, so only those bits are kept.
+  typedef struct packed {
+    logic signed [17:0] pitch;
+    logic signed [17:0] roll;
+    logic signed [17:0] pitch_rate;
+    logic signed [17:0] roll_rate;
+    logic signed [15:0] vanish_x;
+    logic signed [15:0] vanish_y;
+    logic               measured;
+    logic               left_found;
+    logic               right_found;
+    logic [15:0]        left_count;
+    logic [5:0]         left_theta;
+    logic [5:0]         left_rho;
+    logic [15:0]        right_count;
+    logic [5:0]         right_theta;
+    logic [5:0]         right_rho;
+    logic [5:0][23:0]   top_rows;
+    logic signed [17:0] h21;
+    logic signed [17:0] h22;
+    logic               axi_error;
+    logic [15:0]        holdoff_count;
+    logic [15:0]        skip_count;
+  } result_t;
+
+  result_t incoming;
+
+  always_comb begin
+    incoming.pitch = res.pitch;
+    incoming.roll = res.roll;
+    incoming.pitch_rate = res.pitch_rate;
+    incoming.roll_rate = res.roll_rate;
+    incoming.vanish_x = res.vanish_x;
+    incoming.vanish_y = res.vanish_y;
+    incoming.measured = res.measured;
+    incoming.left_found = res.left_found;
+    incoming.right_found = res.right_found;
+    incoming.left_count = res.left_count;
+    incoming.left_theta = res.left_theta;
+    incoming.left_rho = res.left_rho;
+    incoming.right_count = res.right_count;
+    incoming.right_theta = res.right_theta;
+    incoming.right_rho = res.right_rho;
+    incoming.top_rows = res.homography[5:0];
+    incoming.h21 = res.homography[7][17:0];
+    incoming.h22 = res.homography[8][17:0];
+    incoming.axi_error = res.axi_error;
+    incoming.holdoff_count = res.holdoff_count;
+    incoming.skip_count = res.skip_count;
+  end
+
   // RESULT CAPTURE
   // A capture is staged and kept only if the core's reset level stays clear for three cycles
-  // after it, which covers the synchronizer delay of an assertion just before it.
+  // after it, which covers the synchronizer delay of an assertion just before it. The core's
+  // result registers clear at once on its reset, so this copy cannot be taken at the landing.
   typedef enum logic [1:0] {
     RES_IDLE,
     RES_VERIFY,
@@ -289,10 +370,12 @@ module ipm_ahb_regs
 
   res_state_t  res_state;
   logic [1:0]  verify_count;
-  ipm_res_t    res_staged;
-  ipm_res_t    result;
+  result_t     res_staged;
+  result_t     result;
   logic        capture;
   logic        land;
+  logic        staged_clk;
+  logic        result_clk;
   logic        frame_done;
   logic        axi_error;
   logic [15:0] frame_count;
@@ -340,20 +423,43 @@ module ipm_ahb_regs
     end
   end
 
+  // Clocked by a capture only, never during reset
+  ipm_clock_gate staged_gate (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    res_staged <= incoming;
+  end
+
+  ipm_clock_gate result_gate (
+    .clk(hclk),
+    .rst_n(rst_n),
+    .enable(land),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else begin
+      result <= res_staged;
+    end
+  end
+
+  // STATUS AND COUNT
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
-      res_staged <= '0;
-      result <= '0;
       frame_done <= 1'b0;
       axi_error <= 1'b0;
       frame_count <= 16'd0;
     end else begin
-      if (capture) begin
-        res_staged <= res;
-      end
-
       if (land) begin
-        result <= res_staged;
         frame_count <= frame_count + 16'd1;
       end
 
@@ -383,6 +489,11 @@ module ipm_ahb_regs
 
   // READ DATA
   logic [31:0] read_word;
+  logic        config_read;
+  logic [4:0]  config_index;
+
+  assign config_read = (address >= ADDR_CAM_CENTER) & (address <= ADDR_BORDER);
+  assign config_index = 5'(address - ADDR_CAM_CENTER);
 
   always_comb begin
     read_word = 32'd0;
@@ -394,27 +505,6 @@ module ipm_ahb_regs
       ADDR_FRAME_COUNT: read_word = {16'd0, frame_count};
       ADDR_HOLDOFF_COUNT: read_word = {16'd0, result.holdoff_count};
       ADDR_SKIP_COUNT: read_word = {16'd0, result.skip_count};
-      ADDR_CAM_CENTER: read_word = {5'd0, live.cy, 5'd0, live.cx};
-      ADDR_CAM_FOCAL: read_word = {20'd0, live.focal};
-      ADDR_CAM_INV_FOCAL: read_word = {14'd0, live.inv_focal};
-      ADDR_REGION: read_word = {5'd0, live.row_bottom, 5'd0, live.row_top};
-      ADDR_LINE_PERIOD: read_word = {16'd0, live.line_period};
-      ADDR_FRAME_LINES: read_word = {5'd0, live.warp_row, 5'd0, live.lines_per_frame};
-      ADDR_BANDS: read_word = {2'd0, live.base_right, 2'd0, live.base_left, 5'd0, live.split};
-      ADDR_RHO: read_word = {6'd0, live.off_right, 2'd0, live.off_left, 1'b0, live.rho_shift};
-      ADDR_PEAK: read_word = {1'b0, live.det_min, live.threshold};
-      ADDR_WINDOW: read_word = {5'd0, live.win_y, 5'd0, live.win_x};
-      ADDR_GAIN_PITCH: read_word = {live.kr_pitch, live.ka_pitch};
-      ADDR_GAIN_ROLL: read_word = {live.kr_roll, live.ka_roll};
-      ADDR_GROUND_X: read_word = {16'd0, live.ground_sx};
-      ADDR_GROUND_X0: read_word = {14'd0, live.ground_x0};
-      ADDR_GROUND_Z: read_word = {16'd0, live.ground_sz};
-      ADDR_GROUND_ZFAR: read_word = {16'd0, live.ground_zfar};
-      ADDR_GROUND_H: read_word = {16'd0, live.ground_h};
-      ADDR_VIEW_SIZE: read_word = {7'd0, live.view_height, 6'd0, live.view_width};
-      ADDR_LUMA_BASE: read_word = {live.luma_base, 5'd0};
-      ADDR_LUMA_STRIDE: read_word = {16'd0, live.luma_stride, 5'd0};
-      ADDR_BORDER: read_word = {24'd0, live.border};
       ADDR_PITCH: read_word = 32'(result.pitch);
       ADDR_ROLL: read_word = 32'(result.roll);
       ADDR_PITCH_RATE: read_word = 32'(result.pitch_rate);
@@ -422,16 +512,19 @@ module ipm_ahb_regs
       ADDR_VANISH: read_word = {result.vanish_y, result.vanish_x};
       ADDR_PEAK_LEFT: read_word = {2'd0, result.left_rho, 2'd0, result.left_theta, result.left_count};
       ADDR_PEAK_RIGHT: read_word = {2'd0, result.right_rho, 2'd0, result.right_theta, result.right_count};
-      ADDR_H00: read_word = 32'(signed'(result.homography[0]));
-      ADDR_H00 + 10'd1: read_word = 32'(signed'(result.homography[1]));
-      ADDR_H00 + 10'd2: read_word = 32'(signed'(result.homography[2]));
-      ADDR_H00 + 10'd3: read_word = 32'(signed'(result.homography[3]));
-      ADDR_H00 + 10'd4: read_word = 32'(signed'(result.homography[4]));
-      ADDR_H00 + 10'd5: read_word = 32'(signed'(result.homography[5]));
-      ADDR_H00 + 10'd6: read_word = 32'(signed'(result.homography[6]));
-      ADDR_H00 + 10'd7: read_word = 32'(signed'(result.homography[7]));
-      ADDR_H22: read_word = 32'(signed'(result.homography[8]));
+      ADDR_H00: read_word = 32'(signed'(result.top_rows[0]));
+      ADDR_H00 + 10'd1: read_word = 32'(signed'(result.top_rows[1]));
+      ADDR_H00 + 10'd2: read_word = 32'(signed'(result.top_rows[2]));
+      ADDR_H00 + 10'd3: read_word = 32'(signed'(result.top_rows[3]));
+      ADDR_H00 + 10'd4: read_word = 32'(signed'(result.top_rows[4]));
+      ADDR_H00 + 10'd5: read_word = 32'(signed'(result.top_rows[5]));
+      ADDR_H20: read_word = 32'd0;
+      ADDR_H21: read_word = 32'(result.h21);
+      ADDR_H22: read_word = 32'(result.h22);
       default: begin
+        if (config_read) begin
+          read_word = live_words[config_index];
+        end
       end
     endcase
   end

@@ -4,6 +4,7 @@ module ipm_frame_ctrl
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // CONFIGURATION CROSSING
   input  logic            fab_rst_n,
@@ -98,8 +99,10 @@ module ipm_frame_ctrl
   assign job_busy = (job_state != JOB_IDLE);
 
   // SHADOW LANDING
-  // A capture is staged and kept only if the fabric's reset level stays clear for three
-  // cycles after it, which covers the synchronizer delay of an assertion just before it.
+  // The committed copy holds still through a fabric reset and is reloaded only long after the
+  // request has dropped, so the shadow takes it directly, once the fabric's reset level has
+  // stayed clear with the request up for three cycles. Nothing reads the shadow before its
+  // first landing, nor the vote copy before the first frame start, so both clear to zero.
   typedef enum logic [1:0] {
     CFG_IDLE,
     CFG_VERIFY,
@@ -107,12 +110,14 @@ module ipm_frame_ctrl
   } cfg_state_t;
 
   cfg_state_t cfg_state;
-  ipm_cfg_t   cfg_staged;
   logic [1:0] verify_count;
   logic       shadow_valid;
+  logic       request_clear;
   logic       land;
+  logic       shadow_clk;
 
-  assign land = (cfg_state == CFG_VERIFY) & ~fab_in_reset & (verify_count == 2'd0) & ~reload_due;
+  assign request_clear = cfg_req_sync & ~fab_in_reset;
+  assign land = (cfg_state == CFG_VERIFY) & request_clear & (verify_count == 2'd0) & ~reload_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,13 +127,13 @@ module ipm_frame_ctrl
     end else begin
       case (cfg_state)
         CFG_IDLE: begin
-          if (cfg_req_sync && !fab_in_reset) begin
+          if (request_clear) begin
             cfg_state <= CFG_VERIFY;
             verify_count <= VERIFY_CYCLES - 2'd1;
           end
         end
         CFG_VERIFY: begin
-          if (fab_in_reset) begin
+          if (!request_clear) begin
             cfg_state <= CFG_IDLE;
           end else if (land) begin
             cfg_state <= CFG_ACK;
@@ -138,7 +143,7 @@ module ipm_frame_ctrl
           end
         end
         default: begin
-          if (!cfg_req_sync || fab_in_reset) begin
+          if (!request_clear) begin
             cfg_state <= CFG_IDLE;
             cfg_ack <= 1'b0;
           end
@@ -147,22 +152,28 @@ module ipm_frame_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ipm_clock_gate shadow_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(land),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_staged <= cfg_reset();
-    end else if (cfg_state == CFG_IDLE && cfg_req_sync && !fab_in_reset) begin
-      cfg_staged <= cfg_committed;
+      shadow_cfg <= '0;
+    end else begin
+      shadow_cfg <= cfg_committed;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_cfg <= cfg_reset();
       shadow_valid <= 1'b0;
       cfg_need <= 1'b0;
     end else begin
       if (land) begin
-        shadow_cfg <= cfg_staged;
         shadow_valid <= 1'b1;
       end
       cfg_need <= ~(shadow_valid | land);
@@ -244,18 +255,31 @@ module ipm_frame_ctrl
   // A frame start while a closed frame waits for the sequencer keeps the vote copy, which is
   // that frame's configuration, and loads the shadow once the waiting frame has taken it.
   logic reload;
+  logic vote_clk;
 
   assign reload_ready = ~pend & ~(frame_open & job_busy) & shadow_valid;
   assign reload = frame_start ? reload_ready : (reload_due & ~pend & shadow_valid);
 
+  ipm_clock_gate vote_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(reload),
+    .test_enable(scan_en),
+    .gated_clk(vote_clk)
+  );
+
+  always_ff @(posedge vote_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vote_cfg <= '0;
+    end else begin
+      vote_cfg <= shadow_cfg;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vote_cfg <= cfg_reset();
       reload_due <= 1'b0;
     end else begin
-      if (reload) begin
-        vote_cfg <= shadow_cfg;
-      end
       reload_due <= (frame_start | reload_due) & ~reload;
     end
   end
@@ -271,7 +295,6 @@ module ipm_frame_ctrl
   logic [15:0] skip_count;
   logic        publish_done;
 
-  assign warp_due = period_ended | ({1'b0, row} >= {1'b0, frame_cfg.warp_row});
   assign job_end = (job_state == JOB_WARP_WAIT) & warp_due;
   assign publish_done = fab_in_reset | (res_req & res_ack_sync);
 
@@ -376,32 +399,151 @@ module ipm_frame_ctrl
   end
 
   // FRAME COPY
-  // The copy follows the vote copy while the sequencer is idle and stops when a close takes
-  // it, so the load enable does not wait for the beat and counter decode.
+  // The sequencer takes a closed frame's fields for steps 2 to 6 from the vote copy. The warp
+  // engine reads the warp fields only with warp_start, so a frame taken on the edge that ends the
+  // previous frame's wait takes them one cycle later, after the previous frame's warp_start.
+  typedef struct packed {
+    logic [10:0]        cx;
+    logic [10:0]        cy;
+    logic [11:0]        focal;
+    logic [17:0]        inv_focal;
+    logic [5:0]         base_left;
+    logic [5:0]         base_right;
+    logic [2:0]         rho_shift;
+    logic signed [9:0]  off_left;
+    logic signed [9:0]  off_right;
+    logic [15:0]        threshold;
+    logic [14:0]        det_min;
+    logic [10:0]        win_x;
+    logic [10:0]        win_y;
+    logic [15:0]        ka_pitch;
+    logic [15:0]        kr_pitch;
+    logic [15:0]        ka_roll;
+    logic [15:0]        kr_roll;
+    logic [15:0]        ground_sx;
+    logic signed [17:0] ground_x0;
+    logic [15:0]        ground_sz;
+    logic [15:0]        ground_zfar;
+    logic [15:0]        ground_h;
+  } frame_steps_t;
+
+  typedef struct packed {
+    logic [10:0] warp_row;
+    logic [26:0] luma_base;
+    logic [10:0] luma_stride;
+    logic [7:0]  border;
+    logic [9:0]  view_width;
+    logic [8:0]  view_height;
+  } frame_warp_t;
+
+  frame_steps_t frame_steps;
+  frame_warp_t  frame_warp;
+  logic         steps_clk;
+  logic         warp_clk;
+  logic         warp_late;
+  logic         warp_load;
+
+  assign warp_load = (job_take & ~job_end) | warp_late;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_cfg <= cfg_reset();
-    end else if (job_state == JOB_IDLE || (job_end && pend)) begin
-      frame_cfg <= vote_cfg;
+      warp_late <= 1'b0;
+    end else begin
+      warp_late <= job_take & job_end;
     end
   end
 
-  // WARP COPY
-  always_ff @(posedge clk or negedge rst_n) begin
+  ipm_clock_gate steps_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(job_take),
+    .test_enable(scan_en),
+    .gated_clk(steps_clk)
+  );
+
+  always_ff @(posedge steps_clk or negedge rst_n) begin
     if (!rst_n) begin
-      warp_luma_base <= 27'd0;
-      warp_luma_stride <= 11'd0;
-      warp_border <= 8'd0;
-      warp_view_width <= 10'd0;
-      warp_view_height <= 9'd0;
-    end else if (job_end && !warp_busy) begin
-      warp_luma_base <= frame_cfg.luma_base;
-      warp_luma_stride <= frame_cfg.luma_stride;
-      warp_border <= frame_cfg.border;
-      warp_view_width <= frame_cfg.view_width;
-      warp_view_height <= frame_cfg.view_height;
+      frame_steps <= '0;
+    end else begin
+      frame_steps.cx <= vote_cfg.cx;
+      frame_steps.cy <= vote_cfg.cy;
+      frame_steps.focal <= vote_cfg.focal;
+      frame_steps.inv_focal <= vote_cfg.inv_focal;
+      frame_steps.base_left <= vote_cfg.base_left;
+      frame_steps.base_right <= vote_cfg.base_right;
+      frame_steps.rho_shift <= vote_cfg.rho_shift;
+      frame_steps.off_left <= vote_cfg.off_left;
+      frame_steps.off_right <= vote_cfg.off_right;
+      frame_steps.threshold <= vote_cfg.threshold;
+      frame_steps.det_min <= vote_cfg.det_min;
+      frame_steps.win_x <= vote_cfg.win_x;
+      frame_steps.win_y <= vote_cfg.win_y;
+      frame_steps.ka_pitch <= vote_cfg.ka_pitch;
+      frame_steps.kr_pitch <= vote_cfg.kr_pitch;
+      frame_steps.ka_roll <= vote_cfg.ka_roll;
+      frame_steps.kr_roll <= vote_cfg.kr_roll;
+      frame_steps.ground_sx <= vote_cfg.ground_sx;
+      frame_steps.ground_x0 <= vote_cfg.ground_x0;
+      frame_steps.ground_sz <= vote_cfg.ground_sz;
+      frame_steps.ground_zfar <= vote_cfg.ground_zfar;
+      frame_steps.ground_h <= vote_cfg.ground_h;
     end
   end
+
+  ipm_clock_gate warp_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(warp_load),
+    .test_enable(scan_en),
+    .gated_clk(warp_clk)
+  );
+
+  always_ff @(posedge warp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_warp <= '0;
+    end else begin
+      frame_warp.warp_row <= vote_cfg.warp_row;
+      frame_warp.luma_base <= vote_cfg.luma_base;
+      frame_warp.luma_stride <= vote_cfg.luma_stride;
+      frame_warp.border <= vote_cfg.border;
+      frame_warp.view_width <= vote_cfg.view_width;
+      frame_warp.view_height <= vote_cfg.view_height;
+    end
+  end
+
+  // The warp fields go out on their own ports. Fields that no step reads stay at their reset values.
+  always_comb begin
+    frame_cfg = cfg_reset();
+    frame_cfg.cx = frame_steps.cx;
+    frame_cfg.cy = frame_steps.cy;
+    frame_cfg.focal = frame_steps.focal;
+    frame_cfg.inv_focal = frame_steps.inv_focal;
+    frame_cfg.base_left = frame_steps.base_left;
+    frame_cfg.base_right = frame_steps.base_right;
+    frame_cfg.rho_shift = frame_steps.rho_shift;
+    frame_cfg.off_left = frame_steps.off_left;
+    frame_cfg.off_right = frame_steps.off_right;
+    frame_cfg.threshold = frame_steps.threshold;
+    frame_cfg.det_min = frame_steps.det_min;
+    frame_cfg.win_x = frame_steps.win_x;
+    frame_cfg.win_y = frame_steps.win_y;
+    frame_cfg.ka_pitch = frame_steps.ka_pitch;
+    frame_cfg.kr_pitch = frame_steps.kr_pitch;
+    frame_cfg.ka_roll = frame_steps.ka_roll;
+    frame_cfg.kr_roll = frame_steps.kr_roll;
+    frame_cfg.ground_sx = frame_steps.ground_sx;
+    frame_cfg.ground_x0 = frame_steps.ground_x0;
+    frame_cfg.ground_sz = frame_steps.ground_sz;
+    frame_cfg.ground_zfar = frame_steps.ground_zfar;
+    frame_cfg.ground_h = frame_steps.ground_h;
+  end
+
+  assign warp_due = period_ended | ({1'b0, row} >= {1'b0, frame_warp.warp_row});
+  assign warp_luma_base = frame_warp.luma_base;
+  assign warp_luma_stride = frame_warp.luma_stride;
+  assign warp_border = frame_warp.border;
+  assign warp_view_width = frame_warp.view_width;
+  assign warp_view_height = frame_warp.view_height;
 
   // RESULT FIELDS
   logic fill_error_last;

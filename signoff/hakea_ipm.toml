@@ -82,8 +82,8 @@ reason = "each domain's synchronized reset, sent to the other domain as a level"
 [[crossing]]
 scheme = "qualified"
 from = ["ahb_regs.cfg_committed"]
-to = ["frame_ctrl.cfg_staged"]
-reason = "the committed configuration is held while cfg_req is high and copied once the synchronized request is seen"
+to = ["frame_ctrl.shadow_cfg"]
+reason = "the committed configuration is held while cfg_req is high and through a fabric reset, and is copied while the synchronized request stays high"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,6 +11,12 @@ module hakea_ipm_tb;
   localparam int DRAIN_CYCLES = 1000;
   localparam int WARP_ROW_TOLERANCE = 4;
   localparam int HOLDOFF_TOLERANCE = 2;
+  localparam int COUNTER_TOLERANCE = 4;        // cycles the line counter inside may trail this mirror
+  localparam int SKID_BEATS = 2;               // beats the edge input takes ahead of the lanes
+  localparam int SKIP_LATENCY = 2000;          // memory latency while the skip tail runs
+  localparam logic [31:0] TAIL_ZFAR = 32'd65535;
+  localparam logic [31:0] TAIL_HEIGHT = 32'd4096;
+  localparam int MISMATCH_PRINT_LIMIT = 4;
   localparam int CORE_RESET_CYCLES = 400;
   localparam int FABRIC_RESET_CYCLES = 24;
   localparam logic [31:0] PARTIAL_UPDATE = 32'h0123_0456;
@@ -202,6 +208,7 @@ module hakea_ipm_tb;
   // RUN SETTINGS
   string test_name = "";
   bit stalls_expected = 0;      // only the hold-off tail of the frames run may hold beats off
+  int expected_skips = 0;
   int watchdog_cycles = 0;
   bit started = 0;
   int pass = 0;
@@ -227,7 +234,9 @@ module hakea_ipm_tb;
   int mirror_phase = 0;
   int mirror_frame = -1;
   bit mirror_by_counter = 0;
+  bit mirror_open = 0;
   int mirror_beats = 0;
+  int counter_event_cycle = 0;
   bit mirror_due_marked = 0;
   int due_in_epoch = 0;
   int views_at_epoch = 0;
@@ -235,14 +244,17 @@ module hakea_ipm_tb;
   int address_check_views [$];
 
   // EDGE STREAM MEASUREMENT
+  typedef enum int {NOTHING_ACCEPTED, VOTING_BEAT, SILENT_BEAT, UNCERTAIN_BEAT} accepted_kind_t;
   bit ready_seen = 0;
-  bit accepted_before = 0;
+  accepted_kind_t accepted_before = NOTHING_ACCEPTED;
   bit stall_open = 0;
   bit rate_active = 0;
   longint offered_cycles = 0;
   longint accepted_beats = 0;
-  int back_to_back_offers = 0;
-  int pacing_stalls = 0;
+  int voting_followed = 0;
+  int voting_paced = 0;
+  int lane_backlog = 0;
+  int lane_backlog_peak = 0;
   int region_stalls = 0;
   int rst_n_low_cycles = 0;
   int rst_n_high_cycles = 0;
@@ -257,6 +269,9 @@ module hakea_ipm_tb;
   int previous_irq_error_beats = 0;
   int irq_region_stalls = 0;
   logic irq_before = 1'b0;
+
+  // LAST RESULTS
+  logic [31:0] published [RESULT_WORDS];
 
   // WARP TIMING
   bit warp_start_open = 1;
@@ -293,6 +308,7 @@ module hakea_ipm_tb;
     view_height = int'(case_words[2]);
     beat_total = int'(case_words[8]);
     idle_entries = int'(case_words[12]);
+    expected_skips = int'(case_words[11]);
     if (frame_total < 1 || frame_total > MAX_FRAMES || case_words[13] != RECORD_WORDS
         || HEADER_WORDS + frame_total * RECORD_WORDS + 2 * idle_entries > CASE_WORDS) begin
       fail($sformatf("case.mem gives %0d frames of %0d words and %0d idle entries", frame_total, case_words[13],
@@ -533,7 +549,10 @@ module hakea_ipm_tb;
     mirror_due_marked = 0;
     mirror_frame = frame;
     mirror_by_counter = by_counter;
+    mirror_open = 1;
     mirror_beats = 0;
+    if (by_counter)
+      counter_event_cycle = cycle;
     if (frame >= frame_total)
       sink.after_case = 1;
     if (frame < 0 || frame >= frame_total)
@@ -553,13 +572,29 @@ module hakea_ipm_tb;
         start_frame(mirror_frame + 1, 1);
       end else begin
         mirror_row++;
+        if (mirror_open && mirror_row == region_bottom(frame) + 1) begin
+          mirror_open = 0;
+          counter_event_cycle = cycle;
+        end
       end
     end else begin
       mirror_phase++;
     end
   endfunction
 
-  function automatic void mirror_cycle(bit accept, int beat);
+  // A beat votes when its frame is open and its row is in the region. Close to a frame start or close made by
+  // the line counter, the counter inside may not have moved yet, so the beat is left uncertain.
+  function automatic accepted_kind_t accepted_kind(int row);
+    int frame;
+    frame = clamp_frame(mirror_frame);
+    if (cycle - counter_event_cycle <= COUNTER_TOLERANCE)
+      return UNCERTAIN_BEAT;
+    if (mirror_open && row >= region_top(frame) && row <= region_bottom(frame))
+      return VOTING_BEAT;
+    return SILENT_BEAT;
+  endfunction
+
+  function automatic accepted_kind_t mirror_cycle(bit accept, int beat);
     int row;
     int frame;
     bit tuser;
@@ -575,8 +610,11 @@ module hakea_ipm_tb;
         mirror_row = row;
         mirror_phase = 0;
         mirror_beats = 1;
+        if (row > region_bottom(clamp_frame(mirror_frame)))
+          mirror_open = 0;
+        return accepted_kind(row);
       end
-      return;
+      return accept ? SILENT_BEAT : NOTHING_ACCEPTED;
     end
     if (accept && tuser) begin
       if (!(mirror_by_counter && mirror_beats == 0))
@@ -594,13 +632,17 @@ module hakea_ipm_tb;
     end
     if (accept)
       mirror_beats++;
+    if (accept && row > region_bottom(clamp_frame(mirror_frame)))
+      mirror_open = 0;
     if (mirror_row >= int'((frame_config(clamp_frame(mirror_frame), REG_FRAME_LINES) >> 16) & 32'h7FF))
       mark_due();
+    return accept ? accepted_kind(row) : NOTHING_ACCEPTED;
   endfunction
 
   // CORE RESET BOOKKEEPING
   function automatic void enter_core_reset();
     mirror_active = 0;
+    mirror_open = 0;
     mirror_frame = -1;
     mirror_due_marked = 0;
     due_in_epoch = 0;
@@ -624,6 +666,8 @@ module hakea_ipm_tb;
     int frame;
     int row;
     int views;
+    string preceding;
+    string offered;
 
     if (!rst_n) begin
       rst_n_high_cycles = 0;
@@ -632,7 +676,9 @@ module hakea_ipm_tb;
       rst_n_low_cycles++;
       if (rst_n_low_cycles > 1 && edge_tready === 1'b1)
         fail("edge_tready high while rst_n is asserted");
-      accepted_before = 0;
+      accepted_before = NOTHING_ACCEPTED;
+      stall_open = 0;
+      lane_backlog = 0;
       return;
     end
     rst_n_low_cycles = 0;
@@ -645,29 +691,35 @@ module hakea_ipm_tb;
     beat = source.beat_index;
     if (edge_tready === 1'b1)
       ready_seen = 1;
-    if (edge_tvalid === 1'b1) begin
-      frame = source.beat_frame(beat);
+    if (edge_tvalid === 1'b1 && rate_active)
+      offered_cycles++;
+
+    // PACING
+    // Two lanes lower edge_tready in the cycle after every accepted beat that votes, four lanes never. Any
+    // other low cycle must hold off an in-region beat of a new frame, which only the hold-off tail sends.
+    if (ready_seen && accepted_before == VOTING_BEAT && !stalls_expected) begin
+      voting_followed++;
+      if (edge_tready !== 1'b1)
+        voting_paced++;
+    end
+    if (ready_seen && edge_tready !== 1'b1 && accepted_before != VOTING_BEAT && accepted_before != UNCERTAIN_BEAT) begin
+      frame = clamp_frame(source.beat_frame(beat));
       row = source.beat_row(beat);
-      if (rate_active)
-        offered_cycles++;
-      if (accepted_before && ready_seen)
-        back_to_back_offers++;
-      if (!accept && ready_seen) begin
-        if (stalls_expected && row >= region_top(clamp_frame(frame)) && row <= region_bottom(clamp_frame(frame))
-            && !(accepted_before && pacing_stalls > 0)) begin
-          if (region_stalls < 65535)
-            region_stalls++;
-        end else if (accepted_before) begin
-          // two lanes take a pixel every second cycle
-          pacing_stalls++;
-        end else begin
-          if (!stall_open)
-            fail($sformatf("edge_tready low with beat %0d (frame %0d, row %0d) offered", beat, frame, row));
-          stall_open = 1;
-        end
-      end else begin
-        stall_open = 0;
+      if (stalls_expected && edge_tvalid === 1'b1 && row >= region_top(frame) && row <= region_bottom(frame)) begin
+        if (region_stalls < 65535)
+          region_stalls++;
+      end else if (!stall_open) begin
+        preceding = "a cycle with no beat accepted";
+        if (accepted_before == SILENT_BEAT)
+          preceding = "a beat that does not vote";
+        offered = "no beat offered";
+        if (edge_tvalid === 1'b1)
+          offered = $sformatf("beat %0d (row %0d) offered", beat, row);
+        fail($sformatf("edge_tready low at cycle %0d after %s, with %s", cycle, preceding, offered));
+        stall_open = 1;
       end
+    end else begin
+      stall_open = 0;
     end
     if (accept) begin
       if (!rate_active) begin
@@ -689,8 +741,16 @@ module hakea_ipm_tb;
           retag(f);
       end
     end
-    accepted_before = accept;
-    mirror_cycle(accept, beat);
+    accepted_before = mirror_cycle(accept, beat);
+
+    // Two lanes need two cycles for each voting beat. The backlog counts those cycles still owed; it may
+    // reach what the skid buffer holds beyond the beat in the lanes.
+    if (lane_backlog > 0)
+      lane_backlog--;
+    if (accepted_before == VOTING_BEAT)
+      lane_backlog += 2;
+    if (lane_backlog > lane_backlog_peak)
+      lane_backlog_peak = lane_backlog;
 
     // READ ADDRESSES
     // A read needs a warp that is due and whose view has not ended. The check waits a few cycles, because
@@ -731,6 +791,65 @@ module hakea_ipm_tb;
     irq_before = irq;
   end
 
+  // WARP OF THE SPECIFICATION
+  // View pixel (u, v) of the last published homography, warped as the specification defines it.
+  function automatic logic [7:0] warp_pixel(int u, int v, logic [31:0] base, logic [31:0] stride, logic [7:0] border,
+                                            int tag);
+    longint h [9];
+    longint x;
+    longint y;
+    longint w;
+    longint normalized;
+    longint reciprocal;
+    longint x_scaled;
+    longint y_scaled;
+    longint x_fixed;
+    longint y_fixed;
+    longint x_integer;
+    longint y_integer;
+    longint x_fraction;
+    longint y_fraction;
+    longint corner [4];
+    int exponent;
+    int shift;
+    for (int i = 0; i < 9; i++)
+      h[i] = longint'($signed(published[8 + i]));
+    x = h[0] * u + h[1] * v + h[2];
+    y = h[3] * u + h[4] * v + h[5];
+    w = h[6] * u + h[7] * v + h[8];
+    if (w <= 0)
+      return border;
+
+    exponent = 0;
+    while ((w >> (exponent + 1)) != 0)
+      exponent++;
+    shift = exponent - 23;
+    normalized = (shift >= 0) ? (w >> shift) : (w << -shift);
+    reciprocal = (longint'(1) << 47) / normalized;
+    if (reciprocal > (longint'(1) << 24) - 1)
+      reciprocal = (longint'(1) << 24) - 1;
+
+    shift += 8;
+    x_scaled = (shift >= 0) ? (x >>> shift) : (x << -shift);
+    y_scaled = (shift >= 0) ? (y >>> shift) : (y << -shift);
+    if (x_scaled < -(longint'(1) << 23) || x_scaled >= (longint'(1) << 23)
+        || y_scaled < -(longint'(1) << 23) || y_scaled >= (longint'(1) << 23))
+      return border;
+    x_fixed = (x_scaled * reciprocal) >>> 28;
+    y_fixed = (y_scaled * reciprocal) >>> 28;
+    x_integer = x_fixed >>> 6;
+    y_integer = y_fixed >>> 6;
+    x_fraction = x_fixed & 63;
+    y_fraction = y_fixed & 63;
+    if (x_integer < 0 || x_integer > 1918 || y_integer < 0 || y_integer > 1078)
+      return border;
+
+    for (int i = 0; i < 4; i++)
+      corner[i] = longint'(luma(base + 32'(y_integer + i / 2) * stride + 32'(x_integer + i % 2), tag));
+    return 8'(((corner[0] * (64 - x_fraction) + corner[1] * x_fraction) * (64 - y_fraction)
+               + (corner[2] * (64 - x_fraction) + corner[3] * x_fraction) * y_fraction + 2048) >> 12);
+  endfunction
+
   // PUBLISH HANDLING
   task automatic handle_publish();
     logic [31:0] status;
@@ -767,16 +886,18 @@ module hakea_ipm_tb;
       fail("STATUS CORE_IN_RESET set with the core running");
     if (stalls_expected) begin
       note($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held in-region cycles", holdoff, irq_region_stalls));
-      if (pacing_stalls == 0
-          && (int'(holdoff) > irq_region_stalls + HOLDOFF_TOLERANCE || int'(holdoff) + HOLDOFF_TOLERANCE < irq_region_stalls))
+      if ((int'(holdoff) > irq_region_stalls + HOLDOFF_TOLERANCE || int'(holdoff) + HOLDOFF_TOLERANCE < irq_region_stalls))
         fail($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held cycles", holdoff, irq_region_stalls));
       if ((holdoff == 0) != (irq_region_stalls == 0))
         fail($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held cycles", holdoff, irq_region_stalls));
     end else if (holdoff !== 32'(case_words[10])) begin
       fail($sformatf("HOLDOFF_COUNT reads %0d, expected %0d", holdoff, case_words[10]));
     end
-    if (skip !== 32'(case_words[11]))
-      fail($sformatf("SKIP_COUNT reads %0d, expected %0d", skip, case_words[11]));
+    if (skip !== 32'(expected_skips))
+      fail($sformatf("SKIP_COUNT reads %0d, expected %0d", skip, expected_skips));
+
+    for (int i = 0; i < RESULT_WORDS; i++)
+      published[i] = words[i];
 
     // WHICH FRAME
     frame = -1;
@@ -986,7 +1107,10 @@ module hakea_ipm_tb;
     beat_words[index] = '1;
     source.stop_before = beat_total;
     beat_total = index;
-    while (!(mirror_active && mirror_by_counter && mirror_beats == 0 && mirror_row + 2 < top))
+    // Wait a line past the counter's wrap. The counter inside trails this mirror by a cycle or two, and an
+    // edge_tuser that reaches it before its wrap falls in the previous frame, which had no beat, so it would
+    // only re-align and leave every beat of the tail outside a frame.
+    while (!(mirror_active && mirror_by_counter && mirror_beats == 0 && mirror_row >= 1 && mirror_row + 2 < top))
       @(negedge clk);
     stalls_expected = 1;
     target = publishes + 2;
@@ -996,6 +1120,137 @@ module hakea_ipm_tb;
       @(negedge clk);
     if (region_stalls == 0)
       fail("the hold-off tail held no beat off");
+  endtask
+
+  // The warp tail. A frame is committed with the view's first row at the largest forward distance and a tall
+  // camera, so that at the pitch the filters have reached by then, W of that row passes 2^16. Its view is
+  // compared with the warp of the specification applied to the homography that the frame publishes. A first
+  // beat below the region makes the counter's beatless frame one that has had a beat, so that the tail's
+  // edge_tuser starts a frame.
+  task automatic warp_tail();
+    int frame;
+    int lines;
+    int first;
+    int index;
+    int captures;
+    int pixels;
+    int mismatches;
+    int tag;
+    int waits;
+    logic [31:0] base;
+    logic [31:0] stride;
+    logic [7:0] border;
+    logic [7:0] expected;
+    frame = frame_total - 1;
+    lines = int'(frame_config(frame, REG_FRAME_LINES) & 32'h7FF);
+    first = beat_total;
+    index = first;
+    add_tail_beat(index, 0, 0, lines - 8, 3);
+    add_frame_beats(index, frame, 700);
+    beat_words[index] = '1;
+    source.stop_before = first;
+    beat_total = index;
+    while (!(mirror_by_counter && !mirror_open && mirror_row >= lines - 30 && mirror_row < lines - 20
+             && memory.queue_count == 0))
+      @(negedge clk);
+
+    bus_acquire();
+    begin : dbgcfg
+      int zz; int hh; int sz;
+      if ($value$plusargs("dbg_zfar=%d", zz)) bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_ZFAR), zz, waits);
+      if ($value$plusargs("dbg_h=%d", hh)) bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_H), hh, waits);
+      if ($value$plusargs("dbg_sz=%d", sz)) bus_write(ADDR_CONFIG + 12'(4 * 14), sz, waits);
+    end
+    if (!$test$plusargs("dbg_h")) begin
+    bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_ZFAR), TAIL_ZFAR, waits);
+    live_config[REG_GROUND_ZFAR] = TAIL_ZFAR;
+    bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_H), TAIL_HEIGHT, waits);
+    live_config[REG_GROUND_H] = TAIL_HEIGHT;
+    end
+    bus_write(ADDR_CTRL, CTRL_IRQ_ENABLE | CTRL_COMMIT, waits);
+    bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_H), TAIL_HEIGHT, waits);
+    expect_read(ADDR_CTRL, '1, CTRL_IRQ_ENABLE, "commit of the warp tail");
+    bus_release();
+    note("warp tail sent");
+
+    captures = sink.captures_done;
+    sink.capture_next = 1;
+    send_tail_beats(beat_total);
+    note($sformatf("DBG H %0d %0d %0d %0d %0d %0d %0d %0d %0d pitch %0d", $signed(published[8]), $signed(published[9]), $signed(published[10]), $signed(published[11]), $signed(published[12]), $signed(published[13]), $signed(published[14]), $signed(published[15]), $signed(published[16]), $signed(published[0])));
+    if ($signed(published[16]) < 65536)
+      fail($sformatf("H22 of the warp tail is %0d, so no pixel has W of 2^16 or more", $signed(published[16])));
+    while (sink.captures_done == captures)
+      @(negedge clk);
+
+    base = frame_config(frame, REG_LUMA_BASE) & 32'hFFFF_FFE0;
+    stride = frame_config(frame, REG_LUMA_STRIDE) & 32'h0000_FFE0;
+    border = 8'(frame_config(frame, REG_BORDER));
+    tag = buffer_tag[find_buffer(base)];
+    pixels = view_width * view_height;
+    mismatches = 0;
+    for (int i = 0; i < pixels; i++) begin
+      expected = warp_pixel(i % view_width, i / view_width, base, stride, border, tag);
+      if (expected != border) $display("DBG pixel %0d expected %0d captured %0d", i, expected, sink.captured[i]);
+      if (sink.captured[i] !== expected) begin
+        if (mismatches < MISMATCH_PRINT_LIMIT)
+          fail($sformatf("view of the warp tail pixel (%0d, %0d) is %0d, expected %0d", i % view_width,
+                         i / view_width, sink.captured[i], expected));
+        else
+          failures++;
+        mismatches++;
+      end
+    end
+  endtask
+
+  // The skip tail. Frames A, B and C each close past the warp row, so each warp is due once the frame's
+  // results are out. The memory answers slowly here, so A's warp still runs when B's is due: B's warp is
+  // skipped, and C publishes a SKIP_COUNT of one.
+  task automatic skip_tail();
+    int frame;
+    int lines;
+    int first;
+    int index;
+    int reads;
+    frame = frame_total - 1;
+    lines = int'(frame_config(frame, REG_FRAME_LINES) & 32'h7FF);
+    first = beat_total;
+    index = first;
+    for (int i = 0; i < 3; i++)
+      add_frame_beats(index, frame, 800 + 13 * i);
+    beat_words[index] = '1;
+    source.stop_before = first;
+    beat_total = index;
+    while (memory.queue_count != 0)
+      @(negedge clk);
+    if ((mirror_by_counter && mirror_beats == 0) || mirror_row + 30 > lines)
+      fail($sformatf("the skip tail starts in row %0d of a frame that %s", mirror_row,
+                     mirror_beats == 0 ? "has had no beat" : "is about to end"));
+    memory.latency = SKIP_LATENCY;
+    note("skip tail sent");
+
+    reads = memory.address_total;
+    send_tail_beats(first + 2);
+    while (memory.address_total == reads)
+      @(negedge clk);
+    send_tail_beats(first + 4);
+    repeat (100) @(negedge clk);
+    expected_skips++;
+    send_tail_beats(first + 6);
+  endtask
+
+  // A frame of two beats: an edge_tuser on the region's last row, and a beat four rows past the warp row.
+  function automatic void add_frame_beats(inout int index, input int frame, input int column);
+    add_tail_beat(index, 0, 1, region_bottom(frame), column);
+    add_tail_beat(index, 0, 0, int'((frame_config(frame, REG_FRAME_LINES) >> 16) & 32'h7FF) + 4, 9);
+  endfunction
+
+  // Releases the tail beats before the given index and waits for the frame that they close to publish.
+  task automatic send_tail_beats(input int stop);
+    int target;
+    target = publishes + 1;
+    source.stop_before = stop;
+    while (publishes < target)
+      @(negedge clk);
   endtask
 
   function automatic void add_tail_beat(inout int index, input int gap, input bit tuser, input int row,
@@ -1069,7 +1324,7 @@ module hakea_ipm_tb;
       end
       "warp_border": begin
         sink.ready_pattern = 2;
-        memory.rvalid_pattern = 1;
+        memory.rvalid_pattern = 2;
       end
       default: sink.ready_pattern = 1;
     endcase
@@ -1098,14 +1353,15 @@ module hakea_ipm_tb;
     return 1;
   endfunction
 
-  // The lane count is read from the acceptance pattern: four lanes never lower edge_tready for a ready
-  // stream, two lanes lower it in the cycle after every accepted beat.
+  // The lane count is read from the acceptance pattern. Four lanes never lower edge_tready after a voting
+  // beat, two lanes do once the skid buffer has filled, so a run whose beats are too sparse to fill it gives
+  // no count (-1), and a run that both paces and outruns two lanes gives 0.
   function automatic int lanes_seen();
-    if (pacing_stalls == 0)
-      return 4;
-    if (pacing_stalls * 10 >= back_to_back_offers * 9)
-      return 2;
-    return 0;
+    bit outrun;
+    outrun = lane_backlog_peak > 2 + SKID_BEATS;
+    if (voting_paced > 0)
+      return outrun ? 0 : 2;
+    return outrun ? 4 : -1;
   endfunction
 
   task automatic final_checks();
@@ -1119,8 +1375,8 @@ module hakea_ipm_tb;
     end
     lanes = lanes_seen();
     if (lanes == 0)
-      fail($sformatf("edge_tready low after %0d of %0d accepted beats that had a beat behind them", pacing_stalls,
-                     back_to_back_offers));
+      fail($sformatf("edge_tready low after %0d of %0d accepted beats that vote, yet voting beats came faster than two lanes take them (backlog %0d cycles)",
+                     voting_paced, voting_followed, lane_backlog_peak));
     if (lanes == 2 && !case_words[9][1])
       fail("two-lane acceptance on a case that is valid only at four lanes");
     if (lanes == 4 && !case_words[9][0])
@@ -1153,10 +1409,13 @@ module hakea_ipm_tb;
     if (test_name == "sustained_vote") begin
       rate = (offered_cycles > 0) ? real'(accepted_beats) / real'(offered_cycles) : 0.0;
       lanes = lanes_seen();
-      $display("bench edge stream: %0d beats accepted in %0d offered cycles, %0d held right after a beat",
-               accepted_beats, offered_cycles, pacing_stalls);
+      $display("bench edge stream: %0d beats accepted in %0d offered cycles, %0d of %0d voting beats held after, backlog up to %0d cycles",
+               accepted_beats, offered_cycles, voting_paced, voting_followed, lane_backlog_peak);
       $display("FIGURE edge_px_per_cycle %0.4f", rate);
-      $display("FIGURE theta_lanes %0d", (lanes == 0) ? 4 : lanes);
+      if (lanes > 0)
+        $display("FIGURE theta_lanes %0d", lanes);
+      else
+        fail("no lane count from the edge stream");
     end
   endtask
 
@@ -1201,6 +1460,8 @@ module hakea_ipm_tb;
     if (test_name == "frames" && failures == 0) begin
       final_checks();
       holdoff_tail();
+      warp_tail();
+      skip_tail();
     end else begin
       repeat (DRAIN_CYCLES) @(negedge clk);
       final_checks();

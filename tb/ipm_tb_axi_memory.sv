@@ -25,11 +25,12 @@ module ipm_tb_axi_memory
   localparam int BEATS_PER_BURST = 4;
   localparam int OPEN_TILE_LIMIT = 8;
   localparam int FRAME_COLUMNS = 1920;
+  localparam int TILE_END_PAUSE = 40;
 
   // SETTINGS FROM THE TESTBENCH
   int latency = 100;
   int arready_pattern = 0;      // 0 always ready, 1 ready three cycles in four
-  int rvalid_pattern = 0;       // 0 a beat every cycle, 1 a gap after some beats
+  int rvalid_pattern = 0;       // 0 a beat every cycle, 1 a gap after some beats, 2 also a pause before a tile's last beat
   logic [31:0] slverr_low = '1;     // a beat whose first byte is in low .. high answers SLVERR
   logic [31:0] slverr_high = '0;
   logic [31:0] decerr_low = '1;     // and DECERR in this window
@@ -62,6 +63,8 @@ module ipm_tb_axi_memory
   logic [31:0] waiting_address = '0;
   bit rst_n_before = 0;
   int pattern_state = 1;
+  int pause_left = 0;
+  bit pause_done = 0;
 
   initial begin
     axi_arready = 1'b0;
@@ -114,6 +117,30 @@ module ipm_tb_axi_memory
     for (int i = 0; i < queue_count; i++)
       if (burst_before_reset[(queue_head + i) % QUEUE_DEPTH])
         return 0;
+    return 1;
+  endfunction
+
+  // The last beat of a tile fill is the last beat of the burst that reads the tile's eighth row.
+  function automatic bit tile_end_beat(logic [31:0] address);
+    int buffer;
+    buffer = find_buffer(address);
+    if (buffer < 0 || beat != BEATS_PER_BURST - 1)
+      return 0;
+    return (int'(address - buffer_base[buffer]) / int'(buffer_stride[buffer])) % 8 == 7;
+  endfunction
+
+  function automatic bit beat_paused(logic [31:0] address);
+    if (rvalid_pattern != 2 || !tile_end_beat(address)) begin
+      pause_done = 0;
+      return 0;
+    end
+    if (!pause_done) begin
+      pause_done = 1;
+      pause_left = TILE_END_PAUSE;
+    end
+    if (pause_left == 0)
+      return 0;
+    pause_left--;
     return 1;
   endfunction
 
@@ -225,7 +252,7 @@ module ipm_tb_axi_memory
     end
 
     // R channel
-    if (!axi_rvalid && queue_count > 0 && burst_due[queue_head] <= cycle + 1
+    if (!axi_rvalid && queue_count > 0 && burst_due[queue_head] <= cycle + 1 && !beat_paused(burst_address[queue_head])
         && (rvalid_pattern == 0 || step_pattern() != 0)) begin
       slot = queue_head;
       axi_rvalid = 1'b1;

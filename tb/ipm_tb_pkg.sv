@@ -45,6 +45,8 @@ package ipm_tb_pkg;
   localparam int REG_RHO = 7;
   localparam int REG_PEAK = 8;
   localparam int REG_WINDOW = 9;
+  localparam int REG_GROUND_ZFAR = 15;
+  localparam int REG_GROUND_H = 16;
   localparam int REG_VIEW_SIZE = 17;
   localparam int REG_LUMA_BASE = 18;
   localparam int REG_LUMA_STRIDE = 19;

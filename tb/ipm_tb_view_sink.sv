@@ -17,6 +17,7 @@ module ipm_tb_view_sink
   // SETTINGS FROM THE TESTBENCH
   int ready_pattern = 0;     // 0 always ready, 1 random three in four, 2 long stalls, 3 both in turn
   bit after_case = 0;        // the line counter has opened frames past the case's last one
+  bit capture_next = 0;      // keep the next view that no frame of the case expects
 
   // PROGRESS
   int cycle = 0;
@@ -28,6 +29,9 @@ module ipm_tb_view_sink
   int mismatches_in_view = 0;
   int first_pixel_cycle [MAX_FRAMES];
   int last_pixel_cycle [MAX_FRAMES];
+  bit capturing = 0;
+  int captures_done = 0;
+  logic [7:0] captured [MAX_VIEW_BYTES];
 
   // HANDSHAKE STATE
   bit stalled = 0;
@@ -73,6 +77,7 @@ module ipm_tb_view_sink
       note($sformatf("view of frame %0d abandoned after %0d pixels", current_frame, pixel_index));
     end
     current_frame = -1;
+    capturing = 0;
     pixel_index = 0;
     stalled = 0;
   endfunction
@@ -91,25 +96,43 @@ module ipm_tb_view_sink
     logic [7:0] expected;
     pixels = view_width * view_height;
     if (view_tuser) begin
-      if (current_frame >= 0)
+      if (current_frame >= 0 || capturing)
         fail($sformatf("view of frame %0d restarted after %0d of %0d pixels", current_frame, pixel_index,
                        pixels));
       current_frame = next_expected_frame();
+      capturing = 0;
       pixel_index = 0;
       mismatches_in_view = 0;
       if (current_frame < 0) begin
         if (!after_case)
           fail("a view starts when no view is expected");
-        return;
+        if (!capture_next)
+          return;
+        capture_next = 0;
+        capturing = 1;
+      end else begin
+        first_pixel_cycle[current_frame] = cycle + 1;
       end
-      first_pixel_cycle[current_frame] = cycle + 1;
-    end else if (current_frame < 0) begin
+    end else if (current_frame < 0 && !capturing) begin
       if (!after_case)
         fail("view pixel without view_tuser at the start of a view");
       return;
     end
 
     u = pixel_index % view_width;
+    if (capturing) begin
+      if (view_tlast !== (u == view_width - 1))
+        fail($sformatf("view_tlast is %b at pixel (%0d, %0d) of the kept view", view_tlast, u,
+                       pixel_index / view_width));
+      captured[pixel_index] = view_tdata;
+      pixel_index++;
+      if (pixel_index == pixels) begin
+        capturing = 0;
+        captures_done++;
+        pixel_index = 0;
+      end
+      return;
+    end
     expected = view_bytes[current_frame * pixels + pixel_index];
     if (view_tdata !== expected) begin
       if (mismatches_in_view < MISMATCH_PRINT_LIMIT)

@@ -1,0 +1,49 @@
+==========
+Run table
+==========
+
+Every run of the flow that decided something. Timing is at the slow corner with ideal clocks and
+placement parasitics unless the stage says otherwise. Utilization is cells and macros over the notched
+core, as the floorplan check measures it. Overflow is the global placer's estimate until global routing
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 9 9 8 10 6 20
+
+   * - run
+     - tree
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`synth_1`
+     - 3db65c0
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 72,069 logic cells at four lanes, 65,499 at two
+   * - :doc:`place_1`
+     - 3db65c0, two lanes
+     - detailed placement
+     - -7.04
+     - -9,522
+     - not run
+     - not run
+     - not run
+     - 1.25 mm2 cells, 71.6% of a 2400 x 1400 outline
+   * - :doc:`place_2`
+     - working copy before e18f2db
+     - detailed placement
+     - -6.82
+     - -4,880
+     - not run
+     - 12.0% of tiles
+     - not run
+     - 1.15 mm2 cells, 48.5% of a 2640 x 1540 outline
