@@ -201,8 +201,9 @@ Edge stream
 A beat is accepted on a rising ``clk`` edge with ``edge_tvalid`` and ``edge_tready`` high. ``edge_tready``
 is low while ``rst_n`` is asserted, until the accumulator clear and the first configuration transfer after
 reset have finished, and while an in-region beat of a new frame waits for the previous frame's clear. With
-two lanes it is also low in the cycle after each accepted beat that votes, so voting beats are taken at
-most every second cycle, while beats outside the region are taken at full rate. Beats before the first ``edge_tuser``
+two lanes the lanes take one voting beat every second cycle. The two-entry skid buffer absorbs a short
+burst, so ``edge_tready`` goes low only once the buffer has filled, and then in every second cycle while
+voting beats keep coming. Beats outside the region are taken at full rate. Beats before the first ``edge_tuser``
 after reset are accepted and dropped.
 
 Frame memory

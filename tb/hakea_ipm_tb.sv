@@ -14,8 +14,12 @@ module hakea_ipm_tb;
   localparam int COUNTER_TOLERANCE = 4;        // cycles the line counter inside may trail this mirror
   localparam int SKID_BEATS = 2;               // beats the edge input takes ahead of the lanes
   localparam int SKIP_LATENCY = 2000;          // memory latency while the skip tail runs
-  localparam logic [31:0] TAIL_ZFAR = 32'd65535;
-  localparam logic [31:0] TAIL_HEIGHT = 32'd4096;
+  localparam int TAIL_REGISTERS = 6;
+  localparam int TAIL_INDEX [TAIL_REGISTERS] = '{REG_BANDS, REG_GROUND_X, REG_GROUND_X0, REG_GROUND_Z,
+                                                 REG_GROUND_ZFAR, REG_GROUND_H};
+  localparam logic [31:0] TAIL_VALUES [TAIL_REGISTERS] = '{32'h281C_03C0, 1, 32'h3FFF0, 66, 1024, 32};
+  localparam int TAIL_LEFT_CODE = 35;
+  localparam int TAIL_RIGHT_CODE = 48;
   localparam int MISMATCH_PRINT_LIMIT = 4;
   localparam int CORE_RESET_CYCLES = 400;
   localparam int FABRIC_RESET_CYCLES = 24;
@@ -34,18 +38,25 @@ module hakea_ipm_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
   end
+  bit clocks_stopped = 0;
   int cycle = 0;
   int hclk_cycle = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 7.30;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = !clk && !clocks_stopped;
+    end
   end
 
   initial begin
     #2.3;
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = !hclk && !clocks_stopped;
+    end
   end
 
   always @(posedge clk)
@@ -255,6 +266,8 @@ module hakea_ipm_tb;
   int voting_paced = 0;
   int lane_backlog = 0;
   int lane_backlog_peak = 0;
+  int lane_allowance = 0;
+  bit ready_low_before = 0;
   int region_stalls = 0;
   int rst_n_low_cycles = 0;
   int rst_n_high_cycles = 0;
@@ -272,6 +285,7 @@ module hakea_ipm_tb;
 
   // LAST RESULTS
   logic [31:0] published [RESULT_WORDS];
+  logic [31:0] published_status = '0;
 
   // WARP TIMING
   bit warp_start_open = 1;
@@ -666,6 +680,7 @@ module hakea_ipm_tb;
     int frame;
     int row;
     int views;
+    bit ready_low;
     string preceding;
     string offered;
 
@@ -679,6 +694,8 @@ module hakea_ipm_tb;
       accepted_before = NOTHING_ACCEPTED;
       stall_open = 0;
       lane_backlog = 0;
+      lane_allowance = 0;
+      ready_low_before = 0;
       return;
     end
     rst_n_low_cycles = 0;
@@ -695,32 +712,35 @@ module hakea_ipm_tb;
       offered_cycles++;
 
     // PACING
-    // Two lanes lower edge_tready in the cycle after every accepted beat that votes, four lanes never. Any
-    // other low cycle must hold off an in-region beat of a new frame, which only the hold-off tail sends.
+    // Two lanes lower edge_tready after accepted beats that vote, four lanes never. A low cycle is pacing
+    // only while voting beats still owe the lanes cycles, and never follows another low cycle. Any other
+    // low cycle must hold off an in-region beat of a new frame, which only the hold-off tail sends.
     if (ready_seen && accepted_before == VOTING_BEAT && !stalls_expected) begin
       voting_followed++;
       if (edge_tready !== 1'b1)
         voting_paced++;
     end
-    if (ready_seen && edge_tready !== 1'b1 && accepted_before != VOTING_BEAT && accepted_before != UNCERTAIN_BEAT) begin
+    ready_low = ready_seen && edge_tready !== 1'b1;
+    if (ready_low && (lane_allowance == 0 || ready_low_before)) begin
       frame = clamp_frame(source.beat_frame(beat));
       row = source.beat_row(beat);
       if (stalls_expected && edge_tvalid === 1'b1 && row >= region_top(frame) && row <= region_bottom(frame)) begin
         if (region_stalls < 65535)
           region_stalls++;
       end else if (!stall_open) begin
-        preceding = "a cycle with no beat accepted";
-        if (accepted_before == SILENT_BEAT)
-          preceding = "a beat that does not vote";
+        preceding = "with no voting beat waiting for the lanes";
+        if (ready_low_before)
+          preceding = "for a second cycle";
         offered = "no beat offered";
         if (edge_tvalid === 1'b1)
           offered = $sformatf("beat %0d (row %0d) offered", beat, row);
-        fail($sformatf("edge_tready low at cycle %0d after %s, with %s", cycle, preceding, offered));
+        fail($sformatf("edge_tready low at cycle %0d %s, with %s", cycle, preceding, offered));
         stall_open = 1;
       end
     end else begin
       stall_open = 0;
     end
+    ready_low_before = ready_low;
     if (accept) begin
       if (!rate_active) begin
         rate_active = 1;
@@ -744,11 +764,16 @@ module hakea_ipm_tb;
     accepted_before = mirror_cycle(accept, beat);
 
     // Two lanes need two cycles for each voting beat. The backlog counts those cycles still owed; it may
-    // reach what the skid buffer holds beyond the beat in the lanes.
+    // reach what the skid buffer holds beyond the beat in the lanes. The allowance also counts the beats
+    // whose vote is uncertain.
     if (lane_backlog > 0)
       lane_backlog--;
+    if (lane_allowance > 0)
+      lane_allowance--;
     if (accepted_before == VOTING_BEAT)
       lane_backlog += 2;
+    if (accepted_before == VOTING_BEAT || accepted_before == UNCERTAIN_BEAT)
+      lane_allowance += 2;
     if (lane_backlog > lane_backlog_peak)
       lane_backlog_peak = lane_backlog;
 
@@ -791,11 +816,87 @@ module hakea_ipm_tb;
     irq_before = irq;
   end
 
+  // INTERSECTION OF THE SPECIFICATION
+  function automatic longint table_cos(int code);
+    return longint'($floor(16384.0 * $cos(code * 3.14159265358979 / 64.0) + 0.5));
+  endfunction
+
+  function automatic longint table_sin(int code);
+    return longint'($floor(16384.0 * $sin(code * 3.14159265358979 / 64.0) + 0.5));
+  endfunction
+
+  function automatic longint saturate16(longint value);
+    if (value > 32767)
+      return 32767;
+    return (value < -32768) ? -32768 : value;
+  endfunction
+
+  // Found flags, measurement and vanishing point that the last published peaks give under the RHO, PEAK and
+  // WINDOW registers of a frame, against what was published with them.
+  function automatic void check_intersection(int frame, string what);
+    logic [31:0] rho;
+    logic [31:0] peak;
+    logic [31:0] window;
+    longint code [2];
+    longint offset [2];
+    longint distance [2];
+    bit found [2];
+    longint det;
+    longint nx;
+    longint ny;
+    longint vx;
+    longint vy;
+    bit measured;
+    logic [31:0] expected_status;
+    logic [31:0] expected_vanish;
+    rho = frame_config(frame, REG_RHO);
+    peak = frame_config(frame, REG_PEAK);
+    window = frame_config(frame, REG_WINDOW);
+    offset[0] = longint'($signed(rho[13:4]));
+    offset[1] = longint'($signed(rho[25:16]));
+    for (int band = 0; band < 2; band++) begin
+      code[band] = longint'(published[5 + band][21:16]);
+      distance[band] = (longint'(published[5 + band][29:24]) + offset[band]) <<< rho[2:0];
+      found[band] = published[5 + band][15:0] >= peak[15:0];
+    end
+
+    measured = 0;
+    vx = 0;
+    vy = 0;
+    if (found[0] && found[1]) begin
+      det = (table_cos(code[0]) * table_sin(code[1]) - table_sin(code[0]) * table_cos(code[1])) >>> 14;
+      if ((det < 0 ? -det : det) >= longint'(peak[30:16])) begin
+        nx = distance[0] * table_sin(code[1]) - distance[1] * table_sin(code[0]);
+        ny = distance[1] * table_cos(code[0]) - distance[0] * table_cos(code[1]);
+        vx = saturate16(nx * 16 / det);
+        vy = saturate16(ny * 16 / det);
+        measured = (vx < 0 ? -vx : vx) <= 16 * longint'(window[10:0])
+                   && (vy < 0 ? -vy : vy) <= 16 * longint'(window[26:16]);
+      end
+    end
+    if (!measured) begin
+      vx = 0;
+      vy = 0;
+    end
+    expected_status = {28'b0, found[1], found[0], measured, 1'b0};
+    expected_vanish = {16'(vy), 16'(vx)};
+    if ((published_status & 32'hE) !== expected_status || published[4] !== expected_vanish)
+      fail($sformatf("%s: peaks at codes %0d and %0d give STATUS bits 0x%0h and VANISH 0x%08h, published 0x%0h and 0x%08h",
+                     what, code[0], code[1], expected_status, expected_vanish, published_status & 32'hE, published[4]));
+  endfunction
+
   // WARP OF THE SPECIFICATION
+  function automatic longint homography(int index);
+    return longint'($signed(published[8 + index]));
+  endfunction
+
+  function automatic longint warp_w(int u, int v);
+    return homography(6) * u + homography(7) * v + homography(8);
+  endfunction
+
   // View pixel (u, v) of the last published homography, warped as the specification defines it.
   function automatic logic [7:0] warp_pixel(int u, int v, logic [31:0] base, logic [31:0] stride, logic [7:0] border,
-                                            int tag);
-    longint h [9];
+                                            int tag, output bit outside);
     longint x;
     longint y;
     longint w;
@@ -812,11 +913,10 @@ module hakea_ipm_tb;
     longint corner [4];
     int exponent;
     int shift;
-    for (int i = 0; i < 9; i++)
-      h[i] = longint'($signed(published[8 + i]));
-    x = h[0] * u + h[1] * v + h[2];
-    y = h[3] * u + h[4] * v + h[5];
-    w = h[6] * u + h[7] * v + h[8];
+    outside = 1;
+    x = homography(0) * u + homography(1) * v + homography(2);
+    y = homography(3) * u + homography(4) * v + homography(5);
+    w = warp_w(u, v);
     if (w <= 0)
       return border;
 
@@ -843,6 +943,7 @@ module hakea_ipm_tb;
     y_fraction = y_fixed & 63;
     if (x_integer < 0 || x_integer > 1918 || y_integer < 0 || y_integer > 1078)
       return border;
+    outside = 0;
 
     for (int i = 0; i < 4; i++)
       corner[i] = longint'(luma(base + 32'(y_integer + i / 2) * stride + 32'(x_integer + i % 2), tag));
@@ -898,6 +999,7 @@ module hakea_ipm_tb;
 
     for (int i = 0; i < RESULT_WORDS; i++)
       published[i] = words[i];
+    published_status = status;
 
     // WHICH FRAME
     frame = -1;
@@ -924,6 +1026,7 @@ module hakea_ipm_tb;
     if (frame >= 0) begin
       result_outcome[frame] = DONE;
       note($sformatf("frame %0d published", frame));
+      check_intersection(frame, $sformatf("frame %0d", frame));
       if ((status & (STATUS_MEASURED | STATUS_LEFT_FOUND | STATUS_RIGHT_FOUND))
           !== (status_bits[frame] & (STATUS_MEASURED | STATUS_LEFT_FOUND | STATUS_RIGHT_FOUND)))
         fail($sformatf("STATUS reads 0x%02h after frame %0d, expected MEASURED, LEFT_FOUND, RIGHT_FOUND 0x%02h",
@@ -1122,9 +1225,11 @@ module hakea_ipm_tb;
       fail("the hold-off tail held no beat off");
   endtask
 
-  // The warp tail. A frame is committed with the view's first row at the largest forward distance and a tall
-  // camera, so that at the pitch the filters have reached by then, W of that row passes 2^16. Its view is
-  // compared with the warp of the specification applied to the homography that the frame publishes. A first
+  // The warp tail. A frame is committed with the left band's theta window past code 32, and with a ground
+  // patch 1 m ahead and 31 mm wide under a camera 31 mm high, so that W falls from about 2^10 to below 2^6
+  // down the view. No case of the model reaches either. The frame holds two lines, at codes 35 and 48,
+  // whose distances lie in the middles of their rho bins. Its peaks must give the published vanishing point,
+  // and its view must be the warp of the specification under the homography that it publishes. A first
   // beat below the region makes the counter's beatless frame one that has had a beat, so that the tail's
   // edge_tuser starts a frame.
   task automatic warp_tail();
@@ -1134,9 +1239,11 @@ module hakea_ipm_tb;
     int index;
     int captures;
     int pixels;
+    int near_pixels;
     int mismatches;
     int tag;
     int waits;
+    bit outside;
     logic [31:0] base;
     logic [31:0] stride;
     logic [7:0] border;
@@ -1146,7 +1253,8 @@ module hakea_ipm_tb;
     first = beat_total;
     index = first;
     add_tail_beat(index, 0, 0, lines - 8, 3);
-    add_frame_beats(index, frame, 700);
+    add_line_beats(index, frame);
+    add_tail_beat(index, 0, 0, int'((frame_config(frame, REG_FRAME_LINES) >> 16) & 32'h7FF) + 4, 9);
     beat_words[index] = '1;
     source.stop_before = first;
     beat_total = index;
@@ -1155,20 +1263,12 @@ module hakea_ipm_tb;
       @(negedge clk);
 
     bus_acquire();
-    begin : dbgcfg
-      int zz; int hh; int sz;
-      if ($value$plusargs("dbg_zfar=%d", zz)) bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_ZFAR), zz, waits);
-      if ($value$plusargs("dbg_h=%d", hh)) bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_H), hh, waits);
-      if ($value$plusargs("dbg_sz=%d", sz)) bus_write(ADDR_CONFIG + 12'(4 * 14), sz, waits);
-    end
-    if (!$test$plusargs("dbg_h")) begin
-    bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_ZFAR), TAIL_ZFAR, waits);
-    live_config[REG_GROUND_ZFAR] = TAIL_ZFAR;
-    bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_H), TAIL_HEIGHT, waits);
-    live_config[REG_GROUND_H] = TAIL_HEIGHT;
+    for (int i = 0; i < TAIL_REGISTERS; i++) begin
+      bus_write(ADDR_CONFIG + 12'(4 * TAIL_INDEX[i]), TAIL_VALUES[i], waits);
+      live_config[TAIL_INDEX[i]] = TAIL_VALUES[i];
     end
     bus_write(ADDR_CTRL, CTRL_IRQ_ENABLE | CTRL_COMMIT, waits);
-    bus_write(ADDR_CONFIG + 12'(4 * REG_GROUND_H), TAIL_HEIGHT, waits);
+    bus_write(ADDR_CONFIG + 12'(4 * TAIL_INDEX[0]), TAIL_VALUES[0], waits);
     expect_read(ADDR_CTRL, '1, CTRL_IRQ_ENABLE, "commit of the warp tail");
     bus_release();
     note("warp tail sent");
@@ -1176,9 +1276,10 @@ module hakea_ipm_tb;
     captures = sink.captures_done;
     sink.capture_next = 1;
     send_tail_beats(beat_total);
-    note($sformatf("DBG H %0d %0d %0d %0d %0d %0d %0d %0d %0d pitch %0d", $signed(published[8]), $signed(published[9]), $signed(published[10]), $signed(published[11]), $signed(published[12]), $signed(published[13]), $signed(published[14]), $signed(published[15]), $signed(published[16]), $signed(published[0])));
-    if ($signed(published[16]) < 65536)
-      fail($sformatf("H22 of the warp tail is %0d, so no pixel has W of 2^16 or more", $signed(published[16])));
+    if (published[5][21:16] != TAIL_LEFT_CODE || published[6][21:16] != TAIL_RIGHT_CODE)
+      fail($sformatf("the lines of the warp tail peak at codes %0d and %0d, not %0d and %0d", published[5][21:16],
+                     published[6][21:16], TAIL_LEFT_CODE, TAIL_RIGHT_CODE));
+    check_intersection(frame, "warp tail");
     while (sink.captures_done == captures)
       @(negedge clk);
 
@@ -1187,10 +1288,12 @@ module hakea_ipm_tb;
     border = 8'(frame_config(frame, REG_BORDER));
     tag = buffer_tag[find_buffer(base)];
     pixels = view_width * view_height;
+    near_pixels = 0;
     mismatches = 0;
     for (int i = 0; i < pixels; i++) begin
-      expected = warp_pixel(i % view_width, i / view_width, base, stride, border, tag);
-      if (expected != border) $display("DBG pixel %0d expected %0d captured %0d", i, expected, sink.captured[i]);
+      expected = warp_pixel(i % view_width, i / view_width, base, stride, border, tag, outside);
+      if (!outside && warp_w(i % view_width, i / view_width) < 256)
+        near_pixels++;
       if (sink.captured[i] !== expected) begin
         if (mismatches < MISMATCH_PRINT_LIMIT)
           fail($sformatf("view of the warp tail pixel (%0d, %0d) is %0d, expected %0d", i % view_width,
@@ -1200,21 +1303,23 @@ module hakea_ipm_tb;
         mismatches++;
       end
     end
+    if (near_pixels == 0)
+      fail("no pixel of the warp tail has a W below 2^8 inside the frame");
   endtask
 
   // The skip tail. Frames A, B and C each close past the warp row, so each warp is due once the frame's
   // results are out. The memory answers slowly here, so A's warp still runs when B's is due: B's warp is
-  // skipped, and C publishes a SKIP_COUNT of one.
+  // skipped, and C publishes a SKIP_COUNT of one. It follows the warp tail's frame, which has had beats, and
+  // its first beat takes the counter back a few rows past that frame's warp row, away from the frame's end.
   task automatic skip_tail();
     int frame;
-    int lines;
     int first;
     int index;
     int reads;
     frame = frame_total - 1;
-    lines = int'(frame_config(frame, REG_FRAME_LINES) & 32'h7FF);
     first = beat_total;
     index = first;
+    add_tail_beat(index, 0, 0, int'((frame_config(frame, REG_FRAME_LINES) >> 16) & 32'h7FF) + 8, 5);
     for (int i = 0; i < 3; i++)
       add_frame_beats(index, frame, 800 + 13 * i);
     beat_words[index] = '1;
@@ -1222,21 +1327,47 @@ module hakea_ipm_tb;
     beat_total = index;
     while (memory.queue_count != 0)
       @(negedge clk);
-    if ((mirror_by_counter && mirror_beats == 0) || mirror_row + 30 > lines)
-      fail($sformatf("the skip tail starts in row %0d of a frame that %s", mirror_row,
-                     mirror_beats == 0 ? "has had no beat" : "is about to end"));
+    if (mirror_by_counter && mirror_beats == 0)
+      fail($sformatf("the skip tail starts in a frame of the line counter that has had no beat (row %0d)", mirror_row));
     memory.latency = SKIP_LATENCY;
     note("skip tail sent");
 
     reads = memory.address_total;
-    send_tail_beats(first + 2);
+    send_tail_beats(first + 3);
     while (memory.address_total == reads)
       @(negedge clk);
-    send_tail_beats(first + 4);
+    send_tail_beats(first + 5);
     repeat (100) @(negedge clk);
     expected_skips++;
-    send_tail_beats(first + 6);
+    send_tail_beats(first + 7);
   endtask
+
+  // Beats of the two lines of the warp tail in raster order, the first with edge_tuser. A line at code k
+  // holds the pixels whose x cos + y sin about the principal point rounds to its distance.
+  function automatic void add_line_beats(inout int index, input int frame);
+    int code [2];
+    real distance [2];
+    real angle;
+    real y;
+    int first;
+    int cx;
+    int cy;
+    code = '{TAIL_LEFT_CODE, TAIL_RIGHT_CODE};
+    distance = '{40.0, 8.0};
+    cx = int'(frame_config(frame, REG_CAM_CENTER) & 32'h7FF);
+    cy = int'((frame_config(frame, REG_CAM_CENTER) >> 16) & 32'h7FF);
+    first = index;
+    for (int row = region_top(frame); row <= region_bottom(frame); row++) begin
+      for (int column = cx - 240; column < cx + 40; column++) begin
+        int line;
+        line = (column < cx) ? 0 : 1;
+        angle = code[line] * 3.14159265358979 / 64.0;
+        y = (distance[line] - (column - cx) * $cos(angle)) / $sin(angle);
+        if (int'($floor(y + 0.5)) == row - cy)
+          add_tail_beat(index, 0, index == first, row, column, code[line]);
+      end
+    end
+  endfunction
 
   // A frame of two beats: an edge_tuser on the region's last row, and a beat four rows past the warp row.
   function automatic void add_frame_beats(inout int index, input int frame, input int column);
@@ -1254,14 +1385,39 @@ module hakea_ipm_tb;
   endtask
 
   function automatic void add_tail_beat(inout int index, input int gap, input bit tuser, input int row,
-                                        input int column);
-    beat_words[index] = {8'hFE, 8'(gap), 6'b0, tuser, 1'b0, 4'd9, 6'd16, 11'(row), 11'(column)};
+                                        input int column, input int angle = 16);
+    beat_words[index] = {8'hFE, 8'(gap), 6'b0, tuser, 1'b0, 4'd9, 6'(angle), 11'(row), 11'(column)};
     extra_idle[index] = 0;
     index++;
   endfunction
 
   // POWER-UP
+  // SCAN EXIT
+  // The warp_border run starts as the chip leaves a scan test: test_mode high, so that the resets come from
+  // the pins, and both clocks stopped while the resets are asserted and released. No flop is clocked in
+  // reset, so every flop that qualifies a datapath register must take its reset from the pin alone. The
+  // clocks then start, and test_mode falls once the reset synchronizers have released.
+  task automatic scan_exit();
+    test_mode = 1'b1;
+    clocks_stopped = 1;
+    #(20 * HCLK_PERIOD_NS);
+    if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0)
+      fail($sformatf("outputs in reset with the clocks stopped: edge_tready %b, axi_arvalid %b, view_tvalid %b, irq %b",
+                     edge_tready, axi_arvalid, view_tvalid, irq));
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #(2 * HCLK_PERIOD_NS);
+    clocks_stopped = 0;
+    repeat (4) @(posedge hclk);
+    #0.5;
+    test_mode = 1'b0;
+  endtask
+
   task automatic power_up();
+    if (test_name == "warp_border") begin
+      scan_exit();
+      return;
+    end
     repeat (10) @(negedge clk);
     #0.5;
     if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0)
