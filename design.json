@@ -3,10 +3,11 @@
   "files": [
     "rtl/ipm_pkg.sv",
     "rtl/ipm_sync.sv",
+    "rtl/ipm_clock_gate.sv",
+    "rtl/ipm_gated_register.sv",
     "rtl/ipm_ahb_regs.sv",
     "rtl/ipm_edge_rx.sv",
     "rtl/ipm_frame_ctrl.sv",
-    "rtl/ipm_clock_gate.sv",
     "rtl/ipm_peak_find.sv",
     "rtl/ipm_pose_est.sv",
     "rtl/ipm_reset_sync.sv",

@@ -72,7 +72,8 @@ run table.
      - AHB-Lite slave, register map, commit and result handshakes, interrupt
    * - wrappers
      - both
-     - ``ipm_sram_2p_256x32``, ``ipm_sram_1p_256x64``, ``ipm_clock_gate``, ``ipm_sync``, ``ipm_reset_sync``
+     - ``ipm_sram_2p_256x32``, ``ipm_sram_1p_256x64``, ``ipm_clock_gate``, ``ipm_gated_register``,
+       ``ipm_sync``, ``ipm_reset_sync``
 
 The sizing parameter is ``THETA_LANES``, 2 or 4. Four lanes take one edge pixel per cycle. Two lanes each
 serve two banks on alternate cycles, so the edge input takes one pixel every two cycles. Three lanes would

@@ -238,7 +238,6 @@ module ipm_ahb_regs
   // a transfer can start.
   logic [1:0] reset_age;
   logic       committed_load;
-  logic       committed_clk;
 
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,17 +249,16 @@ module ipm_ahb_regs
 
   assign committed_load = commit | (reset_age == 2'b01);
 
-  ipm_clock_gate committed_gate (
+  ipm_gated_register #(
+    .WIDTH($bits(ipm_cfg_t))
+  ) committed_copy (
     .clk(hclk),
     .rst_n(1'b1),
-    .enable(committed_load),
+    .load(committed_load),
     .test_enable(scan_en),
-    .gated_clk(committed_clk)
+    .data_in(live),
+    .data_out(cfg_committed)
   );
-
-  always_ff @(posedge committed_clk) begin
-    cfg_committed <= live;
-  end
 
   // COMMIT HANDSHAKE
   // A need from the core starts a transfer only while no write is on the bus, so a
@@ -305,58 +303,6 @@ module ipm_ahb_regs
     end
   end
 
-  // RESULT FIELDS
-  // The bottom homography row is (0, m21, m22) of 18 bits, so only those bits are kept.
-  typedef struct packed {
-    logic signed [17:0] pitch;
-    logic signed [17:0] roll;
-    logic signed [17:0] pitch_rate;
-    logic signed [17:0] roll_rate;
-    logic signed [15:0] vanish_x;
-    logic signed [15:0] vanish_y;
-    logic               measured;
-    logic               left_found;
-    logic               right_found;
-    logic [15:0]        left_count;
-    logic [5:0]         left_theta;
-    logic [5:0]         left_rho;
-    logic [15:0]        right_count;
-    logic [5:0]         right_theta;
-    logic [5:0]         right_rho;
-    logic [5:0][23:0]   top_rows;
-    logic signed [17:0] h21;
-    logic signed [17:0] h22;
-    logic               axi_error;
-    logic [15:0]        holdoff_count;
-    logic [15:0]        skip_count;
-  } result_t;
-
-  result_t incoming;
-
-  always_comb begin
-    incoming.pitch = res.pitch;
-    incoming.roll = res.roll;
-    incoming.pitch_rate = res.pitch_rate;
-    incoming.roll_rate = res.roll_rate;
-    incoming.vanish_x = res.vanish_x;
-    incoming.vanish_y = res.vanish_y;
-    incoming.measured = res.measured;
-    incoming.left_found = res.left_found;
-    incoming.right_found = res.right_found;
-    incoming.left_count = res.left_count;
-    incoming.left_theta = res.left_theta;
-    incoming.left_rho = res.left_rho;
-    incoming.right_count = res.right_count;
-    incoming.right_theta = res.right_theta;
-    incoming.right_rho = res.right_rho;
-    incoming.top_rows = res.homography[5:0];
-    incoming.h21 = res.homography[7][17:0];
-    incoming.h22 = res.homography[8][17:0];
-    incoming.axi_error = res.axi_error;
-    incoming.holdoff_count = res.holdoff_count;
-    incoming.skip_count = res.skip_count;
-  end
-
   // RESULT CAPTURE
   // A capture is staged and kept only if the core's reset level stays clear for three cycles
   // after it, which covers the synchronizer delay of an assertion just before it. The core's
@@ -368,18 +314,18 @@ module ipm_ahb_regs
     RES_WAIT_LOW
   } res_state_t;
 
-  res_state_t  res_state;
-  logic [1:0]  verify_count;
-  result_t     res_staged;
-  result_t     result;
-  logic        capture;
-  logic        land;
-  logic        staged_clk;
-  logic        result_clk;
-  logic        frame_done;
-  logic        axi_error;
-  logic [15:0] frame_count;
-  logic        status_write;
+  res_state_t                  res_state;
+  logic [1:0]                  verify_count;
+  logic [KEPT_RESULT_BITS-1:0] res_staged;
+  logic [KEPT_RESULT_BITS-1:0] result_fields;
+  ipm_res_t                    staged_result;
+  ipm_res_t                    result;
+  logic                        capture;
+  logic                        land;
+  logic                        frame_done;
+  logic                        axi_error;
+  logic [15:0]                 frame_count;
+  logic                        status_write;
 
   assign capture = (res_state == RES_IDLE) & res_req_sync & ~core_in_reset;
   assign land = (res_state == RES_VERIFY) & ~core_in_reset & (verify_count == 2'd0);
@@ -424,33 +370,30 @@ module ipm_ahb_regs
   end
 
   // Clocked by a capture only, never during reset
-  ipm_clock_gate staged_gate (
+  ipm_gated_register #(
+    .WIDTH(KEPT_RESULT_BITS)
+  ) staged_copy (
     .clk(hclk),
     .rst_n(1'b1),
-    .enable(capture),
+    .load(capture),
     .test_enable(scan_en),
-    .gated_clk(staged_clk)
+    .data_in(pack_kept_result(res)),
+    .data_out(res_staged)
   );
 
-  always_ff @(posedge staged_clk) begin
-    res_staged <= incoming;
-  end
-
-  ipm_clock_gate result_gate (
+  ipm_gated_register #(
+    .WIDTH(KEPT_RESULT_BITS)
+  ) result_copy (
     .clk(hclk),
     .rst_n(rst_n),
-    .enable(land),
+    .load(land),
     .test_enable(scan_en),
-    .gated_clk(result_clk)
+    .data_in(res_staged),
+    .data_out(result_fields)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result <= '0;
-    end else begin
-      result <= res_staged;
-    end
-  end
+  assign staged_result = unpack_kept_result(res_staged);
+  assign result = unpack_kept_result(result_fields);
 
   // STATUS AND COUNT
   always_ff @(posedge hclk or negedge rst_n) begin
@@ -470,7 +413,7 @@ module ipm_ahb_regs
         frame_done <= 1'b0;
       end
 
-      if (land && res_staged.axi_error) begin
+      if (land && staged_result.axi_error) begin
         axi_error <= 1'b1;
       end else if (status_write && ahb_hwdata[4]) begin
         axi_error <= 1'b0;
@@ -512,15 +455,15 @@ module ipm_ahb_regs
       ADDR_VANISH: read_word = {result.vanish_y, result.vanish_x};
       ADDR_PEAK_LEFT: read_word = {2'd0, result.left_rho, 2'd0, result.left_theta, result.left_count};
       ADDR_PEAK_RIGHT: read_word = {2'd0, result.right_rho, 2'd0, result.right_theta, result.right_count};
-      ADDR_H00: read_word = 32'(signed'(result.top_rows[0]));
-      ADDR_H00 + 10'd1: read_word = 32'(signed'(result.top_rows[1]));
-      ADDR_H00 + 10'd2: read_word = 32'(signed'(result.top_rows[2]));
-      ADDR_H00 + 10'd3: read_word = 32'(signed'(result.top_rows[3]));
-      ADDR_H00 + 10'd4: read_word = 32'(signed'(result.top_rows[4]));
-      ADDR_H00 + 10'd5: read_word = 32'(signed'(result.top_rows[5]));
+      ADDR_H00: read_word = 32'(signed'(result.homography[0]));
+      ADDR_H00 + 10'd1: read_word = 32'(signed'(result.homography[1]));
+      ADDR_H00 + 10'd2: read_word = 32'(signed'(result.homography[2]));
+      ADDR_H00 + 10'd3: read_word = 32'(signed'(result.homography[3]));
+      ADDR_H00 + 10'd4: read_word = 32'(signed'(result.homography[4]));
+      ADDR_H00 + 10'd5: read_word = 32'(signed'(result.homography[5]));
       ADDR_H20: read_word = 32'd0;
-      ADDR_H21: read_word = 32'(result.h21);
-      ADDR_H22: read_word = 32'(result.h22);
+      ADDR_H21: read_word = 32'(signed'(result.homography[7]));
+      ADDR_H22: read_word = 32'(signed'(result.homography[8]));
       default: begin
         if (config_read) begin
           read_word = live_words[config_index];

@@ -114,7 +114,6 @@ module ipm_frame_ctrl
   logic       shadow_valid;
   logic       request_clear;
   logic       land;
-  logic       shadow_clk;
 
   assign request_clear = cfg_req_sync & ~fab_in_reset;
   assign land = (cfg_state == CFG_VERIFY) & request_clear & (verify_count == 2'd0) & ~reload_due;
@@ -152,21 +151,16 @@ module ipm_frame_ctrl
     end
   end
 
-  ipm_clock_gate shadow_gate (
+  ipm_gated_register #(
+    .WIDTH($bits(ipm_cfg_t))
+  ) shadow_copy (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(land),
+    .load(land),
     .test_enable(scan_en),
-    .gated_clk(shadow_clk)
+    .data_in(cfg_committed),
+    .data_out(shadow_cfg)
   );
-
-  always_ff @(posedge shadow_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_cfg <= '0;
-    end else begin
-      shadow_cfg <= cfg_committed;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,26 +249,20 @@ module ipm_frame_ctrl
   // A frame start while a closed frame waits for the sequencer keeps the vote copy, which is
   // that frame's configuration, and loads the shadow once the waiting frame has taken it.
   logic reload;
-  logic vote_clk;
 
   assign reload_ready = ~pend & ~(frame_open & job_busy) & shadow_valid;
   assign reload = frame_start ? reload_ready : (reload_due & ~pend & shadow_valid);
 
-  ipm_clock_gate vote_gate (
+  ipm_gated_register #(
+    .WIDTH($bits(ipm_cfg_t))
+  ) vote_copy (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(reload),
+    .load(reload),
     .test_enable(scan_en),
-    .gated_clk(vote_clk)
+    .data_in(shadow_cfg),
+    .data_out(vote_cfg)
   );
-
-  always_ff @(posedge vote_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vote_cfg <= '0;
-    end else begin
-      vote_cfg <= shadow_cfg;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,46 +390,11 @@ module ipm_frame_ctrl
   // The sequencer takes a closed frame's fields for steps 2 to 6 from the vote copy. The warp
   // engine reads the warp fields only with warp_start, so a frame taken on the edge that ends the
   // previous frame's wait takes them one cycle later, after the previous frame's warp_start.
-  typedef struct packed {
-    logic [10:0]        cx;
-    logic [10:0]        cy;
-    logic [11:0]        focal;
-    logic [17:0]        inv_focal;
-    logic [5:0]         base_left;
-    logic [5:0]         base_right;
-    logic [2:0]         rho_shift;
-    logic signed [9:0]  off_left;
-    logic signed [9:0]  off_right;
-    logic [15:0]        threshold;
-    logic [14:0]        det_min;
-    logic [10:0]        win_x;
-    logic [10:0]        win_y;
-    logic [15:0]        ka_pitch;
-    logic [15:0]        kr_pitch;
-    logic [15:0]        ka_roll;
-    logic [15:0]        kr_roll;
-    logic [15:0]        ground_sx;
-    logic signed [17:0] ground_x0;
-    logic [15:0]        ground_sz;
-    logic [15:0]        ground_zfar;
-    logic [15:0]        ground_h;
-  } frame_steps_t;
-
-  typedef struct packed {
-    logic [10:0] warp_row;
-    logic [26:0] luma_base;
-    logic [10:0] luma_stride;
-    logic [7:0]  border;
-    logic [9:0]  view_width;
-    logic [8:0]  view_height;
-  } frame_warp_t;
-
-  frame_steps_t frame_steps;
-  frame_warp_t  frame_warp;
-  logic         steps_clk;
-  logic         warp_clk;
-  logic         warp_late;
-  logic         warp_load;
+  logic [FRAME_STEP_BITS-1:0] frame_steps;
+  logic [FRAME_WARP_BITS-1:0] frame_warp;
+  ipm_cfg_t                   warp_cfg;
+  logic                       warp_late;
+  logic                       warp_load;
 
   assign warp_load = (job_take & ~job_end) | warp_late;
 
@@ -453,97 +406,38 @@ module ipm_frame_ctrl
     end
   end
 
-  ipm_clock_gate steps_gate (
+  ipm_gated_register #(
+    .WIDTH(FRAME_STEP_BITS)
+  ) step_copy (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(job_take),
+    .load(job_take),
     .test_enable(scan_en),
-    .gated_clk(steps_clk)
+    .data_in(pack_frame_steps(vote_cfg)),
+    .data_out(frame_steps)
   );
 
-  always_ff @(posedge steps_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_steps <= '0;
-    end else begin
-      frame_steps.cx <= vote_cfg.cx;
-      frame_steps.cy <= vote_cfg.cy;
-      frame_steps.focal <= vote_cfg.focal;
-      frame_steps.inv_focal <= vote_cfg.inv_focal;
-      frame_steps.base_left <= vote_cfg.base_left;
-      frame_steps.base_right <= vote_cfg.base_right;
-      frame_steps.rho_shift <= vote_cfg.rho_shift;
-      frame_steps.off_left <= vote_cfg.off_left;
-      frame_steps.off_right <= vote_cfg.off_right;
-      frame_steps.threshold <= vote_cfg.threshold;
-      frame_steps.det_min <= vote_cfg.det_min;
-      frame_steps.win_x <= vote_cfg.win_x;
-      frame_steps.win_y <= vote_cfg.win_y;
-      frame_steps.ka_pitch <= vote_cfg.ka_pitch;
-      frame_steps.kr_pitch <= vote_cfg.kr_pitch;
-      frame_steps.ka_roll <= vote_cfg.ka_roll;
-      frame_steps.kr_roll <= vote_cfg.kr_roll;
-      frame_steps.ground_sx <= vote_cfg.ground_sx;
-      frame_steps.ground_x0 <= vote_cfg.ground_x0;
-      frame_steps.ground_sz <= vote_cfg.ground_sz;
-      frame_steps.ground_zfar <= vote_cfg.ground_zfar;
-      frame_steps.ground_h <= vote_cfg.ground_h;
-    end
-  end
-
-  ipm_clock_gate warp_gate (
+  ipm_gated_register #(
+    .WIDTH(FRAME_WARP_BITS)
+  ) warp_copy (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(warp_load),
+    .load(warp_load),
     .test_enable(scan_en),
-    .gated_clk(warp_clk)
+    .data_in(pack_frame_warp(vote_cfg)),
+    .data_out(frame_warp)
   );
-
-  always_ff @(posedge warp_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_warp <= '0;
-    end else begin
-      frame_warp.warp_row <= vote_cfg.warp_row;
-      frame_warp.luma_base <= vote_cfg.luma_base;
-      frame_warp.luma_stride <= vote_cfg.luma_stride;
-      frame_warp.border <= vote_cfg.border;
-      frame_warp.view_width <= vote_cfg.view_width;
-      frame_warp.view_height <= vote_cfg.view_height;
-    end
-  end
 
   // The warp fields go out on their own ports. Fields that no step reads stay at their reset values.
-  always_comb begin
-    frame_cfg = cfg_reset();
-    frame_cfg.cx = frame_steps.cx;
-    frame_cfg.cy = frame_steps.cy;
-    frame_cfg.focal = frame_steps.focal;
-    frame_cfg.inv_focal = frame_steps.inv_focal;
-    frame_cfg.base_left = frame_steps.base_left;
-    frame_cfg.base_right = frame_steps.base_right;
-    frame_cfg.rho_shift = frame_steps.rho_shift;
-    frame_cfg.off_left = frame_steps.off_left;
-    frame_cfg.off_right = frame_steps.off_right;
-    frame_cfg.threshold = frame_steps.threshold;
-    frame_cfg.det_min = frame_steps.det_min;
-    frame_cfg.win_x = frame_steps.win_x;
-    frame_cfg.win_y = frame_steps.win_y;
-    frame_cfg.ka_pitch = frame_steps.ka_pitch;
-    frame_cfg.kr_pitch = frame_steps.kr_pitch;
-    frame_cfg.ka_roll = frame_steps.ka_roll;
-    frame_cfg.kr_roll = frame_steps.kr_roll;
-    frame_cfg.ground_sx = frame_steps.ground_sx;
-    frame_cfg.ground_x0 = frame_steps.ground_x0;
-    frame_cfg.ground_sz = frame_steps.ground_sz;
-    frame_cfg.ground_zfar = frame_steps.ground_zfar;
-    frame_cfg.ground_h = frame_steps.ground_h;
-  end
+  assign frame_cfg = unpack_frame_steps(frame_steps);
+  assign warp_cfg = unpack_frame_warp(frame_warp);
 
-  assign warp_due = period_ended | ({1'b0, row} >= {1'b0, frame_warp.warp_row});
-  assign warp_luma_base = frame_warp.luma_base;
-  assign warp_luma_stride = frame_warp.luma_stride;
-  assign warp_border = frame_warp.border;
-  assign warp_view_width = frame_warp.view_width;
-  assign warp_view_height = frame_warp.view_height;
+  assign warp_due = period_ended | ({1'b0, row} >= {1'b0, warp_cfg.warp_row});
+  assign warp_luma_base = warp_cfg.luma_base;
+  assign warp_luma_stride = warp_cfg.luma_stride;
+  assign warp_border = warp_cfg.border;
+  assign warp_view_width = warp_cfg.view_width;
+  assign warp_view_height = warp_cfg.view_height;
 
   // RESULT FIELDS
   logic fill_error_last;

@@ -177,4 +177,66 @@ package ipm_pkg;
     return value;
   endfunction
 
+  // CLOSED FRAME FIELDS
+  // A closed frame keeps only the fields that its peak, pose and warp steps read, packed in two
+  // words. Unpacking fills every other field with its reset value.
+  localparam int FRAME_STEP_BITS = 286;
+  localparam int FRAME_WARP_BITS = 76;
+
+  function automatic logic [FRAME_STEP_BITS-1:0] pack_frame_steps(input ipm_cfg_t cfg);
+    return {cfg.cx, cfg.cy, cfg.focal, cfg.inv_focal, cfg.base_left, cfg.base_right, cfg.rho_shift,
+            cfg.off_left, cfg.off_right, cfg.threshold, cfg.det_min, cfg.win_x, cfg.win_y,
+            cfg.ka_pitch, cfg.kr_pitch, cfg.ka_roll, cfg.kr_roll,
+            cfg.ground_sx, cfg.ground_x0, cfg.ground_sz, cfg.ground_zfar, cfg.ground_h};
+  endfunction
+
+  function automatic ipm_cfg_t unpack_frame_steps(input logic [FRAME_STEP_BITS-1:0] fields);
+    ipm_cfg_t cfg;
+    cfg = cfg_reset();
+    {cfg.cx, cfg.cy, cfg.focal, cfg.inv_focal, cfg.base_left, cfg.base_right, cfg.rho_shift,
+     cfg.off_left, cfg.off_right, cfg.threshold, cfg.det_min, cfg.win_x, cfg.win_y,
+     cfg.ka_pitch, cfg.kr_pitch, cfg.ka_roll, cfg.kr_roll,
+     cfg.ground_sx, cfg.ground_x0, cfg.ground_sz, cfg.ground_zfar, cfg.ground_h} = fields;
+    return cfg;
+  endfunction
+
+  function automatic logic [FRAME_WARP_BITS-1:0] pack_frame_warp(input ipm_cfg_t cfg);
+    return {cfg.warp_row, cfg.luma_base, cfg.luma_stride, cfg.border, cfg.view_width, cfg.view_height};
+  endfunction
+
+  function automatic ipm_cfg_t unpack_frame_warp(input logic [FRAME_WARP_BITS-1:0] fields);
+    ipm_cfg_t cfg;
+    cfg = cfg_reset();
+    {cfg.warp_row, cfg.luma_base, cfg.luma_stride, cfg.border, cfg.view_width, cfg.view_height} = fields;
+    return cfg;
+  endfunction
+
+  // FABRIC RESULT FIELDS
+  // The bottom homography row is (0, h21, h22) with 18 significant bits, so the fabric keeps
+  // only those bits. Unpacking clears h20 and sign-extends h21 and h22.
+  localparam int KEPT_RESULT_BITS = 376;
+
+  function automatic logic [KEPT_RESULT_BITS-1:0] pack_kept_result(input ipm_res_t res);
+    return {res.pitch, res.roll, res.pitch_rate, res.roll_rate, res.vanish_x, res.vanish_y,
+            res.measured, res.left_found, res.right_found,
+            res.left_count, res.left_theta, res.left_rho, res.right_count, res.right_theta, res.right_rho,
+            res.homography[5:0], res.homography[7][17:0], res.homography[8][17:0],
+            res.axi_error, res.holdoff_count, res.skip_count};
+  endfunction
+
+  function automatic ipm_res_t unpack_kept_result(input logic [KEPT_RESULT_BITS-1:0] fields);
+    ipm_res_t           res;
+    logic signed [17:0] h21;
+    logic signed [17:0] h22;
+    {res.pitch, res.roll, res.pitch_rate, res.roll_rate, res.vanish_x, res.vanish_y,
+     res.measured, res.left_found, res.right_found,
+     res.left_count, res.left_theta, res.left_rho, res.right_count, res.right_theta, res.right_rho,
+     res.homography[5:0], h21, h22,
+     res.axi_error, res.holdoff_count, res.skip_count} = fields;
+    res.homography[6] = 24'd0;
+    res.homography[7] = 24'(h21);
+    res.homography[8] = 24'(h22);
+    return res;
+  endfunction
+
 endpackage
