@@ -218,7 +218,8 @@ Vote pipeline
    * - E9
      - port B writes the word
 
-A pixel on the port reaches its bins at E9, inside the limit of 10 cycles. The read at E6 misses the writes
+A pixel on the port reaches its bins at E9, inside the limit of 10 cycles. With two lanes each lane sends
+the pixel's second vote one cycle later, which lands at E10, still inside the limit. The read at E6 misses the writes
 of the three votes before it on that bank, which land at E7, E8 and on the same edge as the read. The bypass
 compares the word address against those three pending writes, newest first, and takes the pending word in
 place of the read data. The compares are made a cycle early and registered, because the addresses are known

@@ -96,13 +96,16 @@ module ipm_accum_bank (
   assign hit_history = history_valid & (history_addr == issue_addr);
 
   // DATA STAGE
-  logic        data_half;
-  logic [3:0]  data_weight;
-  logic [31:0] read_data;
-  logic        select_newest;
-  logic        select_middle;
-  logic        select_oldest;
-  logic        select_memory;
+  // The word source is registered one-hot, and each half's addend (zero for the other half), a
+  // cycle early, so that the loop through write_data is a select, an add and the register. A
+  // scanned word selects nothing and adds nothing, which clears it. The selects are copied per
+  // byte to hold their fanout at eight, and keep stops synthesis from merging the copies.
+  logic [31:0]     read_data;
+  logic [3:0]      select_newest;
+  logic [3:0]      select_middle;
+  logic [3:0]      select_oldest;
+  logic [3:0]      select_memory;
+  logic [1:0][3:0] half_weight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,56 +120,64 @@ module ipm_accum_bank (
   always_ff @(posedge clk) begin
     read_data <= macro_read_data;
     data_addr <= issue_addr;
-    data_half <= issue_half;
-    data_weight <= issue_weight;
-    select_newest <= hit_data;
-    select_middle <= ~hit_data & hit_write;
-    select_oldest <= ~hit_data & ~hit_write & hit_history;
-    select_memory <= ~hit_data & ~hit_write & ~hit_history;
+    half_weight[0] <= (issue_vote && !issue_half) ? issue_weight : 4'd0;
+    half_weight[1] <= (issue_vote && issue_half) ? issue_weight : 4'd0;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_newest[i] <= issue_vote & hit_data;
+      select_middle[i] <= issue_vote & ~hit_data & hit_write;
+      select_oldest[i] <= issue_vote & ~hit_data & ~hit_write & hit_history;
+      select_memory[i] <= issue_vote & ~hit_data & ~hit_write & ~hit_history;
+    end
   end
 
   // SATURATING ADD
+  // A count overflows only from 0xFFF0 up, so saturation sets the low four bits and a full upper
+  // part takes no carry.
   logic [31:0] current_word;
-  logic [15:0] current_count;
-  logic [16:0] count_sum;
-  logic [15:0] next_count;
   logic [31:0] next_word;
+  logic [1:0]  saturated;
 
-  assign current_word = ({32{select_newest}} & write_data)
-                      | ({32{select_middle}} & history_data)
-                      | ({32{select_oldest}} & history_older_data)
-                      | ({32{select_memory}} & read_data);
-  assign current_count = data_half ? current_word[31:16] : current_word[15:0];
-  assign count_sum = {1'b0, current_count} + {13'b0, data_weight};
-  assign next_count = count_sum[16] ? 16'hFFFF : count_sum[15:0];
-  assign next_word = data_half ? {next_count, current_word[15:0]} : {current_word[31:16], next_count};
+  for (genvar i = 0; i < 4; i++) begin : g_word_byte
+    assign current_word[8*i +: 8] = ({8{select_newest[i]}} & write_data[8*i +: 8])
+                                  | ({8{select_middle[i]}} & history_data[8*i +: 8])
+                                  | ({8{select_oldest[i]}} & history_older_data[8*i +: 8])
+                                  | ({8{select_memory[i]}} & read_data[8*i +: 8]);
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [15:0] count;
+    logic [4:0]  low_sum;
+    logic        upper_full;
+
+    assign count = current_word[16*h +: 16];
+    assign low_sum = {1'b0, count[3:0]} + {1'b0, half_weight[h]};
+    assign upper_full = &count[15:4];
+    assign saturated[h] = low_sum[4] & upper_full;
+    assign next_word[16*h + 4 +: 12] = count[15:4] + {11'd0, low_sum[4] & ~upper_full};
+    assign next_word[16*h +: 4] = saturated[h] ? 4'hF : low_sum[3:0];
+  end
 
   // WRITE AND HISTORY
-  // A scanned word is cleared by writing zero two edges after its read.
-  logic write_vote;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_vote <= 1'b0;
       history_valid <= 1'b0;
     end else begin
       write_valid <= data_vote | data_scan;
-      write_vote <= data_vote;
       history_valid <= write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     write_addr <= data_addr;
+    write_data <= next_word;
     history_addr <= write_addr;
     history_data <= write_data;
     history_older_data <= history_data;
-    if (data_scan) begin
-      write_data <= '0;
-    end else begin
-      write_data <= next_word;
-    end
   end
 
   // SCAN OUTPUT
@@ -182,7 +193,15 @@ module ipm_accum_bank (
   assign scan_addr = data_addr;
   assign scan_data = read_data;
 
-  assign busy = issue_vote | data_vote | write_vote;
+  // ACTIVITY
+  // A vote is in flight from its request to its write; the OR is registered from the stage inputs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= vote_valid | issue_vote | data_vote;
+    end
+  end
 
   // USAGE RULES
   always_ff @(posedge clk) begin
