@@ -5,7 +5,8 @@ PYTHON ?= python3
 FLOW_BUILD = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/hakea_ipm/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's own Makefile is not safe under parallel make, so it runs serially inside 'make -j'.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run signoff/hakea_ipm.toml
 

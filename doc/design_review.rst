@@ -4,8 +4,9 @@ Design review table
 
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
 failing case, its severity, the fix now in the specification and the test or run that covers it. Bench
-runs are named by their plusargs (``test=NAME``). The status column says whether the covering test exists
-and passes on the current RTL.
+runs are named by their plusargs (``test=NAME``). Every bench run named here exists and passes on the RTL
+of the commit that the README's figures come from. R7 needs a routed database, and its run has not been
+made yet.
 
 First review
 ============
@@ -148,3 +149,25 @@ specification and a directed test.
      - the fabric keeps a committed copy, loaded only by a commit, and sends only that copy
      - ``test=reset_core``: a core reset with an uncommitted partial update still runs on the last committed
        configuration
+
+Found during verification
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The counter's wrap opens a frame that gets no beat, and that frame closes at the region's end. An
+       ``edge_tuser`` that arrives after that close, before the next wrap, still counts as the first beat of
+       a wrap-opened frame, so it only re-aligns the counter. The camera frame it starts gets no votes, no
+       result and no view. The reference model does the same, so the bench passes.
+     - medium
+     - open. The proposed rule applies the re-align-only case only while the wrap-opened frame is still
+       open.
+     - none yet; listed as open
