@@ -16,9 +16,10 @@ NOTCH_HEIGHT_SHARE = 0.40
 OUTLINE_STEP = 20.0
 UTILIZATION = 0.53
 
-# Scan flops and repair buffers grow the synthesized cell area by 9% up to detailed placement
-# (1.052 to 1.146 mm2 on the first sized run), and the outline is judged there.
-CELL_GROWTH = 1.09
+# Scan replacement swaps every flop for its scan twin, and repair adds about 5% more up to detailed
+# placement, where the outline is judged (1.091 to 1.149 mm2 on the run that set this figure).
+REPAIR_GROWTH = 1.05
+LIBERTY = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 # KIT GRID
 SITE_WIDTH = 0.48
@@ -127,24 +128,49 @@ def build(die_width=FIRST_WIDTH, die_height=FIRST_HEIGHT):
             "zones": zones, "macro_area": macro_area, "width": die_width, "height": die_height}
 
 
-def synthesized_cell_area(stat):
-    """Standard-cell area of the synthesized top, macros taken out."""
+def liberty_areas():
+    areas = {}
+    cell = None
+    for line in LIBERTY.read_text().splitlines():
+        match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            cell = match.group(1)
+        match = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+        if match and cell:
+            areas[cell] = float(match.group(1))
+            cell = None
+    return areas
+
+
+def placed_cell_area(stat):
+    """Standard-cell area expected at detailed placement: synthesized area, scan twins, repair."""
     text = stat.read_text()
     match = re.search(r"Chip area for top module '\\?hakea_ipm':\s+([\d.]+)", text)
     if not match:
         sys.exit(f"floorplan: no top-level area in {stat}")
     macro_area = sum(width * height * 4 for width, height in (macro_size(CACHE_MACRO), macro_size(ACCUMULATOR_MACRO)))
-    return float(match.group(1)) - macro_area
+    cell_area = float(match.group(1)) - macro_area
+
+    # Flop counts of the whole hierarchy, each with the area its scan twin adds
+    areas = liberty_areas()
+    hierarchy = text[text.find("=== design hierarchy ==="):]
+    scan_area = 0.0
+    for count, master in re.findall(r"^\s+(\d+)\s+[\d.E+-]+\s+(sg13g2_df\w+)", hierarchy, re.MULTILINE):
+        twin = "sg13g2_s" + master[len("sg13g2_"):]
+        if twin not in areas:
+            sys.exit(f"floorplan: {master} has no scan twin in {LIBERTY.name}")
+        scan_area += int(count) * (areas[twin] - areas[master])
+    return cell_area, (cell_area + scan_area) * REPAIR_GROWTH
 
 
 def outline(cell_area):
-    """Smallest outline on the step grid, at the first cut's aspect ratio, that holds the cells at the target."""
+    """Smallest outline on the step grid, at the first cut's aspect ratio, that holds the placed cells at the target."""
     scale = 1.0
     while True:
         width = math.ceil(FIRST_WIDTH * scale / OUTLINE_STEP) * OUTLINE_STEP
         height = math.ceil(FIRST_HEIGHT * scale / OUTLINE_STEP) * OUTLINE_STEP
         plan = build(width, height)
-        if (cell_area * CELL_GROWTH + plan["macro_area"]) / plan["core_area"] <= UTILIZATION:
+        if (cell_area + plan["macro_area"]) / plan["core_area"] <= UTILIZATION:
             return plan
         scale += 0.005
 
@@ -184,9 +210,10 @@ def main():
     parser.add_argument("--synth-stat", type=pathlib.Path, help="synthesis statistics; without it the first cut")
     args = parser.parse_args()
     if args.synth_stat:
-        cell_area = synthesized_cell_area(args.synth_stat)
-        plan = outline(cell_area)
-        print(f"synthesized cells {cell_area / 1e6:.3f} mm2, outline {plan['width']:g} x {plan['height']:g} um")
+        synthesized, placed = placed_cell_area(args.synth_stat)
+        plan = outline(placed)
+        print(f"synthesized cells {synthesized / 1e6:.3f} mm2, {placed / 1e6:.3f} mm2 expected at placement, "
+              f"outline {plan['width']:g} x {plan['height']:g} um")
     else:
         plan = build()
     write(plan, args.out)

@@ -4,8 +4,8 @@ place_2: outline sized from synthesis
 
 The flow (``make ci-flow``, 6 threads) on the working copy that preceded commit e18f2db (the outline
 script of that commit with a growth factor of 1.25, no post-repair hook, and unit RTL being edited) synthesized the block, sized the notched outline
-for 53% utilization from the synthesized cell area, and placed it. The outline came out at
-2640 x 1540 um (notch at x >= 1716 and y >= 924).
+for 53% utilization from a synthesized cell area with an assumed growth of 25%, and placed it. The
+outline came out at 2820 x 1660 um (notch at x >= 1833 and y >= 996).
 
 .. image:: place_2.png
    :width: 480
@@ -21,8 +21,8 @@ What the tools said::
 
 Diagnosis:
 
-- The cell area grew by only 9% from synthesis to detailed placement once ``test_mode`` was held off
-  (25% had been assumed), so the outline came out too large and utilization read 48.5%.
+- The outline was larger than this run's cells needed, so utilization read 48.5%. A fixed growth factor
+  does not follow the design: the scan twins add 15 um2 a flop, and the share of flops moves with the RTL.
 - Buffers that ``repair_design`` adds after the power grid had no supply connection.
 - The worst paths by register group, with ``flow/scripts/triage_paths.tcl``: the tile cache tag check
   (-6.8 ns) and the blend's byte select, the pose estimator's program counter into its operand muxes
@@ -31,7 +31,8 @@ Diagnosis:
   Every unit had reported positive slack from its own synthesis, with a delay-driven ABC script and no
   wires, which the flow does not use.
 
-Fixes that followed: the outline is sized with the measured growth of 9%, a ``POST_RESIZE_TCL`` hook runs
+Fixes that followed: the outline script counts the area that each flop's scan twin adds and 5% for repair
+(1.091 to 1.149 mm2 measured on the next run), a ``POST_RESIZE_TCL`` hook runs
 ``global_connect`` after repair, and each failing unit is being restructured in the RTL.
 
 Not run: clock tree, routing, hold, DRC.

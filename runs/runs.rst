@@ -46,4 +46,4 @@ runs.
      - not run
      - 12.0% of tiles
      - not run
-     - 1.15 mm2 cells, 48.5% of a 2640 x 1540 outline
+     - 1.15 mm2 cells, 48.5% of a 2820 x 1660 outline
