@@ -47,3 +47,12 @@ runs.
      - 12.0% of tiles
      - not run
      - 1.15 mm2 cells, 48.5% of a 2820 x 1660 outline
+   * - :doc:`place_3`
+     - e71b540
+     - detailed placement
+     - -7.22
+     - -4,027
+     - not run
+     - 16.4% of tiles
+     - not run
+     - 58,376 logic cells, 1.17 mm2 cells, 52.9% of a 2720 x 1600 outline

@@ -6,14 +6,38 @@ the two strongest lines into a vanishing point, filters pitch and roll over fram
 ground-plane homography and warps the luma frame from memory into a 512x256 top view. It is one flat
 block, `hakea_ipm`, on IHP SG13G2 at 137 MHz (7.30 ns), with eight SRAMs.
 
-<img src="runs/place_2.png" width="420" alt="placed hakea_ipm: notched outline, cache banks below, accumulator banks above">
+<img src="runs/place_3.png" width="420" alt="placed hakea_ipm: notched outline, cache banks below, accumulator banks above">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-FIGURES
+The figures below come from commit e71b540 (runs [place_3](runs/place_3.rst) and
+[synth_1](runs/synth_1.rst)). The block has reached a placed trial netlist. It is **not signed off**: no
+clock tree, routing or full `signoff run` has been made yet, and placed timing misses the clock.
+
+| target | required | measured | source |
+|---|---|---|---|
+| core clock at slow, placed | 7.30 ns, WNS no worse than -0.37 ns | WNS -7.22 ns, TNS -4,027 ns (warp engine; edge receiver -1.29 ns) | place_3 |
+| hold at fast, placed | no violation | setup at fast +1.06 ns; hold not repaired yet | place_3 |
+| size | about 32,000 cells | 58,376 logic cells at `THETA_LANES` = 2 (65,499 and 72,069 at the first synthesis with two and four lanes) | place_3, synth_1 |
+| utilization | 53% of the notched core | 52.9% (outline 2720 x 1600 um, sized from synthesis) | place_3 |
+| sustained warp | at least 0.5 pixel per cycle | 0.734 (`FIGURE warp_px_per_cycle`) | bench |
+| edge input at two lanes | one pixel per two cycles | 0.500 (`FIGURE edge_px_per_cycle`), `theta_lanes` 2 | bench |
+| bench | every run passes | 11 of 11 runs pass, 6.6 s | `signoff --only bench` |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` |
+| constraints | sdc, constrained, exceptions | pass on the placed database | `signoff --early` |
+| static IR drop, DRC, LVS, antenna, power | 3% per rail, clean | not run | |
+
+Closed: the specification, interface and review table; the reference model and its cases; the two
+Murphi models; the full RTL at full size; the testbench with its mutants; the constraints of both modes;
+the flow through detailed placement with its floorplan, pin, power grid and scan-replacement scripts and
+checks.
+
+Open, each listed in [signoff/pending](signoff/pending): placed timing (the warp engine's tag check,
+byte select and credit return, and the edge receiver's pop loop), the size against the plan, and the case
+V1 of the review table. The outline follows the synthesized area until RTL freeze.
 
 ## Tools
 
