@@ -25,7 +25,7 @@ clock tree, routing or full `signoff run` has been made yet, and placed timing m
 | utilization | 53% of the notched core | 52.9% (outline 2720 x 1600 um, sized from synthesis) | place_3 |
 | sustained warp | at least 0.5 pixel per cycle | 0.734 (`FIGURE warp_px_per_cycle`) | bench |
 | edge input at two lanes | one pixel per two cycles | 0.500 (`FIGURE edge_px_per_cycle`), `theta_lanes` 2 | bench |
-| bench | every run passes | 11 of 11 runs pass, 6.6 s | `signoff --only bench` |
+| bench | every run passes | 11 of 11 runs pass, 4.3 s of simulation | `signoff --only bench` |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` |
 | constraints | sdc, constrained, exceptions | pass on the placed database | `signoff --early` |
 | static IR drop, DRC, LVS, antenna, power | 3% per rail, clean | not run | |
