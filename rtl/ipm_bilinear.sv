@@ -5,7 +5,7 @@ module ipm_bilinear #(
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic             start,
+  input  logic             warp_start,
   input  logic [7:0]       border,
   input  logic [9:0]       view_width,
   input  logic [8:0]       view_height,
@@ -15,7 +15,8 @@ module ipm_bilinear #(
   input  logic             read_border,
   input  logic [3:0][63:0] read_data,       // bank {y[0], x[3]}
   input  logic [3:0]       read_error,      // footprint position {dy, dx} reads as border
-  input  logic [3:0]       read_x,
+  input  logic [1:0][7:0]  read_near,       // byte select of pixel x in the banks of column c
+  input  logic [1:0][7:0]  read_far,        // byte select of pixel x+1 in the banks of column c
   input  logic             read_y,
   input  logic [5:0]       read_fx,
   input  logic [5:0]       read_fy,
@@ -36,7 +37,7 @@ module ipm_bilinear #(
   logic [8:0] last_row;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!busy) begin
       border_value <= border;
       last_column <= view_width - 10'd1;
       last_row <= view_height - 9'd1;
@@ -44,37 +45,50 @@ module ipm_bilinear #(
   end
 
   // BYTE SELECT
-  // Banks {r, 1} and {r, 0} form the 16-pixel window of bank row r, indexed by x[3:0]; the pixel
-  // right of byte 15 is byte 0 of the next word, which the cache read from the other bank.
-  logic [3:0]   x_next;
-  logic [127:0] window [2];
-  logic [7:0]   near_pixel [2];
-  logic [7:0]   far_pixel [2];
-  logic [7:0]   position_raw [4];
-  logic [7:0]   position_pixel [4];
+  // Each bank gives the bytes that its one-hot selects pick, zero when it holds neither pixel;
+  // the two banks of a bank row are then ORed. Bank row y[0] holds the top pixels.
+  logic [7:0] near_byte [4];
+  logic [7:0] far_byte [4];
+  logic [7:0] row_near [2];
+  logic [7:0] row_far [2];
+  logic [7:0] position_raw [4];
+  logic [7:0] position_pixel [4];
 
-  assign x_next = read_x + 4'd1;
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [63:0] data;
 
-  for (genvar r = 0; r < 2; r++) begin : g_window
-    assign window[r] = {read_data[2 * r + 1], read_data[2 * r]};
-    assign near_pixel[r] = window[r][8 * read_x +: 8];
-    assign far_pixel[r] = window[r][8 * x_next +: 8];
+    assign data = read_data[b];
+
+    always_comb begin
+      near_byte[b] = '0;
+      far_byte[b] = '0;
+      for (int i = 0; i < 8; i++) begin
+        near_byte[b] = near_byte[b] | (data[8 * i +: 8] & {8{read_near[b % 2][i]}});
+        far_byte[b] = far_byte[b] | (data[8 * i +: 8] & {8{read_far[b % 2][i]}});
+      end
+    end
   end
 
-  assign position_raw[0] = read_y ? near_pixel[1] : near_pixel[0];
-  assign position_raw[1] = read_y ? far_pixel[1] : far_pixel[0];
-  assign position_raw[2] = read_y ? near_pixel[0] : near_pixel[1];
-  assign position_raw[3] = read_y ? far_pixel[0] : far_pixel[1];
+  for (genvar r = 0; r < 2; r++) begin : g_row
+    assign row_near[r] = near_byte[2 * r] | near_byte[2 * r + 1];
+    assign row_far[r] = far_byte[2 * r] | far_byte[2 * r + 1];
+  end
+
+  assign position_raw[0] = read_y ? row_near[1] : row_near[0];
+  assign position_raw[1] = read_y ? row_far[1] : row_far[0];
+  assign position_raw[2] = read_y ? row_near[0] : row_near[1];
+  assign position_raw[3] = read_y ? row_far[0] : row_far[1];
 
   for (genvar j = 0; j < 4; j++) begin : g_substitute
     assign position_pixel[j] = read_error[j] ? border_value : position_raw[j];
   end
 
-  logic       select_valid;
-  logic       select_border;
-  logic [7:0] select_pixel [4];
-  logic [5:0] select_fx;
-  logic [5:0] select_fy;
+  logic              select_valid;
+  logic              select_border;
+  logic [7:0]        select_left [2];     // left pixel of the top and bottom row
+  logic signed [8:0] select_step [2];     // right pixel less left pixel
+  logic [5:0]        select_fx;
+  logic [5:0]        select_fy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,8 +100,9 @@ module ipm_bilinear #(
 
   always_ff @(posedge clk) begin
     select_border <= read_border;
-    for (int j = 0; j < 4; j++) begin
-      select_pixel[j] <= position_pixel[j];
+    for (int r = 0; r < 2; r++) begin
+      select_left[r] <= position_pixel[2 * r];
+      select_step[r] <= signed'({1'b0, position_pixel[2 * r + 1]}) - signed'({1'b0, position_pixel[2 * r]});
     end
     select_fx <= read_fx;
     select_fy <= read_fy;
@@ -100,15 +115,11 @@ module ipm_bilinear #(
   logic [13:0]        row_top;
   logic [13:0]        row_bottom;
   logic [5:0]         row_fy;
-  logic signed [8:0]  step_top;
-  logic signed [8:0]  step_bottom;
   logic signed [15:0] blend_top;
   logic signed [15:0] blend_bottom;
 
-  assign step_top = signed'({1'b0, select_pixel[1]}) - signed'({1'b0, select_pixel[0]});
-  assign step_bottom = signed'({1'b0, select_pixel[3]}) - signed'({1'b0, select_pixel[2]});
-  assign blend_top = signed'({2'b00, select_pixel[0], 6'd0}) + step_top * signed'({1'b0, select_fx});
-  assign blend_bottom = signed'({2'b00, select_pixel[2], 6'd0}) + step_bottom * signed'({1'b0, select_fx});
+  assign blend_top = signed'({2'b00, select_left[0], 6'd0}) + select_step[0] * signed'({1'b0, select_fx});
+  assign blend_bottom = signed'({2'b00, select_left[1], 6'd0}) + select_step[1] * signed'({1'b0, select_fx});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,46 +136,136 @@ module ipm_bilinear #(
     row_fy <= select_fy;
   end
 
-  // VERTICAL BLEND, ROUND HALF UP
-  logic signed [14:0] step_vertical;
-  logic signed [21:0] blend_sum;
-  logic [7:0]         blend_value;
+  // VERTICAL STEP
+  logic               vertical_valid;
+  logic               vertical_border;
+  logic [13:0]        vertical_top;
+  logic signed [14:0] vertical_step;
+  logic [5:0]         vertical_fy;
 
-  assign step_vertical = signed'({1'b0, row_bottom}) - signed'({1'b0, row_top});
-  assign blend_sum = signed'({2'b00, row_top, 6'd0}) + step_vertical * signed'({1'b0, row_fy}) + 22'sd2048;
-  assign blend_value = row_border ? border_value : blend_sum[19:12];
-
-  // OUTPUT QUEUE
-  // The issue stage holds one credit per entry, so the queue never overflows and view_tready stalls nothing upstream
-  logic [7:0]          queue [OUTPUT_DEPTH];
-  logic [INDEX_BITS:0] write_count;
-  logic [INDEX_BITS:0] read_count;
-  logic                load_output;
-  logic [9:0]          column;
-  logic [8:0]          row;
-  logic                output_final;
-
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      queue[write_count[INDEX_BITS-1:0]] <= blend_value;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertical_valid <= 1'b0;
+    end else begin
+      vertical_valid <= row_valid;
     end
   end
 
-  assign load_output = (write_count != read_count) && (!view_tvalid || view_tready);
+  always_ff @(posedge clk) begin
+    vertical_border <= row_border;
+    vertical_top <= row_top;
+    vertical_step <= signed'({1'b0, row_bottom}) - signed'({1'b0, row_top});
+    vertical_fy <= row_fy;
+  end
+
+  // VERTICAL PRODUCT
+  logic               product_valid;
+  logic               product_border;
+  logic [13:0]        product_top;
+  logic signed [20:0] product_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= vertical_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_border <= vertical_border;
+    product_top <= vertical_top;
+    product_step <= vertical_step * signed'({1'b0, vertical_fy});
+  end
+
+  // VERTICAL BLEND, ROUND HALF UP
+  logic signed [21:0] blend_sum;
+  logic               blend_valid;
+  logic [7:0]         blend_value;
+
+  assign blend_sum = signed'({2'b00, product_top, 6'd0}) + 22'(product_step) + 22'sd2048;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blend_valid <= 1'b0;
+    end else begin
+      blend_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    blend_value <= product_border ? border_value : blend_sum[19:12];
+  end
+
+  // OUTPUT QUEUE
+  // The issue stage holds one credit per entry, so the queue never overflows and view_tready stalls
+  // nothing upstream. Each entry carries its row-end and last-pixel flags, and the fill level is a
+  // register with a nonempty flag, so view_tready only meets the last gate of the stream's enables.
+  typedef struct packed {
+    logic       final_pixel;
+    logic       row_end;
+    logic [7:0] data;
+  } output_t;
+
+  output_t             queue [OUTPUT_DEPTH];
+  logic [INDEX_BITS:0] write_count;
+  logic [INDEX_BITS:0] read_count;
+  logic [INDEX_BITS:0] level;
+  logic                nonempty;
+  logic                load_output;
+  logic [9:0]          column;
+  logic [8:0]          row;
+  logic                first_pending;
+  logic                output_final;
+  output_t             head;
+
+  always_ff @(posedge clk) begin
+    if (blend_valid) begin
+      queue[write_count[INDEX_BITS-1:0]] <= '{(column == last_column) && (row == last_row), column == last_column, blend_value};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= '0;
+      row <= '0;
+    end else if (!busy) begin
+      column <= '0;
+      row <= '0;
+    end else if (blend_valid) begin
+      if (column == last_column) begin
+        column <= '0;
+        row <= row + 9'd1;
+      end else begin
+        column <= column + 10'd1;
+      end
+    end
+  end
+
+  assign head = queue[read_count[INDEX_BITS-1:0]];
+  assign load_output = nonempty && (!view_tvalid || view_tready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
       read_count <= '0;
+      level <= '0;
+      nonempty <= 1'b0;
       output_credit <= 1'b0;
     end else begin
       output_credit <= load_output;
-      if (row_valid) begin
+      if (blend_valid) begin
         write_count <= write_count + 1'b1;
       end
       if (load_output) begin
         read_count <= read_count + 1'b1;
       end
+      if (blend_valid && !load_output) begin
+        level <= level + 1'b1;
+      end else if (load_output && !blend_valid) begin
+        level <= level - 1'b1;
+      end
+      nonempty <= blend_valid || (load_output ? (level != (INDEX_BITS + 1)'(1)) : (level != '0));
     end
   end
 
@@ -176,25 +277,24 @@ module ipm_bilinear #(
       view_tuser <= 1'b0;
       view_tlast <= 1'b0;
       output_final <= 1'b0;
-      column <= '0;
-      row <= '0;
-    end else if (start) begin
-      column <= '0;
-      row <= '0;
     end else if (load_output) begin
-      view_tdata <= queue[read_count[INDEX_BITS-1:0]];
+      view_tdata <= head.data;
       view_tvalid <= 1'b1;
-      view_tuser <= (column == '0) && (row == '0);
-      view_tlast <= (column == last_column);
-      output_final <= (column == last_column) && (row == last_row);
-      if (column == last_column) begin
-        column <= '0;
-        row <= row + 9'd1;
-      end else begin
-        column <= column + 10'd1;
-      end
+      view_tuser <= first_pending;
+      view_tlast <= head.row_end;
+      output_final <= head.final_pixel;
     end else if (view_tready) begin
       view_tvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pending <= 1'b0;
+    end else if (!busy) begin
+      first_pending <= 1'b1;
+    end else if (load_output) begin
+      first_pending <= 1'b0;
     end
   end
 
@@ -202,7 +302,7 @@ module ipm_bilinear #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-    end else if (start) begin
+    end else if (warp_start && !busy) begin
       busy <= 1'b1;
     end else if (view_tvalid && view_tready && output_final) begin
       busy <= 1'b0;

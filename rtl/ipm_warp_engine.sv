@@ -39,14 +39,13 @@ module ipm_warp_engine (
   input  logic             view_tready
 );
 
-  localparam int LOOKAHEAD = 24;
+  localparam int LOOKAHEAD = 28;
   localparam int OUTPUT_DEPTH = 16;
 
   // CLOCK GATE
   // The fill side keeps the clock while it drains reads after a core reset
   logic gated_clk;
   logic fill_active;
-  logic start;
 
   ipm_clock_gate clock_gate (
     .clk(clk),
@@ -56,8 +55,19 @@ module ipm_warp_engine (
     .gated_clk(gated_clk)
   );
 
-  // A start while a warp runs is ignored; the frame sequencer skips that warp
-  assign start = warp_start && !warp_busy;
+  // WARP START
+  // The units take their configuration while warp_busy is low and begin one cycle after the
+  // accepted request, so no unit sees warp_start through logic. A request while a warp runs is
+  // ignored; the frame sequencer skips that warp.
+  logic start;
+
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= warp_start && !warp_busy;
+    end
+  end
 
   // COORDINATES
   logic        coord_valid;
@@ -74,6 +84,7 @@ module ipm_warp_engine (
     .clk(gated_clk),
     .rst_n(core_rst_n),
     .start(start),
+    .busy(warp_busy),
     .homography(homography),
     .view_width(view_width),
     .view_height(view_height),
@@ -87,15 +98,16 @@ module ipm_warp_engine (
   );
 
   // TILE CACHE
-  logic             read_valid;
-  logic             read_border;
-  logic [3:0][63:0] read_data;
-  logic [3:0]       read_error;
-  logic [3:0]       read_x;
-  logic             read_y;
-  logic [5:0]       read_fx;
-  logic [5:0]       read_fy;
-  logic             output_credit;
+  logic                read_valid;
+  logic                read_border;
+  logic [3:0][63:0]    read_data;
+  logic [3:0]          read_error;
+  logic [1:0][7:0]     read_near;
+  logic [1:0][7:0]     read_far;
+  logic                read_y;
+  logic [5:0]          read_fx;
+  logic [5:0]          read_fy;
+  logic                output_credit;
 
   ipm_tile_cache #(
     .LOOKAHEAD(LOOKAHEAD),
@@ -104,7 +116,8 @@ module ipm_warp_engine (
     .clk(gated_clk),
     .core_rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n),
-    .warp_start(start),
+    .start(start),
+    .busy(warp_busy),
     .luma_base(luma_base),
     .luma_stride(luma_stride),
     .fill_error(fill_error),
@@ -120,7 +133,8 @@ module ipm_warp_engine (
     .read_border(read_border),
     .read_data(read_data),
     .read_error(read_error),
-    .read_x(read_x),
+    .read_near(read_near),
+    .read_far(read_far),
     .read_y(read_y),
     .read_fx(read_fx),
     .read_fy(read_fy),
@@ -146,7 +160,7 @@ module ipm_warp_engine (
   ) blend (
     .clk(gated_clk),
     .rst_n(core_rst_n),
-    .start(start),
+    .warp_start(warp_start),
     .border(border),
     .view_width(view_width),
     .view_height(view_height),
@@ -155,7 +169,8 @@ module ipm_warp_engine (
     .read_border(read_border),
     .read_data(read_data),
     .read_error(read_error),
-    .read_x(read_x),
+    .read_near(read_near),
+    .read_far(read_far),
     .read_y(read_y),
     .read_fx(read_fx),
     .read_fy(read_fy),
