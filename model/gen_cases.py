@@ -293,6 +293,7 @@ def near_parallel():
         (replace(parallel, base_left=0, base_right=0, off_left=-90, off_right=60, det_min=512,
                  luma_base=BUFFERS[1]), (0, 1), ((-150, 0), (150, 0))),
         (SMALL, (16, 48), ((4, -12), (4, -12))),
+        (replace(SMALL, base_left=0, base_right=32, rho_shift=1, cy=56, luma_base=BUFFERS[1]), (0, 32), ((-4, -8), (-4, -8))),
     ]
     configs = [plan[0] for plan in plans]
     stream = Stream()
@@ -301,12 +302,13 @@ def near_parallel():
         pixels = raster(lane_line(codes[0], points[0], config, rows, band=0),
                         lane_line(codes[1], points[1], config, rows, band=1))
         # Near-horizontal lines are cut to 100 columns on each side of the split to keep rows short
-        if codes[0] >= 30:
+        if codes[0] >= 30 or codes[1] == 32:
             pixels = [p for p in pixels if abs(p[0] - config.split) <= 100]
         start = 10 - config.row_top * config.line_period if index == 0 else stream.next_starts(configs, 1)[0]
         stream.place(index, start, pixels, config.line_period)
     return finish(Case("near_parallel", "parallel codes, codes one apart under det_min, outside the window, "
-                       "and with a saturated quotient", configs, stream, 5))
+                       "with a saturated quotient, and negative numerators that are multiples of 2^16",
+                       configs, stream, 6))
 
 
 def axi_error():
