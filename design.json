@@ -72,6 +72,7 @@
       "+test=near_parallel",
       "+test=axi_error",
       "+test=warp_border",
+      "+test=warp_sweep",
       "+test=multi_frame",
       "+test=reset_core",
       "+test=reset_fabric"

@@ -351,6 +351,53 @@ def warp_border():
                        [config], stream, 1))
 
 
+def ground_for_view(config, roll, zfar, sz, focal, y_target):
+    """Ground fields that put a 512-column view across columns 1400 to 1900 of the image at the given roll.
+
+    With pitch 0 the view row v has W = zfar - sz v, and the first row lands near image row y_target.
+    """
+    sine, cosine = roll
+    last = config.view_height - 1
+    w_low = zfar - sz * last
+    w_middle = zfar - sz * (last // 2 + 1)
+    lateral = (1400 - config.cx) * w_middle / focal
+    height = (y_target - config.cy) * w_middle / focal
+    return replace(config, focal=focal, inv_focal=round(2 ** 24 / focal), ground_zfar=zfar, ground_sz=sz,
+                   ground_sx=round(500 * 65536 * w_low / ((config.view_width - 1) * focal * cosine)),
+                   ground_x0=round((cosine * lateral + sine * height) / 65536),
+                   ground_h=round((cosine * height - sine * lateral) / 65536))
+
+
+def warp_sweep():
+    # Frame 0 measures a roll of about 0.1 rad (codes 20 and 48) and keeps a pitch of 0, and frame 1 has beats
+    # only above the region, so both warp at that pose. The rows of frame 0 step W through mantissas between
+    # 1.375 and 1.5 times a power of two, and those of frame 1 between 1.75 and 2, with the source columns
+    # near the right edge of the image, where an error of one in the reciprocal moves the position. The roll
+    # makes Y change along each row, so every pixel multiplies a new Y by r.
+    roll = model.sine_cosine(4 * 1608 * 65535 >> 16)
+    base = replace(SMALL, lines_per_frame=560, view_width=512, view_height=48,
+                   ka_pitch=0, kr_pitch=0, ka_roll=65535, kr_roll=0)
+    plans = [
+        (48925, 35, 1000, 800, SMALL.cy),
+        (57611, 3, 888, 664, 523),
+    ]
+    configs = []
+    stream = Stream()
+    for index, (zfar, sz, focal, y_target, cy) in enumerate(plans):
+        config = ground_for_view(replace(base, cy=cy, luma_base=BUFFERS[index % 2]), roll, zfar, sz, focal, y_target)
+        configs.append(config)
+        if index == 0:
+            rows = region_rows(config)
+            pixels = raster(lane_line(20, (0, -12), config, rows, band=0), lane_line(48, (0, -12), config, rows, band=1))
+            start = 10 - config.row_top * config.line_period
+        else:
+            pixels = [(100 + 40 * i, config.row_top - 4, 16, 9) for i in range(8)]
+            start = stream.next_starts(configs, 1)[0]
+        stream.place(index, start, pixels, config.line_period)
+    return finish(Case("warp_sweep", "512x48 views near the image's right edge at 0.1 rad roll, W through the "
+                       "reciprocal's hardest mantissas", configs, stream, 2))
+
+
 def multi_frame():
     plans = [
         ((16, 48), (0, -12), BUFFERS[0]),
@@ -405,6 +452,7 @@ CASE_BUILDERS = [
     near_parallel,
     axi_error,
     warp_border,
+    warp_sweep,
     multi_frame,
     reset_short,
 ]
