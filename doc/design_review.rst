@@ -142,7 +142,7 @@ specification and a directed test.
      - a lines-per-frame register at which the counter wraps and starts a frame; in a frame opened by the
        wrap with no beat yet, ``edge_tuser`` only re-aligns the counter
      - ``test=frames``: a frame with no beat closed by the wrap, a late first beat that does not close its
-       frame
+       frame and votes with that frame's configuration although a commit landed before it
    * - S6
      - A core reset during a configuration update sent the core a mix of the old and the new registers.
      - medium

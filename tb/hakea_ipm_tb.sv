@@ -1225,6 +1225,83 @@ module hakea_ipm_tb;
       fail("the hold-off tail held no beat off");
   endtask
 
+  // The re-align tail. The counter's wrap opens a frame, and a commit that moves the principal point lands
+  // before the frame's first beat. That beat carries edge_tuser in a frame with no beat yet, so it only
+  // re-aligns the counter, and it votes with the configuration that the frame started with. The commit
+  // applies to the next frame. The beat's one vote (code base_left, the only code of its four inside the
+  // left window) must give the left peak that the frame's own principal point gives. The principal point
+  // is committed back afterwards for the tails that follow.
+  task automatic realign_tail();
+    int frame;
+    int first;
+    int index;
+    int row;
+    int column;
+    int code;
+    int waits;
+    int expected_bin;
+    int epoch;
+    logic [31:0] center;
+    logic [31:0] moved;
+    logic [31:0] expected_peak;
+    frame = frame_total - 1;
+    center = frame_config(frame, REG_CAM_CENTER);
+    moved = center + 32'd10;
+    row = region_top(frame) + 2;
+    column = int'(center & 32'h7FF) - 60;
+    code = int'((frame_config(frame, REG_BANDS) >> 16) & 32'h3F);
+    expected_bin = vote_bin(frame_config(frame, REG_RHO), center, row, column, code, 0);
+    if (expected_bin < 0 || vote_bin(frame_config(frame, REG_RHO), moved, row, column, code, 0) == expected_bin)
+      fail("the re-align tail's beat does not tell the two principal points apart");
+    first = beat_total;
+    index = first;
+    add_tail_beat(index, 0, 1, row, column, code - 2);
+    beat_words[index] = '1;
+    source.stop_before = first;
+    beat_total = index;
+    while (!(mirror_active && mirror_by_counter && mirror_beats == 0 && mirror_row >= 1 && mirror_row + 16 < row))
+      @(negedge clk);
+    epoch = mirror_frame;
+
+    bus_acquire();
+    bus_write(ADDR_CONFIG + 12'(4 * REG_CAM_CENTER), moved, waits);
+    live_config[REG_CAM_CENTER] = moved;
+    bus_write(ADDR_CTRL, CTRL_IRQ_ENABLE | CTRL_COMMIT, waits);
+    bus_write(ADDR_CONFIG + 12'(4 * REG_BORDER), live_config[REG_BORDER], waits);
+    expect_read(ADDR_CTRL, '1, CTRL_IRQ_ENABLE, "commit of the re-align tail");
+    bus_release();
+    if (mirror_frame != epoch || mirror_beats != 0 || mirror_row + 4 >= row)
+      fail($sformatf("the re-align tail's commit ended at row %0d of another frame or after a beat", mirror_row));
+    note("re-align tail sent");
+
+    send_tail_beats(beat_total);
+    expected_peak = {2'b00, 6'(expected_bin), 2'b00, 6'(code), 16'd9};
+    if (published[5] !== expected_peak || published[6][15:0] !== 16'd0)
+      fail($sformatf("re-align tail: PEAK_LEFT 0x%08h and right count %0d, expected 0x%08h and 0 from the frame's own principal point",
+                     published[5], published[6][15:0], expected_peak));
+
+    bus_acquire();
+    bus_write(ADDR_CONFIG + 12'(4 * REG_CAM_CENTER), center, waits);
+    live_config[REG_CAM_CENTER] = center;
+    bus_write(ADDR_CTRL, CTRL_IRQ_ENABLE | CTRL_COMMIT, waits);
+    bus_write(ADDR_CONFIG + 12'(4 * REG_BORDER), live_config[REG_BORDER], waits);
+    bus_release();
+  endtask
+
+  // Rho bin of one vote of the specification, or -1 when the vote is dropped.
+  function automatic int vote_bin(logic [31:0] rho, logic [31:0] center, int row, int column, int code, int band);
+    longint accumulator;
+    longint rounded;
+    int shift;
+    int bin;
+    shift = int'(rho[2:0]);
+    accumulator = longint'(column - int'(center[10:0])) * table_cos(code)
+                  + longint'(row - int'(center[26:16])) * table_sin(code);
+    rounded = (accumulator + (longint'(1) << (13 + shift))) >>> (14 + shift);
+    bin = int'(rounded) - (band == 1 ? int'($signed(rho[25:16])) : int'($signed(rho[13:4])));
+    return (bin < 0 || bin > 63) ? -1 : bin;
+  endfunction
+
   // The warp tail. A frame is committed with the left band's theta window past code 32, and with a ground
   // patch 1 m ahead and 31 mm wide under a camera 31 mm high, so that W falls from about 2^10 to below 2^6
   // down the view. No case of the model reaches either. The frame holds two lines, at codes 35 and 48,
@@ -1616,6 +1693,7 @@ module hakea_ipm_tb;
     if (test_name == "frames" && failures == 0) begin
       final_checks();
       holdoff_tail();
+      realign_tail();
       warp_tail();
       skip_tail();
     end else begin
