@@ -379,7 +379,7 @@ def warp_sweep():
                    ka_pitch=0, kr_pitch=0, ka_roll=65535, kr_roll=0)
     plans = [
         (48925, 35, 1000, 800, SMALL.cy),
-        (57611, 3, 888, 664, 523),
+        (61538, 7, 782, 853, 759),
     ]
     configs = []
     stream = Stream()
