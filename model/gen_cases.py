@@ -312,11 +312,11 @@ def near_parallel():
 
 
 def axi_error():
-    first = replace(SMALL, lines_per_frame=200, view_width=64, view_height=32, ground_sx=82, ground_x0=-32 * 82,
-                    ground_sz=410, border=0x5A, luma_base=BUFFERS[0])
-    # Frame 1's view spans 18 tile columns, so every slot column, and walks down from tile row 102 to 107
-    second = replace(first, luma_base=BUFFERS[1], border=0x0F, ground_sx=322, ground_x0=-10160, ground_sz=58,
-                     ground_zfar=40000, ground_h=32060)
+    # Frame 0's view spans 18 tile columns, so every slot column, and walks down from tile row 103 to 108
+    first = replace(SMALL, lines_per_frame=200, view_width=64, view_height=32, ground_sx=322, ground_x0=-10160,
+                    ground_sz=58, ground_zfar=40000, ground_h=32060, border=0x5A, luma_base=BUFFERS[0])
+    second = replace(first, ground_sx=82, ground_x0=-32 * 82, ground_sz=410, ground_zfar=SMALL.ground_zfar,
+                     ground_h=SMALL.ground_h, luma_base=BUFFERS[1], border=0x0F)
     configs = [first, second]
     stream = Stream()
     for index, config in enumerate(configs):
@@ -325,18 +325,16 @@ def axi_error():
         start = 10 - config.row_top * config.line_period if index == 0 else stream.next_starts(configs, 1)[0]
         stream.place(index, start, pixels, config.line_period)
 
-    # SLVERR on tiles that frame 0's warp reads, on one tile row in part. DECERR on tile rows 104 to 106 of
-    # frame 1 whole. Frame 1 fills them after the clean rows above, so its later view rows read clean tiles
-    # after an error fill, and its last rows read failed tiles again after the clean fills of row 107.
+    # Error windows on frame 0's tiles. SLVERR on tile row 103 in part. DECERR on tile rows 104 to 106 whole,
+    # which the view fills after the clean row above, so its later rows read clean tiles after an error fill,
+    # and its last rows read failed tiles again after the clean fills of row 107.
     probe = finish(Case("probe", "", configs, stream, 2), check=False)
     tiles = sorted({t for pixel in model.warp_tiles(probe.results[0].matrix, first) for t in pixel})
-    rows_used = sorted({ty for _, ty in tiles})
-    tile_y = rows_used[len(rows_used) // 2]
-    row_tiles = [tx for tx, ty in tiles if ty == tile_y]
-    slverr_low = first.luma_base + (tile_y * 8 + 3) * STRIDE + row_tiles[1] * 32
-    slverr_high = first.luma_base + (tile_y * 8 + 3) * STRIDE + row_tiles[len(row_tiles) // 2] * 32 + 31
-    decerr_low = second.luma_base + 104 * 8 * STRIDE
-    decerr_high = second.luma_base + 107 * 8 * STRIDE - 1
+    row_tiles = [tx for tx, ty in tiles if ty == 103]
+    slverr_low = first.luma_base + (103 * 8 + 3) * STRIDE + row_tiles[1] * 32
+    slverr_high = first.luma_base + (103 * 8 + 3) * STRIDE + row_tiles[len(row_tiles) // 2] * 32 + 31
+    decerr_low = first.luma_base + 104 * 8 * STRIDE
+    decerr_high = first.luma_base + 107 * 8 * STRIDE - 1
     memory = model.Memory(latency=100, slverr_low=slverr_low, slverr_high=slverr_high,
                           decerr_low=decerr_low, decerr_high=decerr_high)
     return finish(Case("axi_error", "SLVERR on part of a tile row and DECERR on three whole tile rows fill tiles "
