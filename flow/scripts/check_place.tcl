@@ -39,20 +39,11 @@ foreach mode [list [list $::env(IPM_SDC) $constraints/test_off.sdc] [list $const
   check_setup -verbose -unconstrained_endpoints
   set report [sta::redirect_string_end]
 
-  # Scan inputs of the scan flops stay open until the chains are stitched.
   set unconstrained {}
   foreach line [split $report "\n"] {
-    set pin [string trim $line]
-    if {![string match "  *" $line] || $pin eq ""} {
-      continue
+    if {[string match "  *" $line] && [string trim $line] ne ""} {
+      lappend unconstrained [string trim $line]
     }
-    if {[regexp {/SC[DE]$} $pin]} {
-      set pin_object [sta::find_pin $pin]
-      if {$pin_object ne "NULL" && [$pin_object net] eq "NULL"} {
-        continue
-      }
-    }
-    lappend unconstrained $pin
   }
   if {[llength $unconstrained] > 0} {
     puts [join [lrange $unconstrained 0 19] "\n"]
@@ -135,6 +126,91 @@ foreach net {VDD VSS} {
   }
 }
 
+# SCAN CHAINS
+# Each chain runs from scan_in to scan_out through scan inputs and repair buffers alone, on one
+# clock, with no synchronizer's first stage at its end, and together the chains hold every scan
+# flop once.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+read_sdc $::env(IPM_SDC)
+set flop_clock [dict create]
+foreach clock {clk hclk} {
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    dict set flop_clock [[sta::sta_to_db_inst $cell] getName] $clock
+  }
+}
+set chain_clocks {}
+set chained 0
+for {set index 0} {$index < 10} {incr index} {
+  set loads [scan_loads [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  set clocks {}
+  set length 0
+  set last ""
+  while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop" && $length <= [llength [$block getInsts]]} {
+    set last [lindex $loads 0 1]
+    incr length
+    if {[dict exists $flop_clock [$last getName]]} {
+      dict set clocks [dict get $flop_clock [$last getName]] 1
+    } else {
+      dict set clocks none 1
+    }
+    set loads [scan_loads [[$last findITerm Q] getNet]]
+  }
+  incr chained $length
+  if {$loads ne [list [list port "scan_out\[$index\]"]]} {
+    fail "scan chain $index stops after $length flops at {$loads}, not at scan_out\[$index\]"
+    continue
+  }
+  if {[string match *meta* [$last getName]]} {
+    fail "scan chain $index ends on the synchronizer stage [$last getName]"
+  }
+  if {[dict size $clocks] != 1} {
+    fail "scan chain $index has clocks [dict keys $clocks]"
+  }
+  lappend chain_clocks [dict keys $clocks]
+  puts "scan chain $index: $length flops on [dict keys $clocks]"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$chained != $scan_flops} {
+  fail "chains hold $chained flops of $scan_flops"
+}
+if {[lsort $chain_clocks] ne [lsort [concat [lrepeat 9 clk] hclk]]} {
+  fail "chain clocks are $chain_clocks, not nine on clk and one on hclk"
+}
+
 # DEF FOR THE FLOORPLAN CHECK
 file mkdir [file dirname $::env(IPM_CHECK_DEF)]
 write_def $::env(IPM_CHECK_DEF)
@@ -142,4 +218,4 @@ write_def $::env(IPM_CHECK_DEF)
 if {$failures > 0} {
   utl::error FLW 905 "$failures placement checks failed"
 }
-puts "CHECK PASS: constraints, macros and supplies"
+puts "CHECK PASS: constraints, macros, supplies and scan chains"

@@ -1,3 +1,61 @@
+# SRAM CLOCKS
+# Each SRAM clock pin is moved up its branch of the tree to the last net that the clock reaches
+# at least 0.8 ns before the mean register arrival at slow. The read path gains that time, and
+# most of the inputs' large hold is met without delay cells.
+set sram_lead 0.8
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set register_arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "register clock arrival: mean %.3f ns over %d pins" $register_mean [llength $register_arrivals]]
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match {[AB]_CLK} $pin_name]} {
+      continue
+    }
+    set sram_pin [get_pins "[$inst getName]/$pin_name"]
+    set before [get_property $sram_pin arrival_max_rise]
+    set net [$iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input_net [[[$driver getInst] findITerm A] getNet]
+      set net $input_net
+      set reached [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
+      if {$reached <= $register_mean - $sram_lead} {
+        break
+      }
+    }
+    if {$net ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "%s/%s: clock at %.3f ns, now from %s" [$inst getName] $pin_name $before [$net getName]]
+  }
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ *_CLK"] {
+      puts [format "%s: clock at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the tree's mean arrival, so the SDC is read again now
 # that the tree exists, before any timing repair.

@@ -1,3 +1,86 @@
 # SUPPLY PINS
 # Port buffers added by global placement join the supply nets here.
 global_connect
+
+# SCAN CHAINS
+# The flops that scan_replace swapped in are stitched after global placement onto the RTL's scan
+# ports: nine chains on clk and one on hclk. Each clock's flops are ordered in a serpentine of
+# horizontal bands and cut into equal chains. A synchronizer's first stage never ends a chain,
+# so that no metastable output reaches scan_out.
+set block [ord::get_db_block]
+set band_height 40.0
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+
+proc scan_flops_of_clock {block clock_name band_height} {
+  set keyed {}
+  foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set location [$inst getLocation]
+    set x [expr {[lindex $location 0] / 1000.0}]
+    set band [expr {int([lindex $location 1] / 1000.0 / $band_height)}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc is_first_stage {inst} {
+  return [string match *meta* [$inst getName]]
+}
+
+proc stitch_chain {block flops index scan_enable_net} {
+  # A first stage at the end trades places with its neighbour
+  set last [expr {[llength $flops] - 1}]
+  if {[is_first_stage [lindex $flops $last]]} {
+    set flops [lreplace $flops [expr {$last - 1}] $last [lindex $flops $last] [lindex $flops [expr {$last - 1}]]]
+  }
+
+  set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $flops {
+    foreach pin {SCD SCE} {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    [$inst findITerm SCD] connect $previous_net
+    [$inst findITerm SCE] connect $scan_enable_net
+    set previous_net [[$inst findITerm Q] getNet]
+  }
+
+  # The RTL ties scan_out low: the tie cell goes, and the port joins the last flop's output
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$out_term getNet]
+  if {[llength [$tie_net getITerms]] != 1} {
+    error "scan_out\[$index\] is not driven by a lone tie cell"
+  }
+  odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+  $out_term connect $previous_net
+  odb::dbNet_destroy $tie_net
+  puts "scan chain $index: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+}
+
+proc split_chains {flops count} {
+  set chains {}
+  set total [llength $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    lappend chains [lrange $flops $first $last]
+  }
+  return $chains
+}
+
+set core_flops [scan_flops_of_clock $block clk $band_height]
+set fabric_flops [scan_flops_of_clock $block hclk $band_height]
+set chains [concat [split_chains $core_flops 9] [list $fabric_flops]]
+for {set index 0} {$index < 10} {incr index} {
+  stitch_chain $block [lindex $chains $index] $index $scan_enable_net
+}
