@@ -10,14 +10,14 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run signoff/hakea_ipm.toml
 
-.PHONY: ci ci-function ci-flow synth floorplan place check-place model cases check-model clean-flow
+.PHONY: ci ci-function ci-flow synth floorplan place check-place cts route gds signoff model cases check-model clean-flow
 
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function -j 4
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 4
 
 ci-flow: place
 	$(MAKE) check-place
@@ -47,6 +47,33 @@ check-place:
 	  IPM_CHECK_DEF=$(FLOW_BUILD)/check/3_place.def || status=1; \
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/check/3_place.def || status=1; \
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/hakea_ipm.early || status=1; \
+	exit $$status
+
+# CLOCK TREE, ROUTING AND GDS
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
+
+# SIGN-OFF
+# Rebuilds the block from a clean build folder to GDS, then runs the sign-off command and the
+# project's own checks on the routed block. Every check runs, and any failure fails the target.
+GATE = build/gate
+
+signoff:
+	rm -rf $(FLOW_BUILD) $(GATE)
+	$(MAKE) gds
+	@status=0; \
+	$(MAKE) check-place || status=1; \
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def || status=1; \
+	IPM_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit flow/scripts/clock_report.tcl || status=1; \
+	$(PYTHON) tests/gate/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.odb --out $(GATE)/scan_shift || status=1; \
+	$(PYTHON) tests/gate/reset_x.py --netlist $(FLOW_RESULTS)/6_final.odb --out $(GATE)/reset_x || status=1; \
+	$(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	exit $$status
 
 clean-flow:

@@ -118,7 +118,9 @@ def main():
     macro_masters = {slot["master"] for slot in plan["slots"]}
 
     # UTILIZATION
-    cells = [item for item in components if item["master"] not in macro_masters]
+    # Filler is empty space, not cells
+    cells = [item for item in components
+             if item["master"] not in macro_masters and not item["master"].startswith("sg13g2_fill")]
     macros = [item for item in components if item["master"] in macro_masters]
     unknown = sorted({item["master"] for item in components if item["master"] not in sizes})
     if unknown:
