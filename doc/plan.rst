@@ -380,10 +380,30 @@ AHB-Lite outputs are registered, because a combinational path from an AHB input 
 Test
 ====
 
-Every flop is scanned. Chains do not mix clocks: nine chains on ``clk`` and one on ``hclk`` (``scan_in`` and
-``scan_out`` are 10 bits wide), so that no chain exceeds about 1,000 flops. Clock gates take their test enable
-from ``scan_en``. ``test_mode`` bypasses the reset synchronizers so that the resets come from the pins. The
-``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis, with both clocks at 40 ns.
+Every flop is scanned: 10,797 flops at the current RTL, 9,115 on ``clk`` and 1,682 on ``hclk``. Flops are
+swapped for their scan twins at the floorplan, and the chains are stitched after global placement onto the
+RTL's scan ports (``scan_in`` and ``scan_out`` are 10 bits wide). Chains do not mix clocks, so there are
+nine chains on ``clk`` of 1,012 or 1,013 flops and one chain on ``hclk`` of 1,682 flops, which sets the
+shift length. Each clock's flops are ordered in a serpentine of 40 um bands and cut into equal chains. No
+chain ends on a synchronizer's first stage. Clock gates take their test enable from ``scan_en``.
+``test_mode`` bypasses the reset synchronizers so that the resets come from the pins. The ``shift`` mode
+holds ``scan_en`` and ``test_mode`` at 1 by case analysis, with both clocks at 40 ns.
+
+The flow's own constraints are the ``func`` mode with ``scan_en`` left free, so that the shift paths get
+hold repair too. The scan enable is static in both modes, so its paths are false in the flow, and the
+setup of the scan data ports belongs to the ``shift`` mode.
+
+Clock tree and timing
+=====================
+
+The tree is built by the flow with clusters of at most 8 sinks, the kit's fanout limit. After it is built,
+each SRAM clock pin is moved up its own branch to the last net that the clock reaches at least 0.8 ns
+before the mean register arrival at slow, as the SRAM timing above asks. Hold is then repaired at the slow
+and the fast corner. The project's clock report (``flow/scripts/clock_report.tcl``) gives insertion delay
+and skew at the register leaves and at the SRAM clock pins apart, since the SRAMs are early on purpose.
+
+The block is flat, so the sign-off command's timing of ``hakea_ipm`` is the flat timing. There is no
+separate timing view of a partition to check against it.
 
 Floorplan
 =========

@@ -67,6 +67,11 @@ set_case_analysis 0 [get_ports test_mode]
 # 10,800 scan flops are therefore never timed at the functional clock.
 set_false_path -from [get_ports scan_en]
 
+# The scan data ports reach only scan inputs and chain ends, which move only in shift mode at
+# its 40 ns clock. Their setup belongs to that mode, and their hold is still repaired here.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # The test ports reach registers of both clocks, so each is timed against both.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
