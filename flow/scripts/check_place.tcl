@@ -169,12 +169,13 @@ foreach clock {clk hclk} {
 }
 set chain_clocks {}
 set chained 0
+set instance_count [llength [$block getInsts]]
 for {set index 0} {$index < 10} {incr index} {
   set loads [scan_loads [[$block findBTerm "scan_in\[$index\]"] getNet]]
   set clocks {}
   set length 0
   set last ""
-  while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop" && $length <= [llength [$block getInsts]]} {
+  while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop" && $length <= $instance_count} {
     set last [lindex $loads 0 1]
     incr length
     if {[dict exists $flop_clock [$last getName]]} {
