@@ -15,6 +15,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+[power]
+workload = "test=sustained_warp"
+from_ns = "bench_warp_start_ns"
+to_ns = "bench_warp_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc", "flow/constraints/test_off.sdc"]
