@@ -23,6 +23,8 @@ module hakea_ipm_tb;
   localparam int MISMATCH_PRINT_LIMIT = 4;
   localparam int CORE_RESET_CYCLES = 400;
   localparam int FABRIC_RESET_CYCLES = 24;
+  localparam int SHORT_RESET_CYCLES [2] = '{1, 2};
+  localparam int FABRIC_RELEASE_EDGES = 3;     // hclk rising edges from hresetn high to ahb_hreadyout high
   localparam logic [31:0] PARTIAL_UPDATE = 32'h0123_0456;
 
   // CLOCKS AND RESETS
@@ -283,6 +285,10 @@ module hakea_ipm_tb;
   int irq_region_stalls = 0;
   logic irq_before = 1'b0;
 
+  // FABRIC RELEASES
+  int fabric_releases = 0;
+  int fabric_releases_checked = 0;
+
   // LAST RESULTS
   logic [31:0] published [RESULT_WORDS];
   logic [31:0] published_status = '0;
@@ -513,7 +519,7 @@ module hakea_ipm_tb;
       reset_on_commit = 0;
       hclk_control_point();
       hresetn = 1'b0;
-      fabric_reset($sformatf("during the commit of frame %0d", frame), frame);
+      fabric_reset($sformatf("during the commit of frame %0d", frame), frame, FABRIC_RESET_CYCLES);
       return;
     end
     bus_write(ADDR_CONFIG + 12'(4 * REG_BORDER), frame_config(frame, REG_BORDER), waits);
@@ -814,6 +820,34 @@ module hakea_ipm_tb;
       irq_region_stalls = region_stalls;
     end
     irq_before = irq;
+    if (test_name == "reset_fabric" && !hresetn && ahb_hreadyout !== 1'b0 && hclk_cycle > 2)
+      fail("ahb_hreadyout high while hresetn is asserted");
+  end
+
+  // RELEASE LATENCY
+  // The reset_fabric run raises hresetn just after an hclk rising edge. ahb_hreadyout must stay low after
+  // the first two rising edges that follow and be high after the third.
+  always @(posedge hresetn) begin
+    if (test_name == "reset_fabric") begin
+      bit complete;
+      complete = 1;
+      for (int edges = 1; edges <= FABRIC_RELEASE_EDGES; edges++) begin
+        @(posedge hclk);
+        @(negedge hclk);
+        #0.5;
+        if (!hresetn) begin
+          complete = 0;
+          break;
+        end
+        if (ahb_hreadyout !== 1'(edges == FABRIC_RELEASE_EDGES)) begin
+          fail($sformatf("ahb_hreadyout is %b after hclk rising edge %0d of the hresetn release, expected to rise on edge %0d",
+                         ahb_hreadyout, edges, FABRIC_RELEASE_EDGES));
+          break;
+        end
+      end
+      if (complete)
+        fabric_releases_checked++;
+    end
   end
 
   // INTERSECTION OF THE SPECIFICATION
@@ -1055,13 +1089,14 @@ module hakea_ipm_tb;
   // FABRIC RESET
   // Entered with the bus held and hresetn just asserted. Checks the reset state, gives the first access in
   // the first cycle after release and restores the landed configuration as software would.
-  task automatic fabric_reset(input string why, input int restore_frame);
+  task automatic fabric_reset(input string why, input int restore_frame, input int cycles);
     logic [31:0] status;
     fabric_reset_active = 1;
     note($sformatf("hresetn asserted %s", why));
-    repeat (FABRIC_RESET_CYCLES) @(negedge hclk);
+    repeat (cycles) @(negedge hclk);
     hclk_control_point();
     hresetn = 1'b1;
+    fabric_releases++;
     source.skip_gap = 1;
     expect_read(ADDR_ID, '1, ID_VALUE, "first access after hresetn");
     expect_read(ADDR_CTRL, '1, '0, "after hresetn");
@@ -1098,7 +1133,7 @@ module hakea_ipm_tb;
           result_outcome[0] = OPTIONAL;
           hclk_control_point();
           hresetn = 1'b0;
-          fabric_reset("while frame 0 is being published", landed_frame);
+          fabric_reset("while frame 0 is being published", landed_frame, FABRIC_RESET_CYCLES);
         end else begin
           handle_publish();
         end
@@ -1185,6 +1220,26 @@ module hakea_ipm_tb;
   task automatic scenario_fabric_reset();
     // mid-commit: the commit of frame 1's configuration
     reset_on_commit = 1;
+  endtask
+
+  // Pulses of one and two hclk cycles once the fabric side has run the whole case. A synchronizer flop
+  // that missed the reset still holds a one then, and releases an edge early.
+  task automatic short_fabric_resets();
+    string length;
+    foreach (SHORT_RESET_CYCLES[i]) begin
+      if (SHORT_RESET_CYCLES[i] == 1)
+        length = "one hclk cycle";
+      else
+        length = $sformatf("%0d hclk cycles", SHORT_RESET_CYCLES[i]);
+      bus_acquire();
+      hclk_control_point();
+      hresetn = 1'b0;
+      fabric_reset($sformatf("for %s after the case", length), landed_frame, SHORT_RESET_CYCLES[i]);
+      bus_release();
+    end
+    if (fabric_releases_checked != fabric_releases)
+      fail($sformatf("the latency of ahb_hreadyout was checked on %0d of %0d hresetn releases",
+                     fabric_releases_checked, fabric_releases));
   endtask
 
   // The hold-off tail after the case. It starts in the sky rows of a frame that the line counter opened,
@@ -1511,6 +1566,7 @@ module hakea_ipm_tb;
         repeat (200) @(negedge clk);
         hclk_control_point();
         hresetn = 1'b1;
+        fabric_releases++;
       end
       default: begin
         clk_control_point();
@@ -1698,6 +1754,8 @@ module hakea_ipm_tb;
       skip_tail();
     end else begin
       repeat (DRAIN_CYCLES) @(negedge clk);
+      if (test_name == "reset_fabric")
+        short_fabric_resets();
       final_checks();
     end
     finish_run();
