@@ -171,3 +171,12 @@ Found during verification
      - open. The proposed rule applies the re-align-only case only while the wrap-opened frame is still
        open.
      - none yet; listed as open
+   * - V2
+     - ``ahb_hreadyout`` is low while ``hresetn`` is asserted and until the third ``hclk`` edge after its
+       release. The usual AHB-Lite rule is that a slave drives HREADYOUT high during reset. A multiplexor
+       that forwards the selected slave's HREADYOUT only stalls the first transfer, but a checker on the bus
+       would flag the reset cycles. Seen in the project's four-state reset simulation.
+     - low
+     - open. Driving it high during reset needs the first transfer after release to be held off in
+       another way, which the interface does not yet state.
+     - ``tests/gate/reset_x.py`` shows the level; no check fails on it

@@ -498,7 +498,8 @@ Resets
      - every slot invalid
      - kept
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer on its own clock, so a
-domain leaves reset on the second rising edge of its clock after the pin rises. ``ahb_hreadyout`` is low
+With ``test_mode`` low, each reset is asserted asynchronously and released through a two-flop synchronizer
+on its own clock, so a domain leaves reset on the second rising edge of its clock after the pin rises. A pin
+that rises within the synchronizer's recovery window of an edge can take one edge more. ``ahb_hreadyout`` is low
 while the fabric side is in reset and rises on the third ``hclk`` rising edge after ``hresetn`` rises, so a
 transfer started earlier waits. On the core side, ``edge_tready`` rises only once the accumulator is clear.
