@@ -416,6 +416,33 @@ take 4 x 702.83 x 136.97 + 4 x 784.48 x 118.78 um2 = 0.758 mm2, so 53% utilizati
 the area that can hold them, and the project's floorplan check measures it. The bounding rectangle is not
 used for this figure. The outline is set again from the synthesized area at RTL freeze and then fixed.
 
+The RTL is ready to freeze at the tree of commit c8fe798 (run :doc:`../runs/signoff_1`). Its synthesis gives
+1,746,222 um2, of which 0.758 mm2 are the macros, so the standard cells take 0.988 mm2. Swapping each of
+the 10,797 flops for its scan twin and 5% for repair bring that to 1.202 mm2 at placement. At 53%
+utilization the notched core must hold (1.202 + 0.758) / 0.53 = 3.70 mm2. With the notch at 35% of the
+width and 40% of the height and the core 10 um inside the die, the smallest outline that does so, at the
+first cut's aspect ratio and on a 20 um step, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - width
+     - 2760 um
+   * - height
+     - 1620 um
+   * - notch
+     - x >= 1794 um and y >= 972 um
+   * - die_area_um2
+     - 2760 x 1620 - 966 x 648 = 3,845,232
+   * - notched core
+     - 3.746 mm2, of which 53.2% is taken at placement
+
+This is the outline to fix. Until it stands in the locked limits, the flow keeps sizing the outline from
+synthesis, which gives these figures at this RTL. The macro slots below are those of the first cut, and
+the same script moves them with the outline.
+
 .. list-table::
    :header-rows: 1
 
