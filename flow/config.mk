@@ -69,3 +69,4 @@ export MAX_ROUTING_LAYER = Metal5
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/pre_final_report.tcl

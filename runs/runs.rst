@@ -56,3 +56,12 @@ runs.
      - 16.4% of tiles
      - not run
      - 58,376 logic cells, 1.17 mm2 cells, 52.9% of a 2720 x 1600 outline
+   * - :doc:`place_4`
+     - c8fe798
+     - detailed placement
+     - -0.001
+     - -0.001
+     - not run
+     - 18.2% of tiles
+     - not run
+     - 57,463 logic cells, 53.2% of a 2760 x 1620 outline
