@@ -50,11 +50,6 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "ax
 reason = "every burst reads one 32-byte row of a tile, from a 32-byte aligned base and stride"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "tied low in the RTL until the chains are stitched in layout"
-
-[[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every register access is a whole word whatever its size, and only htrans[1] tells a transfer from an idle or busy cycle"
@@ -68,11 +63,6 @@ reason = "all reads use ID 0 and return in order; SLVERR and DECERR both set rre
 what = "unread_input"
 names = ["edge_tlast"]
 reason = "the line marker carries no information that the beat's row field lacks"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "read only once the chains are stitched in layout"
 
 [[crossing]]
 scheme = "synchroniser"
