@@ -8,8 +8,9 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = hakea_ipm
 export DESIGN_NICKNAME = hakea_ipm
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/flow.sdc
 export IPM_SDC = $(SDC_FILE)
+export IPM_FUNC_SDC = $(PROJECT_ROOT)/flow/constraints/func.sdc
 
 # LIBRARIES
 # Both corners are repaired; synthesis maps against the slow one.

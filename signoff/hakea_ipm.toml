@@ -17,8 +17,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [power]
 workload = "test=sustained_warp"
-from_ns = "bench_warp_start_ns"
-to_ns = "bench_warp_end_ns"
+from_ns = "warp_start_ns"
+to_ns = "warp_end_ns"
 
 [[mode]]
 name = "func"
@@ -91,9 +91,3 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "hresetn"]
 reason = "asynchronous reset pins, each released through a two-flop synchronizer; the memory port's reset follows both pins"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "hresetn"]
-reason = "in shift the reset synchronizers are bypassed and the tester holds both reset pins inactive"

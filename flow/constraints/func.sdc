@@ -59,30 +59,26 @@ set_input_delay {*}$fabric_clock -min 0.1 [get_ports hresetn]
 
 # TEST
 # Test mode is static in functional operation, so the resets come through their synchronizers.
-# The scan enable stays free here, so that the flow repairs the shift paths too.
 set_case_analysis 0 [get_ports test_mode]
 
-# The scan enable is a static level in both modes: functional sign-off holds it at 0, and it
-# changes only between shift clock pulses, whose mode holds it at 1. Its own paths to the
-# 10,800 scan flops are therefore never timed at the functional clock.
-set_false_path -from [get_ports scan_en]
+# The scan enable and test mode reach registers of both clocks, so each is timed against both.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -max 2.6 $test_controls
+set_input_delay {*}$core_clock -min 0.1 $test_controls
+set_input_delay {*}$fabric_clock -max 2.6 $test_controls -add_delay
+set_input_delay {*}$fabric_clock -min 0.1 $test_controls -add_delay
 
-# The scan data ports reach only scan inputs and chain ends, which move only in shift mode at
-# its 40 ns clock. Their setup belongs to that mode, and their hold is still repaired here.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
-
-# The test ports reach registers of both clocks, so each is timed against both.
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_clock -max 2.6 $test_inputs
-set_input_delay {*}$core_clock -min 0.1 $test_inputs
-set_input_delay {*}$fabric_clock -max 2.6 $test_inputs -add_delay
-set_input_delay {*}$fabric_clock -min 0.1 $test_inputs -add_delay
-set_output_delay {*}$core_clock -max 2.6 $test_outputs
-set_output_delay {*}$core_clock -min 0.0 $test_outputs
-set_output_delay {*}$fabric_clock -max 2.6 $test_outputs -add_delay
-set_output_delay {*}$fabric_clock -min 0.0 $test_outputs -add_delay
+# Chains 0 to 8 are on clk and chain 9 on hclk, so each scan data port has its chain's clock.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_clock -max 2.6 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.1 $core_scan_inputs
+set_output_delay {*}$core_clock -max 2.6 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$fabric_clock -max 2.6 [get_ports {scan_in[9]}]
+set_input_delay {*}$fabric_clock -min 0.1 [get_ports {scan_in[9]}]
+set_output_delay {*}$fabric_clock -max 2.6 [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[9]}]
 
 # CLOCK CROSSINGS
 # Paths from clk to hclk end in two-flop synchronizers or in data that a synchronized

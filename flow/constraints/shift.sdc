@@ -43,14 +43,33 @@ set_input_delay {*}$fabric_clock -min 0.1 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric_clock -min 0.0 $fabric_outputs
 
-# SCAN PORTS (both clocks)
-set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_clock -max 10.0 $scan_inputs
-set_input_delay {*}$core_clock -min 0.1 $scan_inputs
-set_input_delay {*}$fabric_clock -max 10.0 $scan_inputs -add_delay
-set_input_delay {*}$fabric_clock -min 0.1 $scan_inputs -add_delay
-set_output_delay {*}$core_clock -max 10.0 $scan_outputs
-set_output_delay {*}$core_clock -min 0.0 $scan_outputs
-set_output_delay {*}$fabric_clock -max 10.0 $scan_outputs -add_delay
-set_output_delay {*}$fabric_clock -min 0.0 $scan_outputs -add_delay
+# SCAN PORTS
+# Chains 0 to 8 are on clk and chain 9 on hclk, so each scan port is timed against its own
+# chain's clock. scan_en and test_mode are held by case analysis.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_clock -max 10.0 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.1 $core_scan_inputs
+set_output_delay {*}$core_clock -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$fabric_clock -max 10.0 [get_ports {scan_in[9]}]
+set_input_delay {*}$fabric_clock -min 0.1 [get_ports {scan_in[9]}]
+set_output_delay {*}$fabric_clock -max 10.0 [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay {*}$core_clock -max 10.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min 0.1 [get_ports {scan_en test_mode}]
+
+# RESETS
+# The tester holds both reset pins inactive while it shifts.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hresetn]
+
+# BETWEEN THE CLOCKS
+# No chain mixes clocks, so every path between clk and hclk ends on a functional input that the
+# scan enable deselects during shift. Such paths are bounded by one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+
+# They have no hold relation either, since the deselected input is not captured.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

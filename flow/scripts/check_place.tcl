@@ -25,8 +25,8 @@ estimate_parasitics -placement
 # CONSTRAINTS
 # Each mode's SDC is read afresh into the placed design, which is timed with ideal clocks.
 # The functional mode holds the scan enable off, as sign-off does.
-set constraints [file dirname $::env(IPM_SDC)]
-foreach mode [list [list $::env(IPM_SDC) $constraints/test_off.sdc] [list $constraints/shift.sdc]] {
+set constraints [file dirname $::env(IPM_FUNC_SDC)]
+foreach mode [list [list $::env(IPM_FUNC_SDC) $constraints/test_off.sdc] [list $constraints/shift.sdc]] {
   set sdc [lindex $mode 0]
   foreach file $mode {
     set ::unmatched 0
@@ -50,7 +50,7 @@ foreach mode [list [list $::env(IPM_SDC) $constraints/test_off.sdc] [list $const
     fail "[file tail $sdc]: [llength $unconstrained] unconstrained endpoints"
   }
 
-  if {[file tail $sdc] eq [file tail $::env(IPM_SDC)]} {
+  if {[file tail $sdc] eq [file tail $::env(IPM_FUNC_SDC)]} {
     foreach corner {slow fast} {
       set scene [sta::find_scene $corner]
       set worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
