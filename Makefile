@@ -62,6 +62,8 @@ gds: route
 # SIGN-OFF
 # Rebuilds the block from a clean build folder to GDS, then runs the sign-off command and the
 # project's own checks on the routed block. Every check runs, and any failure fails the target.
+# The floorplan check runs on the placed design inside check-place, because the final DEF has
+# lost the notch's routing blockages.
 GATE = build/gate
 
 signoff:
@@ -69,7 +71,6 @@ signoff:
 	$(MAKE) gds
 	@status=0; \
 	$(MAKE) check-place || status=1; \
-	$(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def || status=1; \
 	IPM_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit flow/scripts/clock_report.tcl || status=1; \
 	$(PYTHON) tests/gate/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.odb --out $(GATE)/scan_shift || status=1; \
 	$(PYTHON) tests/gate/reset_x.py --netlist $(FLOW_RESULTS)/6_final.odb --out $(GATE)/reset_x || status=1; \
