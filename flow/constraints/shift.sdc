@@ -66,9 +66,9 @@ set_case_analysis 1 [get_ports hresetn]
 
 # BETWEEN THE CLOCKS
 # No chain mixes clocks, so every path between clk and hclk ends on a functional input that the
-# scan enable deselects during shift. Such paths are bounded by one shift period.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# scan enable deselects during shift. Such paths keep the functional mode's bound of one clk period.
+set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 7.30 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 
 # They have no hold relation either, since the deselected input is not captured.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
