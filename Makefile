@@ -71,7 +71,7 @@ signoff:
 	$(MAKE) gds
 	@status=0; \
 	$(MAKE) check-place || status=1; \
-	IPM_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit flow/scripts/clock_report.tcl || status=1; \
+	IPM_ODB=$(FLOW_RESULTS)/6_final.odb IPM_SPEF=$(FLOW_RESULTS)/6_final.spef openroad -exit flow/scripts/clock_report.tcl || status=1; \
 	$(PYTHON) tests/gate/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.odb --out $(GATE)/scan_shift || status=1; \
 	$(PYTHON) tests/gate/reset_x.py --netlist $(FLOW_RESULTS)/6_final.odb --out $(GATE)/reset_x || status=1; \
 	$(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
