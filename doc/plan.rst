@@ -416,7 +416,7 @@ take 4 x 702.83 x 136.97 + 4 x 784.48 x 118.78 um2 = 0.758 mm2, so 53% utilizati
 the area that can hold them, and the project's floorplan check measures it. The bounding rectangle is not
 used for this figure. The outline is set again from the synthesized area at RTL freeze and then fixed.
 
-The RTL is ready to freeze at the tree of commit c8fe798 (run :doc:`../runs/signoff_1`). Its synthesis gives
+The RTL is ready to freeze at the tree of commit c8fe798 (run :doc:`../runs/place_4`). Its synthesis gives
 1,746,222 um2, of which 0.758 mm2 are the macros, so the standard cells take 0.988 mm2. Swapping each of
 the 10,797 flops for its scan twin and 5% for repair bring that to 1.202 mm2 at placement. At 53%
 utilization the notched core must hold (1.202 + 0.758) / 0.53 = 3.70 mm2. With the notch at 35% of the

@@ -49,7 +49,7 @@ trees on the reset, which ``repair_design`` leaves because it sizes for slew and
 repair pass at placement sized them in 7 s (-1.52 to -0.09 ns on that database).
 
 The placer's estimate of 18% overflowed tiles was pessimistic: global routing of the same RTL in the
-working run of :doc:`signoff_1` ended with no overflow, Metal2 and Metal3 at 49% and Metal4 and Metal5
+working run of :doc:`route_1` ended with no overflow, Metal2 and Metal3 at 49% and Metal4 and Metal5
 under 17%.
 
 Not run in this stage: clock tree, routing, hold.

@@ -3,9 +3,10 @@ Run table
 ==========
 
 Every run of the flow that decided something. Timing is at the slow corner with ideal clocks and
-placement parasitics unless the stage says otherwise. Utilization is cells and macros over the notched
-core, as the floorplan check measures it. Overflow is the global placer's estimate until global routing
-runs.
+placement parasitics unless the stage says otherwise. A routed run gives the sign-off command's figures,
+with extracted parasitics, setup at slow and hold at the worst corner. Utilization is cells and macros
+over the notched core, as the floorplan check measures it. Overflow is the global placer's estimate, or
+the global router's where it ran.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +66,21 @@ runs.
      - 18.2% of tiles
      - not run
      - 57,463 logic cells, 53.2% of a 2760 x 1620 outline
+   * - :doc:`route_1`
+     - RTL of c8fe798, flow of 830a20b
+     - GDS, full sign-off run
+     - -0.858
+     - -7.678
+     - -0.084
+     - 0
+     - 0 router markers; KLayout not finished
+     - 57.5% of the notched core after the tree and repairs
+   * - :doc:`signoff_1`
+     - c8fe798, clean clone
+     - GDS, sign-off run without DRC and LVS
+     - -0.470
+     - -5.261
+     - -0.123
+     - 0
+     - 0 router markers; KLayout not finished
+     - 57.5% of the notched core after the tree and repairs

@@ -1,13 +1,6 @@
 # Clock insertion delay and skew at every register and SRAM clock pin, slow corner.
 # Usage: IPM_ODB=... [IPM_SPEF=...] openroad -exit flow/scripts/clock_report.tcl
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_db $::env(IPM_ODB)
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-read_sdc flow/constraints/func.sdc
-read_sdc flow/constraints/test_off.sdc
+source [file join [file dirname [info script]] read_slow_design.tcl]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(IPM_SPEF)]} {
   read_spef $::env(IPM_SPEF)
