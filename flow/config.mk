@@ -54,6 +54,11 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/post_resize.tcl
+# Repair sizes for slew and load with room for what routing, hold buffers and antenna diodes add
+# later: run signoff_1 ended with SRAM read data nets up to 104 fF against the macros' 64 fF, and
+# slews up to 3.1 ns against 2.5 ns.
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too.
@@ -62,7 +67,9 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# With 0.05 ns, the routed and extracted run signoff_1 still missed hold by up to 0.123 ns at the
+# fast corner, on scan inputs and a few data inputs.
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

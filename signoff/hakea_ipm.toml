@@ -20,6 +20,11 @@ workload = "test=sustained_warp"
 from_ns = "warp_start_ns"
 to_ns = "warp_end_ns"
 
+[decks]
+# The kit's extra rule decks run one after another on one thread, and at this die size they had
+# not ended after 95 minutes. A release of over 10,000 cells leaves them out too.
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc", "flow/constraints/test_off.sdc"]

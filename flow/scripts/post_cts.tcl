@@ -63,6 +63,37 @@ set ::clock_tree_built 1
 read_sdc $::env(IPM_SDC)
 estimate_parasitics -placement
 
+# CLOCK GATE ENABLES
+# The flow's timing repair leaves the paths to a clock gate's enable as they are. In run signoff_1
+# a one-drive gate sent a frame control gate's enable over a long wire in 1.1 ns and missed by
+# 0.42 ns. Each gate whose enable comes from logic gets a strong buffer beside that logic, which
+# then drives only the buffer.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_net [[$inst findITerm GATE] getNet]
+  set driver [$enable_net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$inst getName]_enable_buffer"]
+  set buffered_net [odb::dbNet_create $block "[$inst getName]_enable"]
+  foreach iterm [$enable_net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+  }
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm X] connect $buffered_net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]: enable from [[$driver getInst] getName] buffered"
+}
+global_connect
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing_helper
 detailed_placement

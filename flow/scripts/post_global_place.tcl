@@ -1,7 +1,3 @@
-# SUPPLY PINS
-# Port buffers added by global placement join the supply nets here.
-global_connect
-
 # SCAN CHAINS
 # The flops that scan_replace swapped in are stitched after global placement onto the RTL's scan
 # ports: nine chains on clk and one on hclk. Each clock's flops are ordered in a serpentine of
@@ -84,3 +80,44 @@ set chains [concat [split_chains $core_flops 9] [list $fabric_flops]]
 for {set index 0} {$index < 10} {incr index} {
   stitch_chain $block [lindex $chains $index] $index $scan_enable_net
 }
+
+# SCAN PORT BUFFERS
+# Global placement buffered the ports before the chains existed, and skips test_mode, which the
+# flow SDC holds by case analysis. Each of these ports gets its buffer here, placed at the core's
+# edge next to the port: an input drives only its buffer, and an output is driven only by one.
+# Repair after placement sizes the wire beyond it.
+proc buffer_port {block port_name buffer_name} {
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
+  set inner_net [odb::dbNet_create $block "${buffer_name}_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $inner_net
+  } else {
+    $bterm disconnect
+    $bterm connect $inner_net
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $inner_net
+  }
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 10000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 10000, ([$box yMin] + [$box yMax]) / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+for {set index 0} {$index < 10} {incr index} {
+  buffer_port $block "scan_in\[$index\]" "scan_in_${index}_buffer"
+  buffer_port $block "scan_out\[$index\]" "scan_out_${index}_buffer"
+}
+buffer_port $block test_mode test_mode_buffer
+
+# SUPPLY PINS
+# Port buffers added by global placement and the scan port buffers join the supply nets here.
+global_connect
