@@ -10,7 +10,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run signoff/hakea_ipm.toml
 
-.PHONY: ci ci-function ci-flow synth floorplan place check-place cts route gds signoff model cases check-model clean-flow
+.PHONY: ci ci-function ci-flow synth floorplan place check-place cts route gds eco signoff model cases check-model clean-flow
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -59,21 +59,38 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# ROUTED ECO
+# Sign-off's parasitics of the routed block drive one round of repair on it (flow/scripts/eco.tcl)
+# in the flow variant eco, whose final report and GDS then stand for the block.
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/eco
+ECO_INPUT = build/signoff/eco_input
+
+eco: gds
+	rm -rf $(ECO_RESULTS) $(ECO_INPUT)
+	$(SIGNOFF) --only parasitics --out $(ECO_INPUT) -D variant=base
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco IPM_ECO_PARASITICS=$(CURDIR)/$(ECO_INPUT)/parasitics \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # SIGN-OFF
-# Rebuilds the block from a clean build folder to GDS, then runs the sign-off command and the
-# project's own checks on the routed block. Every check runs, and any failure fails the target.
-# The floorplan check runs on the placed design inside check-place, because the final DEF has
-# lost the notch's routing blockages.
+# Rebuilds the block from a clean build folder to GDS and through the routed ECO, then runs the
+# sign-off command and the project's own checks on the repaired block. Every check runs, and any
+# failure fails the target. The floorplan check runs on the placed design inside check-place,
+# because the final DEF has lost the notch's routing blockages.
 GATE = build/gate
 
 signoff:
 	rm -rf $(FLOW_BUILD) $(GATE)
-	$(MAKE) gds
+	$(MAKE) eco
 	@status=0; \
 	$(MAKE) check-place || status=1; \
-	IPM_ODB=$(FLOW_RESULTS)/6_final.odb IPM_SPEF=$(FLOW_RESULTS)/6_final.spef openroad -exit flow/scripts/clock_report.tcl || status=1; \
-	$(PYTHON) tests/gate/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.odb --out $(GATE)/scan_shift || status=1; \
-	$(PYTHON) tests/gate/reset_x.py --netlist $(FLOW_RESULTS)/6_final.odb --out $(GATE)/reset_x || status=1; \
+	IPM_ODB=$(ECO_RESULTS)/6_final.odb IPM_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit flow/scripts/clock_report.tcl || status=1; \
+	$(PYTHON) tests/gate/scan_shift.py --netlist $(ECO_RESULTS)/6_final.odb --out $(GATE)/scan_shift || status=1; \
+	$(PYTHON) tests/gate/reset_x.py --netlist $(ECO_RESULTS)/6_final.odb --out $(GATE)/reset_x || status=1; \
 	$(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	exit $$status
 

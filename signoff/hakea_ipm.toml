@@ -3,11 +3,13 @@ design = "design.json"
 
 [vars]
 stage = "6_final"
+# The routed ECO's flow variant stands for the block; "base" is the routed block before it.
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hakea_ipm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hakea_ipm/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/hakea_ipm/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/hakea_ipm/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/hakea_ipm/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

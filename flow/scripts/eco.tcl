@@ -1,0 +1,180 @@
+# ROUTED ECO
+# Repairs the routed block against sign-off's extracted parasitics: slew and load first, then
+# setup and hold at both corners. Only new and resized cells move, and only the nets whose pins
+# changed or moved are routed again. Reads 6_0_routed.odb and .sdc of this flow variant (copies of
+# the base variant's final database and SDC) with one SPEF a corner from IPM_ECO_PARASITICS
+# (CORNER_*.spef, as the sign-off command's parasitics check writes them), and writes 6_1_fill.odb
+# and .sdc, from which the flow's final report and GDS stages run as usual.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  set spef [glob $::env(IPM_ECO_PARASITICS)/${corner}_*.spef]
+  if {[llength $spef] != 1} {
+    error "eco: no single SPEF for corner $corner in $::env(IPM_ECO_PARASITICS)"
+  }
+  read_spef -corner $corner [lindex $spef 0]
+}
+
+proc report_state {label} {
+  puts "eco $label:"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators -format end
+}
+
+# Each net's pins, with their cells' masters, places and orientations.
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list port [$bterm getName]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+report_state "before"
+set shapes_before [net_shapes $block]
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# LOAD AND SLEW
+# The flow's repair_design would size new nets without wires here, since only the extracted nets
+# carry parasitics. Instead, each signal net over a capacitance or slew limit gets a strong buffer
+# beside its driver: the buffer drives the net with its extracted wire and loads, and the driver
+# drives only the buffer.
+proc limit_violating_nets {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin [lindex $line 0] from the limit report"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc buffer_driver {block net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set name "eco_drive_[$net getId]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set driver_net [odb::dbNet_create $block "${name}_in"]
+  $driver disconnect
+  $driver connect $driver_net
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $net
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# REPAIR
+# The margins are small, since most nets keep their extracted wires.
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+global_route -start_incremental
+set buffered 0
+foreach net [limit_violating_nets $block] {
+  incr buffered [buffer_driver $block $net]
+}
+puts "eco: $buffered nets over a load or slew limit buffered at their drivers"
+repair_timing -setup -setup_margin 0.02 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+report_state "after repair, new nets estimated"
+
+# PLACEMENT
+# Cells that neither are new nor changed their master stay where they are.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ROUTING
+# Only the nets whose pins changed or moved lose their wires and are routed again.
+set shapes_after [net_shapes $block]
+set rerouted 0
+dict for {name pins} $shapes_after {
+  if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $instances_before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, $rerouted nets to route again"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+# Antenna repair as the flow's routing stage does it: a round of diodes, then routing again.
+set antenna_rounds 0
+set antenna_round_limit 5
+if {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]} {
+  set antenna_round_limit $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+}
+while {[check_antennas] && $antenna_rounds < $antenna_round_limit} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
