@@ -402,6 +402,14 @@ before the mean register arrival at slow, as the SRAM timing above asks. Hold is
 and the fast corner. The project's clock report (``flow/scripts/clock_report.tcl``) gives insertion delay
 and skew at the register leaves and at the SRAM clock pins apart, since the SRAMs are early on purpose.
 
+The flow repairs timing with estimated wires up to global routing, and the routed block reads worse once it
+is extracted. A last stage therefore repairs the routed block against the sign-off command's own slow and
+fast parasitics (``flow/scripts/eco.tcl``, ``make eco``). Each signal net over a load or slew limit gets a
+strong buffer beside its driver, so that the buffer drives the extracted wire. Setup and then hold are
+repaired with margins of 0.02 ns and 0.03 ns. Only new and resized cells move, and only the nets whose pins
+changed are routed again, with antenna repair as in the flow's routing stage. The final report and the GDS
+are then made from the repaired database.
+
 The block is flat, so the sign-off command's timing of ``hakea_ipm`` is the flat timing. There is no
 separate timing view of a partition to check against it.
 
@@ -438,6 +446,10 @@ first cut's aspect ratio and on a 20 um step, is:
      - 2760 x 1620 - 966 x 648 = 3,845,232
    * - notched core
      - 3.746 mm2, of which 53.2% is taken at placement
+
+The sign-off command's own figure ``die_area_um2`` is the bounding rectangle of the die, 2760 x 1620 =
+4,471,200 um2 (run :doc:`../runs/signoff_2`), not the notched area above. Its ``utilisation_pct`` is
+likewise taken over the rectangular core (50.2% there), while the floorplan check takes the notched core.
 
 This is the outline to fix. Until it stands in the locked limits, the flow keeps sizing the outline from
 synthesis, which gives these figures at this RTL. The macro slots below are those of the first cut, and

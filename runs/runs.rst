@@ -82,5 +82,14 @@ the global router's where it ran.
      - -5.261
      - -0.123
      - 0
-     - 0 router markers; KLayout not finished
+     - 0 router markers; KLayout main deck clean, run alone later
      - 57.5% of the notched core after the tree and repairs
+   * - :doc:`signoff_2`
+     - 00e3655, clean clone
+     - GDS, whole sign-off run
+     - -0.730
+     - -8.622
+     - -0.128
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 57,462 logic cells, 58.5% of the notched core after the tree and repairs

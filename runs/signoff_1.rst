@@ -71,9 +71,11 @@ The sign-off run:
    * - clocks
      - fail: 3 register clock pins at up to 187 ps of slew at the typical corner (limit 150 ps)
    * - lvs, drc
-     - still running when this record was written (the kit's DRC deck had run for more than 95 minutes in
-       :doc:`route_1` without finishing); no verdict yet, so ``--record`` has not written
-       ``runs/signoff.csv``
+     - still running when this record was first written (the kit's DRC deck had run for more than 95
+       minutes in :doc:`route_1` without finishing); no verdict, so ``--record`` did not write
+       ``runs/signoff.csv``. The DRC check was later run alone on this run's GDS with the kit's extra rule
+       decks left out, as a release over 10,000 cells does: pass, 3 of 3 items, in 1,707 s
+       (``signoff run --only drc``)
 
 Worst paths of the ``slack`` check::
 
