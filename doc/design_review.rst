@@ -68,7 +68,8 @@ First review
      - SRAM input hold (1.02 ns at slow) had been read as setup and was not budgeted.
      - medium
      - SRAM clock pins taken ahead of the register leaves by about 0.8 ns, the rest repaired at both corners
-     - placed and routed hold at both corners at every macro input, in the full run's record
+     - routed hold at every corner at every timed SRAM input: in run signoff_2 the 508 such pins hold with at
+       least 0.247 ns at fast, 0.389 ns at typical and 0.623 ns at slow, in both modes
    * - R8
      - Three lanes cost a lane for no throughput.
      - medium
