@@ -93,3 +93,12 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 57,462 logic cells, 58.5% of the notched core after the tree and repairs
+   * - :doc:`signoff_3`
+     - 9b42227 on signoff_2's build folder
+     - routed ECO, GDS, whole sign-off run
+     - -0.075
+     - -0.075
+     - +0.004
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 123 cells added by the ECO

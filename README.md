@@ -13,29 +13,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The figures below come from commit 00e3655: one `make signoff` on a clean clone of it, with nothing copied
-in, rebuilt the block from an empty build folder to GDS and reached the sign-off command's whole verdict
-in both modes (runs [place_4](runs/place_4.rst) for the placed figures at c8fe798, and
-[signoff_2](runs/signoff_2.rst)). Its verdict was `SIGNOFF FAIL`: slack, clocks and electrical are open,
-with their figures in [signoff/pending](signoff/pending), and drc and record failed only on two pending
-rows that no longer covered a miss (DRC found nothing, and `runs/signoff.csv` was written), which are now
-removed. The block is **not signed off**. Later commits add the routed ECO stage to `make signoff`; no
-whole `make signoff` has run with it yet.
+One `make signoff` on a clean clone of commit 00e3655, with nothing copied in, rebuilt the block from an
+empty build folder to GDS and reached the sign-off command's whole verdict in both modes
+([signoff_2](runs/signoff_2.rst)): `SIGNOFF FAIL`, with slack, clocks and electrical open and their
+figures listed. drc and record failed only on two pending rows that no longer covered a miss (DRC found
+nothing, and `runs/signoff.csv` was written); those rows are gone. Commit 9b42227 then added the routed
+ECO stage to `make signoff`, and the ECO and the whole sign-off run were run on a copy of signoff_2's
+build folder ([signoff_3](runs/signoff_3.rst)). 9b42227 changes no input of the stages before it, so
+signoff_3 is what `make signoff` builds at 9b42227, but it was not one whole run from a clean checkout.
+The routed figures below come from signoff_3, with signoff_2's before the ECO beside them. The placed
+figures come from [place_4](runs/place_4.rst) (c8fe798). The block is **not signed off**: every miss stands
+in [signoff/pending](signoff/pending) with its figure.
 
 | target | required | measured | source |
 |---|---|---|---|
 | core clock at slow, placed | 7.30 ns, WNS no worse than -0.37 ns | WNS -0.001 ns, TNS -0.001 ns | place_4 |
-| core clock at slow, routed | 7.30 ns, no negative slack | setup -0.730 ns (23 endpoints: the tile cache's allocation check, the peak finder's operand stage, the frame control's job state), recovery -0.392 ns (30 reset pins) | signoff_2 |
-| hold at every corner, routed | no negative slack | -0.128 ns at fast (75 endpoints), -0.121 ns at slow (13), -0.111 ns at typical (25) | signoff_2 |
-| shift mode, routed | no negative slack | the same hold misses as the functional mode; setup +4.045 ns | signoff_2 |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | 9 slew and 11 capacitance misses (SRAM read data up to 71.7 fF against 64 fF, hold buffers up to 368 fF); every port buffered | signoff_2 |
-| clock slew, port clock arrival | 150 ps at typical; 0.5 ns from the mean | 5 register clock pins up to 225.8 ps; 4 port registers up to 0.529 ns | signoff_2 |
-| clock insertion and skew on `clk` | reported | 3.79 ns mean insertion, 1.21 ns of register skew; SRAM clocks 0.76 ns ahead | signoff_2 |
-| scan shift and reset simulations, routed | pass | every chain flushes; no control output unknown after reset | signoff_2 |
-| equivalence, RTL match, gate simulation, structure, crossings | pass | pass; gate simulation 24 of 24 runs | signoff_2 |
-| routing, antenna | clean | no router marker, no antenna violation | signoff_2 |
-| LVS | clean | pass, 11 of 11 items | signoff_2 |
-| DRC | clean | the kit's main deck finds nothing; its extra rule decks are left out, as a release over 10,000 cells does | signoff_2 |
+| core clock at slow, routed | 7.30 ns, no negative slack | setup -0.075 ns on one clock gate enable of the frame control; recovery +0.257 ns (before the ECO: setup -0.730 ns on 23 endpoints, recovery -0.392 ns on 30) | signoff_3 (signoff_2) |
+| hold at every corner, routed | no negative slack | +0.004 ns at fast, +0.046 ns at slow, +0.055 ns at typical (before the ECO: -0.128 ns at fast on 75 endpoints) | signoff_3 (signoff_2) |
+| shift mode, routed | no negative slack | hold +0.004 ns, setup +4.045 ns | signoff_3 |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes (before the ECO: 9 slew and 11 capacitance misses, SRAM read data up to 71.7 fF against 64 fF) | signoff_3 (signoff_2) |
+| clock slew, port clock arrival | 150 ps at typical; 0.5 ns from the mean | 5 register clock pins up to 225.8 ps; 4 port registers up to 0.538 ns | signoff_3 |
+| clock insertion and skew on `clk` | reported | 3.79 ns mean insertion, 1.21 ns of register skew; SRAM clocks 0.76 ns ahead | signoff_3 |
+| scan shift and reset simulations, routed | pass | every chain flushes; no control output unknown after reset | signoff_2, signoff_3 |
+| equivalence, RTL match, gate simulation, structure, crossings | pass | pass; gate simulation 24 of 24 runs | signoff_2, signoff_3 |
+| routing, antenna | clean | no router marker, no antenna violation | signoff_2, signoff_3 |
+| LVS | clean | pass, 11 of 11 items | signoff_2, signoff_3 |
+| DRC | clean | the kit's main deck finds nothing; its extra rule decks are left out, as a release over 10,000 cells does | signoff_2, signoff_3 |
 | static IR drop | at most 3% of the supply | 0.089% (1.07 mV), fed over every TopMetal1 block pin (the chip's feed points are not known yet) | signoff_2 |
 | power on the sustained warp | reported | 93.1 mW at the typical corner over 160 us, 43.8 mW of it in the clock network | signoff_2 |
 | size | about 32,000 cells | 57,462 logic cells at `THETA_LANES` = 2 (65,499 and 72,069 at the first synthesis with two and four lanes) | signoff_2, synth_1 |
@@ -55,14 +58,12 @@ with scan stitching, port buffers, the early SRAM clocks and the checks of its o
 `make signoff` from a clean checkout with its record in `runs/signoff.csv`.
 
 Open (the misses stand in [signoff/pending](signoff/pending) with their figures):
-- Routed timing: the flow meets setup and hold at global route, and the extracted block then misses by up
-  to 0.73 ns of setup and 0.13 ns of hold, with recovery misses on the core reset tree. The routed ECO
-  stage (`make eco`) repairs against sign-off's own parasitics; it has not yet run inside a whole
-  `make signoff`.
+- No whole `make signoff` from a clean checkout has run with the routed ECO stage yet.
+- Routed setup: one clock gate enable of the frame control misses by 0.075 ns after the ECO. The gate sits
+  high in the tree, 1.7 ns ahead of the register that launches its enable.
 - The tree's 3.8 ns of insertion and 1.2 ns of register skew on `clk`, from the tree builder's balancing
-  delay, registers hung on upper branches (clock slew up to 225.8 ps), and four port registers 0.529 ns
+  delay, registers hung on upper branches (clock slew up to 225.8 ps), and four port registers 0.538 ns
   from the mean arrival.
-- Slew and capacitance misses on a few long nets, SRAM read data and hold buffers.
 - The kit's extra DRC rule decks are not run (they had not ended after 95 minutes).
 - The size against the plan (57,462 logic cells against about 32,000), and the review cases V1 and V2.
 
