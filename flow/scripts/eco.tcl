@@ -1,10 +1,6 @@
-# ROUTED ECO
-# Repairs the routed block against sign-off's extracted parasitics: slew and load first, then
-# setup and hold at both corners. Only new and resized cells move, and only the nets whose pins
-# changed or moved are routed again. Reads 6_0_routed.odb and .sdc of this flow variant (copies of
-# the base variant's final database and SDC) with one SPEF a corner from IPM_ECO_PARASITICS
-# (CORNER_*.spef, as the sign-off command's parasitics check writes them), and writes 6_1_fill.odb
-# and .sdc, from which the flow's final report and GDS stages run as usual.
+# DESIGN AND PARASITICS
+# The routed block is repaired against the sign-off command's own extraction (IPM_ECO_PARASITICS, one
+# CORNER_*.spef a corner), which reads the wires heavier at slow than the flow's final report does.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
