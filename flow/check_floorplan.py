@@ -92,14 +92,14 @@ def flow_setting(name):
     return match.group(1) if match else None
 
 
-def die_size(path):
+def die_outline(path):
     text = path.read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     match = re.search(r"^DIEAREA ([^;]*);", text, re.MULTILINE)
     if not match:
         sys.exit(f"check_floorplan: no DIEAREA in {path}")
     numbers = [float(value) / units for value in re.findall(r"-?\d+", match.group(1))]
-    return max(numbers[0::2]), max(numbers[1::2])
+    return list(zip(numbers[0::2], numbers[1::2]))
 
 
 def main():
@@ -108,13 +108,19 @@ def main():
     args = parser.parse_args()
 
     components, pins, special_layers, rows, blockages = read_def(args.def_file)
-    die_width, die_height = die_size(args.def_file)
-    plan = floorplan.build(die_width, die_height)
+    plan = floorplan.build()
     sizes = lef_sizes([PLATFORM / "lef/sg13g2_stdcell.lef"] + [SRAM_DIR / "lef" / f"{name}.lef" for name in
                                                               (floorplan.CACHE_MACRO, floorplan.ACCUMULATOR_MACRO)])
     flops = liberty_flops(PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
     limits = tomllib.loads((ROOT / "signoff/hakea_ipm.limits.toml").read_text())
     failures = []
+
+    # OUTLINE
+    die = die_outline(args.def_file)
+    print(f"die outline {' '.join(f'({x:g}, {y:g})' for x, y in die)}")
+    if sorted(die) != sorted(plan["die"]):
+        failures.append(f"the die outline is not the fixed {floorplan.DIE_WIDTH:g} x {floorplan.DIE_HEIGHT:g} um "
+                        f"with its {floorplan.NOTCH_WIDTH:g} x {floorplan.NOTCH_HEIGHT:g} um northeast notch")
     macro_masters = {slot["master"] for slot in plan["slots"]}
 
     # UTILIZATION

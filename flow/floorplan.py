@@ -7,14 +7,14 @@ import re
 import sys
 
 # OUTLINE
-# The first cut is the smallest outline. Until RTL freeze the outline grows with the synthesized cell
-# area, at the plan's aspect ratio, so that cells and macros fill 53% of the notched core.
-FIRST_WIDTH = 2400.0
-FIRST_HEIGHT = 1400.0
-NOTCH_WIDTH_SHARE = 0.35
-NOTCH_HEIGHT_SHARE = 0.40
-OUTLINE_STEP = 20.0
+# Fixed at RTL freeze. A netlist that grows or shrinks is judged against it through the expected
+# utilization, never by moving the outline.
+DIE_WIDTH = 2760.0
+DIE_HEIGHT = 1620.0
+NOTCH_WIDTH = 966.0
+NOTCH_HEIGHT = 648.0
 UTILIZATION = 0.53
+UTILIZATION_LIMIT = 0.58
 
 # Scan replacement swaps every flop for its scan twin, and repair adds about 5% more up to detailed
 # placement, where the outline is judged (1.091 to 1.149 mm2 on the run that set this figure).
@@ -61,9 +61,9 @@ def grow(box, amount):
     return (box[0] - amount, box[1] - amount, box[2] + amount, box[3] + amount)
 
 
-def build(die_width=FIRST_WIDTH, die_height=FIRST_HEIGHT):
-    notch_x = die_width * (1.0 - NOTCH_WIDTH_SHARE)
-    notch_y = die_height * (1.0 - NOTCH_HEIGHT_SHARE)
+def build(die_width=DIE_WIDTH, die_height=DIE_HEIGHT):
+    notch_x = die_width - NOTCH_WIDTH
+    notch_y = die_height - NOTCH_HEIGHT
     die = [(0.0, 0.0), (die_width, 0.0), (die_width, notch_y), (notch_x, notch_y), (notch_x, die_height), (0.0, die_height)]
 
     # CORE
@@ -163,27 +163,21 @@ def placed_cell_area(stat):
     return cell_area, (cell_area + scan_area) * REPAIR_GROWTH
 
 
-def outline(cell_area):
-    """Smallest outline on the step grid, at the first cut's aspect ratio, that holds the placed cells at the target."""
-    scale = 1.0
-    while True:
-        width = math.ceil(FIRST_WIDTH * scale / OUTLINE_STEP) * OUTLINE_STEP
-        height = math.ceil(FIRST_HEIGHT * scale / OUTLINE_STEP) * OUTLINE_STEP
-        plan = build(width, height)
-        if (cell_area + plan["macro_area"]) / plan["core_area"] <= UTILIZATION:
-            return plan
-        scale += 0.005
-
-
 def tcl_points(points):
     return " ".join(f"{x:g} {y:g}" for x, y in points)
 
 
+def write_if_changed(path, text):
+    # The flow's stages follow file dates, so an unchanged outline keeps its date
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
 def write(plan, out):
     out.mkdir(parents=True, exist_ok=True)
-    (out / "floorplan.mk").write_text(
-        f"export DIE_AREA = {tcl_points(plan['die'])}\n"
-        f"export CORE_AREA = {tcl_points(plan['core'])}\n")
+    write_if_changed(out / "floorplan.mk",
+                     f"export DIE_AREA = {tcl_points(plan['die'])}\n"
+                     f"export CORE_AREA = {tcl_points(plan['core'])}\n")
 
     lines = [
         f"set floorplan_die {{{tcl_points(plan['die'])}}}",
@@ -201,21 +195,22 @@ def write(plan, out):
     for name, zone in plan["zones"].items():
         lines.append(f"  {name} {{{zone['layer']} {zone['line']:g} {zone['from']:g} {zone['to']:g}}}")
     lines.append("}")
-    (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
+    write_if_changed(out / "floorplan.tcl", "\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, required=True)
-    parser.add_argument("--synth-stat", type=pathlib.Path, help="synthesis statistics; without it the first cut")
+    parser.add_argument("--synth-stat", type=pathlib.Path, help="synthesis statistics, to judge the expected utilization")
     args = parser.parse_args()
+    plan = build()
     if args.synth_stat:
         synthesized, placed = placed_cell_area(args.synth_stat)
-        plan = outline(placed)
+        utilization = (placed + plan["macro_area"]) / plan["core_area"]
         print(f"synthesized cells {synthesized / 1e6:.3f} mm2, {placed / 1e6:.3f} mm2 expected at placement, "
-              f"outline {plan['width']:g} x {plan['height']:g} um")
-    else:
-        plan = build()
+              f"utilization {utilization:.3f} of the notched core")
+        if utilization > UTILIZATION_LIMIT:
+            sys.exit(f"floorplan: expected utilization {utilization:.3f} is over {UTILIZATION_LIMIT} in the fixed outline")
     write(plan, args.out)
     for slot in plan["slots"]:
         print(f"{slot['role']:12} bank {slot['bank']}  ({slot['x']:8.2f}, {slot['y']:8.2f})  {slot['orientation']}")

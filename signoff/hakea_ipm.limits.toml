@@ -93,3 +93,9 @@ min = 0.5
 figure = "edge_rate_per_lane_share"
 value = "bench_edge_px_per_cycle * 4 / bench_theta_lanes"
 min = 0.99
+
+# Bounding rectangle of the notched outline fixed at RTL freeze: 2760 x 1620 um, with the
+# northeast 966 x 648 um notched out.
+[[goal]]
+figure = "die_area_um2"
+max = 4471200
