@@ -37,7 +37,7 @@ Ports
      - in
      - 1
      -
-     - fabric reset, active low, asynchronous assert
+     - fabric reset, active low, asynchronous assert, released on an ``hclk`` rising edge
    * - ``edge_tdata``
      - in
      - 32
@@ -163,7 +163,7 @@ Ports
      - out
      - 1
      - hclk
-     - from a flop
+     - high while ``hresetn`` is low, otherwise from flops
    * - ``ahb_hrdata``
      - out
      - 32
@@ -415,6 +415,39 @@ Addresses are byte addresses on ``ahb_haddr``. Every access is a 32-bit word acc
 Lengths (sx, x0, sz, zfar, h) share one unit that software chooses. The reset values use 1/1024 m. Signed
 results are sign-extended to 32 bits on read.
 
+Wait states
+===========
+
+Read data comes from a registered address, so a read has one wait state. A write has none, except a write
+to CTRL or to a configuration register (0x020 to 0x070) that finds a configuration transfer pending, or
+follows a write that committed one. Its data phase is extended until the handshake has ended. When the
+handshake ends (CTRL.COMMIT falls) n ``hclk`` edges after the address phase, the write has n + 1 wait states.
+The first transfers after ``hresetn`` wait longer, as described under Resets. Their edges are ``hclk`` rising
+edges counted from the rise of ``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - address phase
+     - write
+     - read
+   * - ordinary
+     - 0
+     - 1
+   * - CTRL or configuration register, handshake pending
+     - n + 1
+     - 1
+   * - on edge 1 after ``hresetn`` rises
+     - 3
+     - 4
+   * - on edge 2
+     - 2
+     - 3
+   * - on edge 3
+     - 1
+     - 2
+
 Where requests meet
 ===================
 
@@ -478,7 +511,7 @@ Resets
      - no effect
    * - AHB-Lite, ``irq``
      - no effect; CORE_IN_RESET reads 1, and a pending commit or publish is withdrawn
-     - outputs idle, ``irq`` low
+     - ``ahb_hreadyout`` high, ``ahb_hrdata`` 0, ``irq`` low
    * - configuration registers (live and committed)
      - kept
      - reset values
@@ -499,7 +532,17 @@ Resets
      - kept
 
 With ``test_mode`` low, each reset is asserted asynchronously and released through a two-flop synchronizer
-on its own clock, so a domain leaves reset on the second rising edge of its clock after the pin rises. A pin
-that rises within the synchronizer's recovery window of an edge can take one edge more. ``ahb_hreadyout`` is low
-while the fabric side is in reset and rises on the third ``hclk`` rising edge after ``hresetn`` rises, so a
-transfer started earlier waits. On the core side, ``edge_tready`` rises only once the accumulator is clear.
+on its own clock, so a domain leaves reset on the second rising edge of its clock after the pin rises.
+``rst_n`` may rise at any time, and if it rises within the synchronizer's recovery window of an edge the core
+can take one edge more. ``hresetn`` must rise on an ``hclk`` rising edge within the fabric ports' input
+budget, as the AMBA 3 AHB-Lite Protocol Specification has it for HRESETn, so the edge counts below are exact.
+On the core side, ``edge_tready`` rises only once the accumulator is clear.
+
+``ahb_hreadyout`` is high while ``hresetn`` is low, as the AMBA 3 AHB-Lite Protocol Specification asks of
+every slave. A transfer whose address phase is taken while ``hresetn`` is low is
+ignored, and its data phase ends on the next edge with ``ahb_hrdata`` at 0. An address phase taken on the
+first, second or third ``hclk`` rising edge after ``hresetn`` rises is held, with ``ahb_hreadyout`` low, and
+replayed on the fourth edge. It then completes as an ordinary transfer, with ``ahb_hwdata`` kept stable by the
+master through the wait states. From the fourth edge on, address phases are taken as usual. No transfer
+completes before the fifth edge, because the fabric side sees the core's reset level and the handshake levels
+through synchronizers that leave reset with it.

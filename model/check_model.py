@@ -183,6 +183,17 @@ def check_frames():
            and len(frames[1].beats) == 1,
            f"{[(f.start_time, f.votes) for f in frames]}")
 
+    # The wrap-opened frame closes at 380 + (40 + 1) * 10 = 790.
+    frames, _ = model.run_frames(late, [0, 840], [config], horizon=2000)
+    expect("edge_tuser after a wrap-opened frame has closed starts a frame",
+           len(frames) >= 3 and frames[1].by_counter and not frames[1].beats and frames[1].close_time == 790
+           and not frames[2].by_counter and frames[2].start_time == 840 and frames[2].votes == [1],
+           f"{[(f.start_time, f.by_counter, f.close_time, f.votes) for f in frames]}")
+    frames, _ = model.run_frames(late, [0, 790], [config], horizon=2000)
+    expect("edge_tuser on the close cycle joins the wrap-opened frame",
+           frames[1].by_counter and frames[1].votes == [1] and frames[1].close_time == 790 + 16 * 10,
+           f"{[(f.start_time, f.by_counter, f.close_time, f.votes) for f in frames]}")
+
 
 # ACCUMULATOR PIPELINE
 

@@ -523,7 +523,7 @@ def run_frames(beats, times, configs, skew=0, horizon=None):
     def counter_row(time):
         return state["anchor_row"] + (time - state["anchor_time"]) // current().config.line_period
 
-    def advance(time):
+    def advance(time, tuser=False):
         while state["anchor_time"] is not None:
             frame = current()
             config = frame.config
@@ -532,7 +532,12 @@ def run_frames(beats, times, configs, skew=0, horizon=None):
             anchor_row = state["anchor_row"]
             events = []
             if frame.open and anchor_row <= config.row_bottom:
-                events.append((anchor_time + (config.row_bottom + 1 - anchor_row) * period, 0))
+                close_time = anchor_time + (config.row_bottom + 1 - anchor_row) * period
+                # An edge_tuser on the close cycle of a wrap-opened frame without beats re-aligns the
+                # counter in place of that step, so the frame stays open for it.
+                wrap_waiting = frame.by_counter and not frame.had_beat
+                if not (tuser and wrap_waiting and close_time == time):
+                    events.append((close_time, 0))
             if frame.warp_row_time is None:
                 events.append((anchor_time + max(1, config.warp_row - anchor_row) * period, 1))
             events.append((anchor_time + (config.lines_per_frame - anchor_row) * period, 2))
@@ -549,10 +554,10 @@ def run_frames(beats, times, configs, skew=0, horizon=None):
                 anchor(event_time + skew, 0)
 
     for index, (beat, time) in enumerate(zip(beats, times)):
-        advance(time)
+        advance(time, beat.tuser)
         frame = current()
         if beat.tuser:
-            if frame is not None and frame.by_counter and not frame.had_beat:
+            if frame is not None and frame.by_counter and not frame.had_beat and frame.open:
                 anchor(time, beat.row)
             else:
                 start_frame(time, False)

@@ -64,6 +64,7 @@ module hakea_ipm
   // reads in flight across a core reset alone.
   logic core_rst_n;
   logic fab_rst_n;
+  logic fab_early_rst_n;
   logic axi_rst_n;
   logic axi_reset_in_n;
 
@@ -73,21 +74,24 @@ module hakea_ipm
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(core_rst_n)
+    .sync_rst_n(core_rst_n),
+    .early_rst_n()
   );
 
   ipm_reset_sync fabric_reset (
     .clk(hclk),
     .rst_n(hresetn),
     .test_mode(test_mode),
-    .sync_rst_n(fab_rst_n)
+    .sync_rst_n(fab_rst_n),
+    .early_rst_n(fab_early_rst_n)
   );
 
   ipm_reset_sync axi_reset (
     .clk(clk),
     .rst_n(axi_reset_in_n),
     .test_mode(test_mode),
-    .sync_rst_n(axi_rst_n)
+    .sync_rst_n(axi_rst_n),
+    .early_rst_n()
   );
 
   // Chains are stitched after synthesis
@@ -372,6 +376,7 @@ module hakea_ipm
   ipm_ahb_regs ahb_regs (
     .hclk(hclk),
     .rst_n(fab_rst_n),
+    .early_rst_n(fab_early_rst_n),
     .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),

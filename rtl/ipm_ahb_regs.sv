@@ -4,6 +4,7 @@ module ipm_ahb_regs
 (
   input  logic            hclk,
   input  logic            rst_n,
+  input  logic            early_rst_n,    // first stage of the reset synchronizer
   input  logic            scan_en,
 
   // AHB-LITE
@@ -105,10 +106,48 @@ module ipm_ahb_regs
     .data_out(core_in_reset)
   );
 
+  // RESET RELEASE
+  logic [1:0] reset_age;
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_age <= 2'b00;
+    end else begin
+      reset_age <= {reset_age[0], 1'b1};
+    end
+  end
+
+  // HELD ADDRESS PHASE
+  // hreadyout is high while hresetn is low, so the bus can hand over an address phase before
+  // this side leaves reset. A phase taken up to the third edge after the pin rises is kept in
+  // flops without reset, stalled and replayed on the fourth edge. A transfer completing earlier
+  // would still see the core's reset level at its reset value, and a commit would skip the
+  // handshake.
+  logic       held_valid;
+  logic       held_write;
+  logic [9:0] held_address;
+  logic       hold_window;
+  logic       replay;
+
+  assign hold_window = ~reset_age[0];
+  assign replay = held_valid & (reset_age == 2'b01);
+
+  always_ff @(posedge hclk) begin
+    if (hold_window && ahb_hready) begin
+      held_valid <= ahb_hsel & ahb_htrans[1];
+      held_write <= ahb_hwrite;
+      held_address <= ahb_haddr[11:2];
+    end
+  end
+
   // BUS PHASES
   // Reads take one wait state so that read data comes from a registered address and sees a
   // write made in the cycle before.
   logic       address_phase;
+  logic       phase_valid;
+  logic       phase_write;
+  logic [9:0] phase_address;
+  logic       ready;
   logic       write_active;
   logic       read_active;
   logic [9:0] address;
@@ -117,32 +156,38 @@ module ipm_ahb_regs
   logic       cfg_busy;
   logic       commit;
 
-  assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign config_address = (ahb_haddr[11:2] == ADDR_CTRL) |
-                          ((ahb_haddr[11:2] >= ADDR_CAM_CENTER) & (ahb_haddr[11:2] <= ADDR_BORDER));
-  assign write_done = write_active & ahb_hreadyout;
+  assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready & ~hold_window;
+  assign phase_valid = address_phase | replay;
+  assign phase_write = replay ? held_write : ahb_hwrite;
+  assign phase_address = replay ? held_address : ahb_haddr[11:2];
+  assign config_address = (phase_address == ADDR_CTRL) |
+                          ((phase_address >= ADDR_CAM_CENTER) & (phase_address <= ADDR_BORDER));
+  assign write_done = write_active & ready;
   assign ahb_hresp = 1'b0;
+
+  // The first stage is low only while hresetn is, and then masks the flops without reset.
+  assign ahb_hreadyout = ~early_rst_n | (ready & ~(held_valid & ~reset_age[1]));
 
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       write_active <= 1'b0;
       read_active <= 1'b0;
       address <= 10'd0;
-      ahb_hreadyout <= 1'b0;
+      ready <= 1'b1;
     end else begin
-      if (address_phase) begin
-        address <= ahb_haddr[11:2];
-        write_active <= ahb_hwrite;
-        read_active <= ~ahb_hwrite;
-        ahb_hreadyout <= ahb_hwrite & ~(config_address & (cfg_busy | commit));
+      if (phase_valid) begin
+        address <= phase_address;
+        write_active <= phase_write;
+        read_active <= ~phase_write;
+        ready <= phase_write & ~(config_address & (cfg_busy | commit));
       end else if (read_active) begin
         read_active <= 1'b0;
-        ahb_hreadyout <= 1'b1;
-      end else if (write_active && !ahb_hreadyout) begin
-        ahb_hreadyout <= ~cfg_busy;
+        ready <= 1'b1;
+      end else if (write_active && !ready) begin
+        ready <= ~cfg_busy;
       end else begin
-        write_active <= write_active & ~ahb_hreadyout;
-        ahb_hreadyout <= 1'b1;
+        write_active <= write_active & ~ready;
+        ready <= 1'b1;
       end
     end
   end
@@ -234,18 +279,9 @@ module ipm_ahb_regs
   // COMMITTED COPY
   // The copy has no reset, and its gate stays shut during reset, so that a fabric reset never
   // changes it under a capture in the core. It takes the live reset values on the second edge
-  // after the reset ends, when the core has long seen the request drop and before a commit or
-  // a transfer can start.
-  logic [1:0] reset_age;
-  logic       committed_load;
-
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_age <= 2'b00;
-    end else begin
-      reset_age <= {reset_age[0], 1'b1};
-    end
-  end
+  // after the reset ends, when the core has long seen the request drop and before the first
+  // write can complete.
+  logic committed_load;
 
   assign committed_load = commit | (reset_age == 2'b01);
 
@@ -274,7 +310,7 @@ module ipm_ahb_regs
 
   assign cfg_busy = (cfg_state != CFG_IDLE);
   assign need_start = (cfg_state == CFG_IDLE) & cfg_need_sync & ~core_in_reset &
-                      ~write_active & ~(address_phase & ahb_hwrite);
+                      ~write_active & ~(phase_valid & phase_write);
 
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin

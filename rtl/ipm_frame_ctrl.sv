@@ -192,7 +192,7 @@ module ipm_frame_ctrl
   logic        close;
   logic        start_open;
 
-  assign tuser_starts_frame = ~started | ~counter_no_beat;
+  assign tuser_starts_frame = ~started | ~counter_no_beat | ~frame_open;
   assign new_frame_user = beat_event & beat_user & tuser_starts_frame;
   assign realign = beat_event & (started | beat_user) & (beat_user | (beat_row != row));
   assign tick = started & ~realign;

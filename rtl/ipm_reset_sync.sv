@@ -3,7 +3,8 @@ module ipm_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic early_rst_n
 );
 
   logic meta;
@@ -21,5 +22,9 @@ module ipm_reset_sync (
 
   // Scan bypass: the pin drives the reset directly
   assign sync_rst_n = test_mode ? rst_n : release_n;
+
+  // The first stage as a level, released one edge ahead. It can resolve late in the cycle after
+  // the pin rises, so it may drive only logic that tolerates that, and never a reset.
+  assign early_rst_n = meta;
 
 endmodule

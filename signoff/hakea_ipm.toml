@@ -96,5 +96,13 @@ reason = "the result word is held while res_req is high and copied once the sync
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "hresetn"]
-reason = "asynchronous reset pins, each released through a two-flop synchronizer; the memory port's reset follows both pins"
+from = ["rst_n"]
+reason = "asynchronous reset pin, released through a two-flop synchronizer on clk, which the memory port's reset also uses"
+
+# hresetn is released on an hclk edge, as AHB-Lite has it, and is timed against hclk in its own domain
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["axi_reset.early_rst_n", "axi_reset.release_n"]
+reason = "the fabric reset pin also resets the memory port, through a two-flop synchronizer on clk"

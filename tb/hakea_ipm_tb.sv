@@ -18,13 +18,23 @@ module hakea_ipm_tb;
   localparam int TAIL_INDEX [TAIL_REGISTERS] = '{REG_BANDS, REG_GROUND_X, REG_GROUND_X0, REG_GROUND_Z,
                                                  REG_GROUND_ZFAR, REG_GROUND_H};
   localparam logic [31:0] TAIL_VALUES [TAIL_REGISTERS] = '{32'h281C_03C0, 1, 32'h3FFF0, 66, 1024, 32};
+  localparam int TAIL_FRAMES = 4;               // line counter frames that the tails of the frames run take
+  localparam int LATE_START_VIEW_LINES = 16;    // lines after the warp row by which a small view is out
+  localparam int LATE_START_MARGIN_LINES = 24;  // lines left before the wrap when the late start is sent
   localparam int TAIL_LEFT_CODE = 35;
   localparam int TAIL_RIGHT_CODE = 48;
   localparam int MISMATCH_PRINT_LIMIT = 4;
   localparam int CORE_RESET_CYCLES = 400;
   localparam int FABRIC_RESET_CYCLES = 24;
   localparam int SHORT_RESET_CYCLES [2] = '{1, 2};
-  localparam int FABRIC_RELEASE_EDGES = 3;     // hclk rising edges from hresetn high to ahb_hreadyout high
+  localparam int RELEASE_ACCESSES = 4;
+  // First access after each hresetn release of fabric_reset: write (1) or read (0), the hclk edge after the
+  // release that takes its address phase, and its wait states
+  localparam bit RELEASE_WRITE [RELEASE_ACCESSES] = '{1, 0, 1, 0};
+  localparam int RELEASE_EDGE [RELEASE_ACCESSES] = '{1, 1, 2, 3};
+  localparam int RELEASE_WAITS [RELEASE_ACCESSES] = '{3, 4, 2, 2};
+  localparam logic [31:0] RELEASE_DATA = 32'h0155_02AA;
+  localparam int RESET_ACCESS_CYCLES = 6;      // hclk cycles of hresetn that an access in reset needs
   localparam logic [31:0] PARTIAL_UPDATE = 32'h0123_0456;
 
   // CLOCKS AND RESETS
@@ -239,7 +249,7 @@ module hakea_ipm_tb;
   int commit_request = 0;
   int landed_frame = 0;
   logic [31:0] live_config [CONFIG_REGISTERS];
-  bit reset_on_commit = 0;      // a fabric reset hits the next commit handshake
+  bit reset_on_commit = 0;      // a fabric reset hits the next commit handshake, which leaves hresetn asserted
 
   // LINE COUNTER MIRROR
   bit mirror_active = 0;
@@ -286,8 +296,8 @@ module hakea_ipm_tb;
   logic irq_before = 1'b0;
 
   // FABRIC RELEASES
-  int fabric_releases = 0;
-  int fabric_releases_checked = 0;
+  int release_accesses = 0;
+  int accesses_in_reset = 0;
 
   // LAST RESULTS
   logic [31:0] published [RESULT_WORDS];
@@ -498,7 +508,8 @@ module hakea_ipm_tb;
 
   // COMMIT
   // Writes the registers of a frame that differ from the live copy, then commits. The configuration write
-  // placed right behind the commit waits for the handshake, so CTRL.COMMIT must read 0 after it.
+  // placed right behind the commit waits for the handshake, so CTRL.COMMIT must read 0 after it. A fabric
+  // reset set up for the commit is asserted right after the commit write, and the caller runs it.
   task automatic commit_config(input int frame, input bit core_in_reset, input bit write_all);
     int waits;
     int limit;
@@ -519,13 +530,14 @@ module hakea_ipm_tb;
       reset_on_commit = 0;
       hclk_control_point();
       hresetn = 1'b0;
-      fabric_reset($sformatf("during the commit of frame %0d", frame), frame, FABRIC_RESET_CYCLES);
       return;
     end
     bus_write(ADDR_CONFIG + 12'(4 * REG_BORDER), frame_config(frame, REG_BORDER), waits);
     if (waits > limit)
       fail($sformatf("write behind a commit waited %0d cycles (limit %0d%s)", waits, limit,
                      core_in_reset ? ", core in reset" : ""));
+    if (!core_in_reset && rst_n_high_cycles > 64 && !bus.aborted && waits == 0)
+      fail("write behind a commit did not wait for the configuration handshake");
     bus_read(ADDR_CTRL, data);
     if (!bus.aborted && data !== CTRL_IRQ_ENABLE)
       fail($sformatf("CTRL reads 0x%08h after the write behind a commit, expected 0x%08h", data, CTRL_IRQ_ENABLE));
@@ -541,6 +553,8 @@ module hakea_ipm_tb;
       in_pass = pass;
       bus_acquire();
       commit_config(frame, 0, 0);
+      if (!hresetn)
+        fabric_reset($sformatf("during the commit of frame %0d", frame), frame, FABRIC_RESET_CYCLES);
       bus_release();
       if (pass == in_pass && frame > landed_frame) begin
         landed_frame = frame;
@@ -637,7 +651,7 @@ module hakea_ipm_tb;
       return accept ? SILENT_BEAT : NOTHING_ACCEPTED;
     end
     if (accept && tuser) begin
-      if (!(mirror_by_counter && mirror_beats == 0))
+      if (!(mirror_by_counter && mirror_beats == 0 && mirror_open))
         start_frame(frame, 0);
       else if (frame != mirror_frame && frame < frame_total)
         fail($sformatf("the line counter opened frame %0d, but its first beat belongs to case frame %0d",
@@ -820,34 +834,6 @@ module hakea_ipm_tb;
       irq_region_stalls = region_stalls;
     end
     irq_before = irq;
-    if (test_name == "reset_fabric" && !hresetn && ahb_hreadyout !== 1'b0 && hclk_cycle > 2)
-      fail("ahb_hreadyout high while hresetn is asserted");
-  end
-
-  // RELEASE LATENCY
-  // The reset_fabric run raises hresetn just after an hclk rising edge. ahb_hreadyout must stay low after
-  // the first two rising edges that follow and be high after the third.
-  always @(posedge hresetn) begin
-    if (test_name == "reset_fabric") begin
-      bit complete;
-      complete = 1;
-      for (int edges = 1; edges <= FABRIC_RELEASE_EDGES; edges++) begin
-        @(posedge hclk);
-        @(negedge hclk);
-        #0.5;
-        if (!hresetn) begin
-          complete = 0;
-          break;
-        end
-        if (ahb_hreadyout !== 1'(edges == FABRIC_RELEASE_EDGES)) begin
-          fail($sformatf("ahb_hreadyout is %b after hclk rising edge %0d of the hresetn release, expected to rise on edge %0d",
-                         ahb_hreadyout, edges, FABRIC_RELEASE_EDGES));
-          break;
-        end
-      end
-      if (complete)
-        fabric_releases_checked++;
-    end
   end
 
   // INTERSECTION OF THE SPECIFICATION
@@ -1093,12 +1079,15 @@ module hakea_ipm_tb;
     logic [31:0] status;
     fabric_reset_active = 1;
     note($sformatf("hresetn asserted %s", why));
+    if (cycles >= RESET_ACCESS_CYCLES) begin
+      access_in_reset();
+      cycles -= RESET_ACCESS_CYCLES;
+    end
     repeat (cycles) @(negedge hclk);
     hclk_control_point();
     hresetn = 1'b1;
-    fabric_releases++;
     source.skip_gap = 1;
-    expect_read(ADDR_ID, '1, ID_VALUE, "first access after hresetn");
+    access_after_release();
     expect_read(ADDR_CTRL, '1, '0, "after hresetn");
     for (int i = 0; i < CONFIG_REGISTERS; i++)
       expect_read(ADDR_CONFIG + 12'(4 * i), '1, CONFIG_RESET[i], "after hresetn");
@@ -1120,6 +1109,53 @@ module hakea_ipm_tb;
     end
     commit_config(restore_frame, 0, 1);
     fabric_reset_active = 0;
+  endtask
+
+  // A write and a read made while hresetn is asserted each end on the edge after their address phase, the
+  // read with 0, and the write is ignored, which the read-back of the reset values after the release shows.
+  task automatic access_in_reset();
+    logic [31:0] data;
+    int waits;
+    logic [11:0] address;
+    address = ADDR_CONFIG + 12'(4 * REG_REGION);
+    bus.in_reset = 1;
+    bus.transfer(1, address, RELEASE_DATA, data, waits);
+    if (bus.data_waits != 0)
+      fail($sformatf("write made while hresetn is asserted took %0d wait states, expected 0", bus.data_waits));
+    bus.in_reset = 1;
+    bus.transfer(0, address, '0, data, waits);
+    if (bus.data_waits != 0 || data !== '0)
+      fail($sformatf("read made while hresetn is asserted took %0d wait states and read 0x%08h, expected 0 and 0",
+                     bus.data_waits, data));
+    accesses_in_reset++;
+  endtask
+
+  // First access after an hresetn release, with its address phase on the edge that the table gives. A write
+  // to a configuration register is read back and then set back to its reset value.
+  task automatic access_after_release();
+    int index;
+    int waits;
+    logic [31:0] data;
+    logic [11:0] address;
+    index = release_accesses % RELEASE_ACCESSES;
+    release_accesses++;
+    address = RELEASE_WRITE[index] ? ADDR_CONFIG + 12'(4 * REG_REGION) : ADDR_ID;
+    repeat (RELEASE_EDGE[index] - 1) @(negedge hclk);
+    bus.transfer(RELEASE_WRITE[index], address, RELEASE_DATA, data, waits);
+    if (bus.aborted) begin
+      fail("first access after hresetn met another reset");
+      return;
+    end
+    if (bus.address_edge != RELEASE_EDGE[index] || bus.data_waits != RELEASE_WAITS[index])
+      fail($sformatf("first %s after hresetn: address phase on hclk edge %0d with %0d wait states, expected edge %0d with %0d",
+                     bus.access_name(RELEASE_WRITE[index]), bus.address_edge, bus.data_waits, RELEASE_EDGE[index],
+                     RELEASE_WAITS[index]));
+    if (RELEASE_WRITE[index]) begin
+      expect_read(address, '1, RELEASE_DATA & CONFIG_MASK[REG_REGION], "read-back of the first write after hresetn");
+      bus_write(address, CONFIG_RESET[REG_REGION], waits);
+    end else if (data !== ID_VALUE) begin
+      fail($sformatf("first read after hresetn returns 0x%08h from ID, expected 0x%08h", data, ID_VALUE));
+    end
   endtask
 
   always begin : publish_handler
@@ -1237,9 +1273,9 @@ module hakea_ipm_tb;
       fabric_reset($sformatf("for %s after the case", length), landed_frame, SHORT_RESET_CYCLES[i]);
       bus_release();
     end
-    if (fabric_releases_checked != fabric_releases)
-      fail($sformatf("the latency of ahb_hreadyout was checked on %0d of %0d hresetn releases",
-                     fabric_releases_checked, fabric_releases));
+    if (release_accesses < RELEASE_ACCESSES || accesses_in_reset < 2)
+      fail($sformatf("%0d of %0d first accesses after hresetn and %0d of 2 accesses in reset were made",
+                     release_accesses, RELEASE_ACCESSES, accesses_in_reset));
   endtask
 
   // The hold-off tail after the case. It starts in the sky rows of a frame that the line counter opened,
@@ -1266,8 +1302,7 @@ module hakea_ipm_tb;
     source.stop_before = beat_total;
     beat_total = index;
     // Wait a line past the counter's wrap. The counter inside trails this mirror by a cycle or two, and an
-    // edge_tuser that reaches it before its wrap falls in the previous frame, which had no beat, so it would
-    // only re-align and leave every beat of the tail outside a frame.
+    // edge_tuser that reaches it before its wrap would start a frame that the wrap then closes at once.
     while (!(mirror_active && mirror_by_counter && mirror_beats == 0 && mirror_row >= 1 && mirror_row + 2 < top))
       @(negedge clk);
     stalls_expected = 1;
@@ -1343,6 +1378,62 @@ module hakea_ipm_tb;
     bus_release();
   endtask
 
+  // The late-start tail. The counter's wrap opens a frame that gets no beat, and that frame closes at the
+  // region's end and is warped. An edge_tuser that comes after that close and before the next wrap starts a
+  // camera frame of its own. Its one beat votes once (code base_left), so the frame must publish the left
+  // peak that the specification gives, and its view must be the warp of the homography that it publishes.
+  task automatic late_start_tail();
+    int frame;
+    int first;
+    int index;
+    int row;
+    int column;
+    int code;
+    int lines;
+    int warp_row;
+    int expected_bin;
+    int captures;
+    int publish_target;
+    logic [31:0] center;
+    logic [31:0] expected_peak;
+    frame = frame_total - 1;
+    center = frame_config(frame, REG_CAM_CENTER);
+    lines = int'(frame_config(frame, REG_FRAME_LINES) & 32'h7FF);
+    warp_row = int'((frame_config(frame, REG_FRAME_LINES) >> 16) & 32'h7FF);
+    row = region_top(frame) + 2;
+    column = int'(center & 32'h7FF) - 60;
+    code = int'((frame_config(frame, REG_BANDS) >> 16) & 32'h3F);
+    expected_bin = vote_bin(frame_config(frame, REG_RHO), center, row, column, code, 0);
+    if (expected_bin < 0)
+      fail("the late-start tail's beat does not vote");
+    first = beat_total;
+    index = first;
+    add_tail_beat(index, 0, 1, row, column, code - 2);
+    beat_words[index] = '1;
+    source.stop_before = first;
+    beat_total = index;
+
+    // The wrap-opened frame must be past its warp with the view out and the memory idle, so that the
+    // camera frame's warp is neither skipped nor mistaken for the earlier one.
+    publish_target = publishes + 1;
+    while (!(mirror_by_counter && mirror_beats == 0 && !mirror_open && publishes >= publish_target
+             && mirror_row >= warp_row + LATE_START_VIEW_LINES && mirror_row + LATE_START_MARGIN_LINES < lines
+             && memory.queue_count == 0 && view_tvalid !== 1'b1))
+      @(negedge clk);
+    captures = sink.captures_done;
+    sink.capture_next = 1;
+    note($sformatf("late-start tail sent at row %0d of a closed frame of the line counter", mirror_row));
+
+    send_tail_beats(beat_total);
+    expected_peak = {2'b00, 6'(expected_bin), 2'b00, 6'(code), 16'd9};
+    if (published[5] !== expected_peak || published[6][15:0] !== 16'd0)
+      fail($sformatf("late-start tail: PEAK_LEFT 0x%08h and right count %0d, expected 0x%08h and 0 from the frame that edge_tuser starts",
+                     published[5], published[6][15:0], expected_peak));
+    while (sink.captures_done == captures)
+      @(negedge clk);
+    void'(check_kept_view(frame, "late-start tail"));
+  endtask
+
   // Rho bin of one vote of the specification, or -1 when the vote is dropped.
   function automatic int vote_bin(logic [31:0] rho, logic [31:0] center, int row, int column, int code, int band);
     longint accumulator;
@@ -1370,16 +1461,7 @@ module hakea_ipm_tb;
     int first;
     int index;
     int captures;
-    int pixels;
-    int near_pixels;
-    int mismatches;
-    int tag;
     int waits;
-    bit outside;
-    logic [31:0] base;
-    logic [31:0] stride;
-    logic [7:0] border;
-    logic [7:0] expected;
     frame = frame_total - 1;
     lines = int'(frame_config(frame, REG_FRAME_LINES) & 32'h7FF);
     first = beat_total;
@@ -1415,6 +1497,23 @@ module hakea_ipm_tb;
     while (sink.captures_done == captures)
       @(negedge clk);
 
+    if (check_kept_view(frame, "warp tail") == 0)
+      fail("no pixel of the warp tail has a W below 2^8 inside the frame");
+  endtask
+
+  // Compares the view that the sink kept with the warp of the specification under the last published
+  // homography and the luma buffer of a frame's configuration. Returns the pixels inside the frame whose W is
+  // below 2^8.
+  function automatic int check_kept_view(int frame, string what);
+    int pixels;
+    int near_pixels;
+    int mismatches;
+    int tag;
+    bit outside;
+    logic [31:0] base;
+    logic [31:0] stride;
+    logic [7:0] border;
+    logic [7:0] expected;
     base = frame_config(frame, REG_LUMA_BASE) & 32'hFFFF_FFE0;
     stride = frame_config(frame, REG_LUMA_STRIDE) & 32'h0000_FFE0;
     border = 8'(frame_config(frame, REG_BORDER));
@@ -1428,16 +1527,15 @@ module hakea_ipm_tb;
         near_pixels++;
       if (sink.captured[i] !== expected) begin
         if (mismatches < MISMATCH_PRINT_LIMIT)
-          fail($sformatf("view of the warp tail pixel (%0d, %0d) is %0d, expected %0d", i % view_width,
+          fail($sformatf("view of the %s pixel (%0d, %0d) is %0d, expected %0d", what, i % view_width,
                          i / view_width, sink.captured[i], expected));
         else
           failures++;
         mismatches++;
       end
     end
-    if (near_pixels == 0)
-      fail("no pixel of the warp tail has a W below 2^8 inside the frame");
-  endtask
+    return near_pixels;
+  endfunction
 
   // The skip tail. Frames A, B and C each close past the warp row, so each warp is due once the frame's
   // results are out. The memory answers slowly here, so A's warp still runs when B's is due: B's warp is
@@ -1533,9 +1631,9 @@ module hakea_ipm_tb;
     test_mode = 1'b1;
     clocks_stopped = 1;
     #(20 * HCLK_PERIOD_NS);
-    if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0)
-      fail($sformatf("outputs in reset with the clocks stopped: edge_tready %b, axi_arvalid %b, view_tvalid %b, irq %b",
-                     edge_tready, axi_arvalid, view_tvalid, irq));
+    if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0 || ahb_hreadyout !== 1'b1)
+      fail($sformatf("outputs in reset with the clocks stopped: edge_tready %b, axi_arvalid %b, view_tvalid %b, irq %b, ahb_hreadyout %b",
+                     edge_tready, axi_arvalid, view_tvalid, irq, ahb_hreadyout));
     rst_n = 1'b1;
     hresetn = 1'b1;
     #(2 * HCLK_PERIOD_NS);
@@ -1552,9 +1650,9 @@ module hakea_ipm_tb;
     end
     repeat (10) @(negedge clk);
     #0.5;
-    if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0)
-      fail($sformatf("outputs in reset: edge_tready %b, axi_arvalid %b, view_tvalid %b, irq %b", edge_tready,
-                     axi_arvalid, view_tvalid, irq));
+    if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0 || ahb_hreadyout !== 1'b1)
+      fail($sformatf("outputs in reset: edge_tready %b, axi_arvalid %b, view_tvalid %b, irq %b, ahb_hreadyout %b",
+                     edge_tready, axi_arvalid, view_tvalid, irq, ahb_hreadyout));
     case (test_name)
       "reset_core": begin
         hclk_control_point();
@@ -1566,7 +1664,6 @@ module hakea_ipm_tb;
         repeat (200) @(negedge clk);
         hclk_control_point();
         hresetn = 1'b1;
-        fabric_releases++;
       end
       default: begin
         clk_control_point();
@@ -1631,6 +1728,8 @@ module hakea_ipm_tb;
     watchdog_cycles = int'(20000 + 2 * beat_cycles + 2 * frame_period + 4 * view_width * view_height);
     if (test_name == "reset_core")
       watchdog_cycles *= 3;
+    if (test_name == "frames")
+      watchdog_cycles += int'(TAIL_FRAMES * frame_period);
   endfunction
 
   function automatic bit all_done();
@@ -1746,10 +1845,13 @@ module hakea_ipm_tb;
       scenario_fabric_reset();
     end
     wait_case_done();
-    if (test_name == "frames" && failures == 0) begin
+    // The tails build on a completed case, and they run after a failed check elsewhere so that each still
+    // reports its own outcome.
+    if (test_name == "frames" && all_done()) begin
       final_checks();
       holdoff_tail();
       realign_tail();
+      late_start_tail();
       warp_tail();
       skip_tail();
     end else begin
