@@ -5,8 +5,7 @@ Design review table
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
 failing case, its severity, the fix now in the specification and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``). Every bench run named here exists and passes on the RTL
-of the commit that the README's figures come from. R7 needs a routed database, and its run has not been
-made yet.
+of the commit that the README's figures come from. R7, T1 and T2 are covered by runs of the flow.
 
 First review
 ============
@@ -151,8 +150,8 @@ specification and a directed test.
      - ``test=reset_core``: a core reset with an uncommitted partial update still runs on the last committed
        configuration
 
-Found during verification
-=========================
+Found during verification and sign-off
+======================================
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +164,40 @@ Found during verification
      - covered by
    * - V1
      - The counter's wrap opens a frame that gets no beat, and that frame closes at the region's end. An
-       ``edge_tuser`` that arrives after that close, before the next wrap, still counts as the first beat of
-       a wrap-opened frame, so it only re-aligns the counter. The camera frame it starts gets no votes, no
-       result and no view. The reference model does the same, so the bench passes.
+       ``edge_tuser`` that arrived after that close, before the next wrap, still counted as the first beat of
+       a wrap-opened frame, so it only re-aligned the counter. The camera frame it started got no votes, no
+       result and no view, and the reference model did the same.
      - medium
-     - open. The proposed rule applies the re-align-only case only while the wrap-opened frame is still
-       open.
-     - none yet; listed as open
+     - ``edge_tuser`` only re-aligns the counter while the wrap-opened frame is still open and has had no
+       beat; once that frame has closed it starts a frame as usual, in the specification, the model and the
+       RTL
+     - ``test=frames``: a late ``edge_tuser`` after an empty wrap-opened frame has closed, whose frame must
+       publish its peak and view; the check fails on the earlier RTL
    * - V2
-     - ``ahb_hreadyout`` is low while ``hresetn`` is asserted and until the third ``hclk`` edge after its
-       release. The usual AHB-Lite rule is that a slave drives HREADYOUT high during reset. A multiplexor
-       that forwards the selected slave's HREADYOUT only stalls the first transfer, but a checker on the bus
-       would flag the reset cycles. Seen in the project's four-state reset simulation.
+     - ``ahb_hreadyout`` was low while ``hresetn`` was asserted and until the third ``hclk`` edge after its
+       release. The AMBA 3 AHB-Lite Protocol Specification has every slave drive HREADYOUT high during
+       reset. Seen in the project's four-state reset simulation.
      - low
-     - open. Driving it high during reset needs the first transfer after release to be held off in
-       another way, which the interface does not yet state.
-     - ``tests/gate/reset_x.py`` shows the level; no check fails on it
+     - ``ahb_hreadyout`` is high while ``hresetn`` is low. An address phase on the first three edges after
+       release is held in registers without reset and replayed on the fourth, with wait states in its data
+       phase. ``hresetn`` is released on an ``hclk`` edge, as AHB-Lite has it, and the interface states the
+       wait states of every transfer.
+     - every bench run checks the level in reset and the wait states of every transfer; ``test=reset_fabric``
+       makes a write and a read on the first edges after release. The checks fail on the earlier RTL.
+   * - T1
+     - The flow's default tree gave ``clk`` registers 3.28 to 4.49 ns of routed insertion and 1.21 ns of
+       skew (run signoff_3). Clock power was 43.8 of 93.1 mW, 3,299 hold buffers went in at the tree stage,
+       and five registers on upper branches saw 225.8 ps of clock slew.
+     - high
+     - a designed tree: every register hangs off a leaf buffer of at most 8 registers, gated groups behind
+       their own gate clone, and the tree builder builds only the trunks from a pin buffer, with 500 um
+       spacing and clock wires on Metal3 to Metal5 (plan, Clock tree and timing)
+     - run :doc:`../runs/tree_1` at the tree stage; the routed figures in the README's run
+   * - T2
+     - The last setup miss of run signoff_3 was ``frame_ctrl/phase[0]`` to the enable of the gate of
+       ``step_copy``, whose gate was clocked 1.7 ns ahead of the launching register, and the flow's repair
+       could not buffer the path (RSZ-0075).
+     - medium
+     - each gate is cloned for its register groups and sits at the leaf level, so its enable sees nearly the
+       registers' own clock
+     - run :doc:`../runs/tree_1`; the routed figures in the README's run

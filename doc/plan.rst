@@ -30,8 +30,7 @@ Data flow
 Units
 =====
 
-Each unit is one module in one file. Cell counts are measured at the first synthesis and recorded in the
-run table.
+Each unit is one module in one file.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +77,102 @@ run table.
 The sizing parameter is ``THETA_LANES``, 2 or 4. Four lanes take one edge pixel per cycle. Two lanes each
 serve two banks on alternate cycles, so the edge input takes one pixel every two cycles. Three lanes would
 split four votes into two cycles, which gives the throughput of two lanes at the cost of three.
+
+Size
+----
+
+The plan was about 32,000 logic cells at four lanes, and the block has 57,597 at two lanes (run
+:doc:`../runs/synth_2`, buffers and ties left out, as in the estimates). The estimates were made before the
+arithmetic and the crossings were settled, and the units that exceed them are the ones whose function grew
+in the specification. Nothing is padded or cut to meet the figure. The locked cell limit is 64,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - unit
+     - estimate
+     - synthesized
+     - what the cells serve
+   * - ``ipm_edge_rx``
+     - 300
+     - 1,690
+     - port register and skid buffer, region and band checks, coordinates about the principal point (200
+       flops)
+   * - ``ipm_vote_lane`` x 2
+     - 2,200 each
+     - 3,879 and 3,731
+     - sine and cosine table, x cos theta + y sin theta and rho rounding, each lane serving two banks
+   * - ``ipm_accum_bank`` x 4
+     - 600 each
+     - 708 each
+     - read-modify-write with bypass, scan and clear
+   * - ``ipm_peak_find``
+     - 1,500
+     - 3,723
+     - running maxima of both bands, and the line intersection's sequential multiplier and divider
+   * - ``ipm_pose_est``
+     - 5,500
+     - 4,645
+     - the microcoded filters and homography on one 18 x 18 multiply-accumulate
+   * - ``ipm_warp_coord``
+     - 6,000
+     - 15,692
+     - an exact 24-bit reciprocal at one result per cycle and two 22 x 24 products, pipelined (1,804 flops)
+   * - ``ipm_tile_cache``
+     - 5,000 to 7,500
+     - 12,521
+     - tags, the lookahead queue of coordinates and the AXI master (2,872 flops)
+   * - ``ipm_bilinear``
+     - 900
+     - 3,576
+     - 2x2 byte select, the bilinear blend and the output queue (395 flops)
+   * - ``ipm_frame_ctrl``
+     - 600
+     - 1,988
+     - the sequencer, and three configuration copies of 422, 422 and 362 flops
+   * - ``ipm_ahb_regs``
+     - 2,000
+     - 3,287
+     - the bus slave, two configuration copies of 422 flops each, and the result staging (751 flops)
+   * - top level and wrappers
+     -
+     - 29
+     - reset synchronizers
+   * - total
+     - about 32,000
+     - 57,597
+     -
+
+The frame control and the register file hold five copies of the configuration (``ipm_cfg_t``, 422 bits).
+Each closes a hazard, so none is removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - copy
+     - clock
+     - hazard that it closes
+   * - live registers
+     - ``hclk``
+     - software reads back what it wrote, and writes words one at a time
+   * - committed copy
+     - ``hclk``
+     - a partial update, or a core reset in the middle of one, would send the core a mix of old and new
+       words (review S6). Only a commit loads this copy, and only this copy crosses.
+   * - shadow copy
+     - ``clk``
+     - the landing happens whenever the handshake completes, while frames start on their own timing, so
+       the crossing needs a copy of its own that the qualified crossing can load
+   * - vote copy
+     - ``clk``
+     - a landing in the middle of a frame would change the region, bands and thresholds of the votes in
+       flight. The copy is loaded at a frame start.
+   * - frame copy (``step_copy``, ``warp_copy``)
+     - ``clk``
+     - the sequencer runs steps 2 to 6 of a closed frame while the next frame votes with a newer vote copy.
+       Only the fields that those steps read are kept (362 bits).
 
 Arithmetic
 ==========
@@ -238,7 +333,8 @@ The stream carries edge pixels only, so a frame can begin with no beat in its sk
 all. ``ipm_frame_ctrl`` keeps a line counter that steps on a programmable line period (core cycles per
 camera line) and wraps at a programmable number of lines per frame, blanking included. The wrap starts a
 frame. An accepted ``edge_tuser`` sets the counter to the beat's row. Every accepted beat re-aligns the
-counter to its row field.
+counter to its row field. A re-align to another row, or by ``edge_tuser``, restarts the line period, so a
+counter set to row r on cycle t passes row r + k on cycle t + (k + 1) x line period.
 
 Frame n closes at the first of these events:
 
@@ -246,9 +342,13 @@ Frame n closes at the first of these events:
 - the line counter passing the region's last row,
 - the start of a new frame, by the counter's wrap or by ``edge_tuser``.
 
-When the counter's wrap has opened a frame and no beat has been accepted in it yet, ``edge_tuser`` only
-re-aligns the counter and does not close that frame. The close starts the end-of-frame work, which runs in
-the rows below the region and in vertical blanking:
+While a frame opened by the counter's wrap is still open and no beat has been accepted in it,
+``edge_tuser`` only re-aligns the counter, and its beat becomes that frame's first beat. Once that frame has
+closed, ``edge_tuser`` starts a new frame as usual. An ``edge_tuser`` accepted on the cycle in which the
+counter would pass the region's last row still finds the frame open, because its re-align takes the place of
+the counter's step. The frame does not close on that cycle, and the beat joins it.
+
+The close starts the end-of-frame work, which runs in the rows below the region and in vertical blanking:
 
 1. Drain the vote pipeline (at most 9 cycles).
 2. Scan all four banks in parallel (256 reads), clearing each word behind the read. The peak finder sees
@@ -396,11 +496,44 @@ setup of the scan data ports belongs to the ``shift`` mode.
 Clock tree and timing
 =====================
 
-The tree is built by the flow with clusters of at most 8 sinks, the kit's fanout limit. After it is built,
-each SRAM clock pin is moved up its own branch to the last net that the clock reaches at least 0.8 ns
-before the mean register arrival at slow, as the SRAM timing above asks. Hold is then repaired at the slow
-and the fast corner. The project's clock report (``flow/scripts/clock_report.tcl``) gives insertion delay
-and skew at the register leaves and at the SRAM clock pins apart, since the SRAMs are early on purpose.
+The tree is built in two parts. After global placement a script (``flow/scripts/clock_leaves.tcl``) hangs
+every register off a leaf. The flow's tree builder then builds only the trunks from the clock pins down
+to those leaves.
+
+- Leaves. The registers of each clock are cut into groups of at most 8 within 120 um (half-perimeter), by
+  halving the longer side. Each group gets a ``sg13g2_buf_4`` at its centre. A gated group also gets its
+  own clone of the clock gate beside the buffer, so that the gate drives one buffer input and the buffer
+  drives the group. No gate sits high on the trunk, and an enable sees the clock of its own registers less
+  one gate delay. An SRAM behind a gate gets a clone of its own at its clock pin.
+- Fanout. The kit's Liberty limits every output to 8 loads, so a leaf drives at most 8 registers, a gate
+  drives one leaf buffer, and the tree builder clusters at most 8 leaves within 60 um.
+- Root and trunk. Each clock pin drives a ``sg13g2_buf_16`` locked on the row site nearest to it, and the
+  trunks are the nets ``clk_tree`` and ``hclk_tree`` behind those buffers (``CTS_ARGS``, ``-clk_nets``).
+  The ``clk`` pin is on the south edge at x = 1033 um, so the trunk first climbs to the centre of the
+  leaves, and the tree builder's H-tree spreads from there.
+- Buffer spacing. The flow estimates clock wires at 2.49 ohm and 0.145 fF per um. A 500 um segment then
+  has 1.24 kohm and 72 fF, an Elmore delay of about 45 ps, against about 200 ps for a ``sg13g2_buf_16``
+  driving it at slow, so the trunk buffers stand 500 um apart. Closer spacing only adds stages.
+- Layers. Clock nets are routed on Metal3 to Metal5 (``set_routing_layers -clock``), at 0.63 to 1.54 ohm
+  per um against 2.5 on Metal2, so the routed tree is faster than the estimate that built it.
+- SRAM clocks. The SRAMs are sinks of the trunk, or hang behind their own gate clone. After the tree is
+  built, each SRAM clock pin, or its gate, is moved up its branch to the last net that the clock reaches
+  at least 0.8 ns before the mean register arrival at slow, as the SRAM timing above asks.
+
+The budget follows from the 5% on-chip variation that sign-off applies to launch and capture paths alike.
+Every nanosecond of clock path that two registers do not share costs about 0.1 ns of setup and of hold
+slack. We aim to lose no more than 0.2 ns, about 3% of the 7.30 ns period, which allows about 2 ns of
+insertion on ``clk`` registers. Skew is held to about 0.3 ns between the 5th and 95th percentile of
+register arrivals, and the ports to within 0.5 ns of the mean arrival, which sign-off checks. At the tree
+stage each tree is judged on these figures before routing. The project's clock report
+(``flow/scripts/clock_report.tcl``) gives insertion and skew at the register leaves and at the SRAM clock
+pins apart, since the SRAMs are early on purpose.
+
+On the placed database of run signoff_2, the flow's default tree (100 um spacing, one tree under each
+gate) gave 3.79 to 4.63 ns of insertion, 4.16 ns at the mean, with 3,215 tree cells. The leaf tree gives
+1.79 to 2.33 ns, 2.13 ns at the mean and 0.24 ns between the 5th and 95th percentile, with 1,160 trunk
+cells and no register clock over 75 ps of slew at typical (run :doc:`../runs/tree_1`). Hold is then
+repaired at the slow and the fast corner with a margin of 0.1 ns.
 
 The flow repairs timing with estimated wires up to global routing, and the routed block reads worse once it
 is extracted. A last stage therefore repairs the routed block against the sign-off command's own slow and
@@ -417,19 +550,16 @@ Floorplan
 =========
 
 The outline is a rectangle with its northeast corner notched out, 35% of the width by 40% of the height,
-for the image signal processor's line buffers. The first cut is 2400 x 1400 um with the notch at
-x >= 1560 um and y >= 840 um. The notched core then has 3.36 - 0.84 x 0.56 = 2.89 mm2. The eight macros
-take 4 x 702.83 x 136.97 + 4 x 784.48 x 118.78 um2 = 0.758 mm2, so 53% utilization leaves
-0.53 x 2.89 - 0.758 = 0.774 mm2 for cells. Utilization is cells and macros over the notched core, which is
-the area that can hold them, and the project's floorplan check measures it. The bounding rectangle is not
-used for this figure. The outline is set again from the synthesized area at RTL freeze and then fixed.
+for the image signal processor's line buffers. It was sized from the synthesized area at RTL freeze and is
+now fixed in the floorplan script (``flow/floorplan.py``). The floorplan check holds the placed design to
+it.
 
-The RTL is ready to freeze at the tree of commit c8fe798 (run :doc:`../runs/place_4`). Its synthesis gives
-1,746,222 um2, of which 0.758 mm2 are the macros, so the standard cells take 0.988 mm2. Swapping each of
+The RTL froze at the tree of commit c8fe798 (run :doc:`../runs/place_4`). Its synthesis gave
+1,746,222 um2, of which 0.758 mm2 are the macros, so the standard cells took 0.988 mm2. Swapping each of
 the 10,797 flops for its scan twin and 5% for repair bring that to 1.202 mm2 at placement. At 53%
 utilization the notched core must hold (1.202 + 0.758) / 0.53 = 3.70 mm2. With the notch at 35% of the
 width and 40% of the height and the core 10 um inside the die, the smallest outline that does so, at the
-first cut's aspect ratio and on a 20 um step, is:
+first cut's aspect ratio (2400 x 1400 um) and on a 20 um step, is:
 
 .. list-table::
    :header-rows: 1
@@ -441,19 +571,18 @@ first cut's aspect ratio and on a 20 um step, is:
    * - height
      - 1620 um
    * - notch
-     - x >= 1794 um and y >= 972 um
-   * - die_area_um2
-     - 2760 x 1620 - 966 x 648 = 3,845,232
+     - 966 x 648 um, at x >= 1794 um and y >= 972 um
+   * - notched area
+     - 2760 x 1620 - 966 x 648 = 3,845,232 um2
+   * - bounding rectangle (``die_area_um2``)
+     - 2760 x 1620 = 4,471,200 um2
    * - notched core
-     - 3.746 mm2, of which 53.2% is taken at placement
+     - 3.746 mm2, of which 53.2% was taken at placement (run place_4)
 
-The sign-off command's own figure ``die_area_um2`` is the bounding rectangle of the die, 2760 x 1620 =
-4,471,200 um2 (run :doc:`../runs/signoff_2`), not the notched area above. Its ``utilisation_pct`` is
-likewise taken over the rectangular core (50.2% there), while the floorplan check takes the notched core.
-
-This is the outline to fix. Until it stands in the locked limits, the flow keeps sizing the outline from
-synthesis, which gives these figures at this RTL. The macro slots below are those of the first cut, and
-the same script moves them with the outline.
+The sign-off command's ``die_area_um2`` is the bounding rectangle, and the specification's limit on it is
+4,471,200 um2. Its ``utilisation_pct`` is likewise taken over the rectangular core (50.2% in run
+signoff_2), while the floorplan check takes the notched core. A netlist that grows or shrinks now moves
+the utilization, not the outline, and the floorplan script stops if the expected utilization passes 58%.
 
 .. list-table::
    :header-rows: 1
@@ -463,30 +592,30 @@ the same script moves them with the outline.
      - orientation
      - pins face
    * - cache bank 0, 1
-     - (20, 20), (1200, 20)
+     - (20.16, 18.90), (1380.00, 18.90)
      - MX
      - north
    * - cache bank 2, 3
-     - (20, 420), (1200, 420)
+     - (20.16, 487.62), (1380.00, 487.62)
      - R0
      - south
    * - accumulator bank 0, 1
-     - (20, 860), (780, 860)
+     - (20.16, 990.36), (897.12, 990.36)
      - MX
      - north
    * - accumulator bank 2, 3
-     - (20, 1243), (780, 1243)
+     - (20.16, 1462.86), (897.12, 1462.86)
      - R0
      - south
 
-- Each quad of macros faces one logic channel. The accumulator channel (y 997 to 1243) holds the vote lanes
-  and the bank logic, and its east end meets the edge pins on the notch's inner edges. The cache channel
-  (y 139 to 420) holds the bank read registers, the byte select and the blend.
-- The band between the quads (y 539 to 860) holds the peak finder, the pose estimator and the frame control.
-  The AHB registers sit at its west end, by their pins.
+- Each quad of macros faces one logic channel. The accumulator channel (y 1127 to 1463) holds the vote
+  lanes and the bank logic, and its east end meets the edge pins on the notch's inner edges. The cache
+  channel (y 138 to 488) holds the bank read registers, the byte select and the blend.
+- The band between the quads (y 606 to 990) holds the peak finder, the pose estimator and the frame
+  control. The AHB registers sit at its west end, by their pins.
 - The region east of the cache banks and under the notch holds the coordinate generator and the reciprocal.
 - AXI, top view, ``clk``, ``rst_n`` and the scan pins are on the south edge between the lower cache banks
-  (x 805 to 1200). AHB-Lite, ``hclk``, ``hresetn`` and ``irq`` are on the west edge.
+  (x 815 to 1370). AHB-Lite, ``hclk``, ``hresetn`` and ``irq`` are on the west edge (y 616 to 980).
 - The edge pins follow the upstream processor's pin order, which is kept in one file that the pin script
   reads.
 - Power: Metal1 followpins and TopMetal1 stripes for the cells, Metal5 stripes across every macro's Metal4
@@ -528,8 +657,8 @@ Budgets
      - 3% per rail, all of it the block's, since the block is flat
      - specification
    * - cells
-     - about 32,000, set by ``THETA_LANES`` at the first synthesis
-     - estimate
+     - about 32,000 planned; 57,597 logic cells at ``THETA_LANES`` = 2 (see Size); the locked limit is 64,000
+     - requirements, synthesis
    * - utilization
      - 53% of the notched core
      - specification

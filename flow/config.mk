@@ -49,9 +49,15 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 
 # PLACEMENT
+# The placer's target density is the block's own uniform density plus a fifth of the space left, in
+# place of the platform's fixed 0.65, so that it follows the 53% utilization and leaves each bin room
+# for the buffers that repair and the tree add later.
 export PLACE_DENSITY_LB_ADDON = 0.2
-export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement stays off. The placed block met its clock without it (run place_4, setup
+# WNS -0.001 ns), and the routed misses of runs signoff_2 and signoff_3 came from the clock tree and
+# extracted wires, which it does not see.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/post_resize.tcl
 # Repair sizes for slew and load with room for what routing, hold buffers and antenna diodes add
@@ -61,17 +67,27 @@ export CAP_MARGIN = 30
 export SLEW_MARGIN = 20
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The tree is laid out in the plan (Clock tree and timing). After global placement every register
+# hangs off a leaf buffer for a group of at most 8 registers within 120 um (half-perimeter), behind
+# its own clone of the clock gate where the registers are gated, and each clock pin drives a buffer
+# beside it. The tree builder then builds only the trunks clk_tree and hclk_tree down to the leaves,
+# with 500 um between trunk buffers, where a wire's delay is about a quarter of the buffer's at slow.
+export IPM_CLOCK_LEAVES = $(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
+export IPM_CLOCK_LEAF = sg13g2_buf_4
+export IPM_CLOCK_GROUP = 8
+export IPM_CLOCK_GROUP_SPAN = 120
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 500 -clk_nets {clk_tree hclk_tree}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 # With 0.05 ns, the routed and extracted run signoff_1 still missed hold by up to 0.123 ns at the
-# fast corner, on scan inputs and a few data inputs.
-export HOLD_SLACK_MARGIN = 0.15
+# fast corner, with 1.2 ns of register skew. The leaf tree holds the skew to about 0.3 ns, and the
+# routed ECO repairs what is left against extracted parasitics, so 0.1 ns is kept.
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+# Metal1 carries the cells' pins and rails, and TopMetal1 and TopMetal2 are the supply's and the chip's.
+# Clock nets keep to Metal3 to Metal5 (flow/scripts/fastroute.tcl).
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

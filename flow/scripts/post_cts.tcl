@@ -1,7 +1,8 @@
 # SRAM CLOCKS
 # Each SRAM clock pin is moved up its branch of the tree to the last net that the clock reaches
 # at least 0.8 ns before the mean register arrival at slow. The read path gains that time, and
-# most of the inputs' large hold is met without delay cells.
+# most of the inputs' large hold is met without delay cells. A gated SRAM has a gate of its own,
+# which moves up the branch in its place.
 set sram_lead 0.8
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -28,6 +29,12 @@ foreach inst [$block getInsts] {
     set sram_pin [get_pins "[$inst getName]/$pin_name"]
     set before [get_property $sram_pin arrival_max_rise]
     set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 2} {
+      set iterm [[$driver getInst] findITerm CLK]
+      set net [$iterm getNet]
+    }
     while {1} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {

@@ -121,3 +121,5 @@ buffer_port $block test_mode test_mode_buffer
 # SUPPLY PINS
 # Port buffers added by global placement and the scan port buffers join the supply nets here.
 global_connect
+
+source $::env(IPM_CLOCK_LEAVES)

@@ -1,0 +1,198 @@
+# CLOCK LEAVES
+# Every register hangs off a leaf buffer that drives one group of nearby registers. A gated group
+# gets its own clone of the gate ahead of its leaf buffer, placed beside it, so that no gate sits
+# high in the tree and each enable sees nearly its registers' clock. The tree builder then balances
+# only leaf buffers and gates, each driving one light net. An SRAM behind a gate gets a clone of
+# its own beside the clock pin, which the tree stage can move up the tree as one sink.
+set leaf_master [[ord::get_db] findMaster $::env(IPM_CLOCK_LEAF)]
+set group_limit $::env(IPM_CLOCK_GROUP)
+set group_span [expr {int($::env(IPM_CLOCK_GROUP_SPAN) * [$block getDbUnitsPerMicron])}]
+
+proc split_sinks {sinks limit span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+
+  # Cut across the longer side, with whole groups on the first part
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set groups [expr {max(2, ([llength $sorted] + $limit - 1) / $limit)}]
+  set cut [expr {$limit * (($groups + 1) / 2)}]
+  if {$cut >= [llength $sorted]} {
+    set cut [expr {[llength $sorted] / 2}]
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $cut end] $limit $span]]
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc sink_of {iterm} {
+  set location [$iterm getAvgXY]
+  return [list $iterm [lindex $location 1] [lindex $location 2]]
+}
+
+proc move_sinks {group net} {
+  foreach sink $group {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+}
+
+proc new_clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_at {inst location} {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+proc hang_group {block master group driver_net name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set leaf_net [new_clock_net $block $name]
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $leaf_net
+  move_sinks $group $leaf_net
+  place_at $buffer [group_centre $group]
+}
+
+proc clone_gate {block gate name} {
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] ne "GCLK"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  [$clone findITerm GCLK] connect [new_clock_net $block "${name}_clk"]
+  return $clone
+}
+
+# GATED REGISTERS
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+set leaves 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  set macros {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros [sink_of $iterm]
+    } else {
+      lappend registers [sink_of $iterm]
+    }
+  }
+
+  set groups {}
+  if {[llength $registers] > 0} {
+    set groups [split_sinks $registers $group_limit $group_span]
+  }
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set group_gate $gate
+    } else {
+      set group_gate [clone_gate $block $gate "[$gate getName]_group$index"]
+      incr clones
+    }
+    place_at $group_gate [group_centre $group]
+    hang_group $block $leaf_master $group [[$group_gate findITerm GCLK] getNet] "[$gate getName]_leaf$index"
+    incr leaves
+    incr index
+  }
+  foreach macro $macros {
+    set macro_gate [clone_gate $block $gate "[$gate getName]_sram$index"]
+    move_sinks [list $macro] [[$macro_gate findITerm GCLK] getNet]
+    place_at $macro_gate [group_centre [list $macro]]
+    incr clones
+    incr index
+  }
+  if {[llength $registers] == 0} {
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated_net
+  }
+}
+puts "clock gates: [llength $gates], clones added: $clones, gated leaf buffers: $leaves"
+
+# FREE REGISTERS AND PIN BUFFERS
+# Each clock pin drives a strong buffer locked on the row site nearest to it, and the tree starts
+# at that buffer's output (clk_tree, hclk_tree), so that the trunk to the tree's root is driven by
+# a kit cell rather than by the port's driver.
+foreach clock_port {clk hclk} {
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set registers {}
+  foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && ![$master isBlock] && ![string match sg13g2_*lgcp* [$master getName]]} {
+      lappend registers [sink_of $iterm]
+    }
+  }
+  set groups {}
+  if {[llength $registers] > 0} {
+    set groups [split_sinks $registers $group_limit $group_span]
+  }
+  set index 0
+  foreach group $groups {
+    hang_group $block $leaf_master $group $port_net "${clock_port}_leaf$index"
+    incr index
+  }
+  puts "$clock_port: [llength $registers] free registers behind $index leaf buffers"
+
+  set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+  set nearest ""
+  set nearest_distance 1e12
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {max([$row_box xMin], min([$row_box xMax] - 20 * $site_width, [$pin_box xMin]))}]
+    set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+    set distance [expr {abs($x - [$pin_box xMin]) + abs([$row_box yMin] - [$pin_box yMin])}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest [list $x [$row_box yMin] [$row getOrient]]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "${clock_port}_pin_buffer"]
+  set tree_net [new_clock_net $block "${clock_port}_tree"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $tree_net
+  # The orientation first, since a flip moves the cell about its origin
+  $buffer setOrient [lindex $nearest 2]
+  $buffer setLocation [lindex $nearest 0] [lindex $nearest 1]
+  $buffer setPlacementStatus LOCKED
+}
+global_connect

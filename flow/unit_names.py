@@ -1,0 +1,12 @@
+import re
+
+# A clock tree cell takes the name of the net it drives after its own prefix, so
+# clkbuf_leaf_0_vote_array.g_lane[1].lane/clock_gate.gated_clk belongs to the top level.
+INSERTED = re.compile(r"clk(buf|load|inv)_")
+
+
+def unit_of(instance):
+    head = re.match(r"[^./]*", instance).group(0)
+    if not head or head == instance or INSERTED.match(instance):
+        return "top"
+    return head
