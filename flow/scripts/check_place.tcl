@@ -18,7 +18,7 @@ proc ::sta::sta_warn {id message} {
 }
 
 # DESIGN
-load_design 3_place.odb 2_floorplan.sdc
+load_design $::env(IPM_CHECK_STAGE).odb 2_floorplan.sdc
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
