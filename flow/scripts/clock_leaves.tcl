@@ -89,6 +89,27 @@ proc clone_gate {block gate name} {
   return $clone
 }
 
+# An enable that reaches many gate clones gets a tree of strong buffers of its own, at most 8 loads
+# a stage and each buffer at the centre of its loads, so that the placement repair does not string
+# weak fanout buffers along it.
+proc drive_pins {block pins net name} {
+  if {[llength $pins] <= 8} {
+    move_sinks $pins $net
+    return
+  }
+  set limit [expr {([llength $pins] + 7) / 8}]
+  set index 0
+  foreach group [split_sinks $pins $limit 1e15] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${name}_$index"]
+    set branch_net [odb::dbNet_create $block "${name}_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch_net
+    place_at $buffer [group_centre $group]
+    drive_pins $block $group $branch_net "${name}_$index"
+    incr index
+  }
+}
+
 # GATED REGISTERS
 set gates {}
 foreach inst [$block getInsts] {
@@ -117,6 +138,7 @@ foreach gate $gates {
   if {[llength $registers] > 0} {
     set groups [split_sinks $registers $group_limit $group_span]
   }
+  set enable_pins {}
   set index 0
   foreach group $groups {
     if {$index == 0} {
@@ -126,6 +148,7 @@ foreach gate $gates {
       incr clones
     }
     place_at $group_gate [group_centre $group]
+    lappend enable_pins [sink_of [$group_gate findITerm GATE]]
     hang_group $block $leaf_master $group [[$group_gate findITerm GCLK] getNet] "[$gate getName]_leaf$index"
     incr leaves
     incr index
@@ -134,8 +157,19 @@ foreach gate $gates {
     set macro_gate [clone_gate $block $gate "[$gate getName]_sram$index"]
     move_sinks [list $macro] [[$macro_gate findITerm GCLK] getNet]
     place_at $macro_gate [group_centre [list $macro]]
+    lappend enable_pins [sink_of [$macro_gate findITerm GATE]]
     incr clones
     incr index
+  }
+  if {[llength $enable_pins] > 8} {
+    set enable_net [[$gate findITerm GATE] getNet]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$gate getName]_enable"]
+    set root_net [odb::dbNet_create $block "[$gate getName]_enable"]
+    [$root findITerm A] connect $enable_net
+    [$root findITerm X] connect $root_net
+    set driver [$enable_net getFirstOutput]
+    place_at $root [expr {$driver eq "NULL" ? [group_centre $enable_pins] : [[$driver getInst] getLocation]}]
+    drive_pins $block $enable_pins $root_net "[$gate getName]_enable"
   }
   if {[llength $registers] == 0} {
     odb::dbInst_destroy $gate
