@@ -444,8 +444,11 @@ Clocks, resets and crossings
      - ``hresetn``
      - ``ipm_ahb_regs`` and ``irq``
 
-Both resets are asserted asynchronously and released synchronously by ``ipm_reset_sync``. There are no
-generated or divided clocks. Clock gates (``ipm_clock_gate``, around ``sg13g2_slgcp_1``) stop the pose
+Both resets are asserted asynchronously and released synchronously by ``ipm_reset_sync``. ``rst_n`` may
+rise at any time. ``hresetn`` rises on an ``hclk`` edge, as AHB-Lite has it for HRESETn, and is timed
+against ``hclk``, so the bus side can use the synchronizer's first stage to hold ``ahb_hreadyout`` high in
+reset and to stall a transfer that arrives in the first cycles after release (see the interface). There
+are no generated or divided clocks. Clock gates (``ipm_clock_gate``, around ``sg13g2_slgcp_1``) stop the pose
 estimator, the peak finder, the warp engine and each vote lane when idle. The configuration and result
 copies on both clocks load through clock gates of their own in place of per-flop load enables, which
 roughly halves their cell count. Every gate also runs while its reset is asserted, so that each flop
@@ -480,10 +483,10 @@ AHB-Lite outputs are registered, because a combinational path from an AHB input 
 Test
 ====
 
-Every flop is scanned: 10,797 flops at the current RTL, 9,115 on ``clk`` and 1,682 on ``hclk``. Flops are
+Every flop is scanned: 10,809 flops at the current RTL, 9,115 on ``clk`` and 1,694 on ``hclk``. Flops are
 swapped for their scan twins at the floorplan, and the chains are stitched after global placement onto the
 RTL's scan ports (``scan_in`` and ``scan_out`` are 10 bits wide). Chains do not mix clocks, so there are
-nine chains on ``clk`` of 1,012 or 1,013 flops and one chain on ``hclk`` of 1,682 flops, which sets the
+nine chains on ``clk`` of 1,012 or 1,013 flops and one chain on ``hclk`` of 1,694 flops, which sets the
 shift length. Each clock's flops are ordered in a serpentine of 40 um bands and cut into equal chains. No
 chain ends on a synchronizer's first stage. Clock gates take their test enable from ``scan_en``.
 ``test_mode`` bypasses the reset synchronizers so that the resets come from the pins. The ``shift`` mode

@@ -2,7 +2,7 @@
 # Each SRAM clock pin is moved up its branch of the tree to the last net that the clock reaches
 # at least 0.8 ns before the mean register arrival at slow. The read path gains that time, and
 # most of the inputs' large hold is met without delay cells. A gated SRAM has a gate of its own,
-# which moves up the branch in its place.
+# which moves up the branch in its place. A pin stops below a net that already drives 8 loads.
 set sram_lead 0.8
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -41,6 +41,16 @@ foreach inst [$block getInsts] {
         break
       }
       set input_net [[[$driver getInst] findITerm A] getNet]
+      # A net already at the kit's fanout limit of 8 takes no more pins
+      set loads 0
+      foreach load [$input_net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= 8} {
+        break
+      }
       set net $input_net
       set reached [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
       if {$reached <= $register_mean - $sram_lead} {
