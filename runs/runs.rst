@@ -102,3 +102,30 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 123 cells added by the ECO
+   * - :doc:`synth_2`
+     - RTL of 900a3ca, in the pilot of route_2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 57,597 logic cells, 10,812 flops at two lanes
+   * - :doc:`tree_1`
+     - 42d2c95 scripts on signoff_2's placement
+     - clock tree only
+     -
+     -
+     -
+     -
+     -
+     - 1,160 trunk cells against 3,469
+   * - :doc:`route_2`
+     - working copy of 42d2c95, pilot
+     - global routing; stopped in detailed routing
+     - -0.032
+     - -0.033
+     - -0.046
+     - 0
+     - not run
+     - 48.8% of the bounding core after global routing

@@ -126,5 +126,5 @@ in the plan's estimates, which leaves 57,597 logic cells and 10,812 flops. The t
 
 The total is within the locked 64,000 and 1.8 times the plan's 32,000. The plan's Size section sets each
 unit's count against its estimate and names the configuration copies and the hazard that each closes.
-V2 added 12 address-phase registers to the register file. The run was made on the working copy that
-became the commit of the runs table's row.
+V2 added 12 address-phase registers to the register file. This is the synthesis of the pilot run
+route_2, on a working copy whose RTL is that of commit 900a3ca.
