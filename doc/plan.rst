@@ -682,3 +682,18 @@ The Python reference model in ``model/`` is bit-exact and writes the bench's exp
 specification and runs on the RTL and on the netlists. Its sustained warp run measures the warp throughput
 and gives the activity for power. The tile cache's miss and fill protocol and the accumulator's
 read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).
+
+Three of the sign-off command's 30 drawn mutants survive every bench run, and each is argued, not
+proved, to make no difference at the ports:
+
+- 4, the peak finder's clock gate held shut in reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``).
+  Every flop behind that gate has an asynchronous reset, so it sees the reset without a clock edge.
+- 14, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``).
+  The single-port bank's read data during a write cycle is never used.
+- 21, the tile cache's prefetch register reloaded while it is empty (``'!prefetch_valid_next'`` stuck at 0
+  in ``take_prefetch``). ``test=axi_error`` reaches the term 38 times, with the prefetch register empty,
+  issue stalled and a new coordinate loading. The register then still holds the right coordinate, loaded
+  when the one ahead of it entered issue, because the next coordinate has stood in the queue for at least
+  135 cycles. A difference would need a gap of about six cycles in the coordinate stream while issue is
+  stalled, and the coordinate generator's 28 credits against a round trip of about 21 cycles leave no such
+  gap. Runs with ``view_tready`` held low in bursts of 1 to 48 cycles did not open one either.
