@@ -683,13 +683,15 @@ specification and runs on the RTL and on the netlists. Its sustained warp run me
 and gives the activity for power. The tile cache's miss and fill protocol and the accumulator's
 read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).
 
-Three of the sign-off command's 30 drawn mutants survive every bench run, and each is argued, not
-proved, to make no difference at the ports:
+Three of the sign-off command's 30 drawn mutants survive every bench run. They are listed, and none is
+proved equivalent:
 
-- 4, the peak finder's clock gate held shut in reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``).
-  Every flop behind that gate has an asynchronous reset, so it sees the reset without a clock edge.
-- 14, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``).
-  The single-port bank's read data during a write cycle is never used.
+- 4, the peak finder's clock gate held shut in reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``). If
+  each of the peak finder's registers without a reset is loaded before it is read, the change cannot reach
+  the ports. That has not been traced through every register.
+- 14, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``). The
+  read registers behind the banks load every cycle, and whether a word read during a write cycle can reach
+  the blend has not been traced.
 - 21, the tile cache's prefetch register reloaded while it is empty (``'!prefetch_valid_next'`` stuck at 0
   in ``take_prefetch``). ``test=axi_error`` reaches the term 38 times, with the prefetch register empty,
   issue stalled and a new coordinate loading. The register then still holds the right coordinate, loaded
