@@ -114,3 +114,6 @@ cases:
 
 check-model:
 	$(PYTHON) model/check_model.py
+
+# HAND-OFF VIEWS
+include flow/handoff.mk

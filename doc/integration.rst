@@ -2,58 +2,420 @@
 Integration notes
 ===================
 
-These notes are for placing ``hakea_ipm`` in the camera chip. The ports and registers are in
-:doc:`interface`.
-
-Placement and pins
-==================
-
-The block is a rectangle with its northeast corner notched out for the image signal processor's line
-buffers. The edge stream pins lie on the notch's inner edges in the upstream processor's pin order, so the
-edge detector's outputs reach them with short, straight wires. The edge stream budget of 2.6 ns each way
-assumes that neighbour sits against the notch. AXI, top view, ``clk``, ``rst_n`` and scan pins are on the
-south edge, and AHB-Lite, ``hclk``, ``hresetn`` and ``irq`` on the west edge.
-
-Signals use Metal1 to Metal5. The supply pins are TopMetal1 stripes, and TopMetal2 is free for the chip's
-grid. The block's static IR drop budget of 3% per rail is measured from its TopMetal1 pins, so the chip's
-grid above must add its own share on top.
-
-Clocks and resets
-=================
-
-- ``clk`` (137 MHz) and ``hclk`` (66 MHz) are asynchronous. All crossings inside the block are handshakes
-  through two-flop synchronizers and need nothing from the chip's constraints beyond the block's SDC.
-- ``rst_n`` and ``hresetn`` may be asserted asynchronously and are released inside the block on their own
-  clocks. Either may be asserted alone.
-- While ``rst_n`` alone is asserted the frame memory path must keep running, because the block drains the
-  reads it has in flight before its read port resets. When the chip also resets the memory path, it must
-  assert ``hresetn`` with ``rst_n``, which clears the read port at once. The converse holds too: with both
-  resets asserted the memory path must be reset as well, or have no read of this block in flight, because
-  a late beat would be taken as the first beat of the next burst.
-- ``test_mode`` makes both resets come straight from the pins for scan.
-
-Software sequence
-=================
-
-1. Release ``hresetn``, then ``rst_n`` (either order works).
-2. Write the configuration registers, then write CTRL with COMMIT set and, if wanted, IRQ_ENABLE.
-3. Start the edge stream. The first ``edge_tuser`` starts the first frame.
-4. On each interrupt read the results and clear FRAME_DONE. Write the next frame's LUMA_BASE and commit
-   before that frame's first line if the frame buffers rotate.
-
-Program LINE_PERIOD and FRAME_LINES from the sensor's timing, and set the warp row past the last luma row
-that the frame writer stores plus its write latency. The region must end at least one line before the next
-frame's region starts. HOLDOFF_COUNT and SKIP_COUNT stay at zero when these rules are kept.
-
-Test
-====
-
-Scan has ten chains, nine on ``clk`` and one on ``hclk``. ``scan_en`` also drives the clock gates' test
-enable. In shift mode both clocks run at 25 MHz with 10 ns of port budget each way.
+``hakea_ipm`` is one flat hard block of the camera chip. It is a 2760 x 1620 um rectangle with its
+northeast corner notched out for the image signal processor's line buffers, and it holds eight SRAMs, one
+supply pair on TopMetal1 and two asynchronous clocks. These notes give what the chip team needs beyond
+the views themselves. The ports and registers are specified in :doc:`interface`. The figures below come
+from the routed and repaired database of run :doc:`../runs/signoff_3` and from the views that
+``make handoff`` wrote from it.
 
 Views
 =====
 
-The hand-off holds the GDS, the LEF abstract, Liberty views at the slow and fast corners, the final
-netlist, SPEF at both corners, the SDC of each mode, this specification, the reference model and the
-testbench. ``make views`` rebuilds them from the routed database.
+``make handoff`` writes the views into ``build/handoff`` from the flow variant ``eco``, which is the
+database that sign-off judges, and from sign-off's own extraction. It then reads them back and fails on
+any mismatch between them (see `Read-back`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - content
+   * - ``hakea_ipm.gds``
+     - final layout, top cell ``hakea_ipm``, SRAMs under their kit names, filler cells in every row
+   * - ``hakea_ipm.lef``
+     - abstract with the notched outline, pins, supply pins and obstructions
+   * - ``hakea_ipm.v``
+     - netlist for timing, without fill and supplies, with the 139 antenna diodes that the parasitics name
+   * - ``hakea_ipm_lvs.v``
+     - netlist with ``VDD``, ``VSS`` and every physical cell, for chip-level LVS
+   * - ``hakea_ipm_<corner>.lib``
+     - timing model in the functional mode at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - ``hakea_ipm_<corner>.spef``
+     - sign-off's extraction at the same three corners
+   * - ``hakea_ipm_func.sdc``, ``hakea_ipm_shift.sdc``
+     - constraints of the functional and the scan shift mode
+
+The inputs are make variables, so that the views can be written from another build. ``HANDOFF_FLOW`` is
+the flow's results (default ``build/flow/results/ihp-sg13g2/hakea_ipm/eco``), ``HANDOFF_SIGNOFF`` the
+sign-off folder (default ``build/signoff/hakea_ipm``) and ``HANDOFF_OUT`` the output (default
+``build/handoff``). ``HANDOFF_THREADS`` (4) and ``HANDOFF_TOLERANCE_PS`` (20) set the tools' threads and
+the read-back's tolerance.
+
+Each SPEF scales its capacitance in its ``*C_UNIT`` header (1.12 pF at slow, 1 pF at typical, 0.88 pF at
+fast), so a reader must honour that header. The GDS holds no metal or Activ density fill, so the chip's
+fill must cover the block.
+
+Outline and placement
+=====================
+
+The die is the polygon (0, 0), (2760, 0), (2760, 972), (1794, 972), (1794, 1620), (0, 1620) in um. The
+notch is x >= 1794 um and y >= 972 um, 966 x 648 um. The core lies 10 to 14 um inside the die on every
+edge, the notch's inner edges included. The abstract gives ``SIZE 2760 BY 1620`` and the die polygon on the
+``OVERLAP`` layer, so the chip can place its own cells and blocks in the notch.
+
+Every layer of the block, Metal1 to TopMetal1 and the cuts between them, is obstructed over the polygon
+only, less each pin and its spacing. The notch is free on every layer, and TopVia2 and TopMetal2 are free
+over the whole block. Signals inside the block use Metal1 to Metal5.
+
+Pins
+====
+
+Every signal pin is a 0.2 x 0.72 um rectangle at the die edge. Positions are pin centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 28 40
+
+   * - group
+     - layer
+     - place
+     - order
+   * - edge stream
+     - Metal3
+     - notch edge x = 1794 um, y from 1104.30 down to 975.78 um
+     - ``edge_tvalid``, ``edge_tready``, ``edge_tuser``, ``edge_tlast``, ``edge_tdata[0]`` to ``[13]``
+   * - edge stream
+     - Metal2
+     - notch edge y = 972 um, x from 1797.78 to 1926.30 um
+     - ``edge_tdata[14]`` to ``[31]``
+   * - frame memory, top view, core clock and reset, test
+     - Metal2
+     - south edge, x from 816.48 to 1368.00 um
+     - ``view_t*``, ``axi_ar*``, ``clk``, ``rst_n``, ``axi_r*``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+   * - AHB-Lite, fabric clock and reset, interrupt
+     - Metal3
+     - west edge, y from 618.24 up to 978.18 um
+     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``,
+       ``ahb_hready``, ``hclk``, ``hresetn``, ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
+
+The edge stream follows the upstream processor's pin order, which the pin script reads from
+``flow/edge_pin_order.txt``, at a pitch of 7.56 um around the notch's inner corner. The south and west
+groups are spread evenly over their span in the order shown, each group's bits in dictionary order, at
+3.56 um and 4.09 um.
+
+The abstract states the gate and diffusion area of the cells on each pin's net (``ANTENNAGATEAREA``,
+``ANTENNADIFFAREA``), but not the area of the block's own wire to them. We therefore advise an antenna
+diode on the chip side next to each input of the block.
+
+Supply and power grid
+=====================
+
+``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of vertical TopMetal1 stripes, 2.2 um
+wide at 37.8 um pitch, with the two nets 18.9 um apart: 72 ``VDD`` stripes and 73 ``VSS`` stripes, the
+first one (``VSS``) at x = 22.58 um. They run from y = 11.1 um to 1606.7 um, and to 970.4 um east of the
+notch's edge. Inside, the Metal1 rails connect straight up to the stripes, Metal5 straps 2.2 um wide at
+75.6 um pitch tie the stripes together, and Metal5 straps 1.2 um wide at 20 um pitch cross the SRAMs'
+Metal4 supply pins. The SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside the block. The chip joins its
+TopMetal2 straps to the TopMetal1 pins with TopVia2.
+
+Run :doc:`../runs/signoff_3` reads a static drop of 0.07% on ``VDD`` (0.84 mV) and 0.09% on ``VSS``
+(1.07 mV) at 93.1 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
+stripe at the supply over its whole length, so it assumes a feed with no drop along the stripes. No
+spacing of TopMetal2 feeds has been analysed yet. The 3% limit per rail covers the chip's grid and the
+block together, because their drops add, and the chip's share is what the block leaves once the real feed
+spacing has been analysed.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 34 20
+
+   * - clock
+     - period
+     - pin load (slow)
+     - insertion at slow (typical, fast)
+     - reset
+   * - ``clk``
+     - 7.30 ns
+     - 185 fF
+     - 2.36 to 3.79 ns (1.55 to 2.48, 1.09 to 1.76)
+     - ``rst_n``
+   * - ``hclk``
+     - 15.15 ns, asynchronous
+     - 132 fF
+     - 1.43 to 1.74 ns (0.93 to 1.15, 0.65 to 0.83)
+     - ``hresetn``
+
+The pin load and the insertion, from the pin to the earliest and the latest sink, are those of the
+Liberty views of run :doc:`../runs/signoff_3`. The earliest sinks on ``clk`` are the SRAM clock pins,
+which are clocked about 0.8 ns ahead of the registers on purpose. That run has the flow's default tree.
+The leaf tree of the plan (Clock tree and timing) brings the mean insertion on ``clk`` from 3.8 ns to
+about 2.1 ns, and its views will carry their own figures. The chip's tree must allow for the block's
+insertion when it balances the block against its neighbours, since the port budgets count from the
+block's registers.
+
+The views assume an ideal edge at ``clk`` and ``hclk``, because the chip's clock tree drives them.
+Sign-off timed them driven by ``sg13g2_buf_2``, which gives 0.59 ns of transition at ``clk`` and 0.43 ns
+at ``hclk`` at slow. The block is sensitive to that transition. Run :doc:`../runs/signoff_3` and the
+read-back of its views give these worst slacks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, ``sg13g2_buf_2`` at the clock pins
+     - setup, ideal edge
+     - hold, ``sg13g2_buf_2``
+     - hold, ideal edge
+   * - slow
+     - -0.075 ns
+     - +0.006 ns
+     - +0.046 ns
+     - +0.136 ns
+   * - typical
+     - +1.610 ns
+     - +1.640 ns
+     - +0.055 ns
+     - +0.111 ns
+   * - fast
+     - +2.369 ns
+     - +2.385 ns
+     - +0.004 ns
+     - +0.034 ns
+
+The chip should therefore drive each clock pin from a strong clock buffer placed next to it.
+
+Both resets may be asserted asynchronously, alone or together, and each is released through a two-flop
+synchronizer on its own clock. ``rst_n`` may rise at any time. ``hresetn`` must rise on an ``hclk``
+rising edge, within the fabric ports' input budget, as AHB-Lite has it. The two may be released in either
+order, because the core asks for the configuration again when it leaves reset. We release ``hresetn``
+first, then ``rst_n``, and software commits its configuration before the first ``edge_tuser``.
+:doc:`interface` (Resets, Wait states) gives what each reset alone does to every port and the wait states
+after release.
+
+While ``rst_n`` alone is asserted the frame memory path must keep running, because the block drains the
+reads it has in flight. When the chip resets the memory path, it asserts ``hresetn`` with ``rst_n``. With
+``test_mode`` high the resets come straight from the pins.
+
+Port budgets
+============
+
+Port delays count from the clock arrival at one register of the block's tree, the one nearest the mean
+register arrival at the slow corner. The SDC names that register's clock pin with ``-reference_pin``, so
+the budgets hold at every corner when the block is timed flat. The chip meets them when its neighbours'
+registers are balanced with the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 20 10 12
+
+   * - ports
+     - input max, min (ns)
+     - output max, min (ns)
+     - driver assumed
+     - load
+     - clock
+   * - ``edge_*``
+     - 2.6, 0.1
+     - 2.6, 0.0
+     - ``sg13g2_buf_4``
+     - 10 fF
+     - ``clk``
+   * - ``axi_*``
+     - 3.65, 0.1
+     - 3.65, 0.0
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - ``clk``
+   * - ``view_*``
+     - 3.3, 0.1
+     - 3.3, 0.0
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - ``clk``
+   * - ``ahb_*``, ``irq``
+     - 7.6, 0.1
+     - 7.6, 0.0
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - ``hclk``
+   * - ``rst_n``, ``hresetn``, ``scan_*``, ``test_mode``
+     - 2.6, 0.1
+     - 2.6, 0.0
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - own clock or chain
+   * - every port, shift mode
+     - 10, 0.1
+     - 10, 0.0
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - 40 ns clocks
+
+The reference pins are ``frame_ctrl/vote_copy/data_out[161]$_DFF_PN0_/CLK`` on ``clk`` and
+``ahb_regs/staged_copy.data_out[304]$_DFF_P_/CLK`` on ``hclk``. Their arrival turns the budgets into
+numbers at the block's clock pins, for timing through the Liberty model. An input's maximum delay adds
+the late arrival and its minimum the early one, and an output's delays subtract them. With an ideal edge
+at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff_3` give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` reference, late and early (ns)
+     - ``hclk`` reference, late and early (ns)
+   * - slow
+     - 3.473, 3.143
+     - 1.665, 1.507
+   * - typical
+     - 2.255, 2.040
+     - 1.086, 0.982
+   * - fast
+     - 1.592, 1.440
+     - 0.756, 0.684
+
+With these budgets the worst boundary slack of the flat block (netlist, SPEF and SDC) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - slow
+     - +0.283 ns
+     - +0.136 ns
+     - +2.266 ns
+     - +0.503 ns
+   * - typical
+     - +1.640 ns
+     - +0.111 ns
+     - +2.724 ns
+     - +0.298 ns
+   * - fast
+     - +2.385 ns
+     - +0.070 ns
+     - +3.003 ns
+     - +0.163 ns
+
+The inputs ``edge_tdata[14]`` to ``[19]`` carry 0.15 to 0.27 pF of the block's own wire at slow, which
+the assumed ``sg13g2_buf_4`` drives within the 2.6 ns budget. A weaker driver on the chip side must be
+timed against the pin capacitance that the model states.
+
+Clock crossings
+===============
+
+Every path between ``clk`` and ``hclk`` is bounded by ``set_max_delay 7.30 -ignore_clock_latency`` in both
+directions and has no hold check, in both modes. The crossings inside the block are handshakes through
+two-flop synchronizers and need nothing else from the chip. One crossing starts at a port. ``hresetn``,
+timed against ``hclk``, also resets the frame memory port through a two-flop synchronizer on ``clk``, and
+the SDC bounds that path at one ``clk`` period, the port's own budget included.
+
+Test
+====
+
+Every flop is scanned, in ten chains that do not mix clocks: chains 0 to 8 on ``clk`` and chain 9 on
+``hclk``, each from ``scan_in[n]`` to ``scan_out[n]``. The plan (Test) gives their lengths, of which the
+``hclk`` chain is the longest and sets the shift length. Hold in the shift mode passes (+0.004 ns
+at fast in run :doc:`../runs/signoff_3`), so no chain needs a lockup latch. ``scan_en``
+selects the scan inputs and opens every clock gate. ``test_mode`` bypasses the reset synchronizers, so
+that the resets come from the pins.
+
+The shift mode holds ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` at 1 and runs both clocks at
+40 ns (25 MHz), timed together, with 10 ns of budget each way. The functional mode holds ``scan_en`` and
+``test_mode`` at 0. The chip must time the shift mode flat, because the Liberty model covers only the
+functional mode.
+
+SRAMs
+=====
+
+The eight SRAMs are the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (accumulator banks) and
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (tile cache banks), four of each. The GDS holds their layout under
+these names, so a chip that merges the kit's own copies gets the same cells. No SRAM pin reaches a port of
+the block, so the chip's memory test cannot reach them. The wrappers tie them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - pins
+     - tied to
+     - reason
+   * - ``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``,
+       ``*_BIST_DIN``, ``*_BIST_BM``
+     - 0
+     - BIST multiplexer off, functional pins in use
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - the kit's recommended value
+   * - ``A_BM``, ``B_BM``
+     - all ones
+     - whole-word writes
+   * - 2P ``A_WEN``, ``A_DIN``, ``B_REN``
+     - 0
+     - port A only reads and port B only writes
+   * - 1P ``A_REN``
+     - inverse of ``A_WEN``
+     - a write never passes its data to the output
+
+Liberty model
+=============
+
+The model is one cell, ``hakea_ipm``, written by OpenROAD's ``write_timing_model`` from the routed
+database and sign-off's parasitics, one corner per session, in the functional mode. It holds setup and
+hold checks from every data input to its clock, clock-to-output delays as tables of the external load,
+the clock tree paths above and the capacitance of each pin. Each data input was characterized at the
+transition that its assumed driver gives, without the driver's delay, and each output without load, so
+that the chip's own drivers and loads count once. Its checks are single values, so a driver much slower
+than the assumed one is not modelled.
+
+It leaves out:
+
+- on-chip variation inside the block. The model's delays are nominal, and the chip's derates reach only
+  its output arcs. Under the SDC's 5% derate the flat block's input checks read 0.09 to 0.32 ns worse than
+  the model at slow, 0.04 to 0.20 ns at typical and 0.02 to 0.13 ns at fast, on setup and hold alike. The
+  chip should sign off the block's boundary flat, with the netlist and SPEF, or keep that much margin.
+- the shift mode, and ``scan_en`` and ``test_mode``, which the functional mode holds at 0
+- the crossing bound from ``hresetn`` to ``clk``, which a Liberty arc cannot express
+- the inputs that the block does not read and the outputs that it ties (the allowances of the sign-off
+  configuration), which have no arcs
+- supply pins, power and leakage
+
+Read-back
+=========
+
+``make handoff`` reads every view back and fails on any mismatch:
+
+- The LEF and the timing netlist are read into OpenROAD and linked. Every port has a pin of the same name,
+  direction and use, with the shapes and antenna areas of the database. The overlap polygon equals the die
+  polygon, and each obstruction layer covers the polygon less the pins and their spacing, and nothing
+  outside it.
+- The GDS has the single top cell ``hakea_ipm`` over the die's extent, places every instance of the
+  database and holds both SRAMs' layouts. The LVS netlist has the same instances and the supply ports.
+- Both SDC files read in plain ``sta`` with the netlist and hold no helper procedure or variable.
+- At each corner the netlist, SPEF and functional SDC are timed in ``sta``, and every SPEF name must be
+  found in the netlist. The Liberty model is timed in a wrapper with the same SDC, its reference pins
+  replaced by their arrivals. Every boundary check (input setup and hold, output setup and hold, for each
+  port and clock) must agree within 20 ps, with nominal delays and each input at its driver's transition.
+
+We hold the model to 20 ps, about 0.3% of the ``clk`` period. On the views of run
+:doc:`../runs/signoff_3` it agrees with the netlist within 0.1 ps on every input check and within 3.8 ps
+on every output check, at all three corners, and the tolerance leaves room for other loads on the output
+tables. The differences under the derate are reported, not judged.
+
+Open items
+==========
+
+These stand in ``signoff/pending``, and each affects the chip as follows.
+
+- Setup misses by 0.075 ns at slow on one endpoint, the enable of the frame control's clock gate
+  ``step_copy``, with the clock pins driven by ``sg13g2_buf_2`` (run :doc:`../runs/signoff_3`). With an
+  ideal edge at the pins the same path passes by 0.015 ns and the worst setup is +0.006 ns, in the peak
+  finder, so the chip's clock drive decides it until the leaf tree of the plan is built and signed off.
+- Five register clock pins reach 225.8 ps of transition at typical against 150 ps, and four of the 195
+  port registers sit up to 0.538 ns from the mean clock arrival against 0.5 ns (run
+  :doc:`../runs/signoff_3`). The boundary slacks above already include that offset, so the port budgets
+  stand, but a neighbour balanced to the block's mean sees up to 0.538 ns of skew at those four ports.
+
+Two more are open on the hand-off itself:
+
+- No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
+- The Liberty model carries no on-chip variation, so its input checks read up to 0.32 ns better than the
+  flat block under the SDC's derate.

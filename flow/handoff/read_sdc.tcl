@@ -1,0 +1,10 @@
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design hakea_ipm
+read_sdc $::env(HANDOFF_SDC)
+report_checks -path_delay min_max -format end -digits 4
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+puts "HANDOFF SESSION END"

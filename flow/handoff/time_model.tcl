@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] boundary.tcl]
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(HANDOFF_WRAPPER)
+link_design hakea_ipm_top
+read_sdc $::env(HANDOFF_SDC)
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+boundary_slacks $::env(HANDOFF_SLACKS)
+puts "HANDOFF SESSION END"
