@@ -1,6 +1,4 @@
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 

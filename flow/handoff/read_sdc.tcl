@@ -1,6 +1,4 @@
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
 read_verilog $::env(HANDOFF_NETLIST)
 link_design hakea_ipm
 read_sdc $::env(HANDOFF_SDC)

@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] boundary.tcl]
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
 read_verilog $::env(HANDOFF_NETLIST)
 link_design hakea_ipm
 read_spef $::env(HANDOFF_SPEF)

@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] boundary.tcl]
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
 read_verilog $::env(HANDOFF_WRAPPER)
 link_design hakea_ipm_top
 read_sdc $::env(HANDOFF_SDC)

@@ -2,12 +2,7 @@
 # Usage: IPM_ODB=... [IPM_SPEF=...] openroad -exit flow/scripts/clock_report.tcl
 source [file join [file dirname [info script]] read_slow_design.tcl]
 set_propagated_clock [all_clocks]
-if {[info exists ::env(IPM_SPEF)]} {
-  read_spef $::env(IPM_SPEF)
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-}
+read_slow_parasitics
 
 # ARRIVALS
 # Register leaves and SRAM clock pins are reported apart, because the SRAMs are clocked early

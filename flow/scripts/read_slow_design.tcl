@@ -9,3 +9,14 @@ read_liberty $sram_lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/test_off.sdc
+
+# PARASITICS
+# Extracted from IPM_SPEF where it is given, else estimated from placement
+proc read_slow_parasitics {} {
+  if {[info exists ::env(IPM_SPEF)]} {
+    read_spef $::env(IPM_SPEF)
+  } else {
+    source $::platform/setRC.tcl
+    estimate_parasitics -placement
+  }
+}

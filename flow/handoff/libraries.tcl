@@ -1,0 +1,3 @@
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
