@@ -74,6 +74,7 @@ ECO_INPUT = build/signoff/eco_input
 
 eco: gds
 	rm -rf $(ECO_RESULTS) $(ECO_INPUT)
+	IPM_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit flow/scripts/unique_net_names.tcl
 	$(SIGNOFF) --only parasitics --out $(ECO_INPUT) -D variant=base
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb

@@ -3,7 +3,8 @@
 # gets its own clone of the gate ahead of its leaf buffer, placed beside it, so that no gate sits
 # high in the tree and each enable sees nearly its registers' clock. The tree builder then balances
 # only leaf buffers and gates, each driving one light net. An SRAM behind a gate gets a clone of
-# its own beside the clock pin, which the tree stage can move up the tree as one sink.
+# its own beside the clock pin, which the tree stage can move up the tree as one sink. No new net
+# takes the name of an instance, which the netlist written for sign-off cannot hold.
 set leaf_master [[ord::get_db] findMaster $::env(IPM_CLOCK_LEAF)]
 set group_limit $::env(IPM_CLOCK_GROUP)
 set group_span [expr {int($::env(IPM_CLOCK_GROUP_SPAN) * [$block getDbUnitsPerMicron])}]
@@ -70,7 +71,7 @@ proc place_at {inst location} {
 
 proc hang_group {block master group driver_net name} {
   set buffer [odb::dbInst_create $block $master $name]
-  set leaf_net [new_clock_net $block $name]
+  set leaf_net [new_clock_net $block "${name}_net"]
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm X] connect $leaf_net
   move_sinks $group $leaf_net
@@ -101,7 +102,7 @@ proc drive_pins {block pins net name} {
   set index 0
   foreach group [split_sinks $pins $limit 1e15] {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${name}_$index"]
-    set branch_net [odb::dbNet_create $block "${name}_$index"]
+    set branch_net [odb::dbNet_create $block "${name}_${index}_net"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch_net
     place_at $buffer [group_centre $group]
@@ -164,7 +165,7 @@ foreach gate $gates {
   if {[llength $enable_pins] > 8} {
     set enable_net [[$gate findITerm GATE] getNet]
     set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$gate getName]_enable"]
-    set root_net [odb::dbNet_create $block "[$gate getName]_enable"]
+    set root_net [odb::dbNet_create $block "[$gate getName]_enable_net"]
     [$root findITerm A] connect $enable_net
     [$root findITerm X] connect $root_net
     set driver [$enable_net getFirstOutput]

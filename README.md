@@ -71,19 +71,25 @@ Open (the misses stand in [signoff/pending](signoff/pending) with their figures)
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs the
 block off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for the layout picture, Python 3.11, and the IHP SG13G2
-kit in `$PDK_ROOT/ihp-sg13g2`. `make model` also needs the Debian package `rumur`.
+Verilator, Icarus Verilog, OpenSTA (`sta`) for the hand-off read-back, KLayout's Python module
+(`$PYTHON_EXE`) for the layout pictures and the hand-off views, Python 3.11, and the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`. `make model` also needs the Debian package `rumur`.
+
+Scripts of the project's own: `flow/triage.py` groups a sign-off run's violating paths by class and unit,
+`flow/scripts/clock_report.tcl` judges the tree against the plan's budget, `flow/cell_table.py` counts
+each unit's cells from synthesis, and `flow/layout_picture.py` draws the routed block or its clock tree.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: `signoff run --only lock,design,bench,mutants,coverage`, and in parallel the flow through detailed placement with `check-place` |
-| `make place` | synthesis, the outline sized from it, floorplan, power grid and placement in `build/flow` |
-| `make check-place` | constraints in both modes, macros and supplies, the scan chains, the floorplan targets, and `signoff run --early` on the placed database |
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench,mutants,coverage`, and in parallel the flow through global placement with `check-place` on that database (about 12 minutes) |
+| `make global-place`, `make place` | synthesis, the fixed outline, floorplan, power grid, and global or whole placement in `build/flow`; the clock leaves are hung after global placement |
+| `make check-place` | constraints in both modes, macros and supplies, the scan chains, the floorplan targets, and `signoff run --early` on the placed database (`CHECK_STAGE=3_3_place_gp` for the globally placed one) |
 | `make cts`, `make route`, `make gds` | the clock tree, routing with fill, and the final database and GDS |
 | `make eco` | one round of repair on the routed block against sign-off's parasitics, in the flow variant `eco`, with its own final database and GDS |
 | `make signoff` | rebuilds the block from an empty `build/flow` to GDS and through the routed ECO, then runs check-place (with the floorplan check), the clock report, the scan shift and reset simulations on the routed database, and `signoff run --record` (hours) |
+| `make handoff` | after `make signoff`, writes the views for chip integration to `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of both modes) and reads each back, failing on a mismatch |
 | `make cases` | rewrites `tests/cases/` from the reference model |
 | `make check-model` | the reference model's own self-test |
 | `make model` | the two Murphi protocol models (outside CI) |
