@@ -6,7 +6,7 @@ Integration notes
 northeast corner notched out for the image signal processor's line buffers, and it holds eight SRAMs, one
 supply pair on TopMetal1 and two asynchronous clocks. These notes give what the chip team needs beyond
 the views themselves. The ports and registers are specified in :doc:`interface`. The figures below come
-from the routed and repaired database of run :doc:`../runs/signoff_3` and from the views that
+from the routed and repaired database of run :doc:`../runs/signoff_4` and from the views that
 ``make handoff`` wrote from it.
 
 Views
@@ -27,7 +27,7 @@ any mismatch between them (see `Read-back`_).
    * - ``hakea_ipm.lef``
      - abstract with the notched outline, pins, supply pins and obstructions
    * - ``hakea_ipm.v``
-     - netlist for timing, without fill and supplies, with the 139 antenna diodes that the parasitics name
+     - netlist for timing, without fill and supplies, with the 166 antenna diodes that the parasitics name
    * - ``hakea_ipm_lvs.v``
      - netlist with ``VDD``, ``VSS`` and every physical cell, for chip-level LVS
    * - ``hakea_ipm_<corner>.lib``
@@ -111,8 +111,8 @@ notch's edge. Inside, the Metal1 rails connect straight up to the stripes, Metal
 Metal4 supply pins. The SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside the block. The chip joins its
 TopMetal2 straps to the TopMetal1 pins with TopVia2.
 
-Run :doc:`../runs/signoff_3` reads a static drop of 0.07% on ``VDD`` (0.84 mV) and 0.09% on ``VSS``
-(1.07 mV) at 93.1 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
+Run :doc:`../runs/signoff_4` reads a static drop of 0.05% on ``VDD`` (0.60 mV) and 0.05% on ``VSS``
+(0.64 mV) at 88.7 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
 stripe at the supply over its whole length, so it assumes a feed with no drop along the stripes. No
 spacing of TopMetal2 feeds has been analysed yet. The 3% limit per rail covers the chip's grid and the
 block together, because their drops add, and the chip's share is what the block leaves once the real feed
@@ -132,27 +132,27 @@ Clocks and resets
      - reset
    * - ``clk``
      - 7.30 ns
-     - 185 fF
-     - 2.36 to 3.79 ns (1.55 to 2.48, 1.09 to 1.76)
+     - 19 fF
+     - 1.10 to 1.91 ns (0.72 to 1.28, 0.51 to 0.92)
      - ``rst_n``
    * - ``hclk``
      - 15.15 ns, asynchronous
-     - 132 fF
-     - 1.43 to 1.74 ns (0.93 to 1.15, 0.65 to 0.83)
+     - 19 fF
+     - 0.99 to 1.38 ns (0.65 to 0.94, 0.46 to 0.68)
      - ``hresetn``
 
 The pin load and the insertion, from the pin to the earliest and the latest sink, are those of the
-Liberty views of run :doc:`../runs/signoff_3`. The earliest sinks on ``clk`` are the SRAM clock pins,
-which are clocked about 0.8 ns ahead of the registers on purpose. That run has the flow's default tree.
-The leaf tree of the plan (Clock tree and timing) brings the mean insertion on ``clk`` from 3.8 ns to
-about 2.1 ns, and its views will carry their own figures. The chip's tree must allow for the block's
-insertion when it balances the block against its neighbours, since the port budgets count from the
-block's registers.
+Liberty views of run :doc:`../runs/signoff_4`, which has the leaf tree of the plan (Clock tree and
+timing). Each clock pin drives only the tree's root buffer, a ``sg13g2_buf_16`` next to the pin. The mean
+register arrival on ``clk`` is about 1.7 ns at slow. The earliest sinks on ``clk`` are the SRAM clock pins,
+which are clocked early on purpose, 0.2 to 0.5 ns ahead of that mean. The chip's tree must allow for the
+block's insertion when it balances the block against its neighbours, since the port budgets count from
+the block's registers.
 
 The views assume an ideal edge at ``clk`` and ``hclk``, because the chip's clock tree drives them.
-Sign-off timed them driven by ``sg13g2_buf_2``, which gives 0.59 ns of transition at ``clk`` and 0.43 ns
-at ``hclk`` at slow. The block is sensitive to that transition. Run :doc:`../runs/signoff_3` and the
-read-back of its views give these worst slacks on the same database:
+Sign-off timed them driven by ``sg13g2_buf_2``, which gives 74 ps of transition at ``clk`` and 75 ps at
+``hclk`` at slow into the root buffer. Run :doc:`../runs/signoff_4` and the read-back of its views give
+these worst slacks on the same database:
 
 .. list-table::
    :header-rows: 1
@@ -163,22 +163,23 @@ read-back of its views give these worst slacks on the same database:
      - hold, ``sg13g2_buf_2``
      - hold, ideal edge
    * - slow
-     - -0.075 ns
-     - +0.006 ns
-     - +0.046 ns
-     - +0.136 ns
+     - +0.020 ns
+     - +0.020 ns
+     - +0.196 ns
+     - +0.196 ns
    * - typical
-     - +1.610 ns
-     - +1.640 ns
-     - +0.055 ns
+     - +1.984 ns
+     - +1.986 ns
+     - +0.111 ns
      - +0.111 ns
    * - fast
-     - +2.369 ns
-     - +2.385 ns
-     - +0.004 ns
-     - +0.034 ns
+     - +2.661 ns
+     - +2.656 ns
+     - +0.044 ns
+     - +0.044 ns
 
-The chip should therefore drive each clock pin from a strong clock buffer placed next to it.
+The figures with ``sg13g2_buf_2`` and with an ideal edge differ by 5 ps at most, so a clock driver as
+weak as ``sg13g2_buf_2`` is enough.
 
 Both resets may be asserted asynchronously, alone or together, and each is released through a two-flop
 synchronizer on its own clock. ``rst_n`` may rise at any time. ``hresetn`` must rise on an ``hclk``
@@ -247,11 +248,11 @@ registers are balanced with the block's.
      - 20 fF
      - 40 ns clocks
 
-The reference pins are ``frame_ctrl/vote_copy/data_out[161]$_DFF_PN0_/CLK`` on ``clk`` and
-``ahb_regs/staged_copy.data_out[304]$_DFF_P_/CLK`` on ``hclk``. Their arrival turns the budgets into
+The reference pins are ``vote_array.g_lane[0].lane/product_y_high[9]$_DFF_P_/CLK`` on ``clk`` and
+``ahb_regs/result_copy.data_out[97]$_DFF_PN0_/CLK`` on ``hclk``. Their arrival turns the budgets into
 numbers at the block's clock pins, for timing through the Liberty model. An input's maximum delay adds
 the late arrival and its minimum the early one, and an output's delays subtract them. With an ideal edge
-at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff_3` give:
+at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff_4` give:
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +261,14 @@ at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff
      - ``clk`` reference, late and early (ns)
      - ``hclk`` reference, late and early (ns)
    * - slow
-     - 3.473, 3.143
      - 1.665, 1.507
+     - 1.284, 1.162
    * - typical
-     - 2.255, 2.040
-     - 1.086, 0.982
+     - 1.095, 0.991
+     - 0.835, 0.755
    * - fast
-     - 1.592, 1.440
-     - 0.756, 0.684
+     - 0.771, 0.697
+     - 0.578, 0.523
 
 With these budgets the worst boundary slack of the flat block (netlist, SPEF and SDC) is:
 
@@ -280,24 +281,24 @@ With these budgets the worst boundary slack of the flat block (netlist, SPEF and
      - output setup
      - output hold
    * - slow
-     - +0.283 ns
-     - +0.136 ns
-     - +2.266 ns
-     - +0.503 ns
+     - +0.786 ns
+     - +0.245 ns
+     - +2.023 ns
+     - +0.344 ns
    * - typical
-     - +1.640 ns
-     - +0.111 ns
-     - +2.724 ns
-     - +0.298 ns
+     - +1.986 ns
+     - +0.158 ns
+     - +2.579 ns
+     - +0.204 ns
    * - fast
-     - +2.385 ns
-     - +0.070 ns
-     - +3.003 ns
-     - +0.163 ns
+     - +2.656 ns
+     - +0.106 ns
+     - +2.906 ns
+     - +0.126 ns
 
-The inputs ``edge_tdata[14]`` to ``[19]`` carry 0.15 to 0.27 pF of the block's own wire at slow, which
-the assumed ``sg13g2_buf_4`` drives within the 2.6 ns budget. A weaker driver on the chip side must be
-timed against the pin capacitance that the model states.
+The heaviest input is ``rst_n`` at 0.09 pF at slow, and no edge stream input presents more than 0.05 pF.
+The assumed drivers meet every budget with these loads, as the table shows. A weaker driver on the chip
+side must be timed against the pin capacitance that the model states.
 
 Clock crossings
 ===============
@@ -313,8 +314,8 @@ Test
 
 Every flop is scanned, in ten chains that do not mix clocks: chains 0 to 8 on ``clk`` and chain 9 on
 ``hclk``, each from ``scan_in[n]`` to ``scan_out[n]``. The plan (Test) gives their lengths, of which the
-``hclk`` chain is the longest and sets the shift length. Hold in the shift mode passes (+0.004 ns
-at fast in run :doc:`../runs/signoff_3`), so no chain needs a lockup latch. ``scan_en``
+``hclk`` chain is the longest and sets the shift length. Hold in the shift mode passes (+0.044 ns
+at fast in run :doc:`../runs/signoff_4`), so no chain needs a lockup latch. ``scan_en``
 selects the scan inputs and opens every clock gate. ``test_mode`` bypasses the reset synchronizers, so
 that the resets come from the pins.
 
@@ -369,11 +370,15 @@ than the assumed one is not modelled.
 It leaves out:
 
 - on-chip variation inside the block. The model's delays are nominal, and the chip's derates reach only
-  its output arcs. Under the SDC's 5% derate the flat block's input checks read 0.09 to 0.32 ns worse than
-  the model at slow, 0.04 to 0.20 ns at typical and 0.02 to 0.13 ns at fast, on setup and hold alike. The
+  its output arcs. Under the SDC's 5% derate the flat block's input checks read 0.07 to 0.24 ns worse than
+  the model at slow, 0.04 to 0.15 ns at typical and 0.03 to 0.08 ns at fast, on setup and hold alike. The
   chip should sign off the block's boundary flat, with the netlist and SPEF, or keep that much margin.
 - the shift mode, and ``scan_en`` and ``test_mode``, which the functional mode holds at 0
 - the crossing bound from ``hresetn`` to ``clk``, which a Liberty arc cannot express
+- the early path to ``ahb_hreadyout``. The port is driven through one gate from ``ahb_regs/ready`` and
+  from ``fabric_reset.early_rst_n``, and the path from the reset register is the shorter one. The model
+  has one clock-to-output arc per output, which carries the later path, so it overstates the port's hold
+  slack (see `Read-back`_). The chip must time the hold of ``ahb_hreadyout`` flat.
 - the inputs that the block does not read and the outputs that it ties (the allowances of the sign-off
   configuration), which have no arcs
 - supply pins, power and leakage
@@ -395,27 +400,21 @@ Read-back
   replaced by their arrivals. Every boundary check (input setup and hold, output setup and hold, for each
   port and clock) must agree within 20 ps, with nominal delays and each input at its driver's transition.
 
-We hold the model to 20 ps, about 0.3% of the ``clk`` period. On the views of run
-:doc:`../runs/signoff_3` it agrees with the netlist within 0.1 ps on every input check and within 3.8 ps
-on every output check, at all three corners, and the tolerance leaves room for other loads on the output
-tables. The differences under the derate are reported, not judged.
+We hold the model to 20 ps, about 0.3% of the ``clk`` period, which leaves room for other loads on the
+output tables. On the views of run :doc:`../runs/signoff_4` the model agrees with the netlist within
+0.1 ps on every input check and within 3.5 ps on every output check but one, at all three corners. The
+exception is the hold of ``ahb_hreadyout`` against ``hclk``, where the model reads 391.5 ps more slack
+than the netlist at slow, 208.6 ps at typical and 125.4 ps at fast (see `Liberty model`_). The read-back
+therefore fails on these views. The differences under the derate are reported, not judged.
 
 Open items
 ==========
 
-These stand in ``signoff/pending``, and each affects the chip as follows.
+Nothing stands in ``signoff/pending``, because run :doc:`../runs/signoff_4` meets every timing and clock
+item. Three items are open on the hand-off itself:
 
-- Setup misses by 0.075 ns at slow on one endpoint, the enable of the frame control's clock gate
-  ``step_copy``, with the clock pins driven by ``sg13g2_buf_2`` (run :doc:`../runs/signoff_3`). With an
-  ideal edge at the pins the same path passes by 0.015 ns and the worst setup is +0.006 ns, in the peak
-  finder, so the chip's clock drive decides it until the leaf tree of the plan is built and signed off.
-- Five register clock pins reach 225.8 ps of transition at typical against 150 ps, and four of the 195
-  port registers sit up to 0.538 ns from the mean clock arrival against 0.5 ns (run
-  :doc:`../runs/signoff_3`). The boundary slacks above already include that offset, so the port budgets
-  stand, but a neighbour balanced to the block's mean sees up to 0.538 ns of skew at those four ports.
-
-Two more are open on the hand-off itself:
-
+- The read-back fails on the hold of ``ahb_hreadyout``, because the Liberty model does not carry the
+  port's early path.
 - No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
-- The Liberty model carries no on-chip variation, so its input checks read up to 0.32 ns better than the
+- The Liberty model carries no on-chip variation, so its input checks read up to 0.24 ns better than the
   flat block under the SDC's derate.

@@ -535,8 +535,19 @@ pins apart, since the SRAMs are early on purpose.
 On the placed database of run signoff_2, the flow's default tree (100 um spacing, one tree under each
 gate) gave 3.79 to 4.63 ns of insertion, 4.16 ns at the mean, with 3,215 tree cells. The leaf tree gives
 1.79 to 2.33 ns, 2.13 ns at the mean and 0.24 ns between the 5th and 95th percentile, with 1,160 trunk
-cells and no register clock over 75 ps of slew at typical (run :doc:`../runs/tree_1`). Hold is then
-repaired at the slow and the fast corner with a margin of 0.1 ns.
+cells and no register clock over 75 ps of slew at typical (run :doc:`../runs/tree_1`). Routed and
+extracted in run :doc:`../runs/signoff_4`, ``clk`` registers see 1.38 to 2.01 ns, 1.70 ns at the mean and
+0.29 ns between the 5th and 95th percentile, and the SRAM clocks 1.32 ns at the mean. That is 0.38 ns
+ahead of the registers, not the 0.8 ns aimed at: the fanout limit stops some SRAM pins a level lower, and
+the trunk's upper levels are short. Sign-off's timing of the SRAM paths passes with that lead.
+
+Hold is repaired at the slow and the fast corner with a margin of 0.1 ns, at the tree stage and after
+global routing. With 0.05 ns and the default tree's 1.2 ns of skew, run signoff_1 still missed hold by
+0.123 ns at fast after routing. With 0.1 ns and the leaf tree, the routed block of run signoff_4 kept
++0.01 ns at sign-off's extraction before its ECO, so routing and extraction took about 0.09 ns of the
+margin, and the ECO needed 4 hold buffers. The margin stays at 0.1 ns. A smaller one would leave misses
+to the ECO, and a larger one adds buffers to a repair loop that already took most of the 75 minutes of
+global routing in that run.
 
 The flow repairs timing with estimated wires up to global routing, and the routed block reads worse once it
 is extracted. A last stage therefore repairs the routed block against the sign-off command's own slow and

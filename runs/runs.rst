@@ -129,3 +129,12 @@ the global router's where it ran.
      - 0
      - not run
      - 48.8% of the bounding core after global routing
+   * - :doc:`signoff_4`
+     - 0ab87d9, clean clone, to GDS; ECO steps of dfd823b after a net rename
+     - GDS, routed ECO, whole sign-off run; then ``--release`` at 8e40ea2
+     - +0.020
+     - 0
+     - +0.044
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 57,597 logic cells, 81,520 placed cells, 56.1% of the notched core at placement; SIGNOFF PASS

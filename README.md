@@ -6,66 +6,86 @@ the two strongest lines into a vanishing point, filters pitch and roll over fram
 ground-plane homography and warps the luma frame from memory into a 512x256 top view. It is one flat
 block, `hakea_ipm`, on IHP SG13G2 at 137 MHz (7.30 ns), with eight SRAMs.
 
-<img src="runs/signoff_2.png" width="420" alt="routed hakea_ipm: notched outline, eight SRAMs in rows, fill over the core">
+<img src="runs/signoff_4.png" width="560" alt="routed hakea_ipm, cells coloured by unit, eight SRAMs and the pins on the notched outline">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-One `make signoff` on a clean clone of commit 00e3655, with nothing copied in, rebuilt the block from an
-empty build folder to GDS and reached the sign-off command's whole verdict in both modes
-([signoff_2](runs/signoff_2.rst)): `SIGNOFF FAIL`, with slack, clocks and electrical open and their
-figures listed. drc and record failed only on two pending rows that no longer covered a miss (DRC found
-nothing, and `runs/signoff.csv` was written); those rows are gone. Commit 9b42227 then added the routed
-ECO stage to `make signoff`, and the ECO and the whole sign-off run were run on a copy of signoff_2's
-build folder ([signoff_3](runs/signoff_3.rst)). 9b42227 changes no input of the stages before it, so
-signoff_3 is what `make signoff` builds at 9b42227, but it was not one whole run from a clean checkout.
-The routed figures below come from signoff_3, with signoff_2's before the ECO beside them. The placed
-figures come from [place_4](runs/place_4.rst) (c8fe798). The block is **not signed off**: every miss stands
-in [signoff/pending](signoff/pending) with its figure.
+The block was built from a clean clone of commit 0ab87d9 to GDS by `make signoff`, repaired by the routed
+ECO and judged by the sign-off command ([signoff_4](runs/signoff_4.rst)). The run is not one whole
+`make signoff` at one commit: sign-off's extraction failed after the GDS on 2,922 nets that the clock
+leaf script had named after their drivers, and the rest of `make signoff` ran by hand after those nets
+were renamed, with the steps that commit dfd823b then put into the flow. That commit changes nothing but
+net names up to the ECO. The sign-off run of that database failed only on the two pending
+rows of the run before, which no longer covered a miss. With the pending list emptied (8e40ea2),
+`signoff run --release` on the same database ended **`SIGNOFF PASS hakea_ipm: 30 passed`**, so that database
+is signed off. The figures below come from signoff_4, and this README is that of the commit tagged `v1.0`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock at slow, placed | 7.30 ns, WNS no worse than -0.37 ns | WNS -0.001 ns, TNS -0.001 ns | place_4 |
-| core clock at slow, routed | 7.30 ns, no negative slack | setup -0.075 ns on one clock gate enable of the frame control; recovery +0.257 ns (before the ECO: setup -0.730 ns on 23 endpoints, recovery -0.392 ns on 30) | signoff_3 (signoff_2) |
-| hold at every corner, routed | no negative slack | +0.004 ns at fast, +0.046 ns at slow, +0.055 ns at typical (before the ECO: -0.128 ns at fast on 75 endpoints) | signoff_3 (signoff_2) |
-| shift mode, routed | no negative slack | hold +0.004 ns, setup +4.045 ns | signoff_3 |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes (before the ECO: 9 slew and 11 capacitance misses, SRAM read data up to 71.7 fF against 64 fF) | signoff_3 (signoff_2) |
-| clock slew, port clock arrival | 150 ps at typical; 0.5 ns from the mean | 5 register clock pins up to 225.8 ps; 4 port registers up to 0.538 ns | signoff_3 |
-| clock insertion and skew on `clk` | reported | 3.79 ns mean insertion, 1.21 ns of register skew; SRAM clocks 0.76 ns ahead | signoff_3 |
-| scan shift and reset simulations, routed | pass | every chain flushes; no control output unknown after reset | signoff_2, signoff_3 |
-| equivalence, RTL match, gate simulation, structure, crossings | pass | pass; gate simulation 24 of 24 runs | signoff_2, signoff_3 |
-| routing, antenna | clean | no router marker, no antenna violation | signoff_2, signoff_3 |
-| LVS | clean | pass, 11 of 11 items | signoff_2, signoff_3 |
-| DRC | clean | the kit's main deck finds nothing; its extra rule decks are left out, as a release over 10,000 cells does | signoff_2, signoff_3 |
-| static IR drop | at most 3% of the supply | 0.089% (1.07 mV), fed over every TopMetal1 block pin (the chip's feed points are not known yet) | signoff_2 |
-| power on the sustained warp | reported | 93.1 mW at the typical corner over 160 us, 43.8 mW of it in the clock network | signoff_2 |
-| size | about 32,000 cells | 57,462 logic cells at `THETA_LANES` = 2 (65,499 and 72,069 at the first synthesis with two and four lanes) | signoff_2, synth_1 |
-| utilization | 53% of the notched core | 53.2% at placement, 58.5% after the tree, repair and routing (outline 2760 x 1620 um) | check-place, signoff_2 |
-| sustained warp | at least 0.5 pixel per cycle | 0.747 (`FIGURE warp_px_per_cycle`) | signoff_2 |
-| edge input at two lanes | one pixel per two cycles | 0.500 (`FIGURE edge_px_per_cycle`), `theta_lanes` 2 | signoff_2 |
-| bench | every run passes | 16 of 16 items pass | signoff_2 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff_2 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | signoff_2 |
-| scan chains | nine on `clk`, one on `hclk`, every flop | 9 x 1,012 to 1,013 and 1 x 1,682 flops; the shift simulation passes on the routed netlist | check-place, `tests/gate/scan_shift.py` |
-| control outputs after reset | never unknown | none unknown in the four-state simulation of the routed netlist | `tests/gate/reset_x.py` |
+| core clock at slow, placed | 7.30 ns, WNS no worse than -0.37 ns | WNS -0.012 ns with ideal clocks | signoff_4, check-place |
+| core clock at slow, routed | 7.30 ns, no negative slack | setup +0.020 ns, recovery +0.616 ns, every endpoint met in both modes (before the ECO: setup -0.94 ns); the worst path is in the peak finder's divider | signoff_4 |
+| hold at every corner, routed | no negative slack | +0.044 ns at fast, +0.196 ns at slow, +0.111 ns at typical; the worst are SRAM data inputs of the tile cache | signoff_4 |
+| shift mode, routed | no negative slack | setup +5.282 ns, hold +0.044 ns | signoff_4 |
+| slew, capacitance, fanout, port buffers | Liberty limits, a buffer at each port | every item passes | signoff_4 |
+| clock slew, port clock arrival | 150 ps at typical; 0.5 ns from the mean | worst register clock slew 68.2 ps; port registers at most 0.316 ns (`clk`) and 0.214 ns (`hclk`) from the mean | signoff_4 |
+| clock tree on `clk` registers | the plan's budget: mean insertion at most 2.2 ns, 5th to 95th percentile at most 0.3 ns, at slow | 1.70 ns mean (1.38 to 2.01), 0.29 ns from 5th to 95th; SRAM clocks 1.32 ns mean (before: 3.79 ns and 0.92 ns in signoff_3) | signoff_4, `flow/scripts/clock_report.tcl` |
+| scan shift and reset simulations, routed | pass | every chain flushes; no control output unknown after reset | signoff_4 |
+| equivalence, RTL match, gate simulation, structure, crossings | pass | pass; gate simulation 24 of 24 runs on the synthesized and the final netlist | signoff_4 |
+| routing, antenna | clean | no router marker, no antenna violation | signoff_4 |
+| LVS | clean | pass, 11 of 11 items (490,450 instances, 82,043 nets, 283 ports) | signoff_4 |
+| DRC | clean | the kit's main deck finds nothing (590 rules, 1,953 s); its extra rule decks are left out, as a release over 10,000 cells does | signoff_4 |
+| static IR drop | at most 3% of the supply | 0.054% (0.644 mV) on `VSS`, 0.050% on `VDD`, fed over every TopMetal1 block pin (the chip's feed points are not known yet) | signoff_4 |
+| power on the sustained warp | reported | 88.7 mW at the typical corner over 160 us, 39.8 mW of it in the clock network (93.1 and 43.8 mW in signoff_2) | signoff_4 |
+| size | about 32,000 cells (requirements); the plan's Size section now sets each unit against its estimate | 57,597 logic cells at `THETA_LANES` = 2 in synthesis; 57,597 logic cells in the routed netlist by sign-off's count; within the locked 64,000 | synth_2, signoff_4 |
+| outline | 2760 x 1620 um with the 966 x 648 um notch; `die_area_um2` at most 4,471,200 | fixed in `flow/floorplan.py`; `die_area_um2` 4,471,200 | signoff_4 |
+| utilization | 53% of the notched core, within 3 points | **56.1% at placement, the floorplan check fails** (the gate clones and leaf buffers of the tree add about 0.09 mm2); 54.4% at global placement in CI | signoff_4, CI |
+| sustained warp | at least 0.5 pixel per cycle | 0.747 (`FIGURE warp_px_per_cycle`) | signoff_4 |
+| edge input at two lanes | one pixel per two cycles | 0.500 (`FIGURE edge_px_per_cycle`), `theta_lanes` 2 | signoff_4 |
+| bench | every run passes | 16 of 16 items pass, with the new V1 and V2 checks | signoff_4 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (4, 14 and 21 survive, listed in the plan) | signoff_4 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff_4 |
+| scan chains | nine on `clk`, one on `hclk`, every flop | 9 x 1,012 to 1,013 and 1 x 1,694 flops; the shift simulation passes on the routed netlist | signoff_4 |
+| control outputs after reset | never unknown | none unknown in the four-state simulation of the routed netlist | signoff_4 |
+| CI | about 20 minutes | 11 minutes 12 seconds on a clean clone of dfd823b | CI |
 
-Closed: the specification, interface and review table; the reference model and its cases; the two
-Murphi models; the full RTL at full size, ready to freeze with the outline derived in the plan; the
-testbench with its mutants and coverage; the constraints of both modes; the flow from synthesis to GDS
-with scan stitching, port buffers, the early SRAM clocks and the checks of its own; one whole
-`make signoff` from a clean checkout with its record in `runs/signoff.csv`.
+Closed: the specification, interface and review table, with review cases V1 and V2 fixed in the
+specification, model, RTL and bench; the reference model and its cases; the two Murphi models; the RTL;
+the testbench, its mutants and coverage; the constraints of both modes; the fixed outline; the flow from
+synthesis through the routed ECO with scan stitching, port buffers, the leaf clock tree and the checks of
+its own; the hand-off views with their read-back (`make handoff`, [doc/integration.rst](doc/integration.rst)).
 
-Open (the misses stand in [signoff/pending](signoff/pending) with their figures):
-- No whole `make signoff` from a clean checkout has run with the routed ECO stage yet.
-- Routed setup: one clock gate enable of the frame control misses by 0.075 ns after the ECO. The gate sits
-  high in the tree, 1.7 ns ahead of the register that launches its enable.
-- The tree's 3.8 ns of insertion and 1.2 ns of register skew on `clk`, from the tree builder's balancing
-  delay, registers hung on upper branches (clock slew up to 225.8 ps), and four port registers 0.538 ns
-  from the mean arrival.
-- The kit's extra DRC rule decks are not run (they had not ended after 95 minutes).
-- The size against the plan (57,462 logic cells against about 32,000), and the review cases V1 and V2.
+Open:
+- The signed-off database was not built by one whole `make signoff` at one commit (see above). A
+  `make signoff` at `v1.0` builds the same flow with the leaf nets named apart from the start, and has not
+  been run whole.
+- Utilization is 56.1% at placement against 53% within 3 points, so the floorplan check fails in
+  `make signoff`. The tree's 1,668 gate clones and 1,958 leaf buffers add about 0.09 mm2.
+- The hand-off read-back fails on one port: the Liberty model overstates the hold slack of `ahb_hreadyout`
+  by up to 0.39 ns, because its one clock-to-output arc carries only the later of the port's two paths.
+  The chip must time that port's hold flat ([doc/integration.rst](doc/integration.rst)).
+- The SRAM clocks lead the registers by 0.38 ns at the mean, not the 0.8 ns that the plan aims at.
+- The setup pass after placement sees the gates' 0.4 ns lead as a clock latency, which also tightens paths
+  into gated registers in that pass. A bound on the enable pins alone is the better form, and is not in
+  the flow.
+- The kit's extra DRC rule decks are left out: on the GDS of run signoff_3 they had not finished within
+  the sign-off command's 180-minute time-out.
+- Mutants 4, 14 and 21 survive, listed in the plan (Verification) without a proof of equivalence.
+- The size is 57,597 logic cells against the requirements' about 32,000; the plan's Size section gives
+  the cause unit by unit.
+
+## Release 1.0
+
+Tag `v1.0`. The database of run [signoff_4](runs/signoff_4.rst) (`make signoff` of 0ab87d9 to GDS, then the
+net rename and routed ECO of dfd823b) is signed off by `signoff run signoff/hakea_ipm.toml --release` at
+8e40ea2: `SIGNOFF PASS hakea_ipm: 30 passed`, with every target above met but the floorplan check's
+utilization. The views for chip integration are built from it by `make handoff` after `make signoff`
+(GDS, LEF abstract with the notched outline, Liberty at slow, typical and fast, the timing and LVS
+netlists, SPEF of each corner and the SDC of both modes) into `build/handoff/`. Their read-back passes
+at every corner except the hold of `ahb_hreadyout`, listed above. What the chip team needs beyond the
+views is in [doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
