@@ -43,7 +43,7 @@ place: floorplan
 
 # PLACEMENT CHECKS
 # Constraints in both modes, macros and supplies on the placed database, then the
-# floorplan and scan targets, then signoff's early checks. All three run, and any
+# floorplan and scan targets, the output ports' drivers, then signoff's early checks. All four run, and any
 # failure fails the target.
 CHECK_STAGE ?= 3_place
 
@@ -53,6 +53,7 @@ check-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place \
 	  IPM_CHECK_STAGE=$(CHECK_STAGE) IPM_CHECK_DEF=$(FLOW_BUILD)/check/$(CHECK_STAGE).def || status=1; \
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/check/$(CHECK_STAGE).def || status=1; \
+	IPM_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_splash flow/scripts/output_ports.tcl || status=1; \
 	$(SIGNOFF) --early $(FLOW_RESULTS)/$(CHECK_STAGE).odb -j $(NUM_CORES) --out build/signoff/hakea_ipm.early || status=1; \
 	exit $$status
 

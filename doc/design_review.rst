@@ -201,3 +201,12 @@ Found during verification and sign-off
      - each gate is cloned for its register groups and sits at the leaf level, so its enable sees nearly the
        registers' own clock
      - run :doc:`../runs/tree_1`; the routed figures in the README's run
+   * - T3
+     - ``ahb_hreadyout`` was a gate of four flops, against the plan's rule that AHB-Lite outputs are
+       registered. Its early path from the reset synchronizer's first stage was missing from the Liberty
+       model's single clock-to-output arc, which read 391.5 ps more hold slack than the flat block at slow.
+     - medium
+     - the port comes from one flop, set by ``hresetn`` (stored inverted, with one inverter to the port, as the kit has no set flop), that loads what ready and the held address phase
+       will show after the edge, so it behaves as before cycle by cycle
+     - the bench's V2 checks, unchanged (16 of 16 bench items pass); a bounded model check of 30 ``hclk``
+       cycles against the former expression, which fails when the flop reads the wrong reset age

@@ -375,10 +375,6 @@ It leaves out:
   chip should sign off the block's boundary flat, with the netlist and SPEF, or keep that much margin.
 - the shift mode, and ``scan_en`` and ``test_mode``, which the functional mode holds at 0
 - the crossing bound from ``hresetn`` to ``clk``, which a Liberty arc cannot express
-- the early path to ``ahb_hreadyout``. The port is driven through one gate from ``ahb_regs/ready`` and
-  from ``fabric_reset.early_rst_n``, and the path from the reset register is the shorter one. The model
-  has one clock-to-output arc per output, which carries the later path, so it overstates the port's hold
-  slack (see `Read-back`_). The chip must time the hold of ``ahb_hreadyout`` flat.
 - the inputs that the block does not read and the outputs that it ties (the allowances of the sign-off
   configuration), which have no arcs
 - supply pins, power and leakage
@@ -403,18 +399,19 @@ Read-back
 We hold the model to 20 ps, about 0.3% of the ``clk`` period, which leaves room for other loads on the
 output tables. On the views of run :doc:`../runs/signoff_4` the model agrees with the netlist within
 0.1 ps on every input check and within 3.5 ps on every output check but one, at all three corners. The
-exception is the hold of ``ahb_hreadyout`` against ``hclk``, where the model reads 391.5 ps more slack
-than the netlist at slow, 208.6 ps at typical and 125.4 ps at fast (see `Liberty model`_). The read-back
-therefore fails on these views. The differences under the derate are reported, not judged.
+exception was the hold of ``ahb_hreadyout`` against ``hclk``, where the model read 391.5 ps more slack
+than the netlist at slow, because the port was then a gate of the ready flop and the reset synchronizer's
+first stage. The port now comes from one flop, which ``hresetn`` sets, so it has one clock-to-output path.
+The differences under the derate are reported, not judged.
 
 Open items
 ==========
 
-Nothing stands in ``signoff/pending``, because run :doc:`../runs/signoff_4` meets every timing and clock
-item. Three items are open on the hand-off itself:
+The pending list in ``signoff/`` holds the misses of the last whole ``make signoff``. Three items are open on
+the hand-off itself:
 
-- The read-back fails on the hold of ``ahb_hreadyout``, because the Liberty model does not carry the
-  port's early path.
+- The views have not been written and read back from a database of the RTL with the registered
+  ``ahb_hreadyout``.
 - No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
 - The Liberty model carries no on-chip variation, so its input checks read up to 0.24 ns better than the
   flat block under the SDC's derate.

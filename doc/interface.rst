@@ -163,7 +163,7 @@ Ports
      - out
      - 1
      - hclk
-     - high while ``hresetn`` is low, otherwise from flops
+     - from one flop, which ``hresetn`` sets, through one inverter (see below)
    * - ``ahb_hrdata``
      - out
      - 32
@@ -537,6 +537,11 @@ on its own clock, so a domain leaves reset on the second rising edge of its cloc
 can take one edge more. ``hresetn`` must rise on an ``hclk`` rising edge within the fabric ports' input
 budget, as the AMBA 3 AHB-Lite Protocol Specification has it for HRESETn, so the edge counts below are exact.
 On the core side, ``edge_tready`` rises only once the accumulator is clear.
+
+Every output port comes from one flop through buffers only, or from a tie cell, with one exception. The kit
+has no flop with an asynchronous set, so the flop behind ``ahb_hreadyout`` holds the inverted level, is cleared
+by ``hresetn`` and drives the port through one inverter. ``make check-place`` checks this on the placed
+netlist.
 
 ``ahb_hreadyout`` is high while ``hresetn`` is low, as the AMBA 3 AHB-Lite Protocol Specification asks of
 every slave. A transfer whose address phase is taken while ``hresetn`` is low is

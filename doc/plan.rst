@@ -446,8 +446,9 @@ Clocks, resets and crossings
 
 Both resets are asserted asynchronously and released synchronously by ``ipm_reset_sync``. ``rst_n`` may
 rise at any time. ``hresetn`` rises on an ``hclk`` edge, as AHB-Lite has it for HRESETn, and is timed
-against ``hclk``, so the bus side can use the synchronizer's first stage to hold ``ahb_hreadyout`` high in
-reset and to stall a transfer that arrives in the first cycles after release (see the interface). There
+against ``hclk``, so the flop that drives ``ahb_hreadyout`` is set by ``hresetn`` itself, holding the port
+high in reset, and the bus side can stall a transfer that arrives in the first cycles after release (see the
+interface). Every output port comes from one flop through buffers only, or is a constant. There
 are no generated or divided clocks. Clock gates (``ipm_clock_gate``, around ``sg13g2_slgcp_1``) stop the pose
 estimator, the peak finder, the warp engine and each vote lane when idle. The configuration and result
 copies on both clocks load through clock gates of their own in place of per-flop load enables, which

@@ -64,7 +64,6 @@ module hakea_ipm
   // reads in flight across a core reset alone.
   logic core_rst_n;
   logic fab_rst_n;
-  logic fab_early_rst_n;
   logic axi_rst_n;
   logic axi_reset_in_n;
 
@@ -83,7 +82,7 @@ module hakea_ipm
     .rst_n(hresetn),
     .test_mode(test_mode),
     .sync_rst_n(fab_rst_n),
-    .early_rst_n(fab_early_rst_n)
+    .early_rst_n()
   );
 
   ipm_reset_sync axi_reset (
@@ -376,7 +375,7 @@ module hakea_ipm
   ipm_ahb_regs ahb_regs (
     .hclk(hclk),
     .rst_n(fab_rst_n),
-    .early_rst_n(fab_early_rst_n),
+    .hresetn(hresetn),
     .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),

@@ -4,7 +4,7 @@ module ipm_ahb_regs
 (
   input  logic            hclk,
   input  logic            rst_n,
-  input  logic            early_rst_n,    // first stage of the reset synchronizer
+  input  logic            hresetn,        // the pin, ahead of its synchronizer
   input  logic            scan_en,
 
   // AHB-LITE
@@ -165,30 +165,61 @@ module ipm_ahb_regs
   assign write_done = write_active & ready;
   assign ahb_hresp = 1'b0;
 
-  // The first stage is low only while hresetn is, and then masks the flops without reset.
-  assign ahb_hreadyout = ~early_rst_n | (ready & ~(held_valid & ~reset_age[1]));
-
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       write_active <= 1'b0;
       read_active <= 1'b0;
       address <= 10'd0;
-      ready <= 1'b1;
     end else begin
       if (phase_valid) begin
         address <= phase_address;
         write_active <= phase_write;
         read_active <= ~phase_write;
-        ready <= phase_write & ~(config_address & (cfg_busy | commit));
       end else if (read_active) begin
         read_active <= 1'b0;
-        ready <= 1'b1;
-      end else if (write_active && !ready) begin
-        ready <= ~cfg_busy;
-      end else begin
+      end else if (!(write_active && !ready)) begin
         write_active <= write_active & ~ready;
-        ready <= 1'b1;
       end
+    end
+  end
+
+  // READY
+  logic ready_next;
+
+  always_comb begin
+    if (phase_valid) begin
+      ready_next = phase_write & ~(config_address & (cfg_busy | commit));
+    end else if (read_active) begin
+      ready_next = 1'b1;
+    end else if (write_active && !ready) begin
+      ready_next = ~cfg_busy;
+    end else begin
+      ready_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b1;
+    end else begin
+      ready <= ready_next;
+    end
+  end
+
+  // HREADYOUT
+  // The port comes straight from one flop, which hresetn itself sets, so it is high while the
+  // pin is low and until the first edge after it rises. The flop then loads what ready and the
+  // held phase will show after the edge. Both hold their reset values while rst_n is low, and
+  // their next-state logic gives those same values there, so the flop needs no term for rst_n.
+  logic held_valid_next;
+
+  assign held_valid_next = (hold_window && ahb_hready) ? (ahb_hsel & ahb_htrans[1]) : held_valid;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ahb_hreadyout <= 1'b1;
+    end else begin
+      ahb_hreadyout <= ready_next & ~(held_valid_next & ~reset_age[0]);
     end
   end
 
