@@ -695,19 +695,42 @@ specification and runs on the RTL and on the netlists. Its sustained warp run me
 and gives the activity for power. The tile cache's miss and fill protocol and the accumulator's
 read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).
 
-Three of the sign-off command's 30 drawn mutants survive every bench run. They are listed, and none is
-proved equivalent:
+Three of the sign-off command's 30 drawn mutants survive every bench run. Each of them is equivalent at
+the ports, so no bench run can kill it, and all three stay listed:
 
-- 4, the peak finder's clock gate held shut in reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``). If
-  each of the peak finder's registers without a reset is loaded before it is read, the change cannot reach
-  the ports. That has not been traced through every register.
-- 14, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``). The
-  read registers behind the banks load every cycle, and whether a word read during a write cycle can reach
-  the blend has not been traced.
+- 4, the peak finder's clock gate held shut in reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``). Every
+  peak finder register with a reset takes it asynchronously, without a clock edge, and after the release
+  ``finder_active`` is low in both designs, so the gate is shut in both. The mutant changes only what the
+  registers without a reset hold when reset ends, and each of them is loaded again before it is read. The
+  scan stages (``bank_*``, ``pair_*``) load on every enabled cycle and are read only under ``bank_valid``
+  and ``pair_valid``, which reset. The running maximum is loaded by word 0 of every scan (``pair_first``)
+  before the band hand-over or the scan end reads it, and a scan always starts at word 0. The operand,
+  multiplier, accumulator, determinant, divider and window registers are each loaded by a clear, load or
+  capture phase of the step sequence before a later phase reads them, and the sequence starts only from a
+  scan end. Every output of the peak finder resets. That the gate runs in reset, as Clocks, resets and
+  crossings states, shows only on the gated clock inside the block. The testbench does not probe inside the
+  design, because the same bench runs on the netlists.
+- 14, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``, bank
+  2). With both enables high the macro writes the word and also passes it to its read data. The bank's
+  contents are unchanged, and only its read data differs, from a fill write until the bank's next read. A
+  pixel fires in cycle c+1 only if no fill beat counted in cycle c writes a bank that it needs
+  (``issue_ok_next``), and both reach the bank pins in cycle c+2. A bank that a pixel needs is therefore
+  read, never written, on the edge before its read register loads. The blend takes bytes from the banks of
+  column c only when x[3] = c or x[2:0] = 7, which is exactly when the issue stage reads that column
+  (``prefetch_needed``), and a border pixel takes the border value whatever the data. A word that a write
+  passed to the read data meets only zero byte selects, or a blend stage whose valid flag is low.
 - 21, the tile cache's prefetch register reloaded while it is empty (``'!prefetch_valid_next'`` stuck at 0
-  in ``take_prefetch``). ``test=axi_error`` reaches the term 38 times, with the prefetch register empty,
-  issue stalled and a new coordinate loading. The register then still holds the right coordinate, loaded
-  when the one ahead of it entered issue, because the next coordinate has stood in the queue for at least
-  135 cycles. A difference would need a gap of about six cycles in the coordinate stream while issue is
-  stalled, and the coordinate generator's 28 credits against a round trip of about 21 cycles leave no such
-  gap. Runs with ``view_tready`` held low in bursts of 1 to 48 cycles did not open one either.
+  in ``take_prefetch``). Under the mutant an empty prefetch register stops loading while the issue register
+  holds a stalled pixel A. Its last load is on the edge on which A moved from prefetch into issue, when the
+  issue pointer already points at the next entry B, so it differs only if B is written into the queue after
+  that edge. The coordinate generator issues on every cycle in which it holds a credit. A credit returns a
+  cycle after a prefetch load, the generator issues a cycle later, and the coordinate is in the queue 20
+  cycles after its issue, 22 cycles after the load. If the generator issues B on the cycle after A, B
+  enters the queue a cycle after A, long before A is checked. If it stops after A, all 28 credits are out,
+  so the 27 entries ahead of A have not yet been loaded into prefetch. B is then in the queue 22 cycles
+  after the first of those loads, and A is loaded at least 27 cycles after it and moves into issue a cycle
+  later still, so B has been in the queue for at least six cycles. When B is the first pixel of the next
+  warp, the issue register is empty, because a warp starts only once the last pixel of the one before has
+  left, and the register loads. The generator's timing depends only on the prefetch loads, so no input
+  sequence changes this. ``test=axi_error`` reaches the term 38 times, and the next coordinate has then
+  stood in the queue for at least 135 cycles.

@@ -68,14 +68,16 @@ export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # The tree is laid out in the plan (Clock tree and timing). After global placement every register
-# hangs off a leaf buffer for a group of at most 8 registers within 120 um (half-perimeter), behind
-# its own clone of the clock gate where the registers are gated, and each clock pin drives a buffer
+# hangs off a leaf buffer for a group of at most 8 registers within 120 um (half-perimeter). A clone
+# of the clock gate drives up to 2 such leaves within 120 um, and each clock pin drives a buffer
 # beside it. The tree builder then builds only the trunks clk_tree and hclk_tree down to the leaves,
 # with 500 um between trunk buffers, where a wire's delay is about a quarter of the buffer's at slow.
 export IPM_CLOCK_LEAVES = $(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
 export IPM_CLOCK_LEAF = sg13g2_buf_4
 export IPM_CLOCK_GROUP = 8
 export IPM_CLOCK_GROUP_SPAN = 120
+export IPM_CLOCK_GATE_LEAVES = 2
+export IPM_CLOCK_GATE_SPAN = 120
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 500 -clk_nets {clk_tree hclk_tree}
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -138,3 +138,21 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 57,597 logic cells, 81,520 placed cells, 56.1% of the notched core at placement; SIGNOFF PASS
+   * - whole ``make signoff`` of 15c9821
+     - 15c9821, clean clone; no record kept, its build was lost with its machine
+     - GDS, routed ECO, whole sign-off run
+     - -0.003
+     - -0.003
+     - +0.013
+     - 0
+     - not recorded
+     - 56.1% of the notched core at placement; SIGNOFF FAIL (slack, electrical)
+   * - :doc:`place_5`
+     - working build at 7488366 with the flow changes of its commit
+     - detailed placement and tree stage
+     - -0.066
+     - -0.241
+     -
+     -
+     -
+     - 55.5% of the notched core, 899 gate clones; clock spread 0.341 ns fails

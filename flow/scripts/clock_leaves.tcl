@@ -1,13 +1,14 @@
 # CLOCK LEAVES
-# Every register hangs off a leaf buffer that drives one group of nearby registers. A gated group
-# gets its own clone of the gate ahead of its leaf buffer, placed beside it, so that no gate sits
-# high in the tree and each enable sees nearly its registers' clock. The tree builder then balances
+# Every register hangs off a leaf buffer that drives one group of nearby registers. The leaf buffers
+# of gated groups are shared out by neighbourhood among clones of the gate, each placed among its
+# leaves, so that no gate sits high in the tree and each enable sees nearly its registers' clock. The tree builder then balances
 # only leaf buffers and gates, each driving one light net. An SRAM behind a gate gets a clone of
 # its own beside the clock pin, which the tree stage can move up the tree as one sink. No new net
 # takes the name of an instance, which the netlist written for sign-off cannot hold.
 set leaf_master [[ord::get_db] findMaster $::env(IPM_CLOCK_LEAF)]
 set group_limit $::env(IPM_CLOCK_GROUP)
 set group_span [expr {int($::env(IPM_CLOCK_GROUP_SPAN) * [$block getDbUnitsPerMicron])}]
+set neighbourhood_span [expr {int($::env(IPM_CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 
 proc split_sinks {sinks limit span} {
   set xs {}
@@ -76,6 +77,7 @@ proc hang_group {block master group driver_net name} {
   [$buffer findITerm X] connect $leaf_net
   move_sinks $group $leaf_net
   place_at $buffer [group_centre $group]
+  return $buffer
 }
 
 proc clone_gate {block gate name} {
@@ -139,19 +141,32 @@ foreach gate $gates {
   if {[llength $registers] > 0} {
     set groups [split_sinks $registers $group_limit $group_span]
   }
-  set enable_pins {}
+  set leaf_pins {}
   set index 0
   foreach group $groups {
+    set buffer [hang_group $block $leaf_master $group $gated_net "[$gate getName]_leaf$index"]
+    lappend leaf_pins [sink_of [$buffer findITerm A]]
+    incr leaves
+    incr index
+  }
+
+  # One gate drives the leaf buffers of a neighbourhood
+  set neighbourhoods {}
+  if {[llength $leaf_pins] > 0} {
+    set neighbourhoods [split_sinks $leaf_pins $::env(IPM_CLOCK_GATE_LEAVES) $neighbourhood_span]
+  }
+  set enable_pins {}
+  set index 0
+  foreach neighbourhood $neighbourhoods {
     if {$index == 0} {
       set group_gate $gate
     } else {
       set group_gate [clone_gate $block $gate "[$gate getName]_group$index"]
       incr clones
     }
-    place_at $group_gate [group_centre $group]
+    place_at $group_gate [group_centre $neighbourhood]
     lappend enable_pins [sink_of [$group_gate findITerm GATE]]
-    hang_group $block $leaf_master $group [[$group_gate findITerm GCLK] getNet] "[$gate getName]_leaf$index"
-    incr leaves
+    move_sinks $neighbourhood [[$group_gate findITerm GCLK] getNet]
     incr index
   }
   foreach macro $macros {
@@ -229,5 +244,34 @@ foreach clock_port {clk hclk} {
   $buffer setOrient [lindex $nearest 2]
   $buffer setLocation [lindex $nearest 0] [lindex $nearest 1]
   $buffer setPlacementStatus LOCKED
+}
+
+# RESET TREES
+# Each synchronized reset reaches thousands of asynchronous reset pins. It gets a tree of strong
+# buffers like the enables, so that placement repair does not string weak fanout buffers along it.
+set reset_trees 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set reset_pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend reset_pins [sink_of $iterm]
+    }
+  }
+  if {[llength $reset_pins] <= 8} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set name "reset_tree$reset_trees"
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set root_net [odb::dbNet_create $block "${name}_net"]
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $root_net
+  place_at $root [expr {$driver eq "NULL" ? [group_centre $reset_pins] : [[$driver getInst] getLocation]}]
+  drive_pins $block $reset_pins $root_net $name
+  puts "[$net getName]: [llength $reset_pins] reset pins behind $name"
+  incr reset_trees
 }
 global_connect

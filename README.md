@@ -13,23 +13,30 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block was built from a clean clone of commit 0ab87d9 to GDS by `make signoff`, repaired by the routed
-ECO and judged by the sign-off command ([signoff_4](runs/signoff_4.rst)). The run is not one whole
-`make signoff` at one commit: sign-off's extraction failed after the GDS on 2,922 nets that the clock
-leaf script had named after their drivers, and the rest of `make signoff` ran by hand after those nets
-were renamed, with the steps that commit dfd823b then put into the flow. That commit changes nothing but
-net names up to the ECO. The sign-off run of that database failed only on the two pending
-rows of the run before, which no longer covered a miss. With the pending list emptied (8e40ea2),
-`signoff run --release` on the same database ended **`SIGNOFF PASS hakea_ipm: 30 passed`**, so that database
-is signed off. The figures below come from signoff_4, and this README is that of the commit tagged `v1.0`.
+**The block is not signed off.** A whole `make signoff` from a clean clone of 15c9821 ran 3 hours 55 minutes
+and ended `SIGNOFF FAIL hakea_ipm (not signed off): 26 passed; failed: slack, electrical`, with setup at
+slow -0.003 ns on one endpoint (`warp_engine.cache/read_near[10]` to `warp_engine.blend/select_step[0][16]`),
+one ECO fanout buffer at 315.3 fF against 300 fF, and the floorplan check failing at 56.1% utilization.
+`make handoff` on that database failed its read-back on the hold of `ahb_hreadyout`. Each miss stands in
+`signoff/pending`. The earlier database of [signoff_4](runs/signoff_4.rst), which the release run passed,
+was built by two commits (0ab87d9 to GDS, dfd823b for the ECO), and the rebuild shows that its margin was
+chance, so it no longer counts as signed off.
+
+Since then `ahb_hreadyout` comes from one flop, the setup pass after placement bounds the clock gates'
+enable pins instead of shifting the gates' clocks, each clock gate clone drives the leaf buffers of a
+neighbourhood, and each synchronized reset has a designed buffer tree ([place_5](runs/place_5.rst)). No whole
+`make signoff` has been run on these changes.
+
+The table below gives the figures of signoff_4, the last routed database, with the whole run of 15c9821
+where it differs.
 
 | target | required | measured | source |
 |---|---|---|---|
 | core clock at slow, placed | 7.30 ns, WNS no worse than -0.37 ns | WNS -0.012 ns with ideal clocks | signoff_4, check-place |
-| core clock at slow, routed | 7.30 ns, no negative slack | setup +0.020 ns, recovery +0.616 ns, every endpoint met in both modes (before the ECO: setup -0.94 ns); the worst path is in the peak finder's divider | signoff_4 |
-| hold at every corner, routed | no negative slack | +0.044 ns at fast, +0.196 ns at slow, +0.111 ns at typical; the worst are SRAM data inputs of the tile cache | signoff_4 |
+| core clock at slow, routed | 7.30 ns, no negative slack | setup +0.020 ns, recovery +0.616 ns, every endpoint met in both modes (before the ECO: setup -0.94 ns); **rebuilt whole from 15c9821: setup -0.003 ns on the tile cache's read into the blend, recovery +0.191 ns** | signoff_4, whole run of 15c9821 |
+| hold at every corner, routed | no negative slack | +0.044 ns at fast, +0.196 ns at slow, +0.111 ns at typical; the worst are SRAM data inputs of the tile cache; +0.013 ns at fast rebuilt from 15c9821 | signoff_4, whole run of 15c9821 |
 | shift mode, routed | no negative slack | setup +5.282 ns, hold +0.044 ns | signoff_4 |
-| slew, capacitance, fanout, port buffers | Liberty limits, a buffer at each port | every item passes | signoff_4 |
+| slew, capacitance, fanout, port buffers | Liberty limits, a buffer at each port | every item passes in signoff_4; **rebuilt from 15c9821, one ECO fanout buffer at 315.3 fF against 300 fF fails** | signoff_4, whole run of 15c9821 |
 | clock slew, port clock arrival | 150 ps at typical; 0.5 ns from the mean | worst register clock slew 68.2 ps; port registers at most 0.316 ns (`clk`) and 0.214 ns (`hclk`) from the mean | signoff_4 |
 | clock tree on `clk` registers | the plan's budget: mean insertion at most 2.2 ns, 5th to 95th percentile at most 0.3 ns, at slow | 1.70 ns mean (1.38 to 2.01), 0.29 ns from 5th to 95th; SRAM clocks 1.32 ns mean (before: 3.79 ns and 0.92 ns in signoff_3) | signoff_4, `flow/scripts/clock_report.tcl` |
 | scan shift and reset simulations, routed | pass | every chain flushes; no control output unknown after reset | signoff_4 |
@@ -41,7 +48,7 @@ is signed off. The figures below come from signoff_4, and this README is that of
 | power on the sustained warp | reported | 88.7 mW at the typical corner over 160 us, 39.8 mW of it in the clock network (93.1 and 43.8 mW in signoff_2) | signoff_4 |
 | size | about 32,000 cells (requirements); the plan's Size section now sets each unit against its estimate | 57,597 logic cells at `THETA_LANES` = 2 in synthesis; 57,597 logic cells in the routed netlist by sign-off's count; within the locked 64,000 | synth_2, signoff_4 |
 | outline | 2760 x 1620 um with the 966 x 648 um notch; `die_area_um2` at most 4,471,200 | fixed in `flow/floorplan.py`; `die_area_um2` 4,471,200 | signoff_4 |
-| utilization | 53% of the notched core, within 3 points | **56.1% at placement, the floorplan check fails** (the gate clones and leaf buffers of the tree add about 0.09 mm2); 54.4% at global placement in CI | signoff_4, CI |
+| utilization | 53% of the notched core, within 3 points | **56.1% at placement, the floorplan check fails** (the gate clones and leaf buffers of the tree add about 0.09 mm2); 55.5% with clones shared by two leaves, which pass the floorplan check but miss the clock budget at the tree stage (0.341 ns) | signoff_4, place_5 |
 | sustained warp | at least 0.5 pixel per cycle | 0.747 (`FIGURE warp_px_per_cycle`) | signoff_4 |
 | edge input at two lanes | one pixel per two cycles | 0.500 (`FIGURE edge_px_per_cycle`), `theta_lanes` 2 | signoff_4 |
 | bench | every run passes | 16 of 16 items pass, with the new V1 and V2 checks | signoff_4 |
@@ -58,34 +65,31 @@ synthesis through the routed ECO with scan stitching, port buffers, the leaf clo
 its own; the hand-off views with their read-back (`make handoff`, [doc/integration.rst](doc/integration.rst)).
 
 Open:
-- The signed-off database was not built by one whole `make signoff` at one commit (see above). A
-  `make signoff` at `v1.0` builds the same flow with the leaf nets named apart from the start, and has not
-  been run whole.
-- Utilization is 56.1% at placement against 53% within 3 points, so the floorplan check fails in
-  `make signoff`. The tree's 1,668 gate clones and 1,958 leaf buffers add about 0.09 mm2.
-- The hand-off read-back fails on one port: the Liberty model overstates the hold slack of `ahb_hreadyout`
-  by up to 0.39 ns, because its one clock-to-output arc carries only the later of the port's two paths.
-  The chip must time that port's hold flat ([doc/integration.rst](doc/integration.rst)).
+- No whole `make signoff` at one commit has passed. The routed figures above are from databases of
+  0ab87d9/dfd823b and 15c9821, not of the current RTL and flow.
+- Setup closes at almost no margin after the routed ECO (+0.020 ns in signoff_4, -0.003 ns when rebuilt),
+  and the ECO judges its own second pass without wire parasitics (EST-0027). Margins derived from the
+  measured spread and an ECO that extracts again after its repair are not in the flow yet.
+- The worst path, the tile cache's read into the blend's select logic, has not been reworked.
+- Utilization at placement and the clock tree with shared gate clones are measured at placement only
+  ([place_5](runs/place_5.rst)); the clock report has not been run on a tree of them.
+- The hand-off read-back has not been run on a database of the registered `ahb_hreadyout`. The Liberty
+  model is written with nominal delays and reads up to 0.24 ns better than the flat block under the SDC's
+  derate.
+- A whole `make signoff` takes about 4 hours, most of it in the hold repair of global routing.
 - The SRAM clocks lead the registers by 0.38 ns at the mean, not the 0.8 ns that the plan aims at.
-- The setup pass after placement sees the gates' 0.4 ns lead as a clock latency, which also tightens paths
-  into gated registers in that pass. A bound on the enable pins alone is the better form, and is not in
-  the flow.
 - The kit's extra DRC rule decks are left out: on the GDS of run signoff_3 they had not finished within
   the sign-off command's 180-minute time-out.
-- Mutants 4, 14 and 21 survive, listed in the plan (Verification) without a proof of equivalence.
+- Mutants 4, 14 and 21 survive, listed in the plan (Verification).
 - The size is 57,597 logic cells against the requirements' about 32,000; the plan's Size section gives
   the cause unit by unit.
 
 ## Release 1.0
 
-Tag `v1.0`. The database of run [signoff_4](runs/signoff_4.rst) (`make signoff` of 0ab87d9 to GDS, then the
-net rename and routed ECO of dfd823b) is signed off by `signoff run signoff/hakea_ipm.toml --release` at
-8e40ea2: `SIGNOFF PASS hakea_ipm: 30 passed`, with every target above met but the floorplan check's
-utilization. The views for chip integration are built from it by `make handoff` after `make signoff`
-(GDS, LEF abstract with the notched outline, Liberty at slow, typical and fast, the timing and LVS
-netlists, SPEF of each corner and the SDC of both modes) into `build/handoff/`. Their read-back passes
-at every corner except the hold of `ahb_hreadyout`, listed above. What the chip team needs beyond the
-views is in [doc/integration.rst](doc/integration.rst).
+Release 1.0 is withdrawn until a whole `make signoff` at one commit passes. The database of run
+[signoff_4](runs/signoff_4.rst) (`make signoff` of 0ab87d9 to GDS, then the net rename and routed ECO of
+dfd823b) passed `signoff run signoff/hakea_ipm.toml --release` at 8e40ea2, but the same flow rebuilt whole
+from 15c9821 failed, and its hand-off read-back failed on `ahb_hreadyout`. No release tag stands.
 
 ## Tools
 
