@@ -68,21 +68,34 @@ gds: route
 	$(ORFS) finish
 
 # ROUTED ECO
-# Sign-off's parasitics of the routed block drive one round of repair on it (flow/scripts/eco.tcl)
-# in the flow variant eco, whose final report and GDS then stand for the block.
+# Rounds of repair on the routed block (flow/scripts/eco.tcl) in the flow variant eco. Each round
+# starts from sign-off's extraction of the round before, so a round ends on sign-off's figures, with
+# the cells and wires of the earlier repair extracted. A round that finds the block within its
+# targets, or the last of ECO_ROUNDS, ends the loop; its database becomes the block's, whose final
+# report and GDS follow.
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/eco
 ECO_INPUT = build/signoff/eco_input
+ECO_ROUNDS ?= 3
 
 eco: gds
 	rm -rf $(ECO_RESULTS) $(ECO_INPUT)
 	IPM_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit flow/scripts/unique_net_names.tcl
-	$(SIGNOFF) --only parasitics --out $(ECO_INPUT) -D variant=base
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_round0.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco IPM_ECO_PARASITICS=$(CURDIR)/$(ECO_INPUT)/parasitics \
-	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	@round=0; \
+	while :; do \
+	  $(SIGNOFF) --only parasitics --out $(ECO_INPUT)/round$$round -D variant=eco -D stage=6_0_round$$round || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco IPM_ECO_PARASITICS=$(CURDIR)/$(ECO_INPUT)/round$$round/parasitics \
+	    IPM_ECO_ROUND=$$round IPM_ECO_ROUNDS=$(ECO_ROUNDS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round$$round || exit 1; \
+	  if [ -f $(ECO_RESULTS)/6_0_round$$round.final ]; then break; fi; \
+	  round=$$((round + 1)); \
+	done; \
+	cat $(ECO_RESULTS)/6_0_round$$round.final; \
+	cp $(ECO_RESULTS)/6_0_round$$round.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	cp $(ECO_RESULTS)/6_0_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # SIGN-OFF

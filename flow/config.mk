@@ -78,6 +78,9 @@ export IPM_CLOCK_GROUP = 8
 export IPM_CLOCK_GROUP_SPAN = 120
 export IPM_CLOCK_GATE_LEAVES = 2
 export IPM_CLOCK_GATE_SPAN = 120
+# The free leaves' balancing stage: sg13g2_buf_1 has the clock gate's drive, and at the slow corner
+# with two leaves' load it is about 40 ps faster than sg13g2_slgcp_1, against 0.19 ns without it.
+export IPM_CLOCK_BALANCE = sg13g2_buf_1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 500 -clk_nets {clk_tree hclk_tree}
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -88,6 +91,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_global_route.tcl
 # Metal1 carries the cells' pins and rails, and TopMetal1 and TopMetal2 are the supply's and the chip's.
 # Clock nets keep to Metal3 to Metal5 (flow/scripts/fastroute.tcl).
 export MIN_ROUTING_LAYER = Metal2

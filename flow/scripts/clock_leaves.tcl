@@ -6,6 +6,7 @@
 # its own beside the clock pin, which the tree stage can move up the tree as one sink. No new net
 # takes the name of an instance, which the netlist written for sign-off cannot hold.
 set leaf_master [[ord::get_db] findMaster $::env(IPM_CLOCK_LEAF)]
+set balance_master [[ord::get_db] findMaster $::env(IPM_CLOCK_BALANCE)]
 set group_limit $::env(IPM_CLOCK_GROUP)
 set group_span [expr {int($::env(IPM_CLOCK_GROUP_SPAN) * [$block getDbUnitsPerMicron])}]
 set neighbourhood_span [expr {int($::env(IPM_CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
@@ -211,12 +212,33 @@ foreach clock_port {clk hclk} {
   if {[llength $registers] > 0} {
     set groups [split_sinks $registers $group_limit $group_span]
   }
+  set leaf_pins {}
   set index 0
   foreach group $groups {
-    hang_group $block $leaf_master $group $port_net "${clock_port}_leaf$index"
+    set buffer [hang_group $block $leaf_master $group $port_net "${clock_port}_leaf$index"]
+    lappend leaf_pins [sink_of [$buffer findITerm A]]
     incr index
   }
   puts "$clock_port: [llength $registers] free registers behind $index leaf buffers"
+
+  # Where the clock also has gated leaves, the free ones get a stage of the gate's drive strength,
+  # grouped as the clones group theirs, so that every register sits the same number of stages
+  # below the trunk. Without it the free registers of run place_5 were clocked 0.17 ns before the
+  # gated ones and set the 5th percentile of the spread.
+  set gated 0
+  foreach iterm [$port_net getITerms] {
+    if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {$gated && [llength $leaf_pins] > 0} {
+    set index 0
+    foreach neighbourhood [split_sinks $leaf_pins $::env(IPM_CLOCK_GATE_LEAVES) $neighbourhood_span] {
+      hang_group $block $balance_master $neighbourhood $port_net "${clock_port}_balance$index"
+      incr index
+    }
+    puts "$clock_port: free leaf buffers behind $index balancing buffers"
+  }
 
   set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
   set nearest ""

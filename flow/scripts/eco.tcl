@@ -1,8 +1,11 @@
 # DESIGN AND PARASITICS
-# The routed block is repaired against the sign-off command's own extraction (IPM_ECO_PARASITICS, one
-# CORNER_*.spef a corner), which reads the wires heavier at slow than the flow's final report does.
+# One round of repair on the routed block, against the sign-off command's own extraction of it
+# (IPM_ECO_PARASITICS, one CORNER_*.spef a corner), which reads the wires heavier at slow than the
+# flow's final report does. Round k reads 6_0_round<k> and writes 6_0_round<k+1>, or, when the block
+# is within its targets or k is the last round, writes 6_0_round<k>.final and changes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+set round $::env(IPM_ECO_ROUND)
+load_design 6_0_round$round.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
@@ -43,11 +46,6 @@ proc net_shapes {block} {
 }
 
 report_state "before"
-set shapes_before [net_shapes $block]
-set instances_before [dict create]
-foreach inst [$block getInsts] {
-  dict set instances_before [$inst getName] [[$inst getMaster] getName]
-}
 
 # LOAD AND SLEW
 # The flow's repair_design would size new nets without wires here, since only the extracted nets
@@ -96,8 +94,35 @@ proc buffer_driver {block net} {
   return 1
 }
 
+# TARGETS
+# A round ends the loop when sign-off's parasitics give every endpoint at least the target slack and
+# no net is over a limit. Repair works to a wider margin: in the whole run of 15c9821 the one-round
+# ECO read +0.041 ns on its own figures where sign-off then found -0.003 ns, so the margin covers
+# that 0.044 ns.
+set setup_target 0.02
+set hold_target 0.02
+set setup_margin 0.05
+set hold_margin 0.05
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set limit_nets [llength [limit_violating_nets $block]]
+set met [expr {$setup_slack >= $setup_target && $hold_slack >= $hold_target && $limit_nets == 0}]
+set verdict [format "eco round %d: setup %.3f ns, hold %.3f ns, %d nets over a limit, targets %.2f and %.2f ns: %s" \
+  $round $setup_slack $hold_slack $limit_nets $setup_target $hold_target [expr {$met ? "met" : "not met"}]]
+puts $verdict
+if {$met || $round >= $::env(IPM_ECO_ROUNDS)} {
+  set final [open $::env(RESULTS_DIR)/6_0_round$round.final w]
+  puts $final $verdict
+  close $final
+  exit 0
+}
+set shapes_before [net_shapes $block]
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # REPAIR
-# The margins are small, since most nets keep their extracted wires.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
@@ -106,9 +131,10 @@ foreach net [limit_violating_nets $block] {
   incr buffered [buffer_driver $block $net]
 }
 puts "eco: $buffered nets over a load or slew limit buffered at their drivers"
-repair_timing -setup -setup_margin 0.02 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-report_state "after repair, new nets estimated"
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+# New nets have no wires yet (EST-0027); the next round's extraction judges them
+report_state "after repair, new nets without wires"
 
 # PLACEMENT
 # Cells that neither are new nor changed their master stay where they are.
@@ -172,5 +198,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_round[expr {$round + 1}].odb

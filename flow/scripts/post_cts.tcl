@@ -14,6 +14,7 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] 
     lappend register_arrivals [get_property $pin arrival_max_rise]
   }
 }
+set taps [dict create]
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 puts [format "register clock arrival: mean %.3f ns over %d pins" $register_mean [llength $register_arrivals]]
 
@@ -58,12 +59,33 @@ foreach inst [$block getInsts] {
       }
     }
     if {$net ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $net
+      dict lappend taps $net $iterm
     }
-    puts [format "%s/%s: clock at %.3f ns, now from %s" [$inst getName] $pin_name $before [$net getName]]
+    puts [format "%s/%s: clock at %.3f ns, to be taken from %s" [$inst getName] $pin_name $before [$net getName]]
   }
 }
+
+# A tapped trunk net drives its SRAM pins through one buffer beside the net's driver. Hung on the
+# trunk directly, the pins and their long wires slowed every register below that net: in run
+# place_5 they added 32 ps to the registers' 5th to 95th percentile.
+set tap_index 0
+dict for {net iterms} $taps {
+  set name "sram_clock_tap$tap_index"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set tap_net [odb::dbNet_create $block "${name}_net"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "$name: [llength $iterms] SRAM clock pins from [$net getName]"
+  incr tap_index
+}
+global_connect
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
