@@ -40,8 +40,8 @@ any mismatch between them (see `Read-back`_).
 The inputs are make variables, so that the views can be written from another build. ``HANDOFF_FLOW`` is
 the flow's results (default ``build/flow/results/ihp-sg13g2/hakea_ipm/eco``), ``HANDOFF_SIGNOFF`` the
 sign-off folder (default ``build/signoff/hakea_ipm``) and ``HANDOFF_OUT`` the output (default
-``build/handoff``). ``HANDOFF_THREADS`` (4) and ``HANDOFF_TOLERANCE_PS`` (20) set the tools' threads and
-the read-back's tolerance.
+``build/handoff``). ``HANDOFF_THREADS`` (4) sets the tools' threads and ``HANDOFF_TOLERANCE_PS`` the
+read-back's tolerance (see `Read-back`_).
 
 Each SPEF scales its capacitance in its ``*C_UNIT`` header (1.12 pF at slow, 1 pF at typical, 0.88 pF at
 fast), so a reader must honour that header. The GDS holds no metal or Activ density fill, so the chip's
@@ -360,19 +360,39 @@ Liberty model
 =============
 
 The model is one cell, ``hakea_ipm``, written by OpenROAD's ``write_timing_model`` from the routed
-database and sign-off's parasitics, one corner per session, in the functional mode. It holds setup and
-hold checks from every data input to its clock, clock-to-output delays as tables of the external load,
-the clock tree paths above and the capacitance of each pin. Each data input was characterized at the
-transition that its assumed driver gives, without the driver's delay, and each output without load, so
-that the chip's own drivers and loads count once. Its checks are single values, so a driver much slower
-than the assumed one is not modelled.
+database and sign-off's parasitics, one corner per session, in the functional mode, and completed from
+timing in the same session. It holds setup and hold checks from every data input to its clock,
+clock-to-output delays as tables of the load on the output net, the clock tree paths above and the
+capacitance of each pin. An output pin's capacitance stands for the block's port wire and is part of the
+load that the tables count. Each data input was characterized at the transition that its assumed driver
+gives, without the driver's delay, and each output without load, so that the chip's own drivers and
+loads count once. Its checks are single values, so a driver much slower than the assumed one is not
+modelled.
+
+On-chip variation inside the block is carried as follows:
+
+- The setup and hold checks are the block's own timing under the SDC's derates of 5% on cell and net
+  delays, setup with late data and an early clock and hold the other way round. The chip's derates do not
+  reach check arcs, so the block's variation counts once.
+- Each output has two clock-to-output arcs, one from the latest path and one from the earliest. The
+  second is marked ``min_delay_arc`` and is the shorter at every load, so a timer takes it for hold only.
+  It also carries ``sdf_cond : "early"``, which has no meaning for SDF and only keeps OpenSTA from merging
+  the two arcs. Both arcs are nominal, because the chip's derates reach them as cell delays. The chip
+  must therefore time the model with derates of at least 5% early and late on cell delays.
+
+``write_timing_model`` cannot write these arcs itself. It sets the SDC's ``set_timing_derate`` aside while
+it writes (its model is the same with the derates and without them), it writes one arc per output from
+the latest path, and its output tables fall short of the netlist's delay at the same load by an amount
+that grows with the load. The hand-off therefore times the boundary again in the same session. Every data
+input is launched from an ideal edge of each clock in turn, as the model counts its arcs, and every output
+is loaded at each table index and midway between, with the SPEF read again for each load. The checks
+measured without derates must equal the model's own within 1 ps, or the target fails, and the derated
+ones replace them. The output tables are moved to the safe side by the largest miss of straight-line
+interpolation at the midway loads and by a further 0.5 ps, because the cells' own tables bend between the
+measured loads.
 
 It leaves out:
 
-- on-chip variation inside the block. The model's delays are nominal, and the chip's derates reach only
-  its output arcs. Under the SDC's 5% derate the flat block's input checks read 0.07 to 0.24 ns worse than
-  the model at slow, 0.04 to 0.15 ns at typical and 0.03 to 0.08 ns at fast, on setup and hold alike. The
-  chip should sign off the block's boundary flat, with the netlist and SPEF, or keep that much margin.
 - the shift mode, and ``scan_en`` and ``test_mode``, which the functional mode holds at 0
 - the crossing bound from ``hresetn`` to ``clk``, which a Liberty arc cannot express
 - the inputs that the block does not read and the outputs that it ties (the allowances of the sign-off
@@ -392,17 +412,28 @@ Read-back
   database and holds both SRAMs' layouts. The LVS netlist has the same instances and the supply ports.
 - Both SDC files read in plain ``sta`` with the netlist and hold no helper procedure or variable.
 - At each corner the netlist, SPEF and functional SDC are timed in ``sta``, and every SPEF name must be
-  found in the netlist. The Liberty model is timed in a wrapper with the same SDC, its reference pins
-  replaced by their arrivals. Every boundary check (input setup and hold, output setup and hold, for each
-  port and clock) must agree within 20 ps, with nominal delays and each input at its driver's transition.
+  found in the netlist. The SPEF is read after the SDC, because a load that is set after a timing update
+  is timed with stale parasitics. The Liberty model is timed in a wrapper with the same SDC, its reference
+  pins replaced by their arrivals. Both keep the SDC's derates and put each data input at its driver's
+  transition without the driver. On every boundary check (input setup and hold, output setup and hold,
+  for each port and clock) the model must read no more slack than the netlist and at most 3 ps less. A
+  check that is timed on one side only, or a kind of check with no pair at a corner, is a failure.
 
-We hold the model to 20 ps, about 0.3% of the ``clk`` period, which leaves room for other loads on the
-output tables. On the views of run :doc:`../runs/signoff_4` the model agrees with the netlist within
-0.1 ps on every input check and within 3.5 ps on every output check but one, at all three corners. The
-exception was the hold of ``ahb_hreadyout`` against ``hclk``, where the model read 391.5 ps more slack
-than the netlist at slow, because the port was then a gate of the ready flop and the reset synchronizer's
+The model must never read better than the netlist, because the chip signs off against it. The check
+arcs are the block's own figures rounded up by at most 0.01 ps, and the output tables carry the 0.5 ps and
+the interpolation margin of the `Liberty model`_. On the flow's ``gcd`` example for this kit, routed and
+timed the same way, the model reads 0.0 to 0.1 ps less slack than the netlist on input checks and 0.4 to
+0.7 ps less on output checks, at all three corners. The tolerance leaves room for the block's heavier
+port wires, whose loads can fall in the next table interval, where the interpolation margin reaches
+0.85 ps. With the SDC's drivers added the difference is reported and not judged, because each driver then
+sees the model's pin capacitance in place of the port wire.
+
+The views of run :doc:`../runs/signoff_4` were written before the checks took the derates. Under the
+derates their input checks read 68 to 253 ps more slack than the netlist at slow and 31 to 92 ps at fast,
+so they fail this read-back. Without derates their output checks agreed with the netlist within 3.5 ps,
+except the hold of ``ahb_hreadyout`` against ``hclk``, where the model read 391.5 ps more slack than the
+netlist at slow, because the port was then a gate of the ready flop and the reset synchronizer's
 first stage. The port now comes from one flop, which ``hresetn`` sets, so it has one clock-to-output path.
-The differences under the derate are reported, not judged.
 
 Open items
 ==========
@@ -411,7 +442,10 @@ The pending list in ``signoff/`` holds the misses of the last whole ``make signo
 the hand-off itself:
 
 - The views have not been written and read back from a database of the RTL with the registered
-  ``ahb_hreadyout``.
+  ``ahb_hreadyout``, nor with the derated checks and the earliest-path arcs of the Liberty model.
 - No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
-- The Liberty model carries no on-chip variation, so its input checks read up to 0.24 ns better than the
-  flat block under the SDC's derate.
+- ``write_timing_model`` carries neither the SDC's derates nor an earliest path, and its output tables
+  read short of the netlist, so the hand-off rewrites those arcs from its own timing (see `Liberty
+  model`_). On the ``gcd`` example the tool's nominal checks read 23 to 39 ps more slack than the netlist
+  under the derates at slow and 10 to 16 ps at fast, its outputs' hold up to 1.9 ns more for want of the
+  earliest path, and its output tables 0.6 ps short at 23 fF and up to 15 ps short at 0.3 pF.

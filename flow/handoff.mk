@@ -5,7 +5,7 @@ HANDOFF_FLOW ?= build/flow/results/ihp-sg13g2/hakea_ipm/eco
 HANDOFF_SIGNOFF ?= build/signoff/hakea_ipm
 HANDOFF_OUT ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_TOLERANCE_PS ?= 20
+HANDOFF_TOLERANCE_PS ?= 3
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 HANDOFF_WORK = $(HANDOFF_OUT)/work
@@ -92,9 +92,13 @@ $(HANDOFF_WORK)/%_transitions.sdc: $(HANDOFF_ODB) $(HANDOFF_SIGNOFF)/parasitics/
 $(HANDOFF_WORK)/%_characterize.sdc: $(HANDOFF_OUT)/hakea_ipm_func.sdc $(HANDOFF_WORK)/%_transitions.sdc flow/handoff/sdc.py
 	$(HANDOFF_PYTHON) flow/handoff/sdc.py characterize --sdc $< --transitions $(HANDOFF_WORK)/$*_transitions.sdc --out $@
 
+# The model's check arcs are rewritten from timing under the SDC's derates, which write_timing_model
+# sets aside, and each output gains an arc for its earliest path.
 $(HANDOFF_OUT)/hakea_ipm_%.lib: $(HANDOFF_WORK)/%_characterize.sdc $(HANDOFF_ODB) $(HANDOFF_SIGNOFF)/parasitics/%.spef \
   flow/handoff/timing_model.tcl flow/handoff/liberty.py
 	HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$*.spef \
-	  HANDOFF_SDC=$< HANDOFF_LIBRARY=hakea_ipm_$* HANDOFF_LIBERTY=$(HANDOFF_WORK)/$*_model.lib $(call handoff_tool, \
-	  $(HANDOFF_OPENROAD),flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/$*_model.log,$(HANDOFF_WORK)/$*_model.lib)
-	$(HANDOFF_PYTHON) flow/handoff/liberty.py --liberty $(HANDOFF_WORK)/$*_model.lib --out $@
+	  HANDOFF_SDC=$< HANDOFF_LIBRARY=hakea_ipm_$* HANDOFF_LIBERTY=$(HANDOFF_WORK)/$*_model.lib \
+	  HANDOFF_FIGURES=$(HANDOFF_WORK)/$*_figures.txt $(call handoff_tool,$(HANDOFF_OPENROAD),flow/handoff/timing_model.tcl, \
+	  $(HANDOFF_WORK)/$*_model.log,$(HANDOFF_WORK)/$*_model.lib $(HANDOFF_WORK)/$*_figures.txt)
+	$(HANDOFF_PYTHON) flow/handoff/liberty.py --liberty $(HANDOFF_WORK)/$*_model.lib \
+	  --figures $(HANDOFF_WORK)/$*_figures.txt --out $@

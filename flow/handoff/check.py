@@ -382,35 +382,38 @@ def timing(check):
         for kind in KINDS:
             keys = [key for key in compared if directions.get(key[0]) == kind[0] and key[2] == kind[1]]
             if not keys:
+                check.fail(f"{corner}: no {kind[2]} to compare")
                 continue
-            worst = max(keys, key=lambda key: abs(model[key] - flat[key]))
             both = [key for key in keys if key in flat_context and key in model_context]
             if len(both) != len(keys):
-                check.fail(f"{corner}: {kind[2]} is missing from the run with drivers and derates")
+                check.fail(f"{corner}: {kind[2]} is missing from the run with drivers")
                 continue
-            offsets = [model_context[key] - flat_context[key] for key in both]
+            offsets = [model[key] - flat[key] for key in keys]
+            context_offsets = [model_context[key] - flat_context[key] for key in both]
             rows.append((corner, kind[2], len(keys), min(flat[key] for key in keys), min(model[key] for key in keys),
-                         model[worst] - flat[worst], min(flat_context[key] for key in both),
-                         min(model_context[key] for key in both), min(offsets), max(offsets)))
+                         min(offsets), max(offsets), min(flat_context[key] for key in both),
+                         min(model_context[key] for key in both), min(context_offsets), max(context_offsets)))
             for key in keys:
-                if abs(model[key] - flat[key]) > tolerance:
+                difference = model[key] - flat[key]
+                if difference > 0 or difference < -tolerance:
                     check.fail(f"{corner}: {kind[2]} of {key[0]} against {key[1]}: flat {flat[key]:.4f} ns, "
-                               f"model {model[key]:.4f} ns")
+                               f"model {model[key]:.4f} ns, {difference * 1000:+.1f} ps")
         for key in sorted(crossing):
             if key in flat:
                 check.report.append(f"  {corner}: {key[0]} {key[2]} against {key[1]} is a clock crossing, "
                                     f"bounded flat ({flat[key]:.3f} ns) and not by the model")
         check.report.append(f"  {corner}: {bare.group(1)} drivers without parasitics (no wire), none partly annotated")
 
-    check.report.append(f"  Slack in ns. The model must match the netlist within {check.args.tolerance_ps:g} ps on every boundary")
-    check.report.append("  check with nominal delays and each data input at its driver's transition. With the SDC's drivers and")
-    check.report.append("  derates the difference (model less flat) is shown and not judged: the model carries no on-chip variation.")
-    check.report.append(f"  {'':32s} {'nominal':^28s}   {'drivers and derates':^36s}")
-    check.report.append(f"  {'corner':17s} {'check':13s} {'pairs':>5s} {'flat':>8s} {'model':>8s} {'diff ps':>8s}   "
-                        f"{'flat':>8s} {'model':>8s} {'diff ps':>16s}")
-    for corner, kind, count, flat_worst, model_worst, difference, flat_context, model_context, low, high in rows:
-        check.report.append(f"  {corner:17s} {kind:13s} {count:5d} {flat_worst:8.3f} {model_worst:8.3f} {difference * 1000:+8.1f}   "
-                            f"{flat_context:8.3f} {model_context:8.3f} {low * 1000:+7.1f} to {high * 1000:+6.1f}")
+    check.report.append("  Slack in ns under the SDC's derates, each data input at its driver's transition. On every boundary")
+    check.report.append(f"  check the model must read no more slack than the netlist and at most {check.args.tolerance_ps:g} ps less.")
+    check.report.append("  With the SDC's drivers as well the difference (model less flat) is shown and not judged.")
+    check.report.append(f"  {'':37s} {'derates':^36s}   {'derates and drivers':^36s}")
+    check.report.append(f"  {'corner':17s} {'check':13s} {'pairs':>5s} {'flat':>8s} {'model':>8s} {'diff ps':>18s}   "
+                        f"{'flat':>8s} {'model':>8s} {'diff ps':>18s}")
+    for corner, kind, count, flat_worst, model_worst, low, high, flat_context, model_context, context_low, context_high in rows:
+        check.report.append(f"  {corner:17s} {kind:13s} {count:5d} {flat_worst:8.3f} {model_worst:8.3f} "
+                            f"{low * 1000:+8.1f} to {high * 1000:+5.1f}   {flat_context:8.3f} {model_context:8.3f} "
+                            f"{context_low * 1000:+8.1f} to {context_high * 1000:+5.1f}")
 
 
 def main():
@@ -421,7 +424,7 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--corner", nargs="+", action="append", required=True, help="corner name and its Liberty files")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--tolerance-ps", type=float, default=20)
+    parser.add_argument("--tolerance-ps", type=float, default=3)
     args = parser.parse_args()
     args.corners = [entry[0] for entry in args.corner]
     args.corner_libs = {entry[0]: entry[1:] for entry in args.corner}

@@ -8,7 +8,7 @@ DELAY = re.compile(r"^(set_(input|output)_delay) (\S+) (.*?) -reference_pin \[ge
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{(.*?)\}\]")
 CLOCK = re.compile(r"create_clock .*\[get_ports \{(\S+)\}\]")
 DRIVERS = ("set_driving_cell",)
-DERATES = ("set_timing_derate",)
+PORT_DELAYS = ("set_input_delay", "set_output_delay")
 
 
 def commands(path):
@@ -62,15 +62,17 @@ def handoff(raw, mode, sources):
 
 
 def characterize(lines, transitions):
-    """For the model: no port drivers or loads, since the chip brings its own."""
-    kept = [line for line in lines if not line.startswith(DRIVERS + ("set_load",))]
+    """For the model: no port drivers or loads, since the chip brings its own. The derates stay for
+    the measured check arcs. The port delays go, because write_timing_model sets its own and the
+    measurement launches every input from an ideal clock edge."""
+    kept = [line for line in lines if not line.startswith(DRIVERS + PORT_DELAYS + ("set_load",))]
     return kept + transitions
 
 
 def split(lines, transitions):
-    """A nominal SDC with data inputs at their drivers' transitions, and the drivers and derates apart."""
-    check = [line for line in lines if not line.startswith(DRIVERS + DERATES)] + transitions
-    context = [line for line in lines if line.startswith(DRIVERS + DERATES)]
+    """The SDC with data inputs at their drivers' transitions, and the drivers apart."""
+    check = [line for line in lines if not line.startswith(DRIVERS)] + transitions
+    context = [line for line in lines if line.startswith(DRIVERS)]
     return check, context
 
 
@@ -99,7 +101,7 @@ def resolve(lines, arrivals):
             late, early = arrivals[pin]
             shift = late if "-max" in options.split() else early
             delay = float(value) + shift if kind == "input" else float(value) - shift
-            line = f"{command} {delay:.4f} {options} {ports}"
+            line = f"{command} {delay:.6f} {options} {ports}"
         elif "-reference_pin" in line:
             raise SystemExit(f"cannot resolve '{line}'")
         out.append(line)
