@@ -505,10 +505,19 @@ every register off a leaf. The flow's tree builder then builds only the trunks f
 to those leaves.
 
 - Leaves. The registers of each clock are cut into groups of at most 8 within 120 um (half-perimeter), by
-  halving the longer side. Each group gets a ``sg13g2_buf_4`` at its centre. A gated group also gets its
-  own clone of the clock gate beside the buffer, so that the gate drives one buffer input and the buffer
-  drives the group. No gate sits high on the trunk, and an enable sees the clock of its own registers less
-  one gate delay. An SRAM behind a gate gets a clone of its own at its clock pin.
+  halving the longer side. Each group gets a ``sg13g2_buf_4`` at its centre.
+- Gate clones. The leaf buffers of a gated clock are cut the same way into neighbourhoods of at most 2
+  within 120 um, and each neighbourhood gets a clone of the gate at its centre. No gate sits high on the
+  trunk, and an enable sees the clock of its own registers less one gate delay. An SRAM behind a gate gets
+  a clone of its own at its clock pin. One clone per leaf took 1,668 clones and 0.09 mm2, which put the
+  placed block 3 points over its utilization (run signoff_4). The span follows from the clone's drive:
+  a ``sg13g2_slgcp_1`` has the drive of a ``sg13g2_buf_1``, and two leaf inputs and 120 um of wire load it
+  with about 25 fF, which brings its delay from 0.15 to 0.19 ns at slow. Eight leaves within 240 um loaded
+  it so that the spread doubled (run :doc:`../runs/place_5`).
+- Balancing. Where a clock has gated leaves, its free leaf buffers get a ``sg13g2_buf_1`` stage, grouped
+  as the clones group theirs, so that every register sits two cells below the trunk and the stage's delay
+  is within about 40 ps of the clone's at slow. Without it the free registers were clocked 0.17 ns ahead
+  of the gated ones and set the 5th percentile (run :doc:`../runs/place_6`).
 - Fanout. The kit's Liberty limits every output to 8 loads, so a leaf drives at most 8 registers, a gate
   drives one leaf buffer, and the tree builder clusters at most 8 leaves within 60 um.
 - Root and trunk. Each clock pin drives a ``sg13g2_buf_16`` locked on the row site nearest to it, and the
@@ -522,7 +531,9 @@ to those leaves.
   per um against 2.5 on Metal2, so the routed tree is faster than the estimate that built it.
 - SRAM clocks. The SRAMs are sinks of the trunk, or hang behind their own gate clone. After the tree is
   built, each SRAM clock pin, or its gate, is moved up its branch to the last net that the clock reaches
-  at least 0.8 ns before the mean register arrival at slow, as the SRAM timing above asks.
+  at least 0.8 ns before the mean register arrival at slow, as the SRAM timing above asks. The pins moved
+  onto one trunk net hang behind one ``sg13g2_buf_8`` beside that net's driver. Hung on the net directly,
+  their pins and long wires slowed every register below it and added 32 ps to the spread.
 
 The budget follows from the 5% on-chip variation that sign-off applies to launch and capture paths alike.
 Every nanosecond of clock path that two registers do not share costs about 0.1 ns of setup and of hold
@@ -542,21 +553,33 @@ extracted in run :doc:`../runs/signoff_4`, ``clk`` registers see 1.38 to 2.01 ns
 ahead of the registers, not the 0.8 ns aimed at: the fanout limit stops some SRAM pins a level lower, and
 the trunk's upper levels are short. Sign-off's timing of the SRAM paths passes with that lead.
 
-Hold is repaired at the slow and the fast corner with a margin of 0.1 ns, at the tree stage and after
-global routing. With 0.05 ns and the default tree's 1.2 ns of skew, run signoff_1 still missed hold by
-0.123 ns at fast after routing. With 0.1 ns and the leaf tree, the routed block of run signoff_4 kept
-+0.01 ns at sign-off's extraction before its ECO, so routing and extraction took about 0.09 ns of the
-margin, and the ECO needed 4 hold buffers. The margin stays at 0.1 ns. A smaller one would leave misses
-to the ECO, and a larger one adds buffers to a repair loop that already took most of the 75 minutes of
-global routing in that run.
+With shared gate clones, the balancing stage and the SRAM taps, the tree stage of run
+:doc:`../runs/place_6` gives ``clk`` registers 1.86 to 2.37 ns, 2.14 ns at the mean and 0.246 ns between
+the 5th and 95th percentile with placement parasitics, against 0.341 ns with shared clones alone. The
+SRAM clocks are 1.55 ns at the mean there, 0.59 ns ahead of the registers.
+
+Hold is repaired at the slow and the fast corner with a margin of 0.1 ns at the tree stage. With 0.05 ns
+and the default tree's 1.2 ns of skew, run signoff_1 still missed hold by 0.123 ns at fast after routing.
+Global routing repairs setup only. Its hold repair re-routes after each small batch of buffers and took
+most of the 75 minutes of that stage in run signoff_4, and that block's hold read 0.06 ns better at
+sign-off's extraction (+0.01 ns) than at global routing (-0.051 ns). What routing takes of the margin is
+repaired by the routed ECO against the extracted wires.
 
 The flow repairs timing with estimated wires up to global routing, and the routed block reads worse once it
-is extracted. A last stage therefore repairs the routed block against the sign-off command's own slow and
-fast parasitics (``flow/scripts/eco.tcl``, ``make eco``). Each signal net over a load or slew limit gets a
-strong buffer beside its driver, so that the buffer drives the extracted wire. Setup and then hold are
-repaired with margins of 0.02 ns and 0.03 ns. Only new and resized cells move, and only the nets whose pins
-changed are routed again, with antenna repair as in the flow's routing stage. The final report and the GDS
-are then made from the repaired database.
+is extracted: in run signoff_4 setup went from +0.008 ns at global routing to -0.94 ns at sign-off's
+extraction. A last stage therefore repairs the routed block against the sign-off command's own slow and
+fast parasitics (``flow/scripts/eco.tcl``, ``make eco``), in rounds. Each round reads sign-off's
+extraction of the round before, so its cells and wires are judged as sign-off will judge them. A round
+whose figures give every endpoint at least 0.02 ns of setup and hold slack, with no net over a limit, ends
+the loop; otherwise it repairs and the next round extracts again, up to three repairs. In a round, each
+signal net over a load or slew limit gets a strong buffer beside its driver, so that the buffer drives the
+extracted wire, and setup and then hold are repaired with margins of 0.05 ns. The new nets have no wires
+while the round repairs, which is why the next round judges them. In the whole run of 15c9821 a single
+round read +0.041 ns on its own figures where sign-off then found -0.003 ns; the 0.05 ns margin covers
+that gap, and the 0.02 ns target the difference between rebuilds of one commit (+0.020 ns in run signoff_4
+against -0.003 ns). Only new and resized cells move, and only the nets whose pins changed are routed
+again, with antenna repair as in the flow's routing stage. The final report and the GDS are then made
+from the last round's database.
 
 The block is flat, so the sign-off command's timing of ``hakea_ipm`` is the flat timing. There is no
 separate timing view of a partition to check against it.
@@ -685,6 +708,11 @@ Budgets
      - specification
 
 The block is flat, so the sign-off timing is the flat timing.
+
+The hand-off read-back times the Liberty model and the flat netlist with the SDC's derates at every
+corner. On every boundary check the model must read no more slack than the netlist and at most 3 ps less,
+which covers the output tables' 0.5 ps guard and interpolation margin with room for the block's heavier
+port wires.
 
 Verification
 ============
