@@ -68,15 +68,19 @@ check_margins nominal
 set model [open $::env(HANDOFF_LIBERTY)]
 set text [read $model]
 close $model
-regexp {index_1\("([^"]+)"\)} $text -> index
+# Outputs driven by stronger cells get a table of their own load index, so every index is measured.
+set totals {}
+foreach {match index} [regexp -all -inline {index_1\("([^"]+)"\)} $text] {
+  set index [split [string map {" " ""} $index] ","]
+  lappend totals {*}$index
+  foreach low [lrange $index 0 end-1] high [lrange $index 1 end] {
+    lappend totals [expr {($low + $high) / 2}]
+  }
+}
+set totals [lsort -real -unique $totals]
 set pin_caps {}
 foreach {match name capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} $text] {
   dict set pin_caps $name $capacitance
-}
-set index [split [string map {" " ""} $index] ","]
-set totals $index
-foreach low [lrange $index 0 end-1] high [lrange $index 1 end] {
-  lappend totals [expr {($low + $high) / 2}]
 }
 
 set outputs [all_outputs]
