@@ -5,7 +5,8 @@ Design review table
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
 failing case, its severity, the fix now in the specification and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``). Every bench run named here exists and passes on the RTL
-of the commit that the README's figures come from. R7, T1 and T2 are covered by runs of the flow.
+of the commit that the README's figures come from. R7, T1, T2 and T4 to T9 are covered by runs of the
+flow or of the hand-off.
 
 First review
 ============
@@ -210,3 +211,60 @@ Found during verification and sign-off
        will show after the edge, so it behaves as before cycle by cycle
      - the bench's V2 checks, unchanged (16 of 16 bench items pass); a bounded model check of 30 ``hclk``
        cycles against the former expression, which fails when the flop reads the wrong reset age
+   * - T4
+     - One clone of a clock gate for each leaf gave 1,668 clones and 1,958 leaf buffers, about 0.09 mm2,
+       and the placed block 56.1% of the notched core against 53% within 3 points (run signoff_4). Clones
+       shared by two leaves kept the floorplan check but spread ``clk`` registers over 0.341 ns against the
+       plan's 0.3 ns at the tree stage, since the free registers sat one cell nearer the trunk and SRAM
+       clock pins loaded the trunk's upper nets (run :doc:`../runs/place_6`).
+     - medium
+     - clones shared by up to two leaves within 120 um; a ``sg13g2_buf_1`` stage over the free leaves of a
+       gated clock; SRAM clock pins behind one buffer at each tapped trunk net (plan, Clock tree and timing)
+     - runs :doc:`../runs/place_5` and :doc:`../runs/place_6` at the tree stage; the floorplan check and the
+       clock report inside the whole run :doc:`../runs/signoff_5`
+   * - T5
+     - ``core_reset.release_n`` reached the asynchronous resets through chains of ``sg13g2_buf_2`` and
+       ``sg13g2_buf_1`` fanout buffers strung by placement repair, up to 517 fF and 1.64 ns of slew on one
+       stage and 6.1 ns to the worst ``RESET_B``; recovery at slow was +0.19 ns (whole run of 15c9821).
+     - medium
+     - each synchronized reset gets a tree of ``sg13g2_buf_8`` after global placement, at most 8 loads a
+       stage, each buffer at the centre of its loads
+     - run :doc:`../runs/place_5` (arrivals and recovery at placement); recovery in run
+       :doc:`../runs/signoff_5`
+   * - T6
+     - The setup pass after placement modelled each gate's lead with a clock latency on its clock pin, which
+       also tightened every path into a gated register: 284 endpoints were left at -0.439 ns in that pass
+       (run signoff_4), and the placed timing that the records showed was not the block's.
+     - low
+     - a ``set_max_delay`` of the period less the gate's lead on the enable pins alone, taken off after the
+       pass
+     - run :doc:`../runs/place_5`
+   * - T7
+     - The routed ECO repaired once, judging the buffers and nets that it added without wires
+       (EST-0027). It read setup +0.041 ns where sign-off then found -0.003 ns, and left a fanout buffer
+       at 315.3 fF against 300 fF (whole run of 15c9821).
+     - high
+     - the ECO runs in rounds, each on sign-off's extraction of the round before, with repair margins of
+       0.05 ns, until setup and hold are at least 0.02 ns with no limit miss, or after three repairs
+     - the whole run :doc:`../runs/signoff_5`
+   * - T8
+     - The worst path of the whole run of 15c9821 ran from the tile cache's ``read_near[10]`` through a
+       chain of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` fanout buffers into x1 gates of the blend's select
+       logic that drove 45 to 83 fF at 0.8 ns of slew, and missed setup by 0.003 ns. Placement repair
+       leaves such gates, since the kit's limits allow far more slew and the path has 0.5 ns of slack with
+       estimated wires.
+     - medium
+     - open at its cause: the routed ECO's rounds close the block, and the path reads +0.279 ns in run
+       :doc:`../runs/signoff_5`, still through a ``sg13g2_nor4_1`` at 56 fF and 1.50 ns. A slew limit of
+       1.5 ns in the flow's SDC sizes that gate at placement and keeps the floorplan check (run
+       :doc:`../runs/place_6`); it has not been routed and is not in the flow
+     - run :doc:`../runs/signoff_5` (triage)
+   * - T9
+     - The Liberty model was written with nominal delays, so its input checks read 68 to 253 ps more slack
+       than the flat block under the SDC's 5% derate at slow (31 to 92 ps at fast), and the chip would
+       have signed the boundary off against a model better than the block.
+     - high
+     - the check arcs are rewritten from the block's timing under the derates, each output gets an
+       earliest-path arc, and the read-back requires the model never to read more slack than the flat
+       block and at most 3 ps less (plan, Budgets; integration notes, Liberty model)
+     - ``make handoff`` on the database of run :doc:`../runs/signoff_5`

@@ -6,7 +6,7 @@ Integration notes
 northeast corner notched out for the image signal processor's line buffers, and it holds eight SRAMs, one
 supply pair on TopMetal1 and two asynchronous clocks. These notes give what the chip team needs beyond
 the views themselves. The ports and registers are specified in :doc:`interface`. The figures below come
-from the routed and repaired database of run :doc:`../runs/signoff_4` and from the views that
+from the routed and repaired database of run :doc:`../runs/signoff_5` and from the views that
 ``make handoff`` wrote from it.
 
 Views
@@ -27,7 +27,7 @@ any mismatch between them (see `Read-back`_).
    * - ``hakea_ipm.lef``
      - abstract with the notched outline, pins, supply pins and obstructions
    * - ``hakea_ipm.v``
-     - netlist for timing, without fill and supplies, with the 166 antenna diodes that the parasitics name
+     - netlist for timing, without fill and supplies, with the 115 antenna diodes that the parasitics name
    * - ``hakea_ipm_lvs.v``
      - netlist with ``VDD``, ``VSS`` and every physical cell, for chip-level LVS
    * - ``hakea_ipm_<corner>.lib``
@@ -111,8 +111,8 @@ notch's edge. Inside, the Metal1 rails connect straight up to the stripes, Metal
 Metal4 supply pins. The SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside the block. The chip joins its
 TopMetal2 straps to the TopMetal1 pins with TopVia2.
 
-Run :doc:`../runs/signoff_4` reads a static drop of 0.05% on ``VDD`` (0.60 mV) and 0.05% on ``VSS``
-(0.64 mV) at 88.7 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
+Run :doc:`../runs/signoff_5` reads a static drop of 0.064% on ``VDD`` (0.77 mV) and 0.042% on ``VSS``
+(0.51 mV) at 78.5 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
 stripe at the supply over its whole length, so it assumes a feed with no drop along the stripes. No
 spacing of TopMetal2 feeds has been analysed yet. The 3% limit per rail covers the chip's grid and the
 block together, because their drops add, and the chip's share is what the block leaves once the real feed
@@ -133,25 +133,25 @@ Clocks and resets
    * - ``clk``
      - 7.30 ns
      - 19 fF
-     - 1.10 to 1.91 ns (0.72 to 1.28, 0.51 to 0.92)
+     - 0.95 to 1.85 ns (0.60 to 1.25, 0.41 to 0.89)
      - ``rst_n``
    * - ``hclk``
      - 15.15 ns, asynchronous
      - 19 fF
-     - 0.99 to 1.38 ns (0.65 to 0.94, 0.46 to 0.68)
+     - 1.10 to 1.44 ns (0.72 to 0.97, 0.51 to 0.69)
      - ``hresetn``
 
 The pin load and the insertion, from the pin to the earliest and the latest sink, are those of the
-Liberty views of run :doc:`../runs/signoff_4`, which has the leaf tree of the plan (Clock tree and
+Liberty views of run :doc:`../runs/signoff_5`, which has the leaf tree of the plan (Clock tree and
 timing). Each clock pin drives only the tree's root buffer, a ``sg13g2_buf_16`` next to the pin. The mean
 register arrival on ``clk`` is about 1.7 ns at slow. The earliest sinks on ``clk`` are the SRAM clock pins,
-which are clocked early on purpose, 0.2 to 0.5 ns ahead of that mean. The chip's tree must allow for the
+which are clocked early on purpose, 0.4 to 0.7 ns ahead of that mean. The chip's tree must allow for the
 block's insertion when it balances the block against its neighbours, since the port budgets count from
 the block's registers.
 
 The views assume an ideal edge at ``clk`` and ``hclk``, because the chip's clock tree drives them.
 Sign-off timed them driven by ``sg13g2_buf_2``, which gives 74 ps of transition at ``clk`` and 75 ps at
-``hclk`` at slow into the root buffer. Run :doc:`../runs/signoff_4` and the read-back of its views give
+``hclk`` at slow into the root buffer. Run :doc:`../runs/signoff_5` and the read-back of its views give
 these worst slacks on the same database:
 
 .. list-table::
@@ -163,23 +163,23 @@ these worst slacks on the same database:
      - hold, ``sg13g2_buf_2``
      - hold, ideal edge
    * - slow
-     - +0.020 ns
-     - +0.020 ns
-     - +0.196 ns
-     - +0.196 ns
+     - +0.031 ns
+     - +0.031 ns
+     - +0.116 ns
+     - +0.116 ns
    * - typical
-     - +1.984 ns
-     - +1.986 ns
-     - +0.111 ns
-     - +0.111 ns
+     - +1.648 ns
+     - +1.657 ns
+     - +0.094 ns
+     - +0.094 ns
    * - fast
-     - +2.661 ns
-     - +2.656 ns
-     - +0.044 ns
-     - +0.044 ns
+     - +2.431 ns
+     - +2.437 ns
+     - +0.055 ns
+     - +0.055 ns
 
-The figures with ``sg13g2_buf_2`` and with an ideal edge differ by 5 ps at most, so a clock driver as
-weak as ``sg13g2_buf_2`` is enough.
+The figures with ``sg13g2_buf_2`` and with an ideal edge differ by 9 ps at most, all of it on an input
+path at typical, so a clock driver as weak as ``sg13g2_buf_2`` is enough.
 
 Both resets may be asserted asynchronously, alone or together, and each is released through a two-flop
 synchronizer on its own clock. ``rst_n`` may rise at any time. ``hresetn`` must rise on an ``hclk``
@@ -248,11 +248,11 @@ registers are balanced with the block's.
      - 20 fF
      - 40 ns clocks
 
-The reference pins are ``vote_array.g_lane[0].lane/product_y_high[9]$_DFF_P_/CLK`` on ``clk`` and
-``ahb_regs/result_copy.data_out[97]$_DFF_PN0_/CLK`` on ``hclk``. Their arrival turns the budgets into
+The reference pins are ``peak_find/right_count[9]$_DFFE_PN0P_/CLK`` on ``clk`` and
+``ahb_regs/g_live[8].word[29]$_DFF_PN0_/CLK`` on ``hclk``. Their arrival turns the budgets into
 numbers at the block's clock pins, for timing through the Liberty model. An input's maximum delay adds
 the late arrival and its minimum the early one, and an output's delays subtract them. With an ideal edge
-at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff_4` give:
+at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff_5` give:
 
 .. list-table::
    :header-rows: 1
@@ -261,14 +261,14 @@ at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff
      - ``clk`` reference, late and early (ns)
      - ``hclk`` reference, late and early (ns)
    * - slow
-     - 1.665, 1.507
-     - 1.284, 1.162
+     - 1.683, 1.523
+     - 1.341, 1.214
    * - typical
-     - 1.095, 0.991
-     - 0.835, 0.755
+     - 1.100, 0.995
+     - 0.884, 0.800
    * - fast
-     - 0.771, 0.697
-     - 0.578, 0.523
+     - 0.766, 0.693
+     - 0.617, 0.558
 
 With these budgets the worst boundary slack of the flat block (netlist, SPEF and SDC) is:
 
@@ -281,22 +281,23 @@ With these budgets the worst boundary slack of the flat block (netlist, SPEF and
      - output setup
      - output hold
    * - slow
-     - +0.786 ns
-     - +0.245 ns
-     - +2.023 ns
-     - +0.344 ns
+     - +0.224 ns
+     - +0.321 ns
+     - +2.054 ns
+     - +0.422 ns
    * - typical
-     - +1.986 ns
-     - +0.158 ns
-     - +2.579 ns
-     - +0.204 ns
+     - +1.648 ns
+     - +0.234 ns
+     - +2.611 ns
+     - +0.238 ns
    * - fast
-     - +2.656 ns
-     - +0.106 ns
-     - +2.906 ns
-     - +0.126 ns
+     - +2.431 ns
+     - +0.167 ns
+     - +2.934 ns
+     - +0.140 ns
 
-The heaviest input is ``rst_n`` at 0.09 pF at slow, and no edge stream input presents more than 0.05 pF.
+The heaviest input is ``ahb_hwdata[5]`` at 0.11 pF at slow, then ``rst_n`` at 0.09 pF, and no edge
+stream input presents more than 0.08 pF.
 The assumed drivers meet every budget with these loads, as the table shows. A weaker driver on the chip
 side must be timed against the pin capacitance that the model states.
 
@@ -314,8 +315,8 @@ Test
 
 Every flop is scanned, in ten chains that do not mix clocks: chains 0 to 8 on ``clk`` and chain 9 on
 ``hclk``, each from ``scan_in[n]`` to ``scan_out[n]``. The plan (Test) gives their lengths, of which the
-``hclk`` chain is the longest and sets the shift length. Hold in the shift mode passes (+0.044 ns
-at fast in run :doc:`../runs/signoff_4`), so no chain needs a lockup latch. ``scan_en``
+``hclk`` chain is the longest and sets the shift length. Hold in the shift mode passes (+0.055 ns
+at fast in run :doc:`../runs/signoff_5`), so no chain needs a lockup latch. ``scan_en``
 selects the scan inputs and opens every clock gate. ``test_mode`` bypasses the reset synchronizers, so
 that the resets come from the pins.
 
@@ -428,21 +429,21 @@ port wires, whose loads can fall in the next table interval, where the interpola
 0.85 ps. With the SDC's drivers added the difference is reported and not judged, because each driver then
 sees the model's pin capacitance in place of the port wire.
 
-The views of run :doc:`../runs/signoff_4` were written before the checks took the derates. Under the
-derates their input checks read 68 to 253 ps more slack than the netlist at slow and 31 to 92 ps at fast,
-so they fail this read-back. Without derates their output checks agreed with the netlist within 3.5 ps,
-except the hold of ``ahb_hreadyout`` against ``hclk``, where the model read 391.5 ps more slack than the
-netlist at slow, because the port was then a gate of the ready flop and the reset synchronizer's
-first stage. The port now comes from one flop, which ``hresetn`` sets, so it has one clock-to-output path.
+The views of run :doc:`../runs/signoff_5` pass the read-back at every corner: the model reads 0.0 to
+0.1 ps less slack than the netlist on input checks and 0.2 to 1.2 ps less on output checks. With the SDC's
+drivers added, the model reads up to 14.4 ps less setup slack and up to 16.4 ps more hold slack on
+inputs than the netlist; the chip should time its input hold with that 16.4 ps in hand. The views of the earlier run
+:doc:`../runs/signoff_4` were written before the checks took the derates, and under the derates their
+input checks read 68 to 253 ps more slack than the netlist at slow and 31 to 92 ps at fast. Their hold of
+``ahb_hreadyout`` against ``hclk`` read 391.5 ps more slack than the netlist at slow, because the port was
+then a gate of the ready flop and the reset synchronizer's first stage; it now comes from one flop.
 
 Open items
 ==========
 
-The pending list in ``signoff/`` holds the misses of the last whole ``make signoff``. Three items are open on
+The pending list in ``signoff/`` holds the misses of the last whole ``make signoff``. Two items are open on
 the hand-off itself:
 
-- The views have not been written and read back from a database of the RTL with the registered
-  ``ahb_hreadyout``, nor with the derated checks and the earliest-path arcs of the Liberty model.
 - No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
 - ``write_timing_model`` carries neither the SDC's derates nor an earliest path, and its output tables
   read short of the netlist, so the hand-off rewrites those arcs from its own timing (see `Liberty

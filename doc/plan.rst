@@ -556,7 +556,9 @@ the trunk's upper levels are short. Sign-off's timing of the SRAM paths passes w
 With shared gate clones, the balancing stage and the SRAM taps, the tree stage of run
 :doc:`../runs/place_6` gives ``clk`` registers 1.86 to 2.37 ns, 2.14 ns at the mean and 0.246 ns between
 the 5th and 95th percentile with placement parasitics, against 0.341 ns with shared clones alone. The
-SRAM clocks are 1.55 ns at the mean there, 0.59 ns ahead of the registers.
+SRAM clocks are 1.55 ns at the mean there, 0.59 ns ahead of the registers. Routed and extracted in run
+:doc:`../runs/signoff_5`, ``clk`` registers see 1.47 to 1.97 ns, 1.72 ns at the mean and 0.242 ns between
+the 5th and 95th percentile, and the SRAM clocks 1.12 ns at the mean, 0.60 ns ahead.
 
 Hold is repaired at the slow and the fast corner with a margin of 0.1 ns at the tree stage. With 0.05 ns
 and the default tree's 1.2 ns of skew, run signoff_1 still missed hold by 0.123 ns at fast after routing.
@@ -579,7 +581,9 @@ round read +0.041 ns on its own figures where sign-off then found -0.003 ns; the
 that gap, and the 0.02 ns target the difference between rebuilds of one commit (+0.020 ns in run signoff_4
 against -0.003 ns). Only new and resized cells move, and only the nets whose pins changed are routed
 again, with antenna repair as in the flow's routing stage. The final report and the GDS are then made
-from the last round's database.
+from the last round's database. In run :doc:`../runs/signoff_5` the first round found setup -0.578 ns,
+hold -0.011 ns and 8 nets over a limit, and the second read +0.031 ns and +0.055 ns with none, as sign-off
+then did.
 
 The block is flat, so the sign-off command's timing of ``hakea_ipm`` is the flat timing. There is no
 separate timing view of a partition to check against it.

@@ -156,3 +156,21 @@ the global router's where it ran.
      -
      -
      - 55.5% of the notched core, 899 gate clones; clock spread 0.341 ns fails
+   * - :doc:`place_6`
+     - 02293ce, working build; slew limits of the flow SDC tried uncommitted
+     - detailed placement and tree stage
+     - -0.062
+     - -0.203
+     -
+     -
+     -
+     - 55.5% of the notched core, 899 gate clones, 163 balancing buffers; clock spread 0.246 ns
+   * - :doc:`signoff_5`
+     - 142674a and 3a32e1c, clean clones
+     - GDS, ECO rounds, whole sign-off run
+     - +0.031
+     - 0
+     - +0.055
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 57,526 logic cells, 79,972 placed cells, 55.5% of the notched core at placement; SIGNOFF PASS at 3a32e1c (at 142674a: FAIL on two stale pending rows)
