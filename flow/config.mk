@@ -23,6 +23,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
+# WIRES
+# Layer and via parasitics fitted to sign-off's extraction of the routed block, in place of the
+# platform's (plan, Wire model).
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/layer_rc.tcl
+
 # SYNTHESIS
 # The default ABC script gives slow logic on IHP; the area script meets the clock.
 # Units are kept whole down to a few hundred gates, so that flat synthesis does not
@@ -60,11 +65,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/post_resize.tcl
-# Repair sizes for slew and load with room for what routing, hold buffers and antenna diodes add
-# later: run signoff_1 ended with SRAM read data nets up to 104 fF against the macros' 64 fF, and
-# slews up to 3.1 ns against 2.5 ns.
+# Tied pins share a tie cell within 150 um (half-perimeter), about 6 pins a cell in run place_7
+export IPM_TIE_SPAN = 150
+# Repair sizes for load with room for what routing, hold buffers and antenna diodes add later: run
+# signoff_1 ended with SRAM read data nets up to 104 fF against the macros' 64 fF. Slew needs no
+# margin, since the flow's SDC holds data nets to 1.0 ns where the kit allows 2.5 ns.
 export CAP_MARGIN = 30
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 0
 
 # CLOCK TREE
 # The tree is laid out in the plan (Clock tree and timing). After global placement every register
@@ -76,8 +83,8 @@ export IPM_CLOCK_LEAVES = $(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
 export IPM_CLOCK_LEAF = sg13g2_buf_4
 export IPM_CLOCK_GROUP = 8
 export IPM_CLOCK_GROUP_SPAN = 120
-export IPM_CLOCK_GATE_LEAVES = 2
-export IPM_CLOCK_GATE_SPAN = 120
+export IPM_CLOCK_GATE_LEAVES = 4
+export IPM_CLOCK_GATE_SPAN = 160
 # The free leaves' balancing stage: sg13g2_buf_1 has the clock gate's drive, and at the slow corner
 # with two leaves' load it is about 40 ps faster than sg13g2_slgcp_1, against 0.19 ns without it.
 export IPM_CLOCK_BALANCE = sg13g2_buf_1

@@ -11,3 +11,9 @@ set_false_path -from [get_ports scan_en]
 # its 40 ns clock. Their setup belongs to that mode, and their hold is still repaired here.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# DATA SLEW IN THE FLOW
+# Repair holds every data net to 1.0 ns of slew, where the kit allows 2.5 ns.
+# In the whole run of 3a32e1c the blend's select path ran through a sg13g2_nor4_1 driving 56 fF at
+# 1.50 ns, which only the routed ECO could mend. Sign-off's modes keep the kit's limits.
+set_max_transition 1.0 [current_design]

@@ -269,8 +269,33 @@ foreach clock_port {clk hclk} {
 }
 
 # RESET TREES
-# Each synchronized reset reaches thousands of asynchronous reset pins. It gets a tree of strong
-# buffers like the enables, so that placement repair does not string weak fanout buffers along it.
+# Each synchronized reset reaches thousands of asynchronous reset pins. It gets a tree of its own,
+# so that placement repair does not string weak fanout buffers along it. The tree is built from the
+# pins up, 8 loads a buffer, with sg13g2_buf_2 leaves and sg13g2_buf_8 above. Split from the root
+# down as the enables are, the trees of run signoff_5 had 1,099 buffers with 2 to 5 loads each, and
+# recovery had 1.9 ns to spare.
+proc hang_tree {block pins net name span} {
+  set level 0
+  set sinks $pins
+  while {[llength $sinks] > 8} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_8"}]]
+    set inputs {}
+    set index 0
+    foreach group [split_sinks $sinks 8 [expr {$level == 0 ? $span : 1e15}]] {
+      set buffer [odb::dbInst_create $block $master "${name}_${level}_$index"]
+      set branch_net [odb::dbNet_create $block "${name}_${level}_${index}_net"]
+      [$buffer findITerm X] connect $branch_net
+      move_sinks $group $branch_net
+      place_at $buffer [group_centre $group]
+      lappend inputs [sink_of [$buffer findITerm A]]
+      incr index
+    }
+    set sinks $inputs
+    incr level
+  }
+  move_sinks $sinks $net
+}
+
 set reset_trees 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -292,7 +317,7 @@ foreach net [$block getNets] {
   [$root findITerm A] connect $net
   [$root findITerm X] connect $root_net
   place_at $root [expr {$driver eq "NULL" ? [group_centre $reset_pins] : [[$driver getInst] getLocation]}]
-  drive_pins $block $reset_pins $root_net $name
+  hang_tree $block $reset_pins $root_net $name $group_span
   puts "[$net getName]: [llength $reset_pins] reset pins behind $name"
   incr reset_trees
 }

@@ -123,3 +123,58 @@ buffer_port $block test_mode test_mode_buffer
 global_connect
 
 source $::env(IPM_CLOCK_LEAVES)
+
+# TIE CELLS
+# The floorplan gives every tied pin a tie cell of its own: 9,425 in run signoff_5, 4.9% of the
+# cell area, nearly all on the reset pins of flops without a reset and on the SRAMs' test pins.
+# Pins tied to one value share a cell in groups of at most 8 within a short span, the Liberty
+# fanout limit, and each kept cell moves to the centre of its group.
+set tie_span [expr {int($::env(IPM_TIE_SPAN) * [$block getDbUnitsPerMicron])}]
+foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
+  set tie_pins {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} {
+      continue
+    }
+    # A tie that drives a port stays as it is
+    set net [[$inst getFirstOutput] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lappend ties $inst
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend tie_pins [sink_of $iterm]
+      }
+    }
+  }
+
+  # A group takes over the net of one of its pins that no other group has taken
+  set taken {}
+  foreach group [split_sinks $tie_pins 8 $tie_span] {
+    set net ""
+    foreach sink $group {
+      set candidate [[lindex $sink 0] getNet]
+      if {[lsearch -exact $taken [$candidate getName]] < 0} {
+        set net $candidate
+        break
+      }
+    }
+    if {$net eq ""} {
+      error "tie cells: no free net for a group of [llength $group] pins"
+    }
+    lappend taken [$net getName]
+    move_sinks $group $net
+    place_at [[$net getFirstOutput] getInst] [group_centre $group]
+  }
+  set kept [llength $taken]
+  foreach inst $ties {
+    set net [[$inst getFirstOutput] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "$tie_master: [llength $tie_pins] pins share $kept cells, against [llength $ties] before"
+}

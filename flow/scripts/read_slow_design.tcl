@@ -11,12 +11,25 @@ read_sdc flow/constraints/func.sdc
 read_sdc flow/constraints/test_off.sdc
 
 # PARASITICS
-# Extracted from IPM_SPEF where it is given, else estimated from placement
+# Extracted from IPM_SPEF where it is given, else estimated from placement with the flow's slow
+# corner wires. This session has one corner, so the file's corner option is dropped.
+set slow_wires [file join [file dirname [info script]] layer_rc.tcl]
+
+proc set_slow_wires {} {
+  set file [open $::slow_wires]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "*-corner slow *" $line]} {
+      eval [string map {"-corner slow " ""} $line]
+    }
+  }
+  close $file
+}
+
 proc read_slow_parasitics {} {
   if {[info exists ::env(IPM_SPEF)]} {
     read_spef $::env(IPM_SPEF)
   } else {
-    source $::platform/setRC.tcl
+    set_slow_wires
     estimate_parasitics -placement
   }
 }
