@@ -20,8 +20,7 @@ module ipm_warp_coord #(
   output logic [5:0]       coord_fy
 );
 
-  localparam int DIVIDE_STEPS = 11;
-  localparam int DIVIDE_STAGES = 6;    // two steps a stage, one in the last
+  localparam int DIVIDE_STAGES = 11;
   localparam int LAST = DIVIDE_STAGES - 1;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
   localparam logic [17:0] X_LIMIT = 18'(1919 * 64);
@@ -33,8 +32,7 @@ module ipm_warp_coord #(
   // below the leading one). Each threshold is the least estimate for which the digit or a larger
   // one keeps the residual within 2/3 of the divisor. The table and the estimates below were
   // checked against floor(2^47 / m) for every mantissa.
-  function automatic logic [2:0] select_digit(input logic signed [6:0] estimate, input logic carry,
-                                              input logic [2:0] interval);
+  function automatic logic [2:0] select_digit(input logic signed [6:0] estimate, input logic [2:0] interval);
     logic signed [6:0] two;
     logic signed [6:0] one;
     logic signed [6:0] zero;
@@ -49,13 +47,6 @@ module ipm_warp_coord #(
       3'd6: begin two = 7'sd20; one = 7'sd5; zero = -7'sd9; minus_one = -7'sd23; end
       default: begin two = 7'sd22; one = 7'sd6; zero = -7'sd10; minus_one = -7'sd25; end
     endcase
-    // A carry into the estimate lowers the thresholds instead, so no add sits in front of the
-    // compares. The estimate stays within -41 .. 30 for every mantissa and the thresholds within
-    // -26 .. 22, so neither can wrap.
-    two = two - 7'(carry);
-    one = one - 7'(carry);
-    zero = zero - 7'(carry);
-    minus_one = minus_one - 7'(carry);
     // {negative, magnitude two, magnitude one}
     if (estimate >= two) begin
       select_digit = 3'b010;
@@ -75,39 +66,6 @@ module ipm_warp_coord #(
   // time, inverted so that synthesis does not merge the two copies; each copy drives half the adder.
   function automatic logic [3:0] with_subtract(input logic [2:0] digit);
     with_subtract = {!digit[2] && (digit[1] || digit[0]), digit};
-  endfunction
-
-  // Digit value modulo 4
-  function automatic logic [1:0] digit_value(input logic [2:0] digit);
-    digit_value = {digit[1] || (digit[0] && digit[2]), digit[0]};
-  endfunction
-
-  // Multiple of a step as the adder operand, inverted for a positive digit, whose subtract flag is
-  // the carry in. The digit drives the lower half and its second copy the upper half.
-  function automatic logic [24:0] step_addend(input logic [22:0] divisor, input logic [3:0] digit,
-                                              input logic [3:0] digit_high);
-    logic [24:0] multiple;
-    multiple[12:0] = digit[1] ? {divisor[11:0], 1'b0} : (digit[0] ? divisor[12:0] : 13'd0);
-    multiple[24:13] = digit_high[1] ? {1'b1, divisor[22:12]} : (digit_high[0] ? {2'b01, divisor[22:13]} : 12'd0);
-    step_addend = {multiple[24:13] ^ {12{digit_high[3]}}, multiple[12:0] ^ {13{digit[3]}}};
-  endfunction
-
-  // Residual step 4w - q m modulo 2^25
-  function automatic logic [24:0] residual_step(input logic [22:0] residual, input logic [22:0] divisor,
-                                                input logic [3:0] digit, input logic [3:0] digit_high);
-    residual_step = {residual, 2'b00} + step_addend(divisor, digit, digit_high) + 25'(digit[3]);
-  endfunction
-
-  // Estimate of the residual after a step: the top bits of 4w plus floor(-q m / 2^18). For a
-  // positive digit -ceil(|q| m / 2^18) is taken as the inverted floor plus one when |q| m has no
-  // bits below, so the wide OR of those bits meets the sum as a carry instead of ahead of it.
-  function automatic logic [6:0] residual_estimate(input logic [6:0] top, input logic [22:0] divisor,
-                                                   input logic [3:0] digit);
-    logic [6:0] multiple_top;       // floor(|q| m / 2^18)
-    logic       exact;
-    multiple_top = digit[1] ? {1'b1, divisor[22:17]} : (digit[0] ? {2'b01, divisor[22:18]} : 7'd0);
-    exact = digit[1] ? !(|divisor[16:0]) : !(|divisor[17:0]);
-    residual_estimate = top + (multiple_top ^ {7{digit[3]}}) + 7'(digit[3] && exact);
   endfunction
 
   // Radix-4 Booth digits of a 22-bit multiplier, digit k at bits [3k +: 3] as {minus, two, one}
@@ -411,28 +369,25 @@ module ipm_warp_coord #(
     s3_divisor <= s2_mantissa;
     s3_residual <= first_extra + {~s2_mantissa, 2'b11} + 25'd1;
     s3_first <= first_digit;
-    s3_digit <= with_subtract(select_digit(second_estimate, 1'b0, s2_mantissa[22:20]));
-    s3_digit_inverted <= ~with_subtract(select_digit(second_estimate, 1'b0, s2_mantissa[22:20]));
+    s3_digit <= with_subtract(select_digit(second_estimate, s2_mantissa[22:20]));
+    s3_digit_inverted <= ~with_subtract(select_digit(second_estimate, s2_mantissa[22:20]));
   end
 
   // RADIX-4 SRT STAGES
-  // Residual w' = 4w - q m with q in -2 .. 2, the digit chosen one step ahead: the estimate of
-  // w' is the top bits of 4w plus floor(-q m / 2^18). In a stage of two steps the second digit is
-  // selected inside the stage and sits in front of the second residual adder. Digits are kept as
-  // their value modulo 4 and a sign. The quotient is the digit string less the signs, and one less
-  // when the last residual is negative.
+  // Residual w' = 4w - q m with q in -2 .. 2, the digit chosen one stage ahead: the estimate of
+  // w' is the top bits of 4w plus floor(-q m / 2^18), so no digit selection sits in front of the
+  // residual adder. Digits are kept as their value modulo 4 and a sign; the quotient is the digit
+  // string less the signs, and one less when the last residual is negative.
   logic        divide_valid [DIVIDE_STAGES];
   logic        divide_border [DIVIDE_STAGES];
   logic        divide_row_end [DIVIDE_STAGES];
   logic [5:0]  divide_exponent [DIVIDE_STAGES];
-  logic [22:0] divide_divisor [LAST];
-  logic [22:0] divide_residual [LAST];
+  logic [22:0] divide_divisor [DIVIDE_STAGES];
+  logic [24:0] divide_residual [DIVIDE_STAGES];
   logic [3:0]  divide_digit [LAST];    // digit for the next stage
   logic [3:0]  divide_digit_inverted [LAST];
-  logic [22:0] divide_digits [LAST];
-  logic [9:0]  divide_signs [LAST];
-  logic        divide_negative;
-  logic        divide_saturate;
+  logic [24:0] divide_digits [LAST];
+  logic [10:0] divide_signs [LAST];
 
   for (genvar k = 0; k < DIVIDE_STAGES; k++) begin : g_divide
     logic        in_valid;
@@ -440,11 +395,13 @@ module ipm_warp_coord #(
     logic        in_row_end;
     logic [5:0]  in_exponent;
     logic [22:0] in_divisor;
-    logic [22:0] in_residual;
+    logic [24:0] in_residual;
     logic [3:0]  in_digit;
     logic [3:0]  in_digit_high;      // second copy, for the upper half of the residual adder
-    logic [22:0] in_digits;
-    logic [9:0]  in_signs;
+    logic [24:0] in_digits;
+    logic [10:0] in_signs;
+    logic [24:0] multiple;
+    logic [24:0] addend;
 
     if (k == 0) begin : g_first
       assign in_valid = s3_valid;
@@ -452,10 +409,10 @@ module ipm_warp_coord #(
       assign in_row_end = s3_row_end;
       assign in_exponent = s3_exponent;
       assign in_divisor = s3_divisor;
-      assign in_residual = s3_residual[22:0];
+      assign in_residual = s3_residual;
       assign in_digit = s3_digit;
       assign in_digit_high = ~s3_digit_inverted;
-      assign in_digits = 23'(s3_first);
+      assign in_digits = 25'(s3_first);
       assign in_signs = '0;
     end else begin : g_next
       assign in_valid = divide_valid[k-1];
@@ -470,6 +427,11 @@ module ipm_warp_coord #(
       assign in_signs = divide_signs[k-1];
     end
 
+    // The digit drives the lower half of the adder and its second copy the upper half
+    assign multiple[12:0] = in_digit[1] ? {in_divisor[11:0], 1'b0} : (in_digit[0] ? in_divisor[12:0] : 13'd0);
+    assign multiple[24:13] = in_digit_high[1] ? {1'b1, in_divisor[22:12]} : (in_digit_high[0] ? {2'b01, in_divisor[22:13]} : 12'd0);
+    assign addend = {multiple[24:13] ^ {12{in_digit_high[3]}}, multiple[12:0] ^ {13{in_digit[3]}}};
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         divide_valid[k] <= 1'b0;
@@ -482,91 +444,61 @@ module ipm_warp_coord #(
       divide_border[k] <= in_border;
       divide_row_end[k] <= in_row_end;
       divide_exponent[k] <= in_exponent;
+      divide_divisor[k] <= in_divisor;
+      divide_residual[k] <= {in_residual[22:0], 2'b00} + addend + 25'(in_digit[3]);
     end
 
-    if (k < LAST) begin : g_pair
-      logic [24:0] first_addend;
-      logic [16:0] first_low;
-      logic [6:0]  first_top;         // bits 22:16 of the first residual before the carry from below
-      logic [22:0] first_residual;
-      logic [3:0]  second_digit;
-      logic [6:0]  estimate_plus_two;
-      logic [6:0]  estimate_plus_one;
-      logic [6:0]  estimate_minus_one;
-      logic [6:0]  estimate_minus_two;
-      logic [6:0]  next_estimate;     // less the carry into bit 16
-      logic [2:0]  next_digit;
+    // The last stage hands its digit to the quotient instead
+    if (k < LAST) begin : g_digit
+      logic [6:0] divisor_top;        // floor(m / 2^18)
+      logic [6:0] divisor_top_up;     // ceil(m / 2^18)
+      logic [6:0] twice_top;          // floor(2m / 2^18)
+      logic [6:0] twice_top_up;       // ceil(2m / 2^18)
+      logic [6:0] multiple_top;       // floor(-q m / 2^18)
+      logic [6:0] estimate;
 
-      // The first step is split at bit 16. The next estimate is formed from the top bits alone for
-      // every value of the second digit, which comes late, and that digit picks one. The carry from
-      // below then picks between the digits selected with and without it.
-      assign first_addend = step_addend(in_divisor, in_digit, in_digit_high);
-      assign first_low = {1'b0, in_residual[13:0], 2'b00} + {1'b0, first_addend[15:0]} + 17'(in_digit[3]);
-      assign first_top = in_residual[20:14] + first_addend[22:16];
-      assign first_residual = {first_top + 7'(first_low[16]), first_low[15:0]};
-      assign second_digit = with_subtract(select_digit(residual_estimate(in_residual[22:16], in_divisor, in_digit), 1'b0, in_divisor[22:20]));
-
-      assign estimate_plus_two = residual_estimate(first_top, in_divisor, 4'b1010);
-      assign estimate_plus_one = residual_estimate(first_top, in_divisor, 4'b1001);
-      assign estimate_minus_one = residual_estimate(first_top, in_divisor, 4'b0101);
-      assign estimate_minus_two = residual_estimate(first_top, in_divisor, 4'b0110);
-
-      always_comb begin
-        case (second_digit[2:0])
-          3'b010: next_estimate = estimate_plus_two;
-          3'b001: next_estimate = estimate_plus_one;
-          3'b101: next_estimate = estimate_minus_one;
-          3'b110: next_estimate = estimate_minus_two;
-          default: next_estimate = first_top;
-        endcase
-      end
-
-      assign next_digit = first_low[16] ? select_digit(next_estimate, 1'b1, in_divisor[22:20])
-                                        : select_digit(next_estimate, 1'b0, in_divisor[22:20]);
+      assign divisor_top = {2'b01, in_divisor[22:18]};
+      assign divisor_top_up = divisor_top + 7'(|in_divisor[17:0]);
+      assign twice_top = {1'b1, in_divisor[22:17]};
+      assign twice_top_up = twice_top + 7'(|in_divisor[16:0]);
+      assign multiple_top = in_digit[1] ? (in_digit[2] ? twice_top : -twice_top_up)
+                          : (in_digit[0] ? (in_digit[2] ? divisor_top : -divisor_top_up) : 7'd0);
+      assign estimate = in_residual[22:16] + multiple_top;
 
       always_ff @(posedge clk) begin
-        divide_divisor[k] <= in_divisor;
-        divide_residual[k] <= 23'(residual_step(first_residual, in_divisor, second_digit, second_digit));
-        divide_digit[k] <= with_subtract(next_digit);
-        divide_digit_inverted[k] <= ~with_subtract(next_digit);
-        divide_digits[k] <= {in_digits[18:0], digit_value(in_digit[2:0]), digit_value(second_digit[2:0])};
-        divide_signs[k] <= {in_signs[7:0], in_digit[2], second_digit[2]};
-      end
-    end else begin : g_last
-      // The last step hands its digit to the quotient, and only the sign of its residual is kept
-      logic [24:0] last_residual;
-
-      assign last_residual = residual_step(in_residual, in_divisor, in_digit, in_digit_high);
-
-      always_ff @(posedge clk) begin
-        divide_negative <= last_residual[24];
-        divide_saturate <= (in_divisor == '0);
+        divide_digit[k] <= with_subtract(select_digit(estimate, in_divisor[22:20]));
+        divide_digit_inverted[k] <= ~with_subtract(select_digit(estimate, in_divisor[22:20]));
+        divide_digits[k] <= {in_digits[22:0], in_digit[1] || (in_digit[0] && in_digit[2]), in_digit[0]};
+        divide_signs[k] <= {in_signs[9:0], in_digit[2]};
       end
     end
   end
 
   // QUOTIENT
-  // The digit string less its signs is formed beside the last residual step, and the sign of that
-  // residual takes one from it a stage later. The sign of digit k sits at bit 2k + 2 of the string.
+  // The digit string less its signs is formed beside the last residual step, once as it is and
+  // once one less, so that the sign of the last residual only selects between them. The sign of
+  // digit k sits at bit 2k + 2 of the string.
   logic [3:0]  last_digit;
   logic [24:0] last_digits;
   logic [10:0] last_signs;
   logic [24:0] last_sign_bits;
-  logic [23:0] quotient;
+  logic [24:0] quotient;
+  logic [24:0] quotient_less;
 
   assign last_digit = divide_digit[LAST-1];
-  assign last_digits = {divide_digits[LAST-1], digit_value(last_digit[2:0])};
-  assign last_signs = {divide_signs[LAST-1], last_digit[2]};
+  assign last_digits = {divide_digits[LAST-1][22:0], last_digit[1] || (last_digit[0] && last_digit[2]), last_digit[0]};
+  assign last_signs = {divide_signs[LAST-1][9:0], last_digit[2]};
 
   always_comb begin
     last_sign_bits = '0;
-    for (int k = 0; k < DIVIDE_STEPS; k++) begin
+    for (int k = 0; k < DIVIDE_STAGES; k++) begin
       last_sign_bits[2 * k + 2] = last_signs[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    quotient <= 24'(last_digits - last_sign_bits);
+    quotient <= last_digits - last_sign_bits;
+    quotient_less <= last_digits + ~last_sign_bits;
   end
 
   // X AND Y GENERATOR
@@ -637,10 +569,10 @@ module ipm_warp_coord #(
   always_ff @(posedge clk) begin
     multiply_border <= divide_border[LAST] || x_outside || y_outside;
     // m = 2^23 alone gives 2^24, which saturates
-    if (divide_saturate) begin
+    if (divide_divisor[LAST] == '0) begin
       multiply_reciprocal <= 24'hFF_FFFF;
     end else begin
-      multiply_reciprocal <= quotient - 24'(divide_negative);
+      multiply_reciprocal <= divide_residual[LAST][24] ? quotient_less[23:0] : quotient[23:0];
     end
     multiply_x <= x_shifted[21:0];
     multiply_y <= y_shifted[21:0];
