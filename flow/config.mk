@@ -83,8 +83,10 @@ export IPM_CLOCK_LEAVES = $(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
 export IPM_CLOCK_LEAF = sg13g2_buf_4
 export IPM_CLOCK_GROUP = 8
 export IPM_CLOCK_GROUP_SPAN = 120
-export IPM_CLOCK_GATE_LEAVES = 4
-export IPM_CLOCK_GATE_SPAN = 160
+# Four leaves within 160 um saved 9,000 um2 of clones, but spread clk registers over 0.311 ns at the
+# tree stage against 0.272 ns with two (run place_7).
+export IPM_CLOCK_GATE_LEAVES = 2
+export IPM_CLOCK_GATE_SPAN = 120
 # The free leaves' balancing stage: sg13g2_buf_1 has the clock gate's drive, and at the slow corner
 # with two leaves' load it is about 40 ps faster than sg13g2_slgcp_1, against 0.19 ns without it.
 export IPM_CLOCK_BALANCE = sg13g2_buf_1
