@@ -65,7 +65,12 @@ proc limit_violating_nets {block} {
     if {$pin eq "NULL" || $pin eq ""} {
       error "eco: no pin [lindex $line 0] from the limit report"
     }
+    # A pin whose net has no database net (seen once on a routed block) is named and left out
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || $net eq ""} {
+      puts "eco: [lindex $line 0] is over a limit but has no database net, left out"
+      continue
+    }
     if {[$net getSigType] eq "SIGNAL"} {
       dict set nets [$net getName] $net
     }
