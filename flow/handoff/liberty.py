@@ -101,7 +101,9 @@ class Model:
                 if abs(written - nominal) > AGREEMENT_NS:
                     raise Mismatch(f"{pin} {kind} ({edge}) against {clock}: the model has {written:.5f} ns, "
                                    f"the measurement without derates {nominal:.5f} ns")
-                derated = self.checks[("derated",) + key]
+                # The guard keeps the model from reading the flat block's slack by a rounding of the
+                # port's transition (0.1 ps on one AHB input at slow in run signoff_7)
+                derated = self.checks[("derated",) + key] + GUARD_NS
                 self.raised[side].append(derated - written)
                 line = values.group(1) + up(derated) + values.group(3)
             out.append(line)
