@@ -5,7 +5,7 @@ Design review table
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
 failing case, its severity, the fix now in the specification and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``). Every bench run named here exists and passes on the RTL
-of the commit that the README's figures come from. R7, T1, T2 and T4 to T9 are covered by runs of the
+of the commit that the README's figures come from. R7, T1, T2 and T4 to T13 are covered by runs of the
 flow or of the hand-off.
 
 First review
@@ -254,11 +254,11 @@ Found during verification and sign-off
        leaves such gates, since the kit's limits allow far more slew and the path has 0.5 ns of slack with
        estimated wires.
      - medium
-     - open at its cause: the routed ECO's rounds close the block, and the path reads +0.279 ns in run
-       :doc:`../runs/signoff_5`, still through a ``sg13g2_nor4_1`` at 56 fF and 1.50 ns. A slew limit of
-       1.5 ns in the flow's SDC sizes that gate at placement and keeps the floorplan check (run
-       :doc:`../runs/place_6`); it has not been routed and is not in the flow
-     - run :doc:`../runs/signoff_5` (triage)
+     - the flow's SDC holds every data net to 1.0 ns of slew from synthesis on, with no slew margin, while
+       sign-off keeps the kit's limits. The path reads +0.521 ns before the routed ECO and +0.675 ns after
+       it, and its slowest gate is a ``sg13g2_nor2_1`` at 69 fF and 0.90 ns (+0.279 ns and a
+       ``sg13g2_nor4_1`` at 1.50 ns in release 1.0)
+     - run :doc:`../runs/signoff_7` (triage with sign-off's slow parasitics)
    * - T9
      - The Liberty model was written with nominal delays, so its input checks read 68 to 253 ps more slack
        than the flat block under the SDC's 5% derate at slow (31 to 92 ps at fast), and the chip would
@@ -268,3 +268,43 @@ Found during verification and sign-off
        earliest-path arc, and the read-back requires the model never to read more slack than the flat
        block and at most 3 ps less (plan, Budgets; integration notes, Liberty model)
      - ``make handoff`` on the database of run :doc:`../runs/signoff_5`
+   * - T10
+     - The floorplan's tie repair gave every tied pin a tie cell of its own: 9,425 cells and 68,403 um2 at
+       placement in release 1.0, 3.3% of the placed area, nearly all on the reset pins of flops without a
+       reset and on the SRAMs' test pins. The reset trees, split eight ways from the root down, ended with
+       1,099 ``sg13g2_buf_8`` of which 931 drove 2 or 5 pins.
+     - medium
+     - tied pins share a cell, at most 8 pins within 150 um; reset trees are built from the pins up, 8 loads
+       a buffer, with ``sg13g2_buf_2`` leaves (plan, Area at placement)
+     - the area table of run :doc:`../runs/signoff_7`; recovery and the floorplan check in the same run
+   * - T11
+     - The flow estimated wires with the platform's layer values. On the 1.0 block global routing read
+       setup +0.003 ns and sign-off's extraction -0.578 ns, TNS -11.32 ns, and the routed ECO repaired 52
+       endpoints and 8 nets. The platform's Metal5 capacitance is less than half the extracted value and
+       its via resistance a tenth.
+     - high
+     - layer, via and wire values fitted to sign-off's extraction on the estimate's own lengths, and a
+       0.05 ns setup margin at global routing (plan, Wire parasitics and Repair margins)
+     - the estimate on the 1.0 database (-0.614 against -0.578 ns); global routing against sign-off's
+       extraction before the ECO in run :doc:`../runs/signoff_7`
+   * - T12
+     - The reciprocal's 11 one-step stages hold 1,804 flops. Paired into stages of two steps, the divider
+       was reviewed against the 11-stage RTL and floor(2^47/m): digit strings, last residual signs and
+       reciprocals agree for all 2^23 mantissas, and the carry-lowered thresholds cannot wrap, since the
+       estimate stays within -41 to 30 and the thresholds within -26 to 22. Cases worked by hand were
+       m = 0 (saturating), 0x7FFFFF, 0x2AAAAA, 0x2033E1 and 0x7A5F54, and a 2x2 view with a row end and a
+       credit gap. The paired stage, two carry chains behind a digit selection, then missed setup at every
+       stage of the flow: -0.39 ns placed, -0.43 ns at global routing and -0.39 ns after the first ECO
+       round, with chains of up to 47 rebuffer cells strung on it by repair.
+     - medium
+     - release 1.1 keeps the 11-stage divider, and the block misses the 53% utilization by the 28,000 um2
+       of flops that the pairing would have saved (plan, Area at placement)
+     - runs :doc:`../runs/place_7`, :doc:`../runs/place_8` and :doc:`../runs/signoff_6`
+   * - T13
+     - Gate clones shared by two leaves within 120 um took 899 clones and 27,729 um2 at placement in
+       release 1.0. Clones for four leaves within 160 um saved 9,000 um2, but their registers were clocked
+       about 0.12 ns after those of two-leaf clones, and the ``clk`` registers spread 0.311 ns at the tree
+       stage against the plan's 0.3 ns.
+     - low
+     - clones stay shared by two leaves within 120 um (plan, Clock tree and timing)
+     - run :doc:`../runs/place_8` at the tree stage; the clock report of run :doc:`../runs/signoff_7`

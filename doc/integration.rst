@@ -6,7 +6,7 @@ Integration notes
 northeast corner notched out for the image signal processor's line buffers, and it holds eight SRAMs, one
 supply pair on TopMetal1 and two asynchronous clocks. These notes give what the chip team needs beyond
 the views themselves. The ports and registers are specified in :doc:`interface`. The figures below come
-from the routed and repaired database of run :doc:`../runs/signoff_5` and from the views that
+from the routed and repaired database of run :doc:`../runs/signoff_7` and from the views that
 ``make handoff`` wrote from it.
 
 Views
@@ -111,8 +111,7 @@ notch's edge. Inside, the Metal1 rails connect straight up to the stripes, Metal
 Metal4 supply pins. The SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside the block. The chip joins its
 TopMetal2 straps to the TopMetal1 pins with TopVia2.
 
-Run :doc:`../runs/signoff_5` reads a static drop of 0.064% on ``VDD`` (0.77 mV) and 0.042% on ``VSS``
-(0.51 mV) at 78.5 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
+Run :doc:`../runs/signoff_7` reads a static drop of 0.069% (0.82 mV) on the worst rail at 78.5 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
 stripe at the supply over its whole length, so it assumes a feed with no drop along the stripes. No
 spacing of TopMetal2 feeds has been analysed yet. The 3% limit per rail covers the chip's grid and the
 block together, because their drops add, and the chip's share is what the block leaves once the real feed
@@ -133,16 +132,16 @@ Clocks and resets
    * - ``clk``
      - 7.30 ns
      - 19 fF
-     - 0.95 to 1.85 ns (0.60 to 1.25, 0.41 to 0.89)
+     - 0.97 to 2.05 ns (0.61 to 1.38, 0.41 to 0.98)
      - ``rst_n``
    * - ``hclk``
      - 15.15 ns, asynchronous
      - 19 fF
-     - 1.10 to 1.44 ns (0.72 to 0.97, 0.51 to 0.69)
+     - 1.09 to 1.39 ns (0.72 to 0.91, 0.51 to 0.64)
      - ``hresetn``
 
 The pin load and the insertion, from the pin to the earliest and the latest sink, are those of the
-Liberty views of run :doc:`../runs/signoff_5`, which has the leaf tree of the plan (Clock tree and
+Liberty views of run :doc:`../runs/signoff_7`, which has the leaf tree of the plan (Clock tree and
 timing). Each clock pin drives only the tree's root buffer, a ``sg13g2_buf_16`` next to the pin. The mean
 register arrival on ``clk`` is about 1.7 ns at slow. The earliest sinks on ``clk`` are the SRAM clock pins,
 which are clocked early on purpose, 0.4 to 0.7 ns ahead of that mean. The chip's tree must allow for the
@@ -151,7 +150,7 @@ the block's registers.
 
 The views assume an ideal edge at ``clk`` and ``hclk``, because the chip's clock tree drives them.
 Sign-off timed them driven by ``sg13g2_buf_2``, which gives 74 ps of transition at ``clk`` and 75 ps at
-``hclk`` at slow into the root buffer. Run :doc:`../runs/signoff_5` and the read-back of its views give
+``hclk`` at slow into the root buffer. Run :doc:`../runs/signoff_7` and the read-back of its views give
 these worst slacks on the same database:
 
 .. list-table::
@@ -163,20 +162,20 @@ these worst slacks on the same database:
      - hold, ``sg13g2_buf_2``
      - hold, ideal edge
    * - slow
-     - +0.031 ns
-     - +0.031 ns
-     - +0.116 ns
-     - +0.116 ns
+     - +0.105 ns
+     - +0.105 ns
+     - +0.135 ns
+     - +0.135 ns
    * - typical
-     - +1.648 ns
-     - +1.657 ns
+     - +1.794 ns
+     - +1.803 ns
      - +0.094 ns
      - +0.094 ns
    * - fast
-     - +2.431 ns
-     - +2.437 ns
-     - +0.055 ns
-     - +0.055 ns
+     - +2.559 ns
+     - +2.565 ns
+     - +0.054 ns
+     - +0.054 ns
 
 The figures with ``sg13g2_buf_2`` and with an ideal edge differ by 9 ps at most, all of it on an input
 path at typical, so a clock driver as weak as ``sg13g2_buf_2`` is enough.
@@ -248,11 +247,11 @@ registers are balanced with the block's.
      - 20 fF
      - 40 ns clocks
 
-The reference pins are ``peak_find/right_count[9]$_DFFE_PN0P_/CLK`` on ``clk`` and
-``ahb_regs/g_live[8].word[29]$_DFF_PN0_/CLK`` on ``hclk``. Their arrival turns the budgets into
+The reference pins are ``peak_find/pair_count[12]$_DFF_P_/CLK`` on ``clk`` and
+``ahb_regs/g_live[18].word[19]$_DFF_PN0_/CLK`` on ``hclk``. Their arrival turns the budgets into
 numbers at the block's clock pins, for timing through the Liberty model. An input's maximum delay adds
 the late arrival and its minimum the early one, and an output's delays subtract them. With an ideal edge
-at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff_5` give:
+at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff_7` give:
 
 .. list-table::
    :header-rows: 1
@@ -261,14 +260,14 @@ at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff
      - ``clk`` reference, late and early (ns)
      - ``hclk`` reference, late and early (ns)
    * - slow
-     - 1.683, 1.523
-     - 1.341, 1.214
+     - 1.700, 1.538
+     - 1.331, 1.204
    * - typical
-     - 1.100, 0.995
-     - 0.884, 0.800
+     - 1.087, 0.983
+     - 0.866, 0.784
    * - fast
-     - 0.766, 0.693
-     - 0.617, 0.558
+     - 0.734, 0.664
+     - 0.601, 0.543
 
 With these budgets the worst boundary slack of the flat block (netlist, SPEF and SDC) is:
 
@@ -281,23 +280,22 @@ With these budgets the worst boundary slack of the flat block (netlist, SPEF and
      - output setup
      - output hold
    * - slow
-     - +0.224 ns
-     - +0.321 ns
-     - +2.054 ns
      - +0.422 ns
+     - +0.260 ns
+     - +2.050 ns
+     - +0.418 ns
    * - typical
-     - +1.648 ns
-     - +0.234 ns
-     - +2.611 ns
-     - +0.238 ns
+     - +1.794 ns
+     - +0.163 ns
+     - +2.573 ns
+     - +0.243 ns
    * - fast
-     - +2.431 ns
-     - +0.167 ns
-     - +2.934 ns
-     - +0.140 ns
+     - +2.559 ns
+     - +0.103 ns
+     - +2.877 ns
+     - +0.146 ns
 
-The heaviest input is ``ahb_hwdata[5]`` at 0.11 pF at slow, then ``rst_n`` at 0.09 pF, and no edge
-stream input presents more than 0.08 pF.
+The heaviest input is ``edge_tdata[14]`` at 0.084 pF at slow, then ``rst_n`` at 0.078 pF.
 The assumed drivers meet every budget with these loads, as the table shows. A weaker driver on the chip
 side must be timed against the pin capacitance that the model states.
 
@@ -315,8 +313,8 @@ Test
 
 Every flop is scanned, in ten chains that do not mix clocks: chains 0 to 8 on ``clk`` and chain 9 on
 ``hclk``, each from ``scan_in[n]`` to ``scan_out[n]``. The plan (Test) gives their lengths, of which the
-``hclk`` chain is the longest and sets the shift length. Hold in the shift mode passes (+0.055 ns
-at fast in run :doc:`../runs/signoff_5`), so no chain needs a lockup latch. ``scan_en``
+``hclk`` chain is the longest and sets the shift length. Hold in the shift mode passes (+0.054 ns
+at fast in run :doc:`../runs/signoff_7`), so no chain needs a lockup latch. ``scan_en``
 selects the scan inputs and opens every clock gate. ``test_mode`` bypasses the reset synchronizers, so
 that the resets come from the pins.
 
@@ -421,18 +419,22 @@ Read-back
   check that is timed on one side only, or a kind of check with no pair at a corner, is a failure.
 
 The model must never read better than the netlist, because the chip signs off against it. The check
-arcs are the block's own figures rounded up by at most 0.01 ps, and the output tables carry the 0.5 ps and
-the interpolation margin of the `Liberty model`_. On the flow's ``gcd`` example for this kit, routed and
+arcs are the block's own figures raised by 0.5 ps and rounded up by at most 0.01 ps, and the output tables
+carry the same 0.5 ps and the interpolation margin of the `Liberty model`_. Without the raise on the check
+arcs, the model of run :doc:`../runs/signoff_7` read one AHB input's setup 0.1 ps better than the netlist
+at slow, and the read-back failed. On the flow's ``gcd`` example for this kit, routed and
 timed the same way, the model reads 0.0 to 0.1 ps less slack than the netlist on input checks and 0.4 to
 0.7 ps less on output checks, at all three corners. The tolerance leaves room for the block's heavier
 port wires, whose loads can fall in the next table interval, where the interpolation margin reaches
 0.85 ps. With the SDC's drivers added the difference is reported and not judged, because each driver then
 sees the model's pin capacitance in place of the port wire.
 
-The views of run :doc:`../runs/signoff_5` pass the read-back at every corner: the model reads 0.0 to
-0.1 ps less slack than the netlist on input checks and 0.2 to 1.2 ps less on output checks. With the SDC's
-drivers added, the model reads up to 14.4 ps less setup slack and up to 16.4 ps more hold slack on
-inputs than the netlist; the chip should time its input hold with that 16.4 ps in hand. The views of the earlier run
+The views of run :doc:`../runs/signoff_7` pass the read-back at every corner: the model reads 0.4 to
+0.6 ps less slack than the netlist on input checks and 0.3 to 2.8 ps less on output checks. With the SDC's
+drivers added, the model reads up to 14.4 ps less setup slack and up to 12.0 ps more hold slack on
+inputs than the netlist, so the chip should time its input hold with that 12.0 ps in hand. The views of
+release 1.0 (run :doc:`../runs/signoff_5`) read 0.0 to 1.2 ps less, and up to 16.4 ps more input hold
+slack with the drivers. The views of the earlier run
 :doc:`../runs/signoff_4` were written before the checks took the derates, and under the derates their
 input checks read 68 to 253 ps more slack than the netlist at slow and 31 to 92 ps at fast. Their hold of
 ``ahb_hreadyout`` against ``hclk`` read 391.5 ps more slack than the netlist at slow, because the port was

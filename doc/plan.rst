@@ -174,6 +174,111 @@ Each closes a hazard, so none is removed:
      - the sequencer runs steps 2 to 6 of a closed frame while the next frame votes with a newer vote copy.
        Only the fields that those steps read are kept (362 bits).
 
+Area at placement
+-----------------
+
+Release 1.0 placed 2,080,818 um2 of cells and macros in the 3.746 mm2 notched core, 55.5% against the
+specification's 53%. Reaching 53% means taking 0.096 mm2 out, and the 1.0 ns data slew limit of review
+T8 costs more, so we planned on about 0.12 mm2. The table gives the area at placement by class
+(``flow/area_table.py``) for release 1.0 (run :doc:`../runs/signoff_5`) and release 1.1 (run
+:doc:`../runs/signoff_7`). Registers and logic are summed over the units here, and the run records give
+them by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - 1.0, um2
+     - 1.1, um2
+     - change
+   * - SRAMs
+     - 757,789
+     - 757,789
+     - +0
+   * - registers
+     - 686,477
+     - 686,477
+     - +0
+   * - logic
+     - 386,531
+     - 386,531
+     - +0
+   * - tie cells
+     - 68,403
+     - 9,486
+     - -58,917
+   * - repair buffers at placement
+     - 56,381
+     - 64,043
+     - +7,662
+   * - buffers and inverters
+     - 34,354
+     - 34,354
+     - +0
+   * - clock leaf buffers
+     - 28,450
+     - 28,450
+     - +0
+   * - clock gate clones
+     - 27,729
+     - 27,729
+     - +0
+   * - reset trees
+     - 25,922
+     - 7,593
+     - -18,329
+   * - clock gate enable trees
+     - 4,269
+     - 4,269
+     - +0
+   * - clock gates, balancing and pin buffers
+     - 2,292
+     - 2,292
+     - +0
+   * - port buffers
+     - 1,838
+     - 1,851
+     - +13
+   * - upsizing at placement
+     - 383
+     - 1,170
+     - +787
+   * - total
+     - 2,080,818
+     - 2,012,034
+     - -68,784
+   * - utilization of the notched core
+     - 55.5%
+     - 53.7%
+     - -1.8 points
+
+The table pointed at these causes, and each was fixed where it arose:
+
+- Tie cells. The floorplan's tie repair gives every tied pin a cell of its own, 9,425 in all, nearly
+  all on the reset pins of flops that have no reset and on the SRAMs' test pins. Pins tied to one value
+  now share a cell, at most 8 pins within 150 um, which is the kit's fanout limit.
+- Reset trees. Split from the root down, eight ways at every level, the trees ended with 1,099
+  ``sg13g2_buf_8``, most of them driving 2 or 5 pins. They are now built from the pins up, 8 loads a
+  buffer, with ``sg13g2_buf_2`` leaves. Recovery had 1.9 ns to spare in release 1.0.
+
+Two further steps were tried and withdrawn:
+
+- Gate clones for four leaves within 160 um saved 9,000 um2, but spread the registers beyond the tree's
+  budget (Clock tree and timing).
+- The reciprocal with two radix-4 steps a stage has 6 pipeline stages for 11 and 441 fewer flops, and
+  placed the block at 52.9% (run :doc:`../runs/place_7`), bit-exact for every mantissa. Its stage puts
+  the second step's carry chain behind the first and behind a digit selection, about 45 gates. It missed
+  setup at every stage of the flow and after the routed ECO (run :doc:`../runs/signoff_6`), while the
+  flow's repair strung chains of up to 47 buffers on it. A carry-save form gained 0.2 ns in a synthesis
+  of the unit alone and did not close it either (run :doc:`../runs/place_8`).
+
+Release 1.1 therefore places at 53.7% of the notched core, against 53%. The tie cells and reset trees took
+77,000 um2 out, and the 1.0 ns data slew limit with the fitted wires put 8,800 um2 of repair buffers and
+upsizing back. The lookahead queue of the tile cache is already a circular buffer with a write enable per
+entry, so it offered no saving of that kind. About 6,000 ``sg13g2_buf_1`` fanout buffers stay, because the
+kit limits every output to 8 loads and the wide selects of the cache and the coordinates need them.
+
 Arithmetic
 ==========
 
@@ -513,7 +618,9 @@ to those leaves.
   placed block 3 points over its utilization (run signoff_4). The span follows from the clone's drive:
   a ``sg13g2_slgcp_1`` has the drive of a ``sg13g2_buf_1``, and two leaf inputs and 120 um of wire load it
   with about 25 fF, which brings its delay from 0.15 to 0.19 ns at slow. Eight leaves within 240 um loaded
-  it so that the spread doubled (run :doc:`../runs/place_5`).
+  it so that the spread doubled (run :doc:`../runs/place_5`). Four leaves within 160 um saved 9,000 um2
+  of clones, but their registers were clocked about 0.12 ns after those of two-leaf clones, and the
+  spread reached 0.311 ns at the tree stage against 0.272 ns (run :doc:`../runs/place_8`).
 - Balancing. Where a clock has gated leaves, its free leaf buffers get a ``sg13g2_buf_1`` stage, grouped
   as the clones group theirs, so that every register sits two cells below the trunk and the stage's delay
   is within about 40 ps of the clone's at slow. Without it the free registers were clocked 0.17 ns ahead
@@ -524,11 +631,12 @@ to those leaves.
   trunks are the nets ``clk_tree`` and ``hclk_tree`` behind those buffers (``CTS_ARGS``, ``-clk_nets``).
   The ``clk`` pin is on the south edge at x = 1033 um, so the trunk first climbs to the centre of the
   leaves, and the tree builder's H-tree spreads from there.
-- Buffer spacing. The flow estimates clock wires at 2.49 ohm and 0.145 fF per um. A 500 um segment then
-  has 1.24 kohm and 72 fF, an Elmore delay of about 45 ps, against about 200 ps for a ``sg13g2_buf_16``
-  driving it at slow, so the trunk buffers stand 500 um apart. Closer spacing only adds stages.
-- Layers. Clock nets are routed on Metal3 to Metal5 (``set_routing_layers -clock``), at 0.63 to 1.54 ohm
-  per um against 2.5 on Metal2, so the routed tree is faster than the estimate that built it.
+- Buffer spacing. The flow estimates clock wires at 2.22 ohm and 0.172 fF per um (Wire parasitics). A
+  500 um segment then has 1.11 kohm and 86 fF, an Elmore delay of about 48 ps, against about 200 ps for a
+  ``sg13g2_buf_16`` driving it at slow, so the trunk buffers stand 500 um apart. Closer spacing only adds
+  stages.
+- Layers. Clock nets are routed on Metal3 to Metal5 (``set_routing_layers -clock``), off the crowded
+  Metal2.
 - SRAM clocks. The SRAMs are sinks of the trunk, or hang behind their own gate clone. After the tree is
   built, each SRAM clock pin, or its gate, is moved up its branch to the last net that the clock reaches
   at least 0.8 ns before the mean register arrival at slow, as the SRAM timing above asks. The pins moved
@@ -558,7 +666,9 @@ With shared gate clones, the balancing stage and the SRAM taps, the tree stage o
 the 5th and 95th percentile with placement parasitics, against 0.341 ns with shared clones alone. The
 SRAM clocks are 1.55 ns at the mean there, 0.59 ns ahead of the registers. Routed and extracted in run
 :doc:`../runs/signoff_5`, ``clk`` registers see 1.47 to 1.97 ns, 1.72 ns at the mean and 0.242 ns between
-the 5th and 95th percentile, and the SRAM clocks 1.12 ns at the mean, 0.60 ns ahead.
+the 5th and 95th percentile, and the SRAM clocks 1.12 ns at the mean, 0.60 ns ahead. With the fitted
+wires and shared tie cells of run :doc:`../runs/signoff_7`, they see 1.47 to 2.16 ns, 1.73 ns at the mean
+and 0.257 ns between the 5th and 95th percentile, and the SRAM clocks 1.12 ns, 0.61 ns ahead.
 
 Hold is repaired at the slow and the fast corner with a margin of 0.1 ns at the tree stage. With 0.05 ns
 and the default tree's 1.2 ns of skew, run signoff_1 still missed hold by 0.123 ns at fast after routing.
@@ -584,6 +694,130 @@ again, with antenna repair as in the flow's routing stage. The final report and 
 from the last round's database. In run :doc:`../runs/signoff_5` the first round found setup -0.578 ns,
 hold -0.011 ns and 8 nets over a limit, and the second read +0.031 ns and +0.055 ns with none, as sign-off
 then did.
+
+Wire parasitics
+---------------
+
+Until release 1.0 the flow estimated wires with the platform's layer values, while sign-off extracts the
+routed block with the kit's rules. On the 1.0 database the estimate after global routing read setup
++0.003 ns where sign-off's extraction read -0.578 ns, so every stage before the ECO repaired against wires
+that were too light. The platform's Metal5 capacitance is 0.086 fF per um against 0.189 extracted, and its
+via resistance 2 ohm a cut against 20. Its metal resistance is three times too high, which hides part of
+the via error.
+
+We therefore fit the estimate's values to sign-off's slow extraction of the 1.0 block
+(``flow/fit_layer_rc.py`` writes ``flow/scripts/layer_rc.tcl``). The lengths come from the estimate itself,
+not from the routed wires. The estimate is run once for every metal and via layer, with that layer at a
+unit value and every other at almost nothing, so the parasitics it writes hold each net's length on that
+layer or its via count. Each net's extracted capacitance and resistance are then fitted by non-negative
+least squares on these lengths, over about 73,000 nets. A net is left out if it drives a macro, if the ECO
+changed it, or if its pins differ between the fitted stage and the extracted block.
+
+Global routing draws short nets longer than the router does, nearly all of the excess on Metal2 (1.36 m
+against 0.97 m routed, while Metal3 to Metal5 agree within 3%). The estimate has no per-net term that
+could absorb this, so the fit chooses where the error goes. Every net is weighted by its extracted value to
+the power -0.4, because a gate is sized to its load and the delay error of a stage follows the relative
+error of that load. The exponent was set from the setup slack at global routing: 0.3 reads -0.699 ns,
+0.4 reads -0.614 ns and 0.5 reads -0.516 ns, against -0.578 ns extracted. The Metal2 resistance also
+covers the estimate's pin stubs, and Via1 what is left of the pin access, so both are effective values.
+The placement values (``set_wire_rc``) come from the Steiner lengths of the placed signal nets and of the
+tree's clock nets. Their resistance is fitted without weights, so that long nets set it, because most of
+the via resistance sits on short nets. The fast corner differs from the slow one only in capacitance scale
+(0.88 against 1.12).
+
+.. list-table:: Slow corner values (C in fF/um, R in ohm/um, vias in ohm a cut)
+   :header-rows: 1
+
+   * - layer
+     - platform C
+     - platform R
+     - fitted to routed lengths, C
+     - R
+     - fitted to the estimate, C
+     - R
+   * - Metal2
+     - 0.169
+     - 2.54
+     - 0.162
+     - 0.440
+     - 0.099
+     - 0.649
+   * - Metal3
+     - 0.183
+     - 1.54
+     - 0.181
+     - 0.441
+     - 0.178
+     - 0.516
+   * - Metal4
+     - 0.166
+     - 0.63
+     - 0.162
+     - 0.432
+     - 0.173
+     - 0.475
+   * - Metal5
+     - 0.086
+     - 0.68
+     - 0.189
+     - 0.440
+     - 0.178
+     - 0.444
+   * - Via1 to Via4
+     -
+     - 2.0
+     -
+     - 20.0 to 20.1
+     -
+     - 11.1, 18.3, 19.0, 20.4
+   * - signal wire
+     - 0.173
+     - 2.07
+     - 0.176
+     - 0.439
+     - 0.181
+     - 1.49
+   * - clock wire
+     - 0.145
+     - 2.49
+     - 0.177
+     - 0.439
+     - 0.172
+     - 2.22
+
+With the fitted values the estimate after global routing reads -0.614 ns of worst setup slack on the 1.0
+block against -0.578 ns extracted, where values fitted to the routed lengths read -1.043 ns. Its total is
+-3.0 ns against -11.0 ns extracted, so most near-critical paths extract somewhat worse than they are
+estimated. The per-net error cannot be removed with per-layer values. At placement the fitted values cost
+830 um2 against the platform's on the netlist of run :doc:`../runs/place_7`.
+
+Repair margins
+--------------
+
+Each stage repairs to a margin that covers what the next stage's wires can take from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - stage
+     - margin
+     - basis
+   * - placement, setup
+     - 0
+     - clocks are ideal and the gate enables are bounded by the clone's lead. The tree stage and global
+       routing repair what the built tree and the routes add.
+   * - tree, hold
+     - 0.1 ns
+     - routing took up to 0.06 ns of hold at fast (run signoff_4), and the routed ECO repairs the rest
+   * - global routing, setup
+     - 0.05 ns
+     - the fitted estimate reads the worst path within 0.04 ns of the extraction, and its total is
+       optimistic, so near-critical paths need room
+   * - routed ECO, setup and hold
+     - 0.05 ns, ending at 0.02 ns
+     - one round read 0.044 ns better than sign-off's extraction of its result (whole run of 15c9821), and
+       two rebuilds of one commit differ by about 0.02 ns
 
 The block is flat, so the sign-off command's timing of ``hakea_ipm`` is the flat timing. There is no
 separate timing view of a partition to check against it.
@@ -715,7 +949,7 @@ The block is flat, so the sign-off timing is the flat timing.
 
 The hand-off read-back times the Liberty model and the flat netlist with the SDC's derates at every
 corner. On every boundary check the model must read no more slack than the netlist and at most 3 ps less,
-which covers the output tables' 0.5 ps guard and interpolation margin with room for the block's heavier
+which covers the 0.5 ps guard of every arc and the output tables' interpolation margin with room for the block's heavier
 port wires.
 
 Verification

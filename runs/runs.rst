@@ -174,3 +174,39 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 57,526 logic cells, 79,972 placed cells, 55.5% of the notched core at placement; SIGNOFF PASS at 3a32e1c (at 142674a: FAIL on two stale pending rows)
+   * - :doc:`place_7`
+     - 7284328 and d23763e, working builds; the platform's wires for comparison
+     - detailed placement
+     - -0.387
+     - -4.586
+     -
+     -
+     -
+     - 52.9% of the notched core, 604 gate clones, 1,266 tie cells, 708 reset tree buffers
+   * - :doc:`signoff_6`
+     - d23763e, clean clone
+     - routed ECO, stopped in round 2 (RSZ-0074)
+     - -0.366
+     - -3.72
+     - +0.055
+     - 0
+     - 0 router markers; not judged
+     - 52.9% of the notched core at placement; paired divider misses setup; routed clock spread 0.340 ns
+   * - :doc:`place_8`
+     - working builds of d23763e with one change each
+     - tree stage
+     - +0.010
+     -
+     -
+     -
+     -
+     - 53.7% of the notched core with the 11-stage divider and two-leaf clones; 52.9 to 53.4% otherwise
+   * - :doc:`signoff_7`
+     - bbf81cd to GDS, then the ECO and every check at c747051, one clean clone
+     - GDS, ECO rounds, whole sign-off run
+     - +0.105
+     - 0
+     - +0.054
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 57,526 logic cells, 71,973 placed cells, 53.7% of the notched core at placement; SIGNOFF PASS
