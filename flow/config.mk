@@ -80,7 +80,11 @@ export SLEW_MARGIN = 0
 # beside it. The tree builder then builds only the trunks clk_tree and hclk_tree down to the leaves,
 # with 500 um between trunk buffers, where a wire's delay is about a quarter of the buffer's at slow.
 export IPM_CLOCK_LEAVES = $(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
-export IPM_CLOCK_LEAF = sg13g2_buf_4
+# A leaf drives at most 8 clock pins within 120 um. With sg13g2_buf_2 in place of sg13g2_buf_4 the
+# tree stage read the registers' worst clock slew at 0.19 ns at slow (0.11 ns before; sign-off's bar
+# is 0.15 ns at typical) and their spread at 0.264 ns (0.272 ns before), and placement lost 10,669 um2
+# (run place_9).
+export IPM_CLOCK_LEAF = sg13g2_buf_2
 export IPM_CLOCK_GROUP = 8
 export IPM_CLOCK_GROUP_SPAN = 120
 # Four leaves within 160 um saved 9,000 um2 of clones, but spread clk registers over 0.311 ns at the
