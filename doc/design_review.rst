@@ -5,7 +5,7 @@ Design review table
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
 failing case, its severity, the fix now in the specification and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``). Every bench run named here exists and passes on the RTL
-of the commit that the README's figures come from. R7, T1, T2 and T4 to T13 are covered by runs of the
+of the commit that the README's figures come from. R7, T1, T2 and T4 to T14 are covered by runs of the
 flow or of the hand-off.
 
 First review
@@ -308,3 +308,11 @@ Found during verification and sign-off
      - low
      - clones stay shared by two leaves within 120 um (plan, Clock tree and timing)
      - run :doc:`../runs/place_8` at the tree stage; the clock report of run :doc:`../runs/signoff_7`
+   * - T14
+     - Every clock leaf was a ``sg13g2_buf_4`` for at most 8 clock pins within 120 um: 1,960 leaves and
+       28,450 um2 at placement, and leaf buffers switching every cycle in the 29.4 mW clock network.
+     - low
+     - ``sg13g2_buf_2`` leaves on main after release 1.1 (plan, Clock tree and timing); release 1.1 keeps
+       ``sg13g2_buf_4``, since the hand-off read-back of the routed block failed by 0.6 ps
+     - run :doc:`../runs/place_9` at the tree stage; run :doc:`../runs/signoff_9` routed and signed off,
+       53.4%, 27.0 mW in the clock network, worst register clock slew 120.9 ps at typical

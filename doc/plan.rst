@@ -273,6 +273,19 @@ Two further steps were tried and withdrawn:
   flow's repair strung chains of up to 47 buffers on it. A carry-save form gained 0.2 ns in a synthesis
   of the unit alone and did not close it either (run :doc:`../runs/place_8`).
 
+A fourth step came after the release. A leaf buffer drives at most 8 clock pins within 120 um, and a
+``sg13g2_buf_2`` does that with the same register spread at the tree stage as the ``sg13g2_buf_4`` before
+it: 10,669 um2 less, 53.4% (run :doc:`../runs/place_9`). Routed and signed off (run
+:doc:`../runs/signoff_9`), it also took 2.4 mW out of the clock network, for a worst register clock slew
+of 120.9 ps at typical against 71.5 ps and a wider spread before the ECO. The flow now has it, but its
+hand-off read-back failed by 0.6 ps, so release 1.1 keeps the ``sg13g2_buf_4`` leaves.
+
+What the class table does not name (``flow/scripts/area_causes.tcl``, run :doc:`../runs/place_9`): 668
+registers hold their value through a multiplexer in front of D, about 11,400 um2, and 349 of them are the
+pose estimator's state, scratch and homography words, written one at a time behind the unit's clock gate.
+A clock gate for each of its 20 words would take out about 5,000 um2 net. The scan enable reaches about
+11,700 pins through 1,980 ``sg13g2_buf_1`` (14,400 um2) under the kit's fanout limit of 8.
+
 Release 1.1 therefore places at 53.7% of the notched core, against 53%. The tie cells and reset trees took
 77,000 um2 out, and the 1.0 ns data slew limit with the fitted wires put 8,800 um2 of repair buffers and
 upsizing back. The lookahead queue of the tile cache is already a circular buffer with a write enable per
@@ -610,7 +623,8 @@ every register off a leaf. The flow's tree builder then builds only the trunks f
 to those leaves.
 
 - Leaves. The registers of each clock are cut into groups of at most 8 within 120 um (half-perimeter), by
-  halving the longer side. Each group gets a ``sg13g2_buf_4`` at its centre.
+  halving the longer side. Each group gets a ``sg13g2_buf_2`` at its centre; release 1.1 has a
+  ``sg13g2_buf_4`` there (run :doc:`../runs/place_9`).
 - Gate clones. The leaf buffers of a gated clock are cut the same way into neighbourhoods of at most 2
   within 120 um, and each neighbourhood gets a clone of the gate at its centre. No gate sits high on the
   trunk, and an enable sees the clock of its own registers less one gate delay. An SRAM behind a gate gets

@@ -210,3 +210,30 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 57,526 logic cells, 71,973 placed cells, 53.7% of the notched core at placement; SIGNOFF PASS
+   * - :doc:`place_9`
+     - working builds of 8ab385c with one setting each
+     - tree stage
+     - +0.000
+     -
+     -
+     -
+     -
+     - 53.4% of the notched core with ``sg13g2_buf_2`` clock leaves (``clk`` spread 0.264 ns), 53.2% with four leaves a clone (0.300 ns)
+   * - :doc:`signoff_8`
+     - 8ab385c, clean clone, one whole run
+     - GDS, ECO rounds, whole sign-off run, hand-off, release
+     - +0.105
+     - 0
+     - +0.054
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - release 1.1: 57,526 logic cells, 71,973 placed cells, 53.7% of the notched core at placement; SIGNOFF PASS, READ-BACK PASS
+   * - :doc:`signoff_9`
+     - c1baca6, clean clone, one whole run
+     - GDS, ECO rounds, whole sign-off run, hand-off
+     - +0.095
+     - 0
+     - +0.050
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 72,073 placed cells, 53.4% of the notched core at placement, 75.7 mW; SIGNOFF PASS, READ-BACK FAIL by 0.6 ps
