@@ -230,7 +230,7 @@ the global router's where it ran.
      - release 1.1: 57,526 logic cells, 71,973 placed cells, 53.7% of the notched core at placement; SIGNOFF PASS, READ-BACK PASS
    * - :doc:`signoff_9`
      - c1baca6, clean clone, one whole run
-     - GDS, ECO rounds, whole sign-off run, hand-off
+     - GDS, ECO rounds, whole sign-off run, hand-off, release
      - +0.095
      - 0
      - +0.050

@@ -7,7 +7,7 @@ lookup mended in c747051 and the hand-off's guard of c4a9709) on a clean clone w
 empty build folder to the verdict, exited 0 in 1 hour 45 minutes (09:04 to 10:49). For the last hour it
 shared the machine with run :doc:`signoff_9` on 6 threads. ``make -j3 handoff HANDOFF_THREADS=2`` on it
 then exited 0 in 18 minutes, and ``signoff run signoff/hakea_ipm.toml --release --out
-build/signoff/release -j 6`` followed on the same database. This database is release 1.1.
+build/signoff/release -j 6`` on the same database then ended ``SIGNOFF PASS``. This database is release 1.1.
 
 Every figure that sign-off reports equals that of run :doc:`signoff_7` (``report.json``, 100 figures;
 only the RTL simulation's run time differs), the ECO printed the same lines, and ``signoff run --record``
@@ -59,7 +59,11 @@ Hand-off (``make handoff``, 11:47 to 12:05; slack in ns under the SDC's derates,
 
 Release run::
 
-   RELEASE_VERDICT
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS hakea_ipm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 19 minutes 53 seconds (12:05 to 12:24), with the kit's extra DRC rule decks left out as a release over
+10,000 cells does.
 
 Stages
 ======

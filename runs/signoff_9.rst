@@ -40,7 +40,9 @@ boundary check reads 0.3 to 2.7 ps below the flat block. The guard is not change
 
 Release run on the same database (``--release``, 6 threads)::
 
-   RELEASE_VERDICT_9
+   SIGNOFF PASS hakea_ipm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 19 minutes 34 seconds. Sign-off's release bars pass; the project's own read-back above does not.
 
 Timing before and after the ECO
 ===============================

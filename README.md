@@ -19,12 +19,13 @@ folder to its verdict in 1 hour 45 minutes and exited 0: `SIGNOFF PASS hakea_ipm
 applicable: frozen, rebuilt, levels, faults, record`, with check-place and the floorplan check at 53.7%,
 the clock report, and the scan shift and reset simulations passing. `runs/signoff.csv` from its
 `--record` is the committed one. `make handoff` on that database ended `READ-BACK PASS` at all three
-corners, and `signoff run signoff/hakea_ipm.toml --release` on it ended RELEASE_SUMMARY (run
+corners, and `signoff run signoff/hakea_ipm.toml --release` on it ended `SIGNOFF PASS hakea_ipm: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 20
+minutes (run
 [signoff_8](runs/signoff_8.rst)). The pending list `signoff/pending` holds the three surviving mutants and
 the utilization miss, rows of the project's own.
 
 Main has moved on from the release by one flow setting: commit c1baca6 makes the clock leaves
-`sg13g2_buf_2`. Its whole `make signoff` also ended `SIGNOFF PASS`, at 53.4% utilization and 75.7 mW
+`sg13g2_buf_2`. Its whole `make signoff` and the `--release` run on it also ended `SIGNOFF PASS`, at 53.4% utilization and 75.7 mW
 against 78.5 mW, but `make handoff` on it ended `READ-BACK FAIL`: the model reads one output's hold 3.6 ps
 below the flat block, past the read-back's 3 ps (run [signoff_9](runs/signoff_9.rst)). That database is
 not released.
