@@ -3,6 +3,9 @@ module ipm_bilinear #(
   parameter int OUTPUT_DEPTH = 16
 ) (
   input  logic             clk,
+  input  logic             free_clk,     // ungated clock for the unit's own register gates
+  input  logic             unit_open,    // the warp engine's gate passes the clock
+  input  logic             test_enable,
   input  logic             rst_n,
 
   input  logic             warp_start,

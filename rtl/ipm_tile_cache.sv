@@ -4,6 +4,9 @@ module ipm_tile_cache #(
   parameter int OUTPUT_CREDITS = 16
 ) (
   input  logic              clk,
+  input  logic              free_clk,     // ungated clock for the unit's own register gates
+  input  logic              unit_open,    // the warp engine's gate passes the clock
+  input  logic              test_enable,
   input  logic              core_rst_n,
   input  logic              axi_rst_n,
 

@@ -3,6 +3,9 @@ module ipm_warp_coord #(
   parameter int CREDITS = 24
 ) (
   input  logic             clk,
+  input  logic             free_clk,     // ungated clock for the unit's own register gates
+  input  logic             unit_open,    // the warp engine's gate passes the clock
+  input  logic             test_enable,
   input  logic             rst_n,
 
   input  logic             start,

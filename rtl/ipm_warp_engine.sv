@@ -46,11 +46,18 @@ module ipm_warp_engine (
   // The fill side keeps the clock while it drains reads after a core reset
   logic gated_clk;
   logic fill_active;
+  logic unit_enable;
+  logic unit_rst_n;
+  logic unit_open;   // cycles in which the unit gate passes the clock, scan shift aside
+
+  assign unit_enable = warp_start || warp_busy || fill_active;
+  assign unit_rst_n = core_rst_n && axi_rst_n;
+  assign unit_open = unit_enable || !unit_rst_n;
 
   ipm_clock_gate clock_gate (
     .clk(clk),
-    .rst_n(core_rst_n && axi_rst_n),
-    .enable(warp_start || warp_busy || fill_active),
+    .rst_n(unit_rst_n),
+    .enable(unit_enable),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -82,6 +89,9 @@ module ipm_warp_engine (
     .CREDITS(LOOKAHEAD)
   ) coord (
     .clk(gated_clk),
+    .free_clk(clk),
+    .unit_open(unit_open),
+    .test_enable(scan_en),
     .rst_n(core_rst_n),
     .start(start),
     .busy(warp_busy),
@@ -114,6 +124,9 @@ module ipm_warp_engine (
     .OUTPUT_CREDITS(OUTPUT_DEPTH)
   ) cache (
     .clk(gated_clk),
+    .free_clk(clk),
+    .unit_open(unit_open),
+    .test_enable(scan_en),
     .core_rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n),
     .start(start),
@@ -159,6 +172,9 @@ module ipm_warp_engine (
     .OUTPUT_DEPTH(OUTPUT_DEPTH)
   ) blend (
     .clk(gated_clk),
+    .free_clk(clk),
+    .unit_open(unit_open),
+    .test_enable(scan_en),
     .rst_n(core_rst_n),
     .warp_start(warp_start),
     .border(border),
