@@ -9,7 +9,7 @@ import sys
 import tempfile
 
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
-from unit_names import unit_of  # noqa: E402
+from unit_names import part_of  # noqa: E402
 
 STAGES = ["2_floorplan", "3_3_place_gp", "3_4_place_resized", "3_place"]
 DUMP = pathlib.Path(__file__).parent / "scripts" / "cell_dump.tcl"
@@ -42,14 +42,6 @@ def dump(odb, folder):
     return cells
 
 
-def unit_name(instance):
-    unit = unit_of(instance)
-    if unit in ("warp_engine", "vote_array"):
-        parts = re.split(r"[./]", instance)
-        return ".".join(parts[:2]) if len(parts) > 2 else unit
-    return unit
-
-
 def synthesized_class(master):
     if master.startswith("RM_"):
         return "SRAMs"
@@ -80,7 +72,7 @@ def classify(stages):
             key = ("tie cells", "")
         elif name in first:
             kind = synthesized_class(master)
-            key = (kind, unit_name(name) if kind in ("registers", "logic") else "")
+            key = (kind, part_of(name) if kind in ("registers", "logic") else "")
             area = first[name][1]
         else:
             kind = next((label for label, pattern in ADDED if pattern.search(name.split("/")[-1])), None)

@@ -10,3 +10,12 @@ def unit_of(instance):
     if not head or head == instance or INSERTED.match(instance):
         return "top"
     return head
+
+
+def part_of(instance, split=("warp_engine", "vote_array")):
+    """Unit of an instance, with the units named in split taken apart by their first level."""
+    unit = unit_of(instance)
+    if unit in split:
+        parts = re.split(r"[./]", instance)
+        return ".".join(parts[:2]) if len(parts) > 2 and "/" in instance else unit
+    return unit

@@ -5,6 +5,7 @@
 #    cell. Registers (the scan chain) and exclusive-or cells (counters) are not counted.
 # 2. Fanout trees: the buffers that repair named fanout*, by the net that they split, traced back
 #    through the tree, slew buffers and port buffers to its root driver or port.
+source [file join [file dirname [info script]] registers.tcl]
 read_db $::env(IPM_ODB)
 set block [ord::get_db_block]
 
@@ -15,40 +16,20 @@ proc unit_of {name} {
   return [lindex [split $name .] 0]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # HOLD MULTIPLEXERS
 set registers [dict create]
 set fed_back [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  if {![string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
+  if {![is_register $inst]} {
     continue
   }
   set unit [unit_of [$inst getName]]
   dict incr registers $unit
-  set d [$inst findITerm D]
-  set q [$inst findITerm Q]
-  if {$d eq "NULL" || $q eq "NULL" || [$d getNet] eq "NULL" || [$q getNet] eq "NULL"} {
-    continue
-  }
-  set driver [driver_of [$d getNet]]
-  if {$driver eq "" || [regexp {df|xor|xnor} [[$driver getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq [$q getNet]} {
-      dict incr fed_back $unit
-      dict incr masters [[$driver getMaster] getName]
-      break
-    }
+  set driver [hold_multiplexer $inst]
+  if {$driver ne ""} {
+    dict incr fed_back $unit
+    dict incr masters [[$driver getMaster] getName]
   }
 }
 dict for {unit count} $registers {

@@ -1,7 +1,7 @@
 # Usage: IPM_ODB=... IPM_LATENCY=out.tsv [IPM_SPEF=...] [IPM_DEF=out.def] openroad -exit flow/scripts/clock_latency_map.tcl
-source [file join [file dirname [info script]] read_slow_design.tcl]
+source [file join [file dirname [info script]] read_design.tcl]
 set_propagated_clock [all_clocks]
-read_slow_parasitics
+read_parasitics
 
 # REGISTER ARRIVALS
 # SRAM clock pins are left out on purpose, because the picture outlines the SRAMs instead.

@@ -1,8 +1,8 @@
 # Clock insertion delay and skew at every register and SRAM clock pin, slow corner.
 # Usage: IPM_ODB=... [IPM_SPEF=...] openroad -exit flow/scripts/clock_report.tcl
-source [file join [file dirname [info script]] read_slow_design.tcl]
+source [file join [file dirname [info script]] read_design.tcl]
 set_propagated_clock [all_clocks]
-read_slow_parasitics
+read_parasitics
 
 # ARRIVALS
 # Register leaves and SRAM clock pins are reported apart, because the SRAMs are clocked early

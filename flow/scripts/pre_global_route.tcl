@@ -1,14 +1,14 @@
-# SETUP REPAIR ONLY
-# Global routing repairs setup alone. Its hold repair re-routes after each small batch of buffers and
-# took most of the 75 minutes of that stage in run signoff_4, and the routed and extracted block read
-# its hold 0.06 ns better than it did. Hold is repaired at the tree stage with the full margin, and
-# what routing takes of it is repaired by the routed ECO against sign-off's extraction.
-#
-# Its setup margin is 0.05 ns. With the fitted wires the estimate after global routing reads the
-# released block's worst setup within 0.036 ns of sign-off's extraction, but its total -3.0 ns against
-# -11.0 ns, so most near-critical paths extract worse than they are estimated.
-set ::env(SETUP_SLACK_MARGIN) 0.05
-rename ::repair_timing_helper ::repair_timing_setup_and_hold
-proc ::repair_timing_helper {args} {
-  ::repair_timing_setup_and_hold -setup {*}$args
-}
+# MARGINS
+# Set from the gaps between this stage's estimate and sign-off's extraction of the routed block
+# before its ECO (flow/margin_gaps.py, plan section Repair margins):
+# - slew: the extraction reads up to 36% more than the estimate on 99% of drivers above 0.3 ns, so
+#   repair aims 30% under the limit. The 91 nets over 1.0 ns at extraction were estimated at 0.68 to
+#   1.0 ns here, and placement repair, which works before any wire is known, keeps no slew margin.
+# - setup: apart from the paths behind those nets, near-critical endpoints extract up to 0.37 ns
+#   worse than estimated here.
+# - hold: the estimate here is within 0.08 ns of the extraction on 99% of endpoints within 0.1 ns
+#   of failing, against 0.24 ns for the tree stage's, so hold is repaired here to that margin.
+#   At the tree stage's 0.1 ns, 12,000 endpoints would need repair to cover 0.24 ns.
+set ::env(SLEW_MARGIN) 30
+set ::env(SETUP_SLACK_MARGIN) 0.35
+set ::env(HOLD_SLACK_MARGIN) 0.08

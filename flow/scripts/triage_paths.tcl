@@ -1,7 +1,7 @@
 # Worst setup path of each start and end register group on a placed or routed database.
 # Usage: IPM_ODB=... openroad -exit flow/scripts/triage_paths.tcl
-source [file join [file dirname [info script]] read_slow_design.tcl]
-read_slow_parasitics
+source [file join [file dirname [info script]] read_design.tcl]
+read_parasitics
 report_worst_slack -max
 report_tns
 
