@@ -684,11 +684,9 @@ the 5th and 95th percentile, and the SRAM clocks 1.12 ns at the mean, 0.60 ns ah
 wires and shared tie cells of run :doc:`../runs/signoff_7`, they see 1.47 to 2.16 ns, 1.73 ns at the mean
 and 0.257 ns between the 5th and 95th percentile, and the SRAM clocks 1.12 ns, 0.61 ns ahead.
 
-Hold is repaired at the slow and the fast corner with a margin of 0.1 ns at the tree stage. With 0.05 ns
-and the default tree's 1.2 ns of skew, run signoff_1 still missed hold by 0.123 ns at fast after routing.
-Global routing repairs setup only. Its hold repair re-routes after each small batch of buffers and took
-most of the 75 minutes of that stage in run signoff_4, and that block's hold read 0.06 ns better at
-sign-off's extraction (+0.01 ns) than at global routing (-0.051 ns). What routing takes of the margin is
+Hold is repaired at the slow and the fast corner with a margin of 0.1 ns at the tree stage, and again at
+global routing with 0.08 ns (Repair margins). With 0.05 ns and the default tree's 1.2 ns of skew, run
+signoff_1 still missed hold by 0.123 ns at fast after routing. What routing takes of the margin is
 repaired by the routed ECO against the extracted wires.
 
 The flow repairs timing with estimated wires up to global routing, and the routed block reads worse once it
@@ -808,7 +806,47 @@ estimated. The per-net error cannot be removed with per-layer values. At placeme
 Repair margins
 --------------
 
-Each stage repairs to a margin that covers what the next stage's wires can take from it:
+Each stage repairs to a margin that covers what the later wires take from it. The margins are set from
+the gaps between each stage's own estimate and sign-off's extraction of the routed block before its ECO,
+endpoint by endpoint and net by net (``flow/scripts/margin_gaps.tcl`` on each database, compared by
+``flow/margin_gaps.py``). On the routed block of run :doc:`../runs/signoff_9` they were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - gap to the extraction
+     - median
+     - 99th percentile
+     - largest
+   * - global routing, setup (54 endpoints under 0.3 ns)
+     - 0.70 ns
+     - 0.93 ns
+     - 0.93 ns
+   * - global routing, hold at fast (135 endpoints under 0.1 ns)
+     - 0.02 ns
+     - 0.08 ns
+     - 0.08 ns
+   * - tree stage, hold at fast (the same endpoints)
+     - 0.10 ns
+     - 0.24 ns
+     - 0.24 ns
+   * - global routing, driver slew over 0.3 ns
+     - +3%
+     - +36%
+     - +57%
+   * - global routing, net load over 20 fF
+     - +2%
+     - +36%
+     - +62%
+
+The setup gaps over 0.7 ns all end in the edge receiver, behind nets that global routing estimated at
+0.68 to 1.0 ns of slew and the extraction put at up to 1.31 ns (an ``sg13g2_inv_1`` driving 132 fF). The
+91 nets over the 1.0 ns data slew limit after extraction are all of that kind, and they are most of the
+80 to 94 nets that the ECO had to buffer in runs signoff_8 and signoff_9. Elsewhere the setup gap is 0.09
+to 0.37 ns. Hold at the tree stage is estimated with placement wires and before global routing's setup
+repair, and covering its 0.24 ns there would have sent about 12,000 endpoints to repair, against 76 under
+0.08 ns at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -821,17 +859,33 @@ Each stage repairs to a margin that covers what the next stage's wires can take 
      - 0
      - clocks are ideal and the gate enables are bounded by the clone's lead. The tree stage and global
        routing repair what the built tree and the routes add.
+   * - placement, slew and load
+     - 0 and 30%
+     - the wires are not known yet, and global routing repairs again with its routes
    * - tree, hold
      - 0.1 ns
-     - routing took up to 0.06 ns of hold at fast (run signoff_4), and the routed ECO repairs the rest
+     - kept, since global routing now repairs hold with its closer estimate
+   * - global routing, slew
+     - 30%
+     - the extraction reads up to 36% more slew on 99% of drivers: 1/1.36 is 0.74
+   * - global routing, load
+     - 30%
+     - the same 36% on loads
    * - global routing, setup
-     - 0.05 ns
-     - the fitted estimate reads the worst path within 0.04 ns of the extraction, and its total is
-       optimistic, so near-critical paths need room
+     - 0.35 ns
+     - the largest gap on endpoints not behind an under-driven net (0.37 ns), which the slew margin
+       removes
+   * - global routing, hold
+     - 0.08 ns
+     - the largest hold gap from global routing to the extraction
    * - routed ECO, setup and hold
      - 0.05 ns, ending at 0.02 ns
      - one round read 0.044 ns better than sign-off's extraction of its result (whole run of 15c9821), and
        two rebuilds of one commit differ by about 0.02 ns
+
+Global routing's hold repair took most of the 75 minutes of that stage in run signoff_4, when the tree's
+skew left hundreds of endpoints to it. With the leaf tree and 0.1 ns at the tree stage it has about 80.
+The gaps of this release's own databases and the area that the margins cost are in its run record.
 
 The block is flat, so the sign-off command's timing of ``hakea_ipm`` is the flat timing. There is no
 separate timing view of a partition to check against it.

@@ -68,8 +68,9 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/post_resize.tcl
 # Tied pins share a tie cell within 150 um (half-perimeter), about 6 pins a cell in run place_7
 export IPM_TIE_SPAN = 150
 # Repair sizes for load with room for what routing, hold buffers and antenna diodes add later: run
-# signoff_1 ended with SRAM read data nets up to 104 fF against the macros' 64 fF. Slew needs no
-# margin, since the flow's SDC holds data nets to 1.0 ns where the kit allows 2.5 ns.
+# signoff_1 ended with SRAM read data nets up to 104 fF against the macros' 64 fF. Placement keeps
+# no slew margin, since its wires are not known yet. Global routing repairs slew with 30% of margin
+# (flow/scripts/pre_global_route.tcl).
 export CAP_MARGIN = 30
 export SLEW_MARGIN = 0
 
