@@ -316,3 +316,58 @@ Found during verification and sign-off
        ``sg13g2_buf_4``, since the hand-off read-back of the routed block failed by 0.6 ps
      - run :doc:`../runs/place_9` at the tree stage; run :doc:`../runs/signoff_9` routed and signed off,
        53.4%, 27.0 mW in the clock network, worst register clock slew 120.9 ps at typical
+
+Review of the register clock gates
+==================================
+
+The register clock gates of release 1.2 (plan, Power) were reviewed against the requirements and the plan
+by working these cases through the RTL for every kind of gate: a word written in the cycle its gate opens
+and on consecutive cycles; each enable across a warp start, a warp requested while busy, a core reset in
+the middle of a warp, the AXI port's drain after a core reset alone, and the fabric and AXI port resets;
+scan shift through a gated register; the cache's skipped SRAM reads after each reset, after a write to the
+same bank and across a warp; and every reader of a register that now loads only with its valid flag.
+Beside the locked bench, the new and the previous RTL were run side by side on every bench test and on
+400 random warps for each of 7 seeds, with random homographies, memory latency, error beats, output stalls
+and about 60 core resets, and no output differed in any cycle. No functional fault was found. The faults
+found were in the plan's text:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan said that every warp engine register loads on exactly the edges on which it loaded before.
+       The blend stages, the cache's read and beat registers and the coordinate stages behind their loaded
+       flags no longer load in reset or on edges that would reload their own value.
+     - low
+     - the plan now says that such a register holds the same value in every cycle in which anything reads
+       it (Power)
+     - the locked bench, bit-exact on every run
+   * - G2
+     - The plan said that every clock gate runs while its reset is asserted. About 130 register gates tie
+       their reset input high and stay shut in reset when their load condition is low.
+     - low
+     - the rule now covers the unit and copy gates, and states that every flop behind a register gate that
+       has a reset takes it asynchronously (Clocks, resets and crossings)
+     - ``test=reset_core``, ``test=reset_short``, and the project's four-state reset simulation of the
+       netlist
+   * - G3
+     - The plan said that every register that loads on a condition has a gate of its own. The cache's
+       lookup, probe, check, prefetch and issue stages, some of the peak finder's divider flags and the
+       coordinate counter still load through an enable.
+     - low
+     - the plan names the gated groups, and says that registers loading in most cycles of a warp keep an
+       enable (Power)
+     - none needed; the text only
+   * - G4
+     - The Test section's flop and chain counts (10,809 flops, chains of 1,012 or 1,013) were those of the
+       RTL before the gates, which added 33 flops on ``clk`` (the coordinate stages' loaded flags and the
+       cache's read-skip state) and one on ``hclk``.
+     - low
+     - recounted from the placed database: 10,848 flops, nine ``clk`` chains of 1,017 (Test)
+     - the check-place scan target and the scan shift simulation of each whole run

@@ -2,6 +2,7 @@
 module ipm_accum_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        vote_valid,
   input  logic [7:0]  vote_addr,
   input  logic        vote_half,
@@ -14,11 +15,33 @@ module ipm_accum_bank (
   output logic        busy
 );
 
-  // SCAN SEQUENCER
+  // CONTROL GATE
+  // The sequencer, the stage flags and the issued read are clocked while the bank has a scan or a
+  // vote anywhere in its pipeline.
+  logic       control_clk;
+  logic       bank_active;
   logic       scan_active;
   logic [7:0] scan_count;
+  logic       issue_vote;
+  logic       issue_scan;
+  logic       data_vote;
+  logic       data_scan;
+  logic       write_valid;
+  logic       history_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign bank_active = scan_start | scan_active | vote_valid | issue_vote | issue_scan | data_vote | data_scan
+                     | write_valid | history_valid;
+
+  ipm_clock_gate control_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(bank_active),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  // SCAN SEQUENCER
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
       scan_count <= '0;
@@ -34,7 +57,6 @@ module ipm_accum_bank (
   // PORT A
   // A vote's read is dropped when port B writes the same word on this edge; the bypass supplies the
   // word from the write history instead.
-  logic        write_valid;
   logic [7:0]  write_addr;
   logic [31:0] write_data;
   logic        read_enable;
@@ -55,13 +77,11 @@ module ipm_accum_bank (
   );
 
   // READ ISSUED
-  logic       issue_vote;
-  logic       issue_scan;
   logic [7:0] issue_addr;
   logic       issue_half;
   logic [3:0] issue_weight;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_vote <= 1'b0;
       issue_scan <= 1'b0;
@@ -71,7 +91,7 @@ module ipm_accum_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     issue_addr <= read_addr;
     issue_half <= vote_half;
     issue_weight <= vote_weight;
@@ -80,10 +100,7 @@ module ipm_accum_bank (
   // BYPASS COMPARE
   // The three writes still pending for this read are, newest first, the word in the data stage, the
   // write register and the first history entry. The compares are registered with the read data.
-  logic        data_vote;
-  logic        data_scan;
   logic [7:0]  data_addr;
-  logic        history_valid;
   logic [7:0]  history_addr;
   logic [31:0] history_data;
   logic [31:0] history_older_data;
@@ -100,6 +117,10 @@ module ipm_accum_bank (
   // cycle early, so that the loop through write_data is a select, an add and the register. A
   // scanned word selects nothing and adds nothing, which clears it. The selects are copied per
   // byte to hold their fanout at eight, and keep stops synthesis from merging the copies.
+  // From here on each stage's data is clocked only behind a valid read or word, because every read
+  // of it is qualified by that valid. The macro holds its output between reads, so read_data and
+  // scan_data still take every value they took before.
+  logic            data_clk;
   logic [31:0]     read_data;
   logic [3:0]      select_newest;
   logic [3:0]      select_middle;
@@ -107,7 +128,15 @@ module ipm_accum_bank (
   logic [3:0]      select_memory;
   logic [1:0][3:0] half_weight;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ipm_clock_gate data_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(issue_vote | issue_scan),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_vote <= 1'b0;
       data_scan <= 1'b0;
@@ -117,7 +146,7 @@ module ipm_accum_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     read_data <= macro_read_data;
     data_addr <= issue_addr;
     half_weight[0] <= (issue_vote && !issue_half) ? issue_weight : 4'd0;
@@ -126,7 +155,7 @@ module ipm_accum_bank (
 
   for (genvar i = 0; i < 4; i++) begin : g_select
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       select_newest[i] <= issue_vote & hit_data;
       select_middle[i] <= issue_vote & ~hit_data & hit_write;
       select_oldest[i] <= issue_vote & ~hit_data & ~hit_write & hit_history;
@@ -162,7 +191,35 @@ module ipm_accum_bank (
   end
 
   // WRITE AND HISTORY
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_clk;
+  logic history_clk;
+  logic older_clk;
+
+  ipm_clock_gate write_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(data_vote | data_scan),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  ipm_clock_gate history_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(write_valid),
+    .test_enable(scan_en),
+    .gated_clk(history_clk)
+  );
+
+  ipm_clock_gate older_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(history_valid),
+    .test_enable(scan_en),
+    .gated_clk(older_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       history_valid <= 1'b0;
@@ -172,16 +229,22 @@ module ipm_accum_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     write_addr <= data_addr;
     write_data <= next_word;
+  end
+
+  always_ff @(posedge history_clk) begin
     history_addr <= write_addr;
     history_data <= write_data;
+  end
+
+  always_ff @(posedge older_clk) begin
     history_older_data <= history_data;
   end
 
   // SCAN OUTPUT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_done <= 1'b0;
     end else begin
@@ -195,7 +258,7 @@ module ipm_accum_bank (
 
   // ACTIVITY
   // A vote is in flight from its request to its write; the OR is registered from the stage inputs.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin

@@ -128,16 +128,23 @@ module ipm_ahb_regs
   logic [9:0] held_address;
   logic       hold_window;
   logic       replay;
+  logic       held_clk;
 
   assign hold_window = ~reset_age[0];
   assign replay = held_valid & (reset_age == 2'b01);
 
-  always_ff @(posedge hclk) begin
-    if (hold_window && ahb_hready) begin
-      held_valid <= ahb_hsel & ahb_htrans[1];
-      held_write <= ahb_hwrite;
-      held_address <= ahb_haddr[11:2];
-    end
+  ipm_clock_gate held_gate (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .enable(hold_window && ahb_hready),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_valid <= ahb_hsel & ahb_htrans[1];
+    held_write <= ahb_hwrite;
+    held_address <= ahb_haddr[11:2];
   end
 
   // BUS PHASES
@@ -155,6 +162,7 @@ module ipm_ahb_regs
   logic       write_done;
   logic       cfg_busy;
   logic       commit;
+  logic       address_clk;
 
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready & ~hold_window;
   assign phase_valid = address_phase | replay;
@@ -165,14 +173,28 @@ module ipm_ahb_regs
   assign write_done = write_active & ready;
   assign ahb_hresp = 1'b0;
 
+  ipm_clock_gate address_gate (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .enable(phase_valid),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 10'd0;
+    end else begin
+      address <= phase_address;
+    end
+  end
+
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       write_active <= 1'b0;
       read_active <= 1'b0;
-      address <= 10'd0;
     end else begin
       if (phase_valid) begin
-        address <= phase_address;
         write_active <= phase_write;
         read_active <= ~phase_write;
       end else if (read_active) begin
@@ -501,6 +523,7 @@ module ipm_ahb_regs
   logic [31:0] read_word;
   logic        config_read;
   logic [4:0]  config_index;
+  logic        read_clk;
 
   assign config_read = (address >= ADDR_CAM_CENTER) & (address <= ADDR_BORDER);
   assign config_index = 5'(address - ADDR_CAM_CENTER);
@@ -539,10 +562,18 @@ module ipm_ahb_regs
     endcase
   end
 
-  always_ff @(posedge hclk or negedge rst_n) begin
+  ipm_clock_gate read_gate (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .enable(read_active),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hrdata <= 32'd0;
-    end else if (read_active) begin
+    end else begin
       ahb_hrdata <= read_word;
     end
   end

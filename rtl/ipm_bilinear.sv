@@ -38,13 +38,20 @@ module ipm_bilinear #(
   logic [7:0] border_value;
   logic [9:0] last_column;
   logic [8:0] last_row;
+  logic       config_clk;
 
-  always_ff @(posedge clk) begin
-    if (!busy) begin
-      border_value <= border;
-      last_column <= view_width - 10'd1;
-      last_row <= view_height - 9'd1;
-    end
+  ipm_clock_gate config_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && !busy),
+    .test_enable(test_enable),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    border_value <= border;
+    last_column <= view_width - 10'd1;
+    last_row <= view_height - 9'd1;
   end
 
   // BYTE SELECT
@@ -92,6 +99,7 @@ module ipm_bilinear #(
   logic signed [8:0] select_step [2];     // right pixel less left pixel
   logic [5:0]        select_fx;
   logic [5:0]        select_fy;
+  logic              select_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +109,16 @@ module ipm_bilinear #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage loads only with a pixel, because the next stage reads it only behind its valid flag
+  ipm_clock_gate select_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && read_valid),
+    .test_enable(test_enable),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select_border <= read_border;
     for (int r = 0; r < 2; r++) begin
       select_left[r] <= position_pixel[2 * r];
@@ -120,6 +137,7 @@ module ipm_bilinear #(
   logic [5:0]         row_fy;
   logic signed [15:0] blend_top;
   logic signed [15:0] blend_bottom;
+  logic               horizontal_clk;
 
   assign blend_top = signed'({2'b00, select_left[0], 6'd0}) + select_step[0] * signed'({1'b0, select_fx});
   assign blend_bottom = signed'({2'b00, select_left[1], 6'd0}) + select_step[1] * signed'({1'b0, select_fx});
@@ -132,7 +150,15 @@ module ipm_bilinear #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate horizontal_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && select_valid),
+    .test_enable(test_enable),
+    .gated_clk(horizontal_clk)
+  );
+
+  always_ff @(posedge horizontal_clk) begin
     row_border <= select_border;
     row_top <= blend_top[13:0];
     row_bottom <= blend_bottom[13:0];
@@ -145,6 +171,7 @@ module ipm_bilinear #(
   logic [13:0]        vertical_top;
   logic signed [14:0] vertical_step;
   logic [5:0]         vertical_fy;
+  logic               vertical_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +181,15 @@ module ipm_bilinear #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate vertical_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && row_valid),
+    .test_enable(test_enable),
+    .gated_clk(vertical_clk)
+  );
+
+  always_ff @(posedge vertical_clk) begin
     vertical_border <= row_border;
     vertical_top <= row_top;
     vertical_step <= signed'({1'b0, row_bottom}) - signed'({1'b0, row_top});
@@ -166,6 +201,7 @@ module ipm_bilinear #(
   logic               product_border;
   logic [13:0]        product_top;
   logic signed [20:0] product_step;
+  logic               product_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,7 +211,15 @@ module ipm_bilinear #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate product_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && vertical_valid),
+    .test_enable(test_enable),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_border <= vertical_border;
     product_top <= vertical_top;
     product_step <= vertical_step * signed'({1'b0, vertical_fy});
@@ -185,6 +229,7 @@ module ipm_bilinear #(
   logic signed [21:0] blend_sum;
   logic               blend_valid;
   logic [7:0]         blend_value;
+  logic               blend_clk;
 
   assign blend_sum = signed'({2'b00, product_top, 6'd0}) + 22'(product_step) + 22'sd2048;
 
@@ -196,7 +241,15 @@ module ipm_bilinear #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate blend_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && product_valid),
+    .test_enable(test_enable),
+    .gated_clk(blend_clk)
+  );
+
+  always_ff @(posedge blend_clk) begin
     blend_value <= product_border ? border_value : blend_sum[19:12];
   end
 
@@ -221,27 +274,59 @@ module ipm_bilinear #(
   logic                first_pending;
   logic                output_final;
   output_t             head;
+  output_t             entry;
+  logic                row_clk;
 
-  always_ff @(posedge clk) begin
-    if (blend_valid) begin
-      queue[write_count[INDEX_BITS-1:0]] <= '{(column == last_column) && (row == last_row), column == last_column, blend_value};
+  assign entry = '{(column == last_column) && (row == last_row), column == last_column, blend_value};
+
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_entry
+    logic    entry_clk;
+    output_t stored;
+
+    ipm_clock_gate entry_gate (
+      .clk(free_clk),
+      .rst_n(1'b1),
+      .enable(unit_open && blend_valid && (write_count[INDEX_BITS-1:0] == INDEX_BITS'(i))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= entry;
     end
+
+    assign queue[i] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column <= '0;
-      row <= '0;
     end else if (!busy) begin
       column <= '0;
-      row <= '0;
     end else if (blend_valid) begin
       if (column == last_column) begin
         column <= '0;
-        row <= row + 9'd1;
       end else begin
         column <= column + 10'd1;
       end
+    end
+  end
+
+  ipm_clock_gate row_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (!busy || (blend_valid && (column == last_column)))),
+    .test_enable(test_enable),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= '0;
+    end else if (!busy) begin
+      row <= '0;
+    end else begin
+      row <= row + 9'd1;
     end
   end
 

@@ -4,6 +4,7 @@ module ipm_edge_rx #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // EDGE STREAM
   input  logic [31:0]         edge_tdata,
@@ -45,13 +46,23 @@ module ipm_edge_rx #(
 );
 
   // PORT REGISTER
+  // The beat loads only when accepted, because every read of it waits for port_valid or head_valid.
   logic        port_valid;
   logic [32:0] port_beat;
   logic [32:0] input_beat;
   logic        accept;
+  logic        port_clk;
 
   assign accept = edge_tvalid & edge_tready;
   assign input_beat = {edge_tuser, edge_tdata};
+
+  ipm_clock_gate port_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,7 +72,7 @@ module ipm_edge_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     port_beat <= input_beat;
   end
 
@@ -90,11 +101,27 @@ module ipm_edge_rx #(
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
-    assign skid_beat_next[k] = (port_valid && write_pointer == 1'(k)) ? port_beat : skid_beat[k];
-  end
+    logic        entry_write;
+    logic        entry_clk;
+    logic [32:0] beat;
 
-  always_ff @(posedge clk) begin
-    skid_beat <= skid_beat_next;
+    assign entry_write = port_valid && write_pointer == 1'(k);
+    assign skid_beat_next[k] = entry_write ? port_beat : skid_beat[k];
+
+    // The gate stays shut in reset, where port_valid is low, so an entry loads only on its writes
+    ipm_clock_gate entry_gate (
+      .clk(clk),
+      .rst_n(1'b1),
+      .enable(entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= port_beat;
+    end
+
+    assign skid_beat[k] = beat;
   end
 
   // HEAD SELECT
@@ -245,7 +272,29 @@ module ipm_edge_rx #(
   assign hold = control_next[STATE_BITS + 1];
 
   // CONTROL REGISTERS
-  always_ff @(posedge clk) begin
+  // With no head beat the buffer is empty and the select points at the port register, so the
+  // select copies, the count and the read pointer hold and are clocked only behind head_valid.
+  // The beat fields are read only with beat_event, which needs a head beat or an accepted one.
+  logic head_clk;
+  logic beat_clk;
+
+  ipm_clock_gate head_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(head_valid),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  ipm_clock_gate beat_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(accept | head_valid),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     {beat_user, beat_row} <= control_next[11:0];
   end
 
@@ -276,16 +325,22 @@ module ipm_edge_rx #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       read_pointer <= 1'b0;
+    end else begin
+      skid_count <= control_next[16:15];
+      read_pointer <= control_next[17];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       head_valid <= 1'b0;
       edge_tready <= 1'b0;
       pix_valid <= 1'b0;
     end else begin
-      skid_count <= control_next[16:15];
-      read_pointer <= control_next[17];
       head_valid <= control_next[18];
       edge_tready <= control_next[22];
       pix_valid <= control_next[STATE_BITS];
@@ -294,7 +349,7 @@ module ipm_edge_rx #(
 
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge head_clk or negedge rst_n) begin
       if (!rst_n) begin
         select_port[c] <= 1'b1;
         select_first[c] <= 1'b0;
@@ -308,18 +363,21 @@ module ipm_edge_rx #(
   end
 
   // HOLD-OFF COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      holdoff_count <= 16'd0;
-    end else if (hold && holdoff_count != 16'hffff) begin
-      holdoff_count <= holdoff_count + 16'd1;
-    end
-  end
+  ipm_gated_register #(
+    .WIDTH(16)
+  ) holdoff_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(hold && holdoff_count != 16'hffff),
+    .test_enable(scan_en),
+    .data_in(holdoff_count + 16'd1),
+    .data_out(holdoff_count)
+  );
 
   // E1 PIXEL
   // A beat that starts a frame votes with the shadow copy, which becomes the vote copy on this edge.
   // Both copies' coordinates are worked out and new_frame picks one at the end. The pixel fields
-  // load every cycle, because the lanes read them only with pix_valid.
+  // load only with a voting pixel, because the lanes read them only with pix_valid.
   logic [10:0]        head_col;
   logic [10:0]        head_row;
   logic signed [11:0] vote_x;
@@ -328,6 +386,15 @@ module ipm_edge_rx #(
   logic signed [11:0] shadow_x;
   logic signed [11:0] shadow_y;
   logic               shadow_band;
+  logic               pixel_clk;
+
+  ipm_clock_gate pixel_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(control_next[STATE_BITS]),
+    .test_enable(scan_en),
+    .gated_clk(pixel_clk)
+  );
 
   assign head_col = head_beat[10:0];
   assign head_row = head_beat[21:11];
@@ -341,7 +408,7 @@ module ipm_edge_rx #(
 
   // The pick is written as AND-OR, because a multiplexer in front of two subtractions would be
   // folded by synthesis into one subtraction behind a multiplexer, putting new_frame first.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pixel_clk) begin
     pix_x <= ({12{new_frame_pixel}} & shadow_x) | ({12{~new_frame_pixel}} & vote_x);
     pix_y <= ({12{new_frame_pixel}} & shadow_y) | ({12{~new_frame_pixel}} & vote_y);
     pix_angle <= head_beat[27:22];

@@ -114,11 +114,20 @@ module ipm_frame_ctrl
   logic       shadow_valid;
   logic       request_clear;
   logic       land;
+  logic       cfg_clk;
 
   assign request_clear = cfg_req_sync & ~fab_in_reset;
   assign land = (cfg_state == CFG_VERIFY) & request_clear & (verify_count == 2'd0) & ~reload_due;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ipm_clock_gate cfg_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(request_clear | (cfg_state != CFG_IDLE)),
+    .test_enable(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_state <= CFG_IDLE;
       verify_count <= 2'd0;
@@ -162,14 +171,18 @@ module ipm_frame_ctrl
     .data_out(shadow_cfg)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_valid <= 1'b0;
+    end else if (land) begin
+      shadow_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_need <= 1'b0;
     end else begin
-      if (land) begin
-        shadow_valid <= 1'b1;
-      end
       cfg_need <= ~(shadow_valid | land);
     end
   end
@@ -191,6 +204,7 @@ module ipm_frame_ctrl
   logic        frame_start;
   logic        close;
   logic        start_open;
+  logic        row_clk;
 
   assign tuser_starts_frame = ~started | ~counter_no_beat | ~frame_open;
   assign new_frame_user = beat_event & beat_user & tuser_starts_frame;
@@ -209,10 +223,28 @@ module ipm_frame_ctrl
   assign close = frame_open & (frame_start | counter_close | beat_close);
   assign start_open = counter_start | (new_frame_user & (beat_row <= shadow_cfg.row_bottom));
 
+  // The phase steps in every cycle once started, so only the row has a gate
+  ipm_clock_gate row_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(realign | (tick & line_end)),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= 11'd0;
+    end else if (realign) begin
+      row <= beat_row;
+    end else begin
+      row <= counter_start ? 11'd0 : row_next[10:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      row <= 11'd0;
       phase <= 16'd0;
       counter_no_beat <= 1'b0;
       frame_open <= 1'b0;
@@ -222,11 +254,9 @@ module ipm_frame_ctrl
       end
 
       if (realign) begin
-        row <= beat_row;
         phase <= 16'd0;
       end else if (tick && line_end) begin
         phase <= 16'd0;
-        row <= counter_start ? 11'd0 : row_next[10:0];
       end else if (tick) begin
         phase <= phase_next;
       end
@@ -281,7 +311,9 @@ module ipm_frame_ctrl
   logic        job_free;
   logic        warp_due;
   logic [15:0] skip_count;
+  logic        skip;
   logic        publish_done;
+  logic        job_clk;
 
   assign job_end = (job_state == JOB_WARP_WAIT) & warp_due;
   assign publish_done = fab_in_reset | (res_req & res_ack_sync);
@@ -290,18 +322,80 @@ module ipm_frame_ctrl
   assign job_free = ~job_busy | job_end;
   assign job_take = job_free & (pend | close);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The state and the drain count hold while the sequencer is idle
+  ipm_clock_gate job_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(job_busy | job_take),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       job_state <= JOB_CLEAR_START;
+      drain_count <= 4'd0;
+    end else if (job_take) begin
+      job_state <= JOB_DRAIN;
+      drain_count <= DRAIN_CYCLES;
+    end else begin
+      case (job_state)
+        JOB_CLEAR_START: begin
+          job_state <= JOB_CLEAR;
+        end
+        JOB_CLEAR: begin
+          if (scan_done) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+        JOB_DRAIN: begin
+          if (drain_count != 4'd0) begin
+            drain_count <= drain_count - 4'd1;
+          end else if (!votes_busy && !pix_valid) begin
+            job_state <= JOB_SCAN;
+          end
+        end
+        JOB_SCAN: begin
+          if (scan_done) begin
+            job_state <= JOB_PEAK;
+          end
+        end
+        JOB_PEAK: begin
+          if (peak_done) begin
+            job_state <= JOB_POSE;
+          end
+        end
+        JOB_POSE: begin
+          if (pose_done) begin
+            job_state <= JOB_PUBLISH;
+          end
+        end
+        JOB_PUBLISH: begin
+          if (publish_done) begin
+            job_state <= JOB_WARP_WAIT;
+          end
+        end
+        JOB_WARP_WAIT: begin
+          if (warp_due) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // STEP STARTS AND PENDING FRAME
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pend <= 1'b0;
       pend_period_ended <= 1'b0;
       period_ended <= 1'b0;
-      drain_count <= 4'd0;
       scan_start <= 1'b0;
       pose_start <= 1'b0;
       warp_start <= 1'b0;
       res_req <= 1'b0;
-      skip_count <= 16'd0;
     end else begin
       scan_start <= 1'b0;
       pose_start <= 1'b0;
@@ -324,54 +418,27 @@ module ipm_frame_ctrl
       case (job_state)
         JOB_CLEAR_START: begin
           scan_start <= 1'b1;
-          job_state <= JOB_CLEAR;
-        end
-        JOB_CLEAR: begin
-          if (scan_done) begin
-            job_state <= JOB_IDLE;
-          end
         end
         JOB_DRAIN: begin
-          if (drain_count != 4'd0) begin
-            drain_count <= drain_count - 4'd1;
-          end else if (!votes_busy && !pix_valid) begin
+          if (drain_count == 4'd0 && !votes_busy && !pix_valid) begin
             scan_start <= 1'b1;
-            job_state <= JOB_SCAN;
-          end
-        end
-        JOB_SCAN: begin
-          if (scan_done) begin
-            job_state <= JOB_PEAK;
           end
         end
         JOB_PEAK: begin
           if (peak_done) begin
             pose_start <= 1'b1;
-            job_state <= JOB_POSE;
-          end
-        end
-        JOB_POSE: begin
-          if (pose_done) begin
-            job_state <= JOB_PUBLISH;
           end
         end
         JOB_PUBLISH: begin
           if (publish_done) begin
             res_req <= 1'b0;
-            job_state <= JOB_WARP_WAIT;
           end else if (!res_ack_sync) begin
             res_req <= 1'b1;
           end
         end
         JOB_WARP_WAIT: begin
-          if (warp_due && warp_busy && skip_count != 16'hffff) begin
-            skip_count <= skip_count + 16'd1;
-          end
           if (warp_due && !warp_busy) begin
             warp_start <= 1'b1;
-          end
-          if (warp_due) begin
-            job_state <= JOB_IDLE;
           end
         end
         default: begin
@@ -379,12 +446,24 @@ module ipm_frame_ctrl
       endcase
 
       if (job_take) begin
-        job_state <= JOB_DRAIN;
-        drain_count <= DRAIN_CYCLES;
         period_ended <= pend ? (pend_period_ended | frame_start) : frame_start;
       end
     end
   end
+
+  // SKIPPED WARPS
+  assign skip = (job_state == JOB_WARP_WAIT) & warp_due & warp_busy & (skip_count != 16'hffff);
+
+  ipm_gated_register #(
+    .WIDTH(16)
+  ) skip_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(skip),
+    .test_enable(scan_en),
+    .data_in(skip_count + 16'd1),
+    .data_out(skip_count)
+  );
 
   // FRAME COPY
   // The sequencer takes a closed frame's fields for steps 2 to 6 from the vote copy. The warp
@@ -450,21 +529,26 @@ module ipm_frame_ctrl
     if (!rst_n) begin
       fill_error_last <= 1'b0;
       error_seen <= 1'b0;
-      res_holdoff_count <= 16'd0;
-      res_skip_count <= 16'd0;
-      res_axi_error <= 1'b0;
     end else begin
       fill_error_last <= fill_error;
       if (publish_latch) begin
-        res_holdoff_count <= holdoff_count;
-        res_skip_count <= skip_count;
-        res_axi_error <= error_seen | (fill_error & ~fill_error_last);
         error_seen <= 1'b0;
       end else if (fill_error && !fill_error_last) begin
         error_seen <= 1'b1;
       end
     end
   end
+
+  ipm_gated_register #(
+    .WIDTH(33)
+  ) result_copy (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(publish_latch),
+    .test_enable(scan_en),
+    .data_in({holdoff_count, skip_count, error_seen | (fill_error & ~fill_error_last)}),
+    .data_out({res_holdoff_count, res_skip_count, res_axi_error})
+  );
 
   // RECEIVER CONTROL
   always_ff @(posedge clk or negedge rst_n) begin

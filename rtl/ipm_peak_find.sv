@@ -22,8 +22,10 @@ module ipm_peak_find (
 );
 
   // CLOCK GATE
+  // The register gates below take the root clock and open only on edges on which this gate is open
   logic gated_clk;
   logic finder_active;
+  logic unit_open;
 
   ipm_clock_gate clock_gate (
     .clk(clk),
@@ -32,6 +34,8 @@ module ipm_peak_find (
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
+
+  assign unit_open = finder_active || !rst_n;
 
   // BANK WORD MAXIMUM
   // The scan words arrive from the read data registers at the bank pins, across the die, so the
@@ -118,12 +122,20 @@ module ipm_peak_find (
   assign take_word = pair_first || first_beats_best || second_beats_best;
   assign band_handover = pair_valid && pair_first && pair_addr[7];
 
-  always_ff @(posedge gated_clk) begin
-    if (pair_valid && take_word) begin
-      best_count <= second_wins ? pair_count[1] : pair_count[0];
-      best_word <= pair_addr[6:0];
-      best_position <= second_wins ? pair_position[1] : pair_position[0];
-    end
+  logic best_clk;
+
+  ipm_clock_gate best_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && pair_valid && take_word),
+    .test_enable(scan_en),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_count <= second_wins ? pair_count[1] : pair_count[0];
+    best_word <= pair_addr[6:0];
+    best_position <= second_wins ? pair_position[1] : pair_position[0];
   end
 
   // PEAK RESULTS
@@ -135,13 +147,32 @@ module ipm_peak_find (
     return base + {2'b00, word_high, low};
   endfunction
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic left_clk;
+  logic right_clk;
+
+  ipm_clock_gate left_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && band_handover),
+    .test_enable(scan_en),
+    .gated_clk(left_clk)
+  );
+
+  ipm_clock_gate right_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && scan_finished),
+    .test_enable(scan_en),
+    .gated_clk(right_clk)
+  );
+
+  always_ff @(posedge left_clk or negedge rst_n) begin
     if (!rst_n) begin
       left_found <= 1'b0;
       left_count <= '0;
       left_theta <= '0;
       left_rho <= '0;
-    end else if (band_handover) begin
+    end else begin
       left_found <= (best_count >= cfg.threshold);
       left_count <= best_count;
       left_theta <= peak_theta(cfg.base_left, best_word[6:5], best_position[2:1]);
@@ -149,13 +180,13 @@ module ipm_peak_find (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge right_clk or negedge rst_n) begin
     if (!rst_n) begin
       right_found <= 1'b0;
       right_count <= '0;
       right_theta <= '0;
       right_rho <= '0;
-    end else if (scan_finished) begin
+    end else begin
       right_found <= (best_count >= cfg.threshold);
       right_count <= best_count;
       right_theta <= peak_theta(cfg.base_right, best_word[6:5], best_position[2:1]);
@@ -367,21 +398,40 @@ module ipm_peak_find (
   assign rho = 18'(signed'(wide_stage)) <<< cfg.rho_shift;
   assign wide_factor = wide_stage_trig ? 34'(ipm_pkg::quarter_cos_q14(wide_stage[5:0])) : 34'(rho);
 
-  always_ff @(posedge gated_clk) begin
+  logic multiply_clk;
+  logic accumulator_clk;
+
+  ipm_clock_gate multiply_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (phase.multiply_load || phase.multiply_iterate)),
+    .test_enable(scan_en),
+    .gated_clk(multiply_clk)
+  );
+
+  ipm_clock_gate accumulator_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (phase.accumulator_clear || (phase.multiply_iterate && multiplier[0]))),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     if (phase.multiply_load) begin
       multiplicand <= wide_factor ^ {34{product_subtract}};
       multiplier <= ipm_pkg::quarter_cos_q14(serial_stage);
       product_carry <= product_subtract;
-    end else if (phase.multiply_iterate) begin
+    end else begin
       multiplicand <= {multiplicand[32:0], product_subtract};
       multiplier <= multiplier >> 1;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge accumulator_clk) begin
     if (phase.accumulator_clear) begin
       accumulator <= '0;
-    end else if (phase.multiply_iterate && multiplier[0]) begin
+    end else begin
       accumulator <= accumulator + multiplicand + 34'(product_carry);
     end
   end
@@ -395,11 +445,22 @@ module ipm_peak_find (
 
   assign determinant_sum = 16'(accumulator >>> 14);
 
+  logic determinant_clk;
+
+  ipm_clock_gate determinant_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && phase.capture_determinant),
+    .test_enable(scan_en),
+    .gated_clk(determinant_clk)
+  );
+
+  always_ff @(posedge determinant_clk) begin
+    determinant_negative <= determinant_sum[15];
+    determinant_magnitude <= determinant_sum[15] ? 16'(-determinant_sum) : determinant_sum;
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (phase.capture_determinant) begin
-      determinant_negative <= determinant_sum[15];
-      determinant_magnitude <= determinant_sum[15] ? 16'(-determinant_sum) : determinant_sum;
-    end
     determinant_ok <= (determinant_magnitude >= {1'b0, cfg.det_min});
   end
 
@@ -428,29 +489,53 @@ module ipm_peak_find (
     assign block_carry[b] = block_carry[b - 1] & block_ones[b - 1];
   end
 
+  logic quotient_clk;
+  logic remainder_clk;
+
+  ipm_clock_gate quotient_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (phase.divide_load || phase.divide_round || phase.divide_iterate)),
+    .test_enable(scan_en),
+    .gated_clk(quotient_clk)
+  );
+
+  ipm_clock_gate remainder_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (phase.divide_load || phase.divide_iterate)),
+    .test_enable(scan_en),
+    .gated_clk(remainder_clk)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (phase.divide_load) begin
-      quotient <= {numerator_complement, 4'b0000};
       numerator_negative <= accumulator[33];
       quotient_negative <= accumulator[33] ^ determinant_negative;
       for (int b = 0; b < 4; b++) begin
         block_ones[b] <= &numerator_complement[8 * b +: 8];
       end
+    end
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    if (phase.divide_load) begin
+      quotient <= {numerator_complement, 4'b0000};
     end else if (phase.divide_round) begin
       for (int b = 0; b < 4; b++) begin
         quotient[4 + 8 * b +: 8] <= quotient[4 + 8 * b +: 8] + 8'(block_carry[b]);
       end
-    end else if (phase.divide_iterate) begin
+    end else begin
       quotient <= {quotient[34:0], trial_fits};
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge remainder_clk) begin
     if (phase.divide_load) begin
       remainder <= '0;
-    end else if (phase.divide_iterate && trial_fits) begin
+    end else if (trial_fits) begin
       remainder <= 15'(trial - determinant_magnitude);
-    end else if (phase.divide_iterate) begin
+    end else begin
       remainder <= trial[14:0];
     end
   end
@@ -507,22 +592,41 @@ module ipm_peak_find (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic vanish_x_clk;
+  logic vanish_y_clk;
+
+  ipm_clock_gate vanish_x_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (phase.result_x || (phase.finish && !intersection_ok))),
+    .test_enable(scan_en),
+    .gated_clk(vanish_x_clk)
+  );
+
+  ipm_clock_gate vanish_y_gate (
+    .clk(clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (phase.result_y || (phase.finish && !intersection_ok))),
+    .test_enable(scan_en),
+    .gated_clk(vanish_y_clk)
+  );
+
+  always_ff @(posedge vanish_x_clk or negedge rst_n) begin
     if (!rst_n) begin
       vanish_x <= '0;
     end else if (phase.result_x) begin
       vanish_x <= quotient_result;
-    end else if (phase.finish && !intersection_ok) begin
+    end else begin
       vanish_x <= '0;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge vanish_y_clk or negedge rst_n) begin
     if (!rst_n) begin
       vanish_y <= '0;
     end else if (phase.result_y) begin
       vanish_y <= quotient_result;
-    end else if (phase.finish && !intersection_ok) begin
+    end else begin
       vanish_y <= '0;
     end
   end

@@ -612,60 +612,100 @@ module ipm_pose_est
     end
   end
 
+  // WORD GATES
+  // Each result word has its own gate on the root clock, open on the edges on which the unit gate
+  // passes the clock and the word's write enable is set.
+  logic unit_open;
+  logic [DESTINATIONS-1:1] word_clk;
+
+  assign unit_open = busy || !rst_n;
+
+  for (genvar i = 1; i < DESTINATIONS; i++) begin : g_word
+    ipm_clock_gate word_gate (
+      .clk(clk),
+      .rst_n(1'b1),
+      .enable(unit_open && write_enable[i]),
+      .test_enable(scan_en),
+      .gated_clk(word_clk[i])
+    );
+  end
+
   // FILTER STATE
   // The state and homography registers drive the outputs directly. They change during a
   // run and are stable from pose_done until the next pose_start.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge word_clk[D_PITCH] or negedge rst_n) begin
     if (!rst_n) begin
       pitch <= '0;
+    end else begin
+      pitch <= result[17:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[D_PITCH_RATE] or negedge rst_n) begin
+    if (!rst_n) begin
       pitch_rate <= '0;
+    end else begin
+      pitch_rate <= result[17:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[D_ROLL] or negedge rst_n) begin
+    if (!rst_n) begin
       roll <= '0;
+    end else begin
+      roll <= result[17:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[D_ROLL_RATE] or negedge rst_n) begin
+    if (!rst_n) begin
       roll_rate <= '0;
     end else begin
-      if (write_enable[D_PITCH]) begin
-        pitch <= result[17:0];
-      end
-      if (write_enable[D_PITCH_RATE]) begin
-        pitch_rate <= result[17:0];
-      end
-      if (write_enable[D_ROLL]) begin
-        roll <= result[17:0];
-      end
-      if (write_enable[D_ROLL_RATE]) begin
-        roll_rate <= result[17:0];
-      end
+      roll_rate <= result[17:0];
     end
   end
 
   // SCRATCH REGISTERS
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (write_enable[int'(D_SCRATCH_0) + i]) begin
-        scratch[i] <= result[17:0];
-      end
+  for (genvar i = 0; i < 8; i++) begin : g_scratch
+    logic signed [17:0] word;
+
+    always_ff @(posedge word_clk[int'(D_SCRATCH_0) + i]) begin
+      word <= result[17:0];
     end
+
+    assign scratch[i] = word;
   end
 
   // HOMOGRAPHY
   logic [5:0][23:0] top_rows;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  for (genvar i = 0; i < 6; i++) begin : g_top_row
+    logic [23:0] word;
+
+    always_ff @(posedge word_clk[int'(D_H00) + i] or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= result;
+      end
+    end
+
+    assign top_rows[i] = word;
+  end
+
+  always_ff @(posedge word_clk[D_H21] or negedge rst_n) begin
     if (!rst_n) begin
-      top_rows <= '0;
       h21 <= '0;
+    end else begin
+      h21 <= result[17:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[D_H22] or negedge rst_n) begin
+    if (!rst_n) begin
       h22 <= '0;
     end else begin
-      for (int i = 0; i < 6; i++) begin
-        if (write_enable[int'(D_H00) + i]) begin
-          top_rows[i] <= result;
-        end
-      end
-      if (write_enable[D_H21]) begin
-        h21 <= result[17:0];
-      end
-      if (write_enable[D_H22]) begin
-        h22 <= result[17:0];
-      end
+      h22 <= result[17:0];
     end
   end
 

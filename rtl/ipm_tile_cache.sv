@@ -106,11 +106,19 @@ module ipm_tile_cache #(
   logic [26:0] base;
   logic [10:0] stride;
 
-  always_ff @(posedge clk) begin
-    if (!busy) begin
-      base <= luma_base;
-      stride <= luma_stride;
-    end
+  logic configuration_clk;
+
+  ipm_clock_gate configuration_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && !busy),
+    .test_enable(test_enable),
+    .gated_clk(configuration_clk)
+  );
+
+  always_ff @(posedge configuration_clk) begin
+    base <= luma_base;
+    stride <= luma_stride;
   end
 
   // LOOKAHEAD QUEUE
@@ -123,12 +131,23 @@ module ipm_tile_cache #(
   logic                 lookup_ready;
   logic                 load_lookup;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LOOKAHEAD; i++) begin
-      if (coord_valid && write_pointer[i]) begin
-        queue[i] <= '{coord_border, coord_xi, coord_yi, coord_fx, coord_fy, &coord_xi[4:0], &coord_yi[2:0]};
-      end
+  for (genvar i = 0; i < LOOKAHEAD; i++) begin : g_entry
+    logic   entry_clk;
+    entry_t entry;
+
+    ipm_clock_gate entry_gate (
+      .clk(free_clk),
+      .rst_n(1'b1),
+      .enable(unit_open && coord_valid && write_pointer[i]),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= '{coord_border, coord_xi, coord_yi, coord_fx, coord_fy, &coord_xi[4:0], &coord_yi[2:0]};
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -420,11 +439,22 @@ module ipm_tile_cache #(
   end
 
   // ALLOCATION REGISTER
-  // The slot state and the fill queue take an allocation one cycle after the decision
+  // The slot state and the fill queue take an allocation one cycle after the decision. The gate
+  // also opens in the cycle after it to clear it, and what the slot, tag and tile fields take then
+  // is ignored, because they are read only with allocation_pending.
   logic [5:0] allocation_tx;
   logic [7:0] allocation_ty;
+  logic       allocation_clk;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  ipm_clock_gate allocation_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (allocate || allocation_pending)),
+    .test_enable(test_enable),
+    .gated_clk(allocation_clk)
+  );
+
+  always_ff @(posedge allocation_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       allocation_pending <= 1'b0;
       allocation <= '0;
@@ -434,7 +464,7 @@ module ipm_tile_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge allocation_clk) begin
     allocation_slot <= allocate_slot;
     allocation_tag <= allocate_tag;
     allocation_tx <= allocate_tx;
@@ -606,46 +636,74 @@ module ipm_tile_cache #(
   logic [4:0] fill_landed_slot;
   logic       fill_landed_error;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slot_valid <= '0;
-      slot_filled <= '0;
-      slot_error <= '0;
-      slot_live <= '0;
-    end else begin
-      for (int k = 0; k < SLOTS; k++) begin
-        if (fill_landed && (fill_landed_slot == 5'(k))) begin
-          slot_filled[k] <= 1'b1;
-          slot_error[k] <= fill_landed_error;
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic                  slot_clk;
+    logic                  used;
+    logic                  landed;
+    logic                  retired;
+    logic                  valid;
+    logic                  filled;
+    logic                  error;
+    logic                  live;
+    logic [8:0]            tag;
+    logic [COUNT_BITS-1:0] last;
+
+    assign used = check_done && check_uses[k];
+    assign landed = fill_landed && (fill_landed_slot == 5'(k));
+    assign retired = retire && (last == retire_count);
+
+    ipm_clock_gate slot_gate (
+      .clk(free_clk),
+      .rst_n(1'b1),
+      .enable(unit_open && (allocation[k] || used || landed || retired || invalidate)),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        valid <= 1'b0;
+        filled <= 1'b0;
+        error <= 1'b0;
+        live <= 1'b0;
+      end else begin
+        if (landed) begin
+          filled <= 1'b1;
+          error <= fill_landed_error;
         end
         if (allocation[k]) begin
-          slot_valid[k] <= 1'b1;
-          slot_filled[k] <= 1'b0;
-          slot_error[k] <= 1'b0;
+          valid <= 1'b1;
+          filled <= 1'b0;
+          error <= 1'b0;
         end
         if (invalidate) begin
-          slot_valid[k] <= 1'b0;
+          valid <= 1'b0;
         end
 
         // The newest user of a slot wins over the retirement of an older one
-        if (check_done && check_uses[k]) begin
-          slot_live[k] <= 1'b1;
-        end else if (retire && (slot_last[k] == retire_count)) begin
-          slot_live[k] <= 1'b0;
+        if (used) begin
+          live <= 1'b1;
+        end else if (retired) begin
+          live <= 1'b0;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SLOTS; k++) begin
+    always_ff @(posedge slot_clk) begin
       if (allocation[k]) begin
-        slot_tag[k] <= allocation_tag;
+        tag <= allocation_tag;
       end
-      if (check_done && check_uses[k]) begin
-        slot_last[k] <= check_count;
+      if (used) begin
+        last <= check_count;
       end
     end
+
+    assign slot_valid[k] = valid;
+    assign slot_filled[k] = filled;
+    assign slot_error[k] = error;
+    assign slot_live[k] = live;
+    assign slot_tag[k] = tag;
+    assign slot_last[k] = last;
   end
 
   // BANK PORTS
@@ -662,14 +720,33 @@ module ipm_tile_cache #(
   logic [8:4]  issue_word_next;
   logic [3:1]  issue_row_next;
   logic [7:0]  read_address [4];
+  logic [3:0]  bank_access;    // access set up for the next bank cycle
+  logic [3:0]  bank_read;      // the bank was read at the last edge
+  logic [3:0]  read_held;      // the last access of the bank was a read of bank_address
+  logic [3:0]  word_held;      // the same, counting the access at the coming edge
+  logic [3:0]  read_again;
+
+  // A macro output holds the word last read until the next read, and a write does not change it.
+  // A read of the word it still holds is therefore left out. The bank address register loads
+  // only with an access, so it names that word.
+  for (genvar b = 0; b < 4; b++) begin : g_held
+    assign word_held[b] = bank_enable[b] ? !bank_write[b] : read_held[b];
+    assign read_again[b] = word_held[b] && (read_address[b] == bank_address[b]);
+  end
+
+  assign bank_access = staged_mask | ({4{fire}} & issue_needed & ~read_again);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bank_enable <= '0;
       bank_write <= '0;
+      bank_read <= '0;
+      read_held <= '0;
     end else begin
-      bank_enable <= staged_mask | ({4{fire}} & issue_needed);
+      bank_enable <= bank_access;
       bank_write <= staged_mask;
+      bank_read <= bank_enable & ~bank_write;
+      read_held <= word_held;
     end
   end
 
@@ -683,6 +760,24 @@ module ipm_tile_cache #(
     assign row = ((b / 2) == int'(issue_yi[0])) ? issue_yi[3:1] : issue_row_next;
     assign word = ((b % 2) == int'(issue_xi[3])) ? issue_xi[8:4] : issue_word_next;
     assign read_address[b] = {row[3], word[8:5], row[2:1], word[4]};
+
+    // The macro ignores its address while it is not enabled
+    logic       address_clk;
+    logic [7:0] address;
+
+    ipm_clock_gate address_gate (
+      .clk(free_clk),
+      .rst_n(1'b1),
+      .enable(unit_open && bank_access[b]),
+      .test_enable(test_enable),
+      .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address <= staged_mask[b] ? staged_address : read_address[b];
+    end
+
+    assign bank_address[b] = address;
 
     ipm_sram_1p_256x64 bank (
       .clk(clk),
@@ -703,12 +798,32 @@ module ipm_tile_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Staged and write data are taken only with a fill beat, the one case in which they are read
+  logic staged_clk;
+  logic write_clk;
+
+  ipm_clock_gate staged_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (|write_mask)),
+    .test_enable(test_enable),
+    .gated_clk(staged_clk)
+  );
+
+  ipm_clock_gate write_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (|staged_mask)),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
     staged_address <= write_address;
     staged_data <= beat_data;
-    for (int b = 0; b < 4; b++) begin
-      bank_address[b] <= staged_mask[b] ? staged_address : read_address[b];
-    end
+  end
+
+  always_ff @(posedge write_clk) begin
     bank_write_data <= staged_data;
   end
 
@@ -791,9 +906,21 @@ module ipm_tile_cache #(
     read_far <= far_select;
   end
 
-  // Read registers load every cycle with nothing in front of them, because the data arrives late in the cycle
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+  // A bank output changes only at an edge at which the bank is read, so its read register loads
+  // in the cycle after such an edge and in reset. Nothing stands in front of D, because the data
+  // arrives late in the cycle.
+  for (genvar b = 0; b < 4; b++) begin : g_read
+    logic data_clk;
+
+    ipm_clock_gate data_gate (
+      .clk(free_clk),
+      .rst_n(1'b1),
+      .enable(unit_open && (bank_read[b] || !core_rst_n)),
+      .test_enable(test_enable),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       read_data[b] <= bank_read_data[b];
     end
   end
@@ -871,12 +998,29 @@ module ipm_tile_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocation_pending) begin
-      fill_slot[fill_write_count[FILL_BITS-2:0]] <= allocation_slot;
-      fill_tx[fill_write_count[FILL_BITS-2:0]] <= allocation_tx;
-      fill_ty[fill_write_count[FILL_BITS-2:0]] <= allocation_ty;
+  for (genvar i = 0; i < FILLS; i++) begin : g_fill
+    logic       fill_clk;
+    logic [4:0] slot;
+    logic [5:0] tx;
+    logic [7:0] ty;
+
+    ipm_clock_gate fill_gate (
+      .clk(free_clk),
+      .rst_n(1'b1),
+      .enable(unit_open && allocation_pending && (fill_write_count[FILL_BITS-2:0] == (FILL_BITS - 1)'(i))),
+      .test_enable(test_enable),
+      .gated_clk(fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      slot <= allocation_slot;
+      tx <= allocation_tx;
+      ty <= allocation_ty;
     end
+
+    assign fill_slot[i] = slot;
+    assign fill_tx[i] = tx;
+    assign fill_ty[i] = ty;
   end
 
   // ADDRESS CHANNEL
@@ -895,17 +1039,47 @@ module ipm_tile_cache #(
 
   assign address_start = !flush && !fill_clear && !tile_active && (fill_address_count != fill_write_count);
 
-  always_ff @(posedge clk) begin
-    if (address_start) begin
-      tile_y <= fill_ty[fill_address_count[FILL_BITS-2:0]];
-      tile_x <= fill_tx[fill_address_count[FILL_BITS-2:0]];
-    end
-    if (tile_scale) begin
-      tile_offset <= tile_y * stride;
-    end
+  logic tile_clk;
+  logic offset_clk;
+  logic burst_clk;
+
+  ipm_clock_gate tile_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && address_start),
+    .test_enable(test_enable),
+    .gated_clk(tile_clk)
+  );
+
+  ipm_clock_gate offset_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && tile_scale),
+    .test_enable(test_enable),
+    .gated_clk(offset_clk)
+  );
+
+  ipm_clock_gate burst_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (address_setup || handshake)),
+    .test_enable(test_enable),
+    .gated_clk(burst_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    tile_y <= fill_ty[fill_address_count[FILL_BITS-2:0]];
+    tile_x <= fill_tx[fill_address_count[FILL_BITS-2:0]];
+  end
+
+  always_ff @(posedge offset_clk) begin
+    tile_offset <= tile_y * stride;
+  end
+
+  always_ff @(posedge burst_clk) begin
     if (address_setup) begin
       burst_address <= base + 27'({tile_offset, 3'd0}) + 27'(tile_x);
-    end else if (handshake) begin
+    end else begin
       burst_address <= burst_address + 27'(stride);
     end
   end
@@ -976,7 +1150,18 @@ module ipm_tile_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Beat fields are read only with beat_valid or beat_keep
+  logic beat_clk;
+
+  ipm_clock_gate beat_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && axi_rvalid && axi_rready),
+    .test_enable(test_enable),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= axi_rdata;
     beat_error <= axi_rresp[1];
     beat_last <= axi_rlast;

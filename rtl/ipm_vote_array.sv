@@ -63,6 +63,7 @@ module ipm_vote_array #(
     ipm_accum_bank bank (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .vote_valid(lane_valid[b % THETA_LANES][b / THETA_LANES]),
       .vote_addr(lane_addr[b % THETA_LANES]),
       .vote_half(lane_half[b % THETA_LANES]),

@@ -157,6 +157,7 @@ module ipm_warp_coord #(
   logic [9:0]         last_column;
   logic [8:0]         last_row;
   logic               single_column;
+  logic               config_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,18 +169,24 @@ module ipm_warp_coord #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (loading) begin
-      column_step_x <= homography[0];
-      row_step_x <= homography[1];
-      column_step_y <= homography[3];
-      row_step_y <= homography[4];
-      column_step_w <= homography[6];
-      row_step_w <= homography[7];
-      last_column <= view_width - 10'd1;
-      last_row <= view_height - 9'd1;
-      single_column <= (view_width == 10'd1);
-    end
+  ipm_clock_gate config_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && loading),
+    .test_enable(test_enable),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    column_step_x <= homography[0];
+    row_step_x <= homography[1];
+    column_step_y <= homography[3];
+    row_step_y <= homography[4];
+    column_step_w <= homography[6];
+    row_step_w <= homography[7];
+    last_column <= view_width - 10'd1;
+    last_row <= view_height - 9'd1;
+    single_column <= (view_width == 10'd1);
   end
 
   // PIXEL ISSUE
@@ -194,6 +201,7 @@ module ipm_warp_coord #(
   logic                   running_next;
   logic                   at_row_end_next;
   logic                   credit_available_next;
+  logic                   row_clk;
 
   assign issue = running && credit_available;
 
@@ -218,9 +226,7 @@ module ipm_warp_coord #(
     if (!rst_n) begin
       running <= 1'b0;
       remaining <= '0;
-      row <= '0;
       at_row_end <= 1'b0;
-      at_last_row <= 1'b0;
       credits <= CREDIT_BITS'(CREDITS);
       credit_available <= 1'b1;
     end else begin
@@ -230,15 +236,30 @@ module ipm_warp_coord #(
       credit_available <= credit_available_next;
       if (start_step) begin
         remaining <= last_column;
-        row <= '0;
-        at_last_row <= (last_row == 9'd0);
       end else if (issue) begin
         remaining <= at_row_end ? last_column : remaining - 10'd1;
-        if (at_row_end) begin
-          row <= row + 9'd1;
-          at_last_row <= (row + 9'd1 == last_row);
-        end
       end
+    end
+  end
+
+  ipm_clock_gate row_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (start_step || (issue && at_row_end))),
+    .test_enable(test_enable),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= '0;
+      at_last_row <= 1'b0;
+    end else if (start_step) begin
+      row <= '0;
+      at_last_row <= (last_row == 9'd0);
+    end else begin
+      row <= row + 9'd1;
+      at_last_row <= (row + 9'd1 == last_row);
     end
   end
 
@@ -249,28 +270,52 @@ module ipm_warp_coord #(
   logic               w_enable;
   logic               w_row_enable;
   logic               w_row_step;
+  logic               w_load;
+  logic               w_loaded;
+  logic               w_clk;
+  logic               w_row_clk;
   logic signed [35:0] w_next_row;
   logic signed [35:0] w_value;
+
+  // Along a row W only changes when its column step is nonzero
+  assign w_load = w_enable && (!issue || at_row_end || (column_step_w != '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_enable <= 1'b1;
       w_row_enable <= 1'b1;
       w_row_step <= 1'b0;
+      w_loaded <= 1'b1;
     end else begin
       w_enable <= !busy || (running_next && credit_available_next);
       w_row_enable <= !busy || start || (running_next && credit_available_next && at_row_end_next);
       w_row_step <= start || (running_next && credit_available_next && at_row_end_next);
+      w_loaded <= w_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_enable) begin
-      w_value <= !issue ? 36'(signed'(homography[8])) : (at_row_end ? w_next_row : w_value + 36'(column_step_w));
-    end
-    if (w_row_enable) begin
-      w_next_row <= !w_row_step ? 36'(signed'(homography[8])) : w_next_row + 36'(row_step_w);
-    end
+  ipm_clock_gate w_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && w_load),
+    .test_enable(test_enable),
+    .gated_clk(w_clk)
+  );
+
+  ipm_clock_gate w_row_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && w_row_enable),
+    .test_enable(test_enable),
+    .gated_clk(w_row_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    w_value <= !issue ? 36'(signed'(homography[8])) : (at_row_end ? w_next_row : w_value + 36'(column_step_w));
+  end
+
+  always_ff @(posedge w_row_clk) begin
+    w_next_row <= !w_row_step ? 36'(signed'(homography[8])) : w_next_row + 36'(row_step_w);
   end
 
   // LEADING ONE OF W
@@ -280,6 +325,8 @@ module ipm_warp_coord #(
   logic [34:0] s1_w;
   logic [5:0]  s1_exponent;
   logic [5:0]  w_exponent;
+  logic        s1_loaded;
+  logic        s1_clk;
 
   always_comb begin
     w_exponent = '0;
@@ -290,17 +337,33 @@ module ipm_warp_coord #(
     end
   end
 
+  // Each stage below loads only when a register that feeds it loaded on the last edge, because it
+  // would otherwise load the value it already holds. The flags reset high, so the pipeline still
+  // fills while in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      s1_loaded <= 1'b1;
     end else begin
       s1_valid <= issue;
+      s1_loaded <= w_loaded;
     end
   end
 
+  ipm_clock_gate s1_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && w_loaded),
+    .test_enable(test_enable),
+    .gated_clk(s1_clk)
+  );
+
   always_ff @(posedge clk) begin
-    s1_border <= w_value[35] || (w_value == '0);
     s1_row_end <= at_row_end;
+  end
+
+  always_ff @(posedge s1_clk) begin
+    s1_border <= w_value[35] || (w_value == '0);
     s1_w <= w_value[34:0];
     s1_exponent <= w_exponent;
   end
@@ -312,6 +375,8 @@ module ipm_warp_coord #(
   logic [5:0]  s2_exponent;
   logic [22:0] s2_mantissa;
   logic [57:0] w_aligned;
+  logic        s2_loaded;
+  logic        s2_clk;
 
   // m = W shifted so that its leading one lands on bit 23; that bit is not kept
   assign w_aligned = {s1_w, 23'd0} >> s1_exponent;
@@ -319,14 +384,27 @@ module ipm_warp_coord #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+      s2_loaded <= 1'b1;
     end else begin
       s2_valid <= s1_valid;
+      s2_loaded <= s1_loaded;
     end
   end
 
+  ipm_clock_gate s2_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && s1_loaded),
+    .test_enable(test_enable),
+    .gated_clk(s2_clk)
+  );
+
   always_ff @(posedge clk) begin
-    s2_border <= s1_border;
     s2_row_end <= s1_row_end;
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_border <= s1_border;
     s2_exponent <= s1_exponent;
     s2_mantissa <= w_aligned[22:0];
   end
@@ -350,6 +428,8 @@ module ipm_warp_coord #(
   logic [24:0] first_extra;
   logic [9:0]  first_product;
   logic [6:0]  second_estimate;
+  logic        s3_loaded;
+  logic        s3_clk;
 
   assign first_digit = (s2_mantissa[22:20] == 3'd0) ? 3'd4 : ((s2_mantissa[22:20] <= 3'd4) ? 3'd3 : 3'd2);
   assign first_extra = (s2_mantissa[22:20] == 3'd0) ? 25'd0
@@ -360,14 +440,27 @@ module ipm_warp_coord #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
+      s3_loaded <= 1'b1;
     end else begin
       s3_valid <= s2_valid;
+      s3_loaded <= s2_loaded;
     end
   end
 
+  ipm_clock_gate s3_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && s2_loaded),
+    .test_enable(test_enable),
+    .gated_clk(s3_clk)
+  );
+
   always_ff @(posedge clk) begin
-    s3_border <= s2_border;
     s3_row_end <= s2_row_end;
+  end
+
+  always_ff @(posedge s3_clk) begin
+    s3_border <= s2_border;
     s3_exponent <= s2_exponent;
     s3_divisor <= s2_mantissa;
     s3_residual <= first_extra + {~s2_mantissa, 2'b11} + 25'd1;
@@ -391,9 +484,12 @@ module ipm_warp_coord #(
   logic [3:0]  divide_digit_inverted [LAST];
   logic [24:0] divide_digits [LAST];
   logic [10:0] divide_signs [LAST];
+  logic        divide_loaded [DIVIDE_STAGES];
+  logic        last_clk;              // clock of the last stage, also for the quotient
 
   for (genvar k = 0; k < DIVIDE_STAGES; k++) begin : g_divide
     logic        in_valid;
+    logic        in_loaded;
     logic        in_border;
     logic        in_row_end;
     logic [5:0]  in_exponent;
@@ -405,9 +501,15 @@ module ipm_warp_coord #(
     logic [10:0] in_signs;
     logic [24:0] multiple;
     logic [24:0] addend;
+    logic        stage_clk;
+    logic        border;
+    logic [5:0]  exponent;
+    logic [22:0] divisor;
+    logic [24:0] residual;
 
     if (k == 0) begin : g_first
       assign in_valid = s3_valid;
+      assign in_loaded = s3_loaded;
       assign in_border = s3_border;
       assign in_row_end = s3_row_end;
       assign in_exponent = s3_exponent;
@@ -419,6 +521,7 @@ module ipm_warp_coord #(
       assign in_signs = '0;
     end else begin : g_next
       assign in_valid = divide_valid[k-1];
+      assign in_loaded = divide_loaded[k-1];
       assign in_border = divide_border[k-1];
       assign in_row_end = divide_row_end[k-1];
       assign in_exponent = divide_exponent[k-1];
@@ -438,18 +541,42 @@ module ipm_warp_coord #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         divide_valid[k] <= 1'b0;
+        divide_loaded[k] <= 1'b1;
       end else begin
         divide_valid[k] <= in_valid;
+        divide_loaded[k] <= in_loaded;
       end
     end
 
-    always_ff @(posedge clk) begin
-      divide_border[k] <= in_border;
-      divide_row_end[k] <= in_row_end;
-      divide_exponent[k] <= in_exponent;
-      divide_divisor[k] <= in_divisor;
-      divide_residual[k] <= {in_residual[22:0], 2'b00} + addend + 25'(in_digit[3]);
+    ipm_clock_gate stage_gate (
+      .clk(free_clk),
+      .rst_n(1'b1),
+      .enable(unit_open && in_loaded),
+      .test_enable(test_enable),
+      .gated_clk(stage_clk)
+    );
+
+    if (k == LAST) begin : g_last
+      assign last_clk = stage_clk;
     end
+
+    always_ff @(posedge clk) begin
+      divide_row_end[k] <= in_row_end;
+    end
+
+    // Each stage keeps its own registers, since the arrays would otherwise be taken as a memory
+    // written on several clocks
+    always_ff @(posedge stage_clk) begin
+      border <= in_border;
+      exponent <= in_exponent;
+      divisor <= in_divisor;
+      residual <= {in_residual[22:0], 2'b00} + addend + 25'(in_digit[3]);
+    end
+
+    assign divide_border[k] = border;
+    assign divide_exponent[k] = exponent;
+    assign divide_divisor[k] = divisor;
+    assign divide_residual[k] = residual;
 
     // The last stage hands its digit to the quotient instead
     if (k < LAST) begin : g_digit
@@ -459,6 +586,10 @@ module ipm_warp_coord #(
       logic [6:0] twice_top_up;       // ceil(2m / 2^18)
       logic [6:0] multiple_top;       // floor(-q m / 2^18)
       logic [6:0] estimate;
+      logic [3:0]  digit;
+      logic [3:0]  digit_inverted;
+      logic [24:0] digits;
+      logic [10:0] signs;
 
       assign divisor_top = {2'b01, in_divisor[22:18]};
       assign divisor_top_up = divisor_top + 7'(|in_divisor[17:0]);
@@ -468,12 +599,17 @@ module ipm_warp_coord #(
                           : (in_digit[0] ? (in_digit[2] ? divisor_top : -divisor_top_up) : 7'd0);
       assign estimate = in_residual[22:16] + multiple_top;
 
-      always_ff @(posedge clk) begin
-        divide_digit[k] <= with_subtract(select_digit(estimate, in_divisor[22:20]));
-        divide_digit_inverted[k] <= ~with_subtract(select_digit(estimate, in_divisor[22:20]));
-        divide_digits[k] <= {in_digits[22:0], in_digit[1] || (in_digit[0] && in_digit[2]), in_digit[0]};
-        divide_signs[k] <= {in_signs[9:0], in_digit[2]};
+      always_ff @(posedge stage_clk) begin
+        digit <= with_subtract(select_digit(estimate, in_divisor[22:20]));
+        digit_inverted <= ~with_subtract(select_digit(estimate, in_divisor[22:20]));
+        digits <= {in_digits[22:0], in_digit[1] || (in_digit[0] && in_digit[2]), in_digit[0]};
+        signs <= {in_signs[9:0], in_digit[2]};
       end
+
+      assign divide_digit[k] = digit;
+      assign divide_digit_inverted[k] = digit_inverted;
+      assign divide_digits[k] = digits;
+      assign divide_signs[k] = signs;
     end
   end
 
@@ -499,7 +635,7 @@ module ipm_warp_coord #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge last_clk) begin
     quotient <= last_digits - last_sign_bits;
     quotient_less <= last_digits + ~last_sign_bits;
   end
@@ -515,31 +651,70 @@ module ipm_warp_coord #(
   logic signed [35:0] x_value;
   logic signed [35:0] y_next_row;
   logic signed [35:0] y_value;
+  logic               x_load;
+  logic               y_load;
+  logic               x_loaded;
+  logic               y_loaded;
+  logic               x_clk;
+  logic               y_clk;
+  logic               xy_row_clk;
 
   assign xy_step = divide_valid[LAST];
   assign xy_row_end = divide_row_end[LAST];
+  assign x_load = xy_enable && (!xy_step || xy_row_end || (column_step_x != '0));
+  assign y_load = xy_enable && (!xy_step || xy_row_end || (column_step_y != '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xy_enable <= 1'b1;
       xy_row_enable <= 1'b1;
       xy_row_step <= 1'b0;
+      x_loaded <= 1'b1;
+      y_loaded <= 1'b1;
     end else begin
       xy_enable <= !busy || divide_valid[LAST-1];
       xy_row_enable <= !busy || start || (divide_valid[LAST-1] && divide_row_end[LAST-1]);
       xy_row_step <= start || (divide_valid[LAST-1] && divide_row_end[LAST-1]);
+      x_loaded <= x_load;
+      y_loaded <= y_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (xy_enable) begin
-      x_value <= !xy_step ? 36'(signed'(homography[2])) : (xy_row_end ? x_next_row : x_value + 36'(column_step_x));
-      y_value <= !xy_step ? 36'(signed'(homography[5])) : (xy_row_end ? y_next_row : y_value + 36'(column_step_y));
-    end
-    if (xy_row_enable) begin
-      x_next_row <= !xy_row_step ? 36'(signed'(homography[2])) : x_next_row + 36'(row_step_x);
-      y_next_row <= !xy_row_step ? 36'(signed'(homography[5])) : y_next_row + 36'(row_step_y);
-    end
+  ipm_clock_gate x_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && x_load),
+    .test_enable(test_enable),
+    .gated_clk(x_clk)
+  );
+
+  ipm_clock_gate y_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && y_load),
+    .test_enable(test_enable),
+    .gated_clk(y_clk)
+  );
+
+  ipm_clock_gate xy_row_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && xy_row_enable),
+    .test_enable(test_enable),
+    .gated_clk(xy_row_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    x_value <= !xy_step ? 36'(signed'(homography[2])) : (xy_row_end ? x_next_row : x_value + 36'(column_step_x));
+  end
+
+  always_ff @(posedge y_clk) begin
+    y_value <= !xy_step ? 36'(signed'(homography[5])) : (xy_row_end ? y_next_row : y_value + 36'(column_step_y));
+  end
+
+  always_ff @(posedge xy_row_clk) begin
+    x_next_row <= !xy_row_step ? 36'(signed'(homography[2])) : x_next_row + 36'(row_step_x);
+    y_next_row <= !xy_row_step ? 36'(signed'(homography[5])) : y_next_row + 36'(row_step_y);
   end
 
   // EXACT SHIFT
@@ -560,24 +735,57 @@ module ipm_warp_coord #(
   logic [23:0] multiply_reciprocal;
   logic [21:0] multiply_x;
   logic [21:0] multiply_y;
+  logic        multiply_x_load;
+  logic        multiply_y_load;
+  logic        multiply_x_loaded;
+  logic        multiply_y_loaded;
+  logic        multiply_x_clk;
+  logic        multiply_y_clk;
+
+  // The X side takes the border, which also depends on Y
+  assign multiply_x_load = x_loaded || y_loaded || divide_loaded[LAST];
+  assign multiply_y_load = y_loaded || divide_loaded[LAST];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
+      multiply_x_loaded <= 1'b1;
+      multiply_y_loaded <= 1'b1;
     end else begin
       multiply_valid <= divide_valid[LAST];
+      multiply_x_loaded <= multiply_x_load;
+      multiply_y_loaded <= multiply_y_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate multiply_x_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && multiply_x_load),
+    .test_enable(test_enable),
+    .gated_clk(multiply_x_clk)
+  );
+
+  ipm_clock_gate multiply_y_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && multiply_y_load),
+    .test_enable(test_enable),
+    .gated_clk(multiply_y_clk)
+  );
+
+  always_ff @(posedge multiply_x_clk) begin
     multiply_border <= divide_border[LAST] || x_outside || y_outside;
+    multiply_x <= x_shifted[21:0];
+  end
+
+  always_ff @(posedge multiply_y_clk) begin
     // m = 2^23 alone gives 2^24, which saturates
     if (divide_divisor[LAST] == '0) begin
       multiply_reciprocal <= 24'hFF_FFFF;
     end else begin
       multiply_reciprocal <= divide_residual[LAST][24] ? quotient_less[23:0] : quotient[23:0];
     end
-    multiply_x <= x_shifted[21:0];
     multiply_y <= y_shifted[21:0];
   end
 
@@ -591,20 +799,47 @@ module ipm_warp_coord #(
   logic [23:0] recode_reciprocal_inverted;
   logic [35:0] recode_x;
   logic [35:0] recode_y;
+  logic        recode_x_loaded;
+  logic        recode_y_loaded;
+  logic        recode_x_clk;
+  logic        recode_y_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recode_valid <= 1'b0;
+      recode_x_loaded <= 1'b1;
+      recode_y_loaded <= 1'b1;
     end else begin
       recode_valid <= multiply_valid;
+      recode_x_loaded <= multiply_x_loaded;
+      recode_y_loaded <= multiply_y_loaded;
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate recode_x_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && multiply_x_loaded),
+    .test_enable(test_enable),
+    .gated_clk(recode_x_clk)
+  );
+
+  ipm_clock_gate recode_y_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && multiply_y_loaded),
+    .test_enable(test_enable),
+    .gated_clk(recode_y_clk)
+  );
+
+  always_ff @(posedge recode_x_clk) begin
     recode_border <= multiply_border;
+    recode_x <= booth_digits(multiply_x);
+  end
+
+  always_ff @(posedge recode_y_clk) begin
     recode_reciprocal <= multiply_reciprocal;
     recode_reciprocal_inverted <= ~multiply_reciprocal;
-    recode_x <= booth_digits(multiply_x);
     recode_y <= booth_digits(multiply_y);
   end
 
@@ -628,23 +863,56 @@ module ipm_warp_coord #(
   logic [17:0] product_y_carry;
   logic [6:0]  product_y_generate;
   logic [6:0]  product_y_propagate;
+  logic        product_x_load;
+  logic        product_x_loaded;
+  logic        product_y_loaded;
+  logic        product_x_clk;
+  logic        product_y_clk;
+
+  // The X product takes r from the Y side
+  assign product_x_load = recode_x_loaded || recode_y_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      product_x_loaded <= 1'b1;
+      product_y_loaded <= 1'b1;
     end else begin
       product_valid <= recode_valid;
+      product_x_loaded <= product_x_load;
+      product_y_loaded <= recode_y_loaded;
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate product_x_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && product_x_load),
+    .test_enable(test_enable),
+    .gated_clk(product_x_clk)
+  );
+
+  ipm_clock_gate product_y_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && recode_y_loaded),
+    .test_enable(test_enable),
+    .gated_clk(product_y_clk)
+  );
+
+  always_ff @(posedge product_x_clk) begin
     product_border <= recode_border;
     product_x_sum <= x_rows[45:28];
     product_x_carry <= x_rows[91:74];
+    for (int i = 0; i < 7; i++) begin
+      {product_x_generate[i], product_x_propagate[i]} <= group_carry(x_rows[4 * i +: 4], x_rows[46 + 4 * i +: 4]);
+    end
+  end
+
+  always_ff @(posedge product_y_clk) begin
     product_y_sum <= y_rows[45:28];
     product_y_carry <= y_rows[91:74];
     for (int i = 0; i < 7; i++) begin
-      {product_x_generate[i], product_x_propagate[i]} <= group_carry(x_rows[4 * i +: 4], x_rows[46 + 4 * i +: 4]);
       {product_y_generate[i], product_y_propagate[i]} <= group_carry(y_rows[4 * i +: 4], y_rows[46 + 4 * i +: 4]);
     end
   end
@@ -656,6 +924,10 @@ module ipm_warp_coord #(
   logic        sum_border;
   logic [17:0] sum_x;
   logic [17:0] sum_y;
+  logic        sum_x_loaded;
+  logic        sum_y_loaded;
+  logic        sum_x_clk;
+  logic        sum_y_clk;
 
   always_comb begin
     x_low_carry = 1'b0;
@@ -669,18 +941,44 @@ module ipm_warp_coord #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
+      sum_x_loaded <= 1'b1;
+      sum_y_loaded <= 1'b1;
     end else begin
       sum_valid <= product_valid;
+      sum_x_loaded <= product_x_loaded;
+      sum_y_loaded <= product_y_loaded;
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate sum_x_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && product_x_loaded),
+    .test_enable(test_enable),
+    .gated_clk(sum_x_clk)
+  );
+
+  ipm_clock_gate sum_y_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && product_y_loaded),
+    .test_enable(test_enable),
+    .gated_clk(sum_y_clk)
+  );
+
+  always_ff @(posedge sum_x_clk) begin
     sum_border <= product_border;
     sum_x <= product_x_sum + product_x_carry + 18'(x_low_carry);
+  end
+
+  always_ff @(posedge sum_y_clk) begin
     sum_y <= product_y_sum + product_y_carry + 18'(y_low_carry);
   end
 
   // FRAME BORDER
+  logic coord_x_clk;
+  logic coord_y_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coord_valid <= 1'b0;
@@ -689,11 +987,31 @@ module ipm_warp_coord #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The border flag rides with X and also depends on Y
+  ipm_clock_gate coord_x_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && (sum_x_loaded || sum_y_loaded)),
+    .test_enable(test_enable),
+    .gated_clk(coord_x_clk)
+  );
+
+  ipm_clock_gate coord_y_gate (
+    .clk(free_clk),
+    .rst_n(1'b1),
+    .enable(unit_open && sum_y_loaded),
+    .test_enable(test_enable),
+    .gated_clk(coord_y_clk)
+  );
+
+  always_ff @(posedge coord_x_clk) begin
     coord_border <= sum_border || (sum_x >= X_LIMIT) || (sum_y >= Y_LIMIT);
     coord_xi <= sum_x[16:6];
-    coord_yi <= sum_y[16:6];
     coord_fx <= sum_x[5:0];
+  end
+
+  always_ff @(posedge coord_y_clk) begin
+    coord_yi <= sum_y[16:6];
     coord_fy <= sum_y[5:0];
   end
 

@@ -89,7 +89,7 @@ reason = "the committed configuration is held while cfg_req is high and through 
 
 [[crossing]]
 scheme = "qualified"
-from = ["frame_ctrl.res_axi_error", "frame_ctrl.res_holdoff_count", "frame_ctrl.res_skip_count", "peak_find.left_count", "peak_find.left_found", "peak_find.left_rho", "peak_find.left_theta", "peak_find.measured", "peak_find.right_count", "peak_find.right_found", "peak_find.right_rho", "peak_find.right_theta", "peak_find.vanish_x", "peak_find.vanish_y", "pose_est.h21", "pose_est.h22", "pose_est.homography", "pose_est.pitch", "pose_est.pitch_rate", "pose_est.roll", "pose_est.roll_rate"]
+from = ["frame_ctrl.result_copy.data_out", "peak_find.left_count", "peak_find.left_found", "peak_find.left_rho", "peak_find.left_theta", "peak_find.measured", "peak_find.right_count", "peak_find.right_found", "peak_find.right_rho", "peak_find.right_theta", "peak_find.vanish_x", "peak_find.vanish_y", "pose_est.g_top_row[*].word", "pose_est.h21", "pose_est.h22", "pose_est.pitch", "pose_est.pitch_rate", "pose_est.roll", "pose_est.roll_rate"]
 to = ["ahb_regs.staged_copy.data_out"]
 reason = "the result word is held while res_req is high and copied once the synchronized request is seen"
 
