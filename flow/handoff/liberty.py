@@ -48,20 +48,27 @@ def bounded(loads, measured, slot, sense, name):
     interpolation: up for the latest path (sense 1), down for the earliest (sense -1), by the largest
     miss of a measurement midway between two indices. The cells' own tables bend between the
     measured points by a few hundredths of a picosecond, so GUARD_NS is added. An index below the
-    output pin's own capacitance lies on the line through the two lightest measured loads."""
+    output pin's own capacitance lies on the line from that capacitance to the next index, so that
+    the table is this chord over the loads the pin can see."""
     points = sorted(measured.items())
     if len(points) < 2:
         raise Mismatch(f"{name}: fewer than two measured loads")
+
+    def exact(load):
+        rows = [row for total, row in points if abs(total - load) < 1e-6]
+        if not rows:
+            raise Mismatch(f"{name}: no measurement at {load} pF")
+        return rows[0]
+
+    low, low_row = points[0]
+    high = next((load for load in loads if load > low + 1e-6), points[1][0])
+    high_row = exact(high)
     values = []
     for load in loads:
-        exact = [row[slot] for total, row in points if abs(total - load) < 1e-6]
-        if exact:
-            values.append(exact[0])
-        elif load < points[0][0]:
-            (low, low_row), (high, high_row) = points[0], points[1]
+        if load < low - 1e-6:
             values.append(low_row[slot] + (high_row[slot] - low_row[slot]) * (load - low) / (high - low))
         else:
-            raise Mismatch(f"{name}: no measurement at {load} pF")
+            values.append(exact(load)[slot])
     shifts = []
     for left, right, start, end in zip(loads, loads[1:], values, values[1:]):
         worst = 0.0
