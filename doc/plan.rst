@@ -292,6 +292,135 @@ upsizing back. The lookahead queue of the tile cache is already a circular buffe
 entry, so it offered no saving of that kind. About 6,000 ``sg13g2_buf_1`` fanout buffers stay, because the
 kit limits every output to 8 loads and the wide selects of the cache and the coordinates need them.
 
+Power
+=====
+
+Power is judged on the sustained warp, the bench's workload that runs the warp engine flat out at the
+signed-off period (0.75 view pixels per cycle), at the typical corner with extracted wires. Release 1.1
+used 78.5 mW there (run :doc:`../runs/signoff_8`). ``flow/power_table.py`` splits sign-off's power of
+every instance by unit and group, and reads sign-off's activity of every register and clock gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 12 12 14 14
+
+   * - unit
+     - registers, mW
+     - clock network, mW
+     - logic, mW
+     - SRAMs, mW
+     - cycles Q changes
+     - registers clocked unchanged, mW
+   * - warp engine, cache
+     - 15.15
+     - 8.96
+     - 1.00
+     - 12.26
+     - 0.018
+     - 14.81
+   * - warp engine, coordinates
+     - 9.43
+     - 5.77
+     - 1.05
+     -
+     - 0.019
+     - 9.15
+   * - warp engine, blend
+     - 2.27
+     - 1.15
+     - 0.80
+     -
+     - 0.088
+     - 2.00
+   * - vote array
+     - 4.83
+     - 3.09
+     - 0.00
+     - 0.00
+     - 0
+     - 4.83
+   * - edge receiver
+     - 1.18
+     - 0.59
+     - 0.00
+     -
+     - 0
+     - 1.18
+   * - frame sequencer
+     - 0.67
+     - 1.94
+     - 0.01
+     -
+     - 0.002
+     - 0.64
+   * - AHB registers
+     - 0.28
+     - 1.91
+     - 0.00
+     -
+     - 0
+     - 0.28
+   * - pose estimator, peak finder, resets and top
+     - 0.10
+     - 0.73
+     - 0.08
+     -
+     - 0
+     - 0.09
+   * - clock root
+     -
+     - 5.22
+     -
+     -
+     -
+     -
+   * - total
+     - 33.90
+     - 29.37
+     - 2.94
+     - 12.26
+     - 0.011
+     - 32.97
+
+The power of a register is nearly all its clock pin's, whether its value changes or not, and the
+registers' values change in about 1% of cycles. The warp engine's gate is open in every cycle of a warp,
+and the edge receiver and the accumulator banks have no gate, so the registers of the warp engine, the
+banks and the receiver take their clock in every cycle. Each cache bank is enabled in 44% of cycles, and
+a read costs about 50 pJ. Only 19% of those accesses do work (480 writes and about 1,330 reads of a new
+word out of about 9,700 per bank, counted on the RTL): the rest read the word that the bank's output
+already holds, since the macro's output keeps its last read word until the next read.
+
+The waste is therefore:
+
+- registers clocked with an unchanged value: 33.0 mW,
+- the leaves and gate clones below them, in proportion: about 23 mW of the 24.1 mW that the units'
+  clock networks use,
+- SRAM reads of a word already held: 81% of 12.26 mW, about 10.0 mW.
+
+That is about 66 mW, far more than the 7.9 mW that a 10% cut needs, so the target stays at 70.6 mW on the
+sustained warp at the same period, corner and workload.
+
+The registers of the following groups have clock gates of their own for their load conditions, each an
+``ipm_clock_gate`` on the unit's free clock with the scan enable as its test enable. Registers that load
+in most cycles of a warp, such as the cache's lookup, probe and issue stages, keep a load enable.
+
+- Words written one at a time. The lookahead queue's 28 entries, the cache's 32 slots and its fill
+  queue, the blend's 16 output entries, the pose estimator's 20 result words and the peak finder's
+  result and arithmetic registers each get a gate opened by their write enable.
+- Pipeline stages. In the warp engine each stage loads only with its valid flag, or, where a stage
+  repeats the same value (the reciprocal and the row values), only when a stage before it loaded. The
+  divider then runs in 0.6% of cycles.
+- Idle units. The accumulator banks, the edge receiver and the frame sequencer's counters load only
+  with a vote, a scan, a beat or a step.
+- SRAM reads. A read of the word that a bank last read, with no write to the bank since, is left out,
+  and the read register keeps its word.
+
+Inside the warp engine a gate's enable is the unit gate's open condition and the register's own load
+condition. A register there holds the same value as before in every cycle in which anything reads it: it
+no longer loads where it would take the value that it already holds, or where its readers ignore it
+until their valid flag is set. No gate sits behind another gate, so the clock tree builds every new gate
+as it builds the units' gates (Clock tree and timing).
+
 Arithmetic
 ==========
 
@@ -570,8 +699,9 @@ interface). Every output port comes from one flop through buffers only, or is a 
 are no generated or divided clocks. Clock gates (``ipm_clock_gate``, around ``sg13g2_slgcp_1``) stop the pose
 estimator, the peak finder, the warp engine and each vote lane when idle. The configuration and result
 copies on both clocks load through clock gates of their own in place of per-flop load enables, which
-roughly halves their cell count. Every gate also runs while its reset is asserted, so that each flop
-behind it sees the reset.
+roughly halves their cell count. Every unit gate and copy gate also runs while its reset is asserted, so
+that each flop behind it sees the reset. The register gates of the Power section may stay shut in reset,
+because every flop behind them that has a reset takes it asynchronously.
 
 The fabric side keeps two copies of the configuration. Software writes the live registers and then sets the
 commit bit, which loads the committed copy. Only the committed copy crosses to the core, so a core reset in
@@ -602,10 +732,10 @@ AHB-Lite outputs are registered, because a combinational path from an AHB input 
 Test
 ====
 
-Every flop is scanned: 10,809 flops at the current RTL, 9,115 on ``clk`` and 1,694 on ``hclk``. Flops are
+Every flop is scanned: 10,848 flops at the current RTL, 9,153 on ``clk`` and 1,695 on ``hclk``. Flops are
 swapped for their scan twins at the floorplan, and the chains are stitched after global placement onto the
 RTL's scan ports (``scan_in`` and ``scan_out`` are 10 bits wide). Chains do not mix clocks, so there are
-nine chains on ``clk`` of 1,012 or 1,013 flops and one chain on ``hclk`` of 1,694 flops, which sets the
+nine chains on ``clk`` of 1,017 flops and one chain on ``hclk`` of 1,695 flops, which sets the
 shift length. Each clock's flops are ordered in a serpentine of 40 um bands and cut into equal chains. No
 chain ends on a synchronizer's first stage. Clock gates take their test enable from ``scan_en``.
 ``test_mode`` bypasses the reset synchronizers so that the resets come from the pins. The ``shift`` mode
@@ -1029,27 +1159,16 @@ specification and runs on the RTL and on the netlists. Its sustained warp run me
 and gives the activity for power. The tile cache's miss and fill protocol and the accumulator's
 read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).
 
-Three of the sign-off command's 30 drawn mutants survive every bench run. Each of them is equivalent at
+Three of the sign-off command's 50 drawn mutants survive every bench run. Each of them is equivalent at
 the ports, so no bench run can kill it, and all three stay listed:
 
-- 4, the peak finder's clock gate held shut in reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``). Every
-  peak finder register with a reset takes it asynchronously, without a clock edge, and after the release
-  ``finder_active`` is low in both designs, so the gate is shut in both. The mutant changes only what the
-  registers without a reset hold when reset ends, and each of them is loaded again before it is read. The
-  scan stages (``bank_*``, ``pair_*``) load on every enabled cycle and are read only under ``bank_valid``
-  and ``pair_valid``, which reset. The running maximum is loaded by word 0 of every scan (``pair_first``)
-  before the band hand-over or the scan end reads it, and a scan always starts at word 0. The operand,
-  multiplier, accumulator, determinant, divider and window registers are each loaded by a clear, load or
-  capture phase of the step sequence before a later phase reads them, and the sequence starts only from a
-  scan end. Every output of the peak finder resets. That the gate runs in reset, as Clocks, resets and
-  crossings states, shows only on the gated clock inside the block. The testbench does not probe inside the
-  design, because the same bench runs on the netlists.
 - 14, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``, bank
   2). With both enables high the macro writes the word and also passes it to its read data. The bank's
   contents are unchanged, and only its read data differs, from a fill write until the bank's next read. A
   pixel fires in cycle c+1 only if no fill beat counted in cycle c writes a bank that it needs
   (``issue_ok_next``), and both reach the bank pins in cycle c+2. A bank that a pixel needs is therefore
-  read, never written, on the edge before its read register loads. The blend takes bytes from the banks of
+  read, never written, on the edge before its read register loads. A write also clears the bank's record
+  of a held word, so the read after it is never left out. The blend takes bytes from the banks of
   column c only when x[3] = c or x[2:0] = 7, which is exactly when the issue stage reads that column
   (``prefetch_needed``), and a border pixel takes the border value whatever the data. A word that a write
   passed to the read data meets only zero byte selects, or a blend stage whose valid flag is low.
@@ -1068,3 +1187,8 @@ the ports, so no bench run can kill it, and all three stay listed:
   left, and the register loads. The generator's timing depends only on the prefetch loads, so no input
   sequence changes this. ``test=axi_error`` reaches the term 38 times, and the next coordinate has then
   stood in the queue for at least 135 cycles.
+- 90, the divider's third stage gate held open (``warp_engine.coord.g_divide[2].stage_gate.enable`` stuck
+  at 1). The stage then loads on every edge of a warp, not only after the stage before it loaded. The
+  stage before it changes only on an edge on which it loads, and its loaded flag is set after every such
+  edge, so in any other cycle the stage's inputs are the values that it took on its last load, and a load
+  takes the same value again. Only the power changes.
