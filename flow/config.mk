@@ -81,11 +81,13 @@ export SLEW_MARGIN = 0
 # beside it. The tree builder then builds only the trunks clk_tree and hclk_tree down to the leaves,
 # with 500 um between trunk buffers, where a wire's delay is about a quarter of the buffer's at slow.
 export IPM_CLOCK_LEAVES = $(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
-# A leaf drives at most 8 clock pins within 120 um. With sg13g2_buf_2 in place of sg13g2_buf_4 the
-# tree stage read the registers' worst clock slew at 0.19 ns at slow (0.11 ns before; sign-off's bar
-# is 0.15 ns at typical) and their spread at 0.264 ns (0.272 ns before), and placement lost 10,669 um2
-# (run place_9).
-export IPM_CLOCK_LEAF = sg13g2_buf_2
+# A leaf drives at most 8 clock pins within 120 um. With the register gates of release 1.2 the tree
+# stage read the clk registers' spread at 0.299 ns with sg13g2_buf_2 leaves and 0.300 ns with
+# sg13g2_buf_4, against the budget of 0.3 ns (run place_10). The routed and extracted spread was 0.012 ns
+# wider than the tree stage's with sg13g2_buf_2 (run signoff_9) and 0.015 ns narrower with
+# sg13g2_buf_4 (run signoff_7), so the leaves are sg13g2_buf_4. Stronger leaves only for the groups
+# wider than 60 um mixed the two delays and spread the registers over 0.344 ns.
+export IPM_CLOCK_LEAF = sg13g2_buf_4
 export IPM_CLOCK_GROUP = 8
 export IPM_CLOCK_GROUP_SPAN = 120
 # Four leaves within 160 um saved 9,000 um2 of clones, but spread clk registers over 0.311 ns at the
