@@ -237,3 +237,12 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 72,073 placed cells, 53.4% of the notched core at placement, 75.7 mW; SIGNOFF PASS, READ-BACK FAIL by 0.6 ps
+   * - :doc:`place_10`
+     - working builds of 6d388ac, leaf buffer varied
+     - tree stage, one build through global routing
+     - +0.082
+     -
+     -
+     -
+     -
+     - 56,839 logic cells; 53.5% of the notched core with ``sg13g2_buf_2`` leaves (``clk`` spread 0.299 ns), 53.9% with ``sg13g2_buf_4`` (0.300 ns)
