@@ -286,7 +286,13 @@ pose estimator's state, scratch and homography words, written one at a time behi
 A clock gate for each of its 20 words would take out about 5,000 um2 net. The scan enable reaches about
 11,700 pins through 1,980 ``sg13g2_buf_1`` (14,400 um2) under the kit's fanout limit of 8.
 
-Release 1.1 therefore places at 53.7% of the notched core, against 53%. The tie cells and reset trees took
+Release 1.2 gives every register that loads on a condition a clock gate of its own (Power). Synthesis
+then has 38,900 um2 less logic, since the hold multiplexers go, but the gates, their clones, leaves and
+enable trees put 43,300 um2 back at placement, and the block places at 53.5% with ``sg13g2_buf_2`` leaves
+and 53.9% with ``sg13g2_buf_4`` (run :doc:`../runs/place_10`). The clones are many because a gated word's
+bits lie far apart along the selects that read them.
+
+Release 1.1 places at 53.7% of the notched core, against 53%. The tie cells and reset trees took
 77,000 um2 out, and the 1.0 ns data slew limit with the fitted wires put 8,800 um2 of repair buffers and
 upsizing back. The lookahead queue of the tile cache is already a circular buffer with a write enable per
 entry, so it offered no saving of that kind. About 6,000 ``sg13g2_buf_1`` fanout buffers stay, because the
@@ -753,8 +759,14 @@ every register off a leaf. The flow's tree builder then builds only the trunks f
 to those leaves.
 
 - Leaves. The registers of each clock are cut into groups of at most 8 within 120 um (half-perimeter), by
-  halving the longer side. Each group gets a ``sg13g2_buf_2`` at its centre; release 1.1 has a
-  ``sg13g2_buf_4`` there (run :doc:`../runs/place_9`).
+  halving the longer side. Each group gets a ``sg13g2_buf_4`` at its centre. A ``sg13g2_buf_2`` placed
+  10,669 um2 less in run :doc:`../runs/place_9`, but with the register gates its extracted spread grows
+  past the tree stage's, while that of ``sg13g2_buf_4`` shrinks (run :doc:`../runs/place_10`).
+- Register gates. Every register gate of the Power section is treated as a unit gate: its registers get
+  leaves and the leaves get clones. With 232 gates the tree stage has 2,951 gated leaves and 1,597
+  clones, against 33 gates, 1,695 leaves and 899 clones before. A word whose bits the placer spreads along
+  a wide select, such as a lookahead queue entry, gets many small leaves and more than 8 clones, and so an
+  enable tree of its own.
 - Gate clones. The leaf buffers of a gated clock are cut the same way into neighbourhoods of at most 2
   within 120 um, and each neighbourhood gets a clone of the gate at its centre. No gate sits high on the
   trunk, and an enable sees the clock of its own registers less one gate delay. An SRAM behind a gate gets
