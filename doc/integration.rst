@@ -6,8 +6,11 @@ Integration notes
 northeast corner notched out for the image signal processor's line buffers, and it holds eight SRAMs, one
 supply pair on TopMetal1 and two asynchronous clocks. These notes give what the chip team needs beyond
 the views themselves. The ports and registers are specified in :doc:`interface`. The figures below come
-from the routed and repaired database of run :doc:`../runs/signoff_7` and from the views that
-``make handoff`` wrote from it.
+from the routed and repaired database of run :doc:`../runs/signoff_7` (release 1.1) and from the views
+that ``make handoff`` wrote from it, except where release 1.2 (run :doc:`../runs/signoff_11`) is named.
+The clock pin, reference arrival and boundary slack tables have not been redone for release 1.2, whose
+register clock gates moved the tree: its ``clk`` registers are clocked 1.75 ns after the pin at slow on
+average, and its SRAMs 1.46 ns.
 
 Views
 =====
@@ -111,7 +114,7 @@ notch's edge. Inside, the Metal1 rails connect straight up to the stripes, Metal
 Metal4 supply pins. The SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside the block. The chip joins its
 TopMetal2 straps to the TopMetal1 pins with TopVia2.
 
-Run :doc:`../runs/signoff_7` reads a static drop of 0.069% (0.82 mV) on the worst rail at 78.5 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
+Run :doc:`../runs/signoff_11` (release 1.2) reads a static drop of 0.062% (0.75 mV) on the worst rail at 41.4 mW, typical corner, on the sustained warp workload. That analysis holds every TopMetal1
 stripe at the supply over its whole length, so it assumes a feed with no drop along the stripes. No
 spacing of TopMetal2 feeds has been analysed yet. The 3% limit per rail covers the chip's grid and the
 block together, because their drops add, and the chip's share is what the block leaves once the real feed
@@ -428,6 +431,12 @@ timed the same way, the model reads 0.0 to 0.1 ps less slack than the netlist on
 port wires, whose loads can fall in the next table interval, where the interpolation margin reaches
 0.85 ps. With the SDC's drivers added the difference is reported and not judged, because each driver then
 sees the model's pin capacitance in place of the port wire.
+
+The views of release 1.2 (run :doc:`../runs/signoff_11`) pass the read-back at every corner: the model
+reads 0.4 to 1.0 ps less slack than the netlist on every boundary check, since an output table's first
+segment now starts at the pin's own capacitance. With the SDC's drivers added it reads up to 23.4 ps less
+input setup slack and up to 21.5 ps more input hold slack, so the chip should time its input hold with
+21.5 ps in hand.
 
 The views of run :doc:`../runs/signoff_7` pass the read-back at every corner: the model reads 0.4 to
 0.6 ps less slack than the netlist on input checks and 0.3 to 2.8 ps less on output checks. With the SDC's

@@ -84,7 +84,9 @@ Size
 The plan was about 32,000 logic cells at four lanes, and the block has 57,597 at two lanes (run
 :doc:`../runs/synth_2`, buffers and ties left out, as in the estimates). The estimates were made before the
 arithmetic and the crossings were settled, and the units that exceed them are the ones whose function grew
-in the specification. Nothing is padded or cut to meet the figure. The locked cell limit is 64,000.
+in the specification. Nothing is padded or cut to meet the figure. The locked cell limit is 64,000. The
+register gates of release 1.2 take the hold multiplexers out, and sign-off counts 56,831 cells after
+synthesis and 53,363 logic cells (run :doc:`../runs/signoff_11`).
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +422,44 @@ in most cycles of a warp, such as the cache's lookup, probe and issue stages, ke
   with a vote, a scan, a beat or a step.
 - SRAM reads. A read of the word that a bank last read, with no write to the bank since, is left out,
   and the read register keeps its word.
+
+Release 1.2 uses 41.4 mW on the sustained warp (run :doc:`../runs/signoff_11`), against the target of
+70.6 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - group
+     - release 1.1, mW
+     - release 1.2, mW
+     - change
+   * - registers
+     - 33.90
+     - 7.91
+     - -25.99
+   * - clock network
+     - 29.37
+     - 27.93
+     - -1.44
+   * - SRAMs
+     - 12.26
+     - 2.63
+     - -9.63
+   * - logic
+     - 2.94
+     - 2.92
+     - -0.02
+   * - total
+     - 78.47
+     - 41.39
+     - -37.08
+
+Each cache bank is now enabled in 8.3% of cycles, all of them writes and reads of a new word, and the
+registers' clocks run in 10% of cycles. The clock network barely fell: the gates and their 1,597 clones
+take the clock in every cycle, and they now outweigh the leaves and registers that they stop. What is left
+is the clock root and trunk (4.7 mW), the gates and clones of the warp engine (the cache's part of the
+clock network rose from 9.0 to 10.9 mW), and the warp engine's registers that load with a valid pixel.
 
 Inside the warp engine a gate's enable is the unit gate's open condition and the register's own load
 condition. A register there holds the same value as before in every cycle in which anything reads it: it
@@ -759,9 +799,11 @@ every register off a leaf. The flow's tree builder then builds only the trunks f
 to those leaves.
 
 - Leaves. The registers of each clock are cut into groups of at most 8 within 120 um (half-perimeter), by
-  halving the longer side. Each group gets a ``sg13g2_buf_4`` at its centre. A ``sg13g2_buf_2`` placed
-  10,669 um2 less in run :doc:`../runs/place_9`, but with the register gates its extracted spread grows
-  past the tree stage's, while that of ``sg13g2_buf_4`` shrinks (run :doc:`../runs/place_10`).
+  halving the longer side. Each group gets a ``sg13g2_buf_4`` at its centre in release 1.2. A
+  ``sg13g2_buf_2`` places 10,669 um2 less (run :doc:`../runs/place_9`). With the register gates both read
+  0.3 ns at the tree stage (run :doc:`../runs/place_10`), and ``sg13g2_buf_4`` was kept because the
+  earlier routed ``sg13g2_buf_2`` tree had spread wider than its tree stage. Routed, both read about
+  0.25 ns (runs :doc:`../runs/signoff_10` and :doc:`../runs/signoff_11`).
 - Register gates. Every register gate of the Power section is treated as a unit gate: its registers get
   leaves and the leaves get clones. With 232 gates the tree stage has 2,951 gated leaves and 1,597
   clones, against 33 gates, 1,695 leaves and 899 clones before. A word whose bits the placer spreads along
@@ -824,7 +866,11 @@ SRAM clocks are 1.55 ns at the mean there, 0.59 ns ahead of the registers. Route
 :doc:`../runs/signoff_5`, ``clk`` registers see 1.47 to 1.97 ns, 1.72 ns at the mean and 0.242 ns between
 the 5th and 95th percentile, and the SRAM clocks 1.12 ns at the mean, 0.60 ns ahead. With the fitted
 wires and shared tie cells of run :doc:`../runs/signoff_7`, they see 1.47 to 2.16 ns, 1.73 ns at the mean
-and 0.257 ns between the 5th and 95th percentile, and the SRAM clocks 1.12 ns, 0.61 ns ahead.
+and 0.257 ns between the 5th and 95th percentile, and the SRAM clocks 1.12 ns, 0.61 ns ahead. With the
+register gates of release 1.2 (run :doc:`../runs/signoff_11`) they see 1.42 to 1.96 ns, 1.75 ns at the
+mean and 0.247 ns between the 5th and 95th percentile, and the SRAM clocks 1.46 ns, only 0.29 ns ahead:
+with about 1,000 more sinks the trunk is a level deeper, and the SRAM taps are found on its leaf-level
+nets.
 
 Hold is repaired at the slow and the fast corner with a margin of 0.1 ns at the tree stage, and again at
 global routing with 0.08 ns (Repair margins). With 0.05 ns and the default tree's 1.2 ns of skew, run
@@ -1027,7 +1073,12 @@ repair, and covering its 0.24 ns there would have sent about 12,000 endpoints to
 
 Global routing's hold repair took most of the 75 minutes of that stage in run signoff_4, when the tree's
 skew left hundreds of endpoints to it. With the leaf tree and 0.1 ns at the tree stage it has about 80.
-The gaps of this release's own databases and the area that the margins cost are in its run record.
+On release 1.2 (run :doc:`../runs/signoff_11`) the estimate at global routing read setup +0.329 ns and
+the extraction +0.337 ns, hold at fast was within 0.053 ns of the extraction on 99% of the endpoints
+within 0.1 ns of failing, and the ECO buffered 3 nets, against 94 nets and 51 hold endpoints in run
+:doc:`../runs/signoff_9`. Global routing added 6,850 um2 of cells, against 2,400 um2 with the old
+margins in run signoff_9, so the margins cost about 4,500 um2 after placement, where the utilization is
+not measured.
 
 The block is flat, so the sign-off command's timing of ``hakea_ipm`` is the flat timing. There is no
 separate timing view of a partition to check against it.

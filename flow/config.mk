@@ -83,10 +83,10 @@ export SLEW_MARGIN = 0
 export IPM_CLOCK_LEAVES = $(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
 # A leaf drives at most 8 clock pins within 120 um. With the register gates of release 1.2 the tree
 # stage read the clk registers' spread at 0.299 ns with sg13g2_buf_2 leaves and 0.300 ns with
-# sg13g2_buf_4, against the budget of 0.3 ns (run place_10). The routed and extracted spread was 0.012 ns
-# wider than the tree stage's with sg13g2_buf_2 (run signoff_9) and 0.015 ns narrower with
-# sg13g2_buf_4 (run signoff_7), so the leaves are sg13g2_buf_4. Stronger leaves only for the groups
-# wider than 60 um mixed the two delays and spread the registers over 0.344 ns.
+# sg13g2_buf_4 (run place_10). Release 1.2 has sg13g2_buf_4, chosen because runs signoff_7 and
+# signoff_9 had extracted buf_2 trees wider than their tree stage; routed, both read about 0.25 ns
+# (runs signoff_10 and signoff_11), and buf_2 would place 0.4 points lower. Stronger leaves only for
+# groups wider than 60 um mixed the two delays and spread the registers over 0.344 ns.
 export IPM_CLOCK_LEAF = sg13g2_buf_4
 export IPM_CLOCK_GROUP = 8
 export IPM_CLOCK_GROUP_SPAN = 120

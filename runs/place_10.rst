@@ -111,7 +111,9 @@ banks' data registers behind their new gates, where a leaf drives 50 fF of pins 
 are the cache's and the coordinates' registers behind gates with a single light leaf. Mixing leaf sizes
 widened the spread, so the leaves stay uniform. In run :doc:`signoff_9` the routed and extracted spread
 was 0.012 ns wider than at its tree stage with ``sg13g2_buf_2``, and in run :doc:`signoff_7` 0.015 ns
-narrower with ``sg13g2_buf_4``, which is why commit 28f6034 returns to ``sg13g2_buf_4``.
+narrower with ``sg13g2_buf_4``, which is why commit 28f6034 returns to ``sg13g2_buf_4``. Routed, the two
+builds then read 0.250 ns (``sg13g2_buf_2``, run :doc:`signoff_10`) and 0.247 ns (``sg13g2_buf_4``, run
+:doc:`signoff_11`), so that trend did not hold.
 
 The SRAM clocks lead the registers by 0.29 ns at this stage, against 0.58 ns before. With about 1,000 more
 sinks the tree builder makes a deeper trunk, and the SRAM taps are found on its leaf-level nets.

@@ -246,3 +246,21 @@ the global router's where it ran.
      -
      -
      - 56,839 logic cells; 53.5% of the notched core with ``sg13g2_buf_2`` leaves (``clk`` spread 0.299 ns), 53.9% with ``sg13g2_buf_4`` (0.300 ns)
+   * - :doc:`signoff_10`
+     - 702df53 (``sg13g2_buf_2`` leaves), clean clone, one whole run
+     - GDS, ECO rounds, whole sign-off run
+     - +0.225
+     - 0
+     - +0.051
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 53.5% at placement, 40.8 mW; SIGNOFF FAIL on one SRAM output at 64.75 fF against 64 fF
+   * - :doc:`signoff_11`
+     - 28f6034, clean clone, one whole run
+     - GDS, ECO rounds, whole sign-off run, hand-off, release
+     - +0.337
+     - 0
+     - +0.057
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - release 1.2: 53,363 logic cells, 70,094 placed cells, 53.9% of the notched core at placement, 41.4 mW; SIGNOFF PASS, READ-BACK PASS
