@@ -57,7 +57,7 @@ says otherwise. Those of release 1.1 are in [signoff_8](runs/signoff_8.rst), and
 | coverage | 90% of lines and branches | 99.3% of lines, 97.9% of branches | signoff_11 |
 | hand-off views | read back at every corner and in both modes | READ-BACK PASS: the Liberty model reads 0.4 to 1.0 ps less slack than the flat block on every boundary check under the SDC's derates, at every corner | `make handoff` in signoff_11 |
 | whole `make signoff` | about 3 hours on 8 threads | 1 hour 37 minutes from an empty folder on 7 threads, beside another whole run on 7 | signoff_11 |
-| CI | about 20 minutes | CI_LINE | CI |
+| CI | about 20 minutes | 5 minutes 23 seconds on a clean clone of 47f5224 | CI |
 
 Closed: the specification, interface and review table; the reference model and its cases; the two Murphi
 models; the RTL with its register clock gates; the testbench, its mutants and coverage; the constraints of
@@ -108,8 +108,8 @@ Open:
 
 Release 1.2 adds the register clock gates and the SRAM read skip to the RTL, repairs slew, setup and hold
 at global routing with margins from measured gaps, keeps `sg13g2_buf_4` clock leaves, and draws the
-hand-off model's first output segment from the pin's own capacitance. Commits after 28f6034 add documents
-and run records only.
+hand-off model's first output segment from the pin's own capacitance. Commits after 28f6034 add documents,
+run records and a corrected comment in `flow/config.mk`.
 
 ## Tools
 
