@@ -32,7 +32,7 @@ module ipm_ahb_regs
   output logic            res_ack
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4950_4d01;
+  localparam logic [23:0] DEVICE_CODE = 24'h4950_4d;
   localparam logic [1:0] VERIFY_CYCLES = 2'd3;
   localparam int CONFIG_WORDS = 21;
 
@@ -519,6 +519,21 @@ module ipm_ahb_regs
     end
   end
 
+  // REVISION
+  // Each bit of the revision has a high and a low tie cell of its own, so that a metal change
+  // can move the bit from one to the other. The flow keeps both cells and places them by the read
+  // logic.
+  logic [7:0] revision_high;
+  logic [7:0] revision_low;
+  logic [7:0] revision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    (* keep *) sg13g2_tiehi high (.L_HI(revision_high[b]));
+    (* keep *) sg13g2_tielo low (.L_LO(revision_low[b]));
+  end
+
+  assign revision = {revision_low[7:1], revision_high[0]};  // 0x01
+
   // READ DATA
   logic [31:0] read_word;
   logic        config_read;
@@ -531,7 +546,7 @@ module ipm_ahb_regs
   always_comb begin
     read_word = 32'd0;
     case (address)
-      ADDR_ID: read_word = ID_VALUE;
+      ADDR_ID: read_word = {DEVICE_CODE, revision};
       ADDR_CTRL: read_word = {30'd0, irq_enable, cfg_busy};
       ADDR_STATUS: read_word = {26'd0, core_in_reset, axi_error, result.right_found,
                                 result.left_found, result.measured, frame_done};
