@@ -26,8 +26,13 @@ ci-flow: global-place
 
 # SYNTHESIS
 # The flow reads the fixed outline at every step, synthesis included.
+SRAM_LIBS = $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
 synth:
 	$(PYTHON) flow/floorplan.py --out $(FLOW_BUILD)/floorplan
+	$(PYTHON) flow/sram_views.py --out $(FLOW_BUILD)/lib --factor 0.8 $(SRAM_LIBS)
 	$(ORFS) synth
 
 # FLOORPLAN AND PLACEMENT

@@ -16,10 +16,14 @@ export IPM_FUNC_SDC = $(PROJECT_ROOT)/flow/constraints/func.sdc
 # Both corners are repaired; synthesis maps against the slow one.
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export CORNERS = slow fast
+# The SRAMs' output load limit of 64 fF is derated to 80% in run-time copies of their views
+# (flow/sram_views.py, from make synth), so that every repair, the routed ECO's included, leaves
+# those pins 13 fF in hand. Run signoff_10 failed sign-off on one SRAM output at 64.75 fF.
+export IPM_SRAM_LIB_DIR = $(FLOW_BUILD)/lib
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+  $(foreach sram,$(SRAMS),$(IPM_SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+  $(foreach sram,$(SRAMS),$(IPM_SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
@@ -46,6 +50,7 @@ export IPM_FLOORPLAN = $(FLOW_BUILD)/floorplan/floorplan.tcl
 export IPM_EDGE_PIN_ORDER = $(PROJECT_ROOT)/flow/edge_pin_order.txt
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
@@ -64,6 +69,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # extracted wires, which it does not see.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+# Spare cells for metal-only changes, a cluster every 250 um, where a reconnection adds at most
+# 0.4 ns at slow to a one-drive gate (plan, Spare cells)
+export IPM_SPARES = $(PROJECT_ROOT)/flow/scripts/spares.tcl
+export IPM_SPARE_PITCH = 250
+export IPM_SPARE_CELLS = sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 \
+  sg13g2_inv_1 sg13g2_a21o_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1 sg13g2_dfrbpq_1
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/post_resize.tcl
 # Tied pins share a tie cell within 150 um (half-perimeter), about 6 pins a cell in run place_7
 export IPM_TIE_SPAN = 150

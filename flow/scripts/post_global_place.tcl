@@ -122,6 +122,7 @@ buffer_port $block test_mode test_mode_buffer
 # Port buffers added by global placement and the scan port buffers join the supply nets here.
 global_connect
 
+source $::env(IPM_SPARES)
 source $::env(IPM_CLOCK_LEAVES)
 
 # TIE CELLS
@@ -137,9 +138,9 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
     if {[[$inst getMaster] getName] ne $tie_master} {
       continue
     }
-    # A tie that drives a port stays as it is
+    # A tie that drives a port stays as it is, and so do the spares' and the revision's
     set net [[$inst getFirstOutput] getNet]
-    if {[llength [$net getBTerms]] > 0} {
+    if {[$inst isDoNotTouch] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
       continue
     }
     lappend ties $inst
@@ -177,4 +178,38 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
     }
   }
   puts "$tie_master: [llength $tie_pins] pins share $kept cells, against [llength $ties] before"
+}
+
+# REVISION TIES
+# Each revision bit's high and low tie cells move to the centre of the pins that the bit drives, so
+# that either cell is a short wire from the read logic.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {![string match *g_revision* [$inst getName]]} {
+    continue
+  }
+  incr revision_ties
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sink_of $iterm]
+    }
+  }
+  lassign [group_centre $pins] x y
+  set bit [string range [$inst getName] 0 [string last . [$inst getName]]]
+  foreach pair [list "${bit}high" "${bit}low"] {
+    set tie [$block findInst $pair]
+    if {$tie eq "NULL"} {
+      error "spares: no revision tie $pair"
+    }
+    place_at $tie [list $x $y]
+    incr x [[$tie getMaster] getWidth]
+  }
+}
+if {$revision_ties != 16} {
+  error "spares: $revision_ties revision tie cells, expected 16"
 }
