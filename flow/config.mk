@@ -94,11 +94,11 @@ export SLEW_MARGIN = 0
 export IPM_CLOCK_LEAVES = $(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
 # A leaf drives at most 8 clock pins within 120 um. With the register gates of release 1.2 the tree
 # stage read the clk registers' spread at 0.299 ns with sg13g2_buf_2 leaves and 0.300 ns with
-# sg13g2_buf_4 (run place_10). Release 1.2 has sg13g2_buf_4, chosen because runs signoff_7 and
-# signoff_9 had extracted buf_2 trees wider than their tree stage; routed, both read about 0.25 ns
-# (runs signoff_10 and signoff_11), and buf_2 would place 0.4 points lower. Stronger leaves only for
+# sg13g2_buf_4 (run place_10), and routed both read about 0.25 ns (runs signoff_10 and signoff_11).
+# sg13g2_buf_2 places 0.4 points lower and uses 0.6 mW less. Its run signoff_10 failed sign-off only
+# on one SRAM output's load, which the derated SRAM views now keep in hand. Stronger leaves only for
 # groups wider than 60 um mixed the two delays and spread the registers over 0.344 ns.
-export IPM_CLOCK_LEAF = sg13g2_buf_4
+export IPM_CLOCK_LEAF = sg13g2_buf_2
 export IPM_CLOCK_GROUP = 8
 export IPM_CLOCK_GROUP_SPAN = 120
 # Four leaves within 160 um saved 9,000 um2 of clones, but spread clk registers over 0.311 ns at the
