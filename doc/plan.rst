@@ -1213,6 +1213,111 @@ corner. On every boundary check the model must read no more slack than the netli
 which covers the 0.5 ps guard of every arc and the output tables' interpolation margin with room for the block's heavier
 port wires.
 
+Spare cells and metal changes
+=============================
+
+A change after tape-out is made in the metal masks only. The base therefore carries spare cells in
+clusters over the standard-cell area and a revision field that metal can change, and a functional change
+is mapped onto them by a scripted flow of its own (``make change``), on the base's final database.
+
+Spare cells
+-----------
+
+Each cluster holds what the change flow maps a gate onto, once the patched RTL's new logic has been
+mapped onto these functions alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversions, and an output of either sense
+   * - ``sg13g2_a21o_1``
+     - 1
+     - AND-OR, such as a set term on a sticky flag
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compares and parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a hold path
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long new wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair after a change
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - a new register, with reset
+   * - ``sg13g2_tielo``
+     - 3
+     - ties for the inputs, at most 8 pins each
+   * - ``sg13g2_tiehi``
+     - 1
+     - the flop's reset pin, and a constant 1 for a change
+
+A change moves a signal from where the logic lies to the nearest cluster and back, so a reconnection adds
+at most twice the Manhattan distance from a point to its nearest cluster, which on a square grid of pitch
+P is P. We allow a reconnection 0.4 ns at the slow corner on a one-drive gate. ``sg13g2_nand2_1`` drives
+with about 4.3 kOhm there, so the new wire may carry 0.4 ns / 4.3 kOhm = 93 fF, or 520 um at the fitted
+0.18 fF/um (Wire model). That sets 2P <= 520 um, and the pitch is 250 um. The grid gives 66 points,
+of which 8 fall in the notch, so the base has 58 clusters of 16 cells: 928 cells and 10,944 um2, 0.29
+points of the notched core's utilization. A grid point inside a macro's halo moves up or down its column
+to the nearest free row.
+
+A typical change of this kind is a status flag or a mode bit, a few flops and tens of gates. The change
+request of release 1.3 (below) mapped once by hand needs a registered clip flag beside each of the four
+accumulator banks, a frame flag, a bit in each of the three result copies on the way to the fabric clock,
+and about 25 gates, which the clusters within one pitch of each unit hold with room for a second change
+of the same size. Flops are the scarce cell: there is one a cluster, so 58 in all, and between one and
+four within 250 um of any point. Spare flops are ``sg13g2_dfrbpq_1`` without scan, with D tied low, the
+reset pin high and the clock on leaves of ``clk`` (the tree builder places them with the registers, and the gates stay
+``dont_touch``). A change's new flops are therefore outside the scan chains, and each one is listed as a
+loss of test coverage.
+
+Revision
+--------
+
+ID[7:0] is the revision, 0x01 in the base. Each bit has a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` of its
+own in the RTL, and the bit's loads hang on the cell of its value. The flow keeps all 16 cells
+(``dont_touch`` ahead of the floorplan's dead-logic sweep and tie repair) and places each pair at the
+centre of the read logic that the bit drives, so metal alone can move any bit to the other cell.
+
+Change flow
+-----------
+
+The change is a patch in ``eco/`` to the RTL, the reference model, the specification, the generated cases
+and the bench. ``make change`` applies it to a copy of the checkout, so that the files of the base stay as
+they are, and then:
+
+1. synthesizes the patched RTL with the base's synthesis script, as the flow variant ``change``;
+2. simulates the patched netlist and the base's final netlist side by side on random register, SRAM and
+   port values, and matches every net of the patched netlist to the base nets of the same signature;
+3. takes as changed each register or output whose next state has no match, and walks back from it until
+   every input is a matched net, a new register or a port, so that the patch is only the logic that the
+   base lacks;
+4. maps the patch onto the spare functions (ABC with only those cells), and each gate onto the nearest
+   free spare of its function;
+5. reconnects the spares, joins each new flop's clock to the nearest leaf of its clock or gate with room
+   under the fanout limit and its reset to the nearest net of its reset, moves the revision bits, and
+   destroys the wires of every touched net;
+6. routes only those nets, checks that no cell was added, removed, moved or resized, and writes the
+   database and the GDS.
+
+Timing repair after the change may use only spare buffers and delay cells. The change signs off with a
+configuration of its own that includes the same locked limits. Its ``[frozen]`` table starts from the
+base's final database and keeps the base layers, placement, pins, pin order, outline and ports, and its
+goals are no cell added, moved or resized and no more rerouted nets than the flow's estimate. Its
+equivalence compares with the resynthesized patched RTL.
+
 Verification
 ============
 

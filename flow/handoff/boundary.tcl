@@ -39,3 +39,12 @@ proc clock_arrivals {pin_file file} {
   close $names
   close $out
 }
+
+# Worst slack of the whole block on each side, one line "max|min slack_ns".
+proc worst_slacks {file} {
+  set out [open $file w]
+  foreach side {max min} {
+    puts $out [format "%s %.4f" $side [worst_slack -$side]]
+  }
+  close $out
+}

@@ -34,6 +34,8 @@ class Readback:
         self.work.mkdir(parents=True, exist_ok=True)
         self.failures = []
         self.report = []
+        self.figures = []
+        (self.work / "figures.txt").unlink(missing_ok=True)
 
     def fail(self, text):
         self.failures.append(text)
@@ -361,12 +363,20 @@ def timing(check):
 
         for flavour, lines in (("check", check_sdc), ("context", handoff_sdc)):
             arrivals = sdc.read_arrivals(f"{prefix}{flavour}_arrivals.txt")
+            if flavour == "check":
+                check.figures += [f"arrival {corner} {pin} {late:.6f} {early:.6f}" for pin, (late, early) in arrivals.items()]
             sdc.write(f"{prefix}model_{flavour}.sdc", sdc.resolve(lines, arrivals))
             check.run("sta", "time_model.tcl", f"{prefix}model_{flavour}.log",
                       HANDOFF_LIBS=" ".join(check.args.corner_libs[corner][:1] + [str(liberty)]),
                       HANDOFF_WRAPPER=str(check.work / "wrapper.v"), HANDOFF_SDC=f"{prefix}model_{flavour}.sdc",
                       HANDOFF_SLACKS=f"{prefix}model_{flavour}_slacks.txt")
 
+        worst = pathlib.Path(f"{prefix}context_worst.txt")
+        if not worst.is_file():
+            raise Unchecked(f"{worst} is missing")
+        for line in worst.read_text().splitlines():
+            side, value = line.split()
+            check.figures.append(f"worst {corner} {side} {float(value):.4f}")
         flat = read_slacks(f"{prefix}check_slacks.txt")
         model = read_slacks(f"{prefix}model_check_slacks.txt")
         flat_context = read_slacks(f"{prefix}context_slacks.txt")
@@ -390,6 +400,8 @@ def timing(check):
                 continue
             offsets = [model[key] - flat[key] for key in keys]
             context_offsets = [model_context[key] - flat_context[key] for key in both]
+            check.figures.append(f"boundary {corner} {kind[0]} {kind[1]} {len(both)} "
+                                 f"{min(flat_context[key] for key in both):.4f}")
             rows.append((corner, kind[2], len(keys), min(flat[key] for key in keys), min(model[key] for key in keys),
                          min(offsets), max(offsets), min(flat_context[key] for key in both),
                          min(model_context[key] for key in both), min(context_offsets), max(context_offsets)))
@@ -446,6 +458,9 @@ def main():
     check.report.append("READ-BACK " + ("FAIL" if check.failures else "PASS"))
     text = "\n".join(check.report) + "\n"
     (check.work / "readback.txt").write_text(text)
+    # The tables of the integration notes are written only from a read-back that passed
+    if not check.failures:
+        (check.work / "figures.txt").write_text("\n".join(check.figures) + "\n")
     print(text, end="")
     sys.exit(1 if check.failures else 0)
 

@@ -23,4 +23,5 @@ report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 clock_arrivals $::env(HANDOFF_REFERENCE_PINS) $::env(HANDOFF_OUT_PREFIX)context_arrivals.txt
 boundary_slacks $::env(HANDOFF_OUT_PREFIX)context_slacks.txt
+worst_slacks $::env(HANDOFF_OUT_PREFIX)context_worst.txt
 puts "HANDOFF SESSION END"

@@ -2,15 +2,16 @@
 # Clusters of spare cells on a square grid over the standard-cell area, for changes made later in
 # metal only (plan, Spare cells). A grid point inside a macro's halo or off the rows moves up or
 # down its column to the nearest free row, by at most half a pitch, else it has no cluster. Inputs
-# are tied low, by at most 8 pins a tie cell, the Liberty fanout limit. Gates and ties are
-# dont_touch. The flops are not, so that the tree builder can hang their clock pins on leaves;
-# they take clk and stay in reset.
+# are tied low, by at most 8 pins a tie cell, the Liberty fanout limit, and each cluster also has a
+# high tie for the flop's reset pin and for a change that needs a constant 1. Gates and ties are
+# dont_touch. The flops are not, so that the tree builder can hang their clock pins on leaves.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pitch [expr {int($::env(IPM_SPARE_PITCH) * $units)}]
 set halo [expr {int(10 * $units)}]
 set spare_masters $::env(IPM_SPARE_CELLS)
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+set high_master [[ord::get_db] findMaster sg13g2_tiehi]
 set clock_net [[$block findBTerm clk] getNet]
 
 set blocked {}
@@ -41,15 +42,14 @@ proc spare_point_free {block blocked x y width} {
 proc spare_tie {block tie_master name} {
   set tie [odb::dbInst_create $block $tie_master $name]
   set net [odb::dbNet_create $block "${name}_net"]
-  [$tie findITerm L_LO] connect $net
-  $tie setDoNotTouch 1
+  [$tie getFirstOutput] connect $net
   return [list $tie $net]
 }
 
 # The cluster's width on its row, with a site between cells
 set site [[lindex [$block getRows] 0] getSite]
 set gap [$site getWidth]
-set cluster_width [expr {3 * ([$tie_master getWidth] + $gap)}]
+set cluster_width [expr {3 * ([$tie_master getWidth] + $gap) + [$high_master getWidth] + $gap}]
 foreach name $spare_masters {
   incr cluster_width [expr {[[[ord::get_db] findMaster $name] getWidth] + $gap}]
 }
@@ -82,6 +82,7 @@ for {set column 0} {[$core xMin] + $pitch / 2 + $column * $pitch < [$core xMax]}
 
     set prefix "spare_${column}_${row}"
     set cluster_cells {}
+    set high [spare_tie $block $high_master "${prefix}_high"]
     set ties {}
     set tied 8
     set index 0
@@ -96,6 +97,10 @@ for {set column 0} {[$core xMin] + $pitch / 2 + $column * $pitch < [$core xMax]}
           $iterm connect $clock_net
           continue
         }
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          $iterm connect [lindex $high 1]
+          continue
+        }
         if {$tied == 8} {
           lappend ties [spare_tie $block $tie_master "${prefix}_tie[llength $ties]"]
           set tied 0
@@ -103,16 +108,13 @@ for {set column 0} {[$core xMin] + $pitch / 2 + $column * $pitch < [$core xMax]}
         $iterm connect [lindex $ties end 1]
         incr tied
       }
-      if {![$master isSequential]} {
-        $inst setDoNotTouch 1
-      }
       lappend cluster_cells $inst
       incr index
     }
 
     # Ties first, then the spares, left to right on the row
     set cursor $x
-    foreach inst [concat [lmap tie $ties {lindex $tie 0}] $cluster_cells] {
+    foreach inst [concat [list [lindex $high 0]] [lmap tie $ties {lindex $tie 0}] $cluster_cells] {
       $inst setLocation $cursor $y
       $inst setPlacementStatus PLACED
       incr cursor [expr {[[$inst getMaster] getWidth] + $gap}]
@@ -126,4 +128,10 @@ puts [format "spares: %d clusters at %.0f um, %d cells, %.0f um2" $clusters $::e
   [expr {$spare_area / double($units * $units)}]]
 
 # SUPPLY PINS
+# A dont_touch cell is left out of global_connect, so the supplies are joined first
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
