@@ -182,14 +182,12 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
 
 # REVISION TIES
 # Each revision bit's high and low tie cells move to the centre of the pins that the bit drives, so
-# that either cell is a short wire from the read logic. They are dont_touch again from here on,
-# with their supplies joined.
+# that either cell is a short wire from the read logic.
 set revision_ties 0
 foreach inst [$block getInsts] {
   if {![string match *g_revision* [$inst getName]]} {
     continue
   }
-  $inst setDoNotTouch 1
   incr revision_ties
   set net [[$inst getFirstOutput] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] < 2} {

@@ -128,10 +128,12 @@ puts [format "spares: %d clusters at %.0f um, %d cells, %.0f um2" $clusters $::e
   [expr {$spare_area / double($units * $units)}]]
 
 # SUPPLY PINS
-# A dont_touch cell is left out of global_connect, so the supplies are joined first
+# A dont_touch cell is left out of global_connect, so the supplies are joined first. The revision's
+# tie cells are dont_touch again from here on.
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+  set name [$inst getName]
+  if {([string match spare_* $name] && ![[$inst getMaster] isSequential]) || [string match *g_revision* $name]} {
     $inst setDoNotTouch 1
   }
 }
