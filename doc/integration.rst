@@ -5,12 +5,15 @@ Integration notes
 ``hakea_ipm`` is one flat hard block of the camera chip. It is a 2760 x 1620 um rectangle with its
 northeast corner notched out for the image signal processor's line buffers, and it holds eight SRAMs, one
 supply pair on TopMetal1 and two asynchronous clocks. These notes give what the chip team needs beyond
-the views themselves. The ports and registers are specified in :doc:`interface`. The figures below come
-from the routed and repaired database of run :doc:`../runs/signoff_7` (release 1.1) and from the views
-that ``make handoff`` wrote from it, except where release 1.2 (run :doc:`../runs/signoff_11`) is named.
-The clock pin, reference arrival and boundary slack tables have not been redone for release 1.2, whose
-register clock gates moved the tree: its ``clk`` registers are clocked 1.75 ns after the pin at slow on
-average, and its SRAMs 1.46 ns.
+the views themselves. The ports and registers are specified in :doc:`interface`. The figures in the
+text come from the routed and repaired database of run :doc:`../runs/signoff_7` (release 1.1) and from
+the views that ``make handoff`` wrote from it, except where release 1.2 (run :doc:`../runs/signoff_11`)
+is named. The tables of clock pins, clock driver, reference arrivals, port budgets and boundary slack are
+written by ``make handoff`` itself, from the database that it hands off:
+
+.. include:: integration_tables.rst
+   :start-after: .. SOURCE
+   :end-before: .. CLOCK PINS
 
 Views
 =====
@@ -45,6 +48,14 @@ the flow's results (default ``build/flow/results/ihp-sg13g2/hakea_ipm/eco``), ``
 sign-off folder (default ``build/signoff/hakea_ipm``) and ``HANDOFF_OUT`` the output (default
 ``build/handoff``). ``HANDOFF_THREADS`` (4) sets the tools' threads and ``HANDOFF_TOLERANCE_PS`` the
 read-back's tolerance (see `Read-back`_).
+
+Once the read-back has passed, ``flow/handoff/tables.py`` writes the tables of these notes into
+``tables.rst`` beside the views. It takes them from the read-back's own timing, the clock arcs of the
+Liberty views and sign-off's report in ``HANDOFF_SIGNOFF``, and names the database, the run and the
+sign-off verdict in its first lines. ``HANDOFF_RUN`` names the run, by default the checkout whose build
+holds ``HANDOFF_FLOW``. A missing report or an unread line fails the target, and no file is left. The
+copy in ``doc/`` is the one of the released database. ``make handoff-tables`` writes the tables again
+from the last read-back that passed, without timing the views again.
 
 Each SPEF scales its capacitance in its ``*C_UNIT`` header (1.12 pF at slow, 1 pF at typical, 0.88 pF at
 fast), so a reader must honour that header. The GDS holds no metal or Activ density fill, so the chip's
@@ -123,65 +134,35 @@ spacing has been analysed.
 Clocks and resets
 =================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 16 34 20
+The block has two clocks, ``clk`` with its reset ``rst_n`` and ``hclk`` with ``hresetn``, which are
+asynchronous to each other. Each clock pin drives only the tree's root buffer, a ``sg13g2_buf_16`` next
+to the pin.
 
-   * - clock
-     - period
-     - pin load (slow)
-     - insertion at slow (typical, fast)
-     - reset
-   * - ``clk``
-     - 7.30 ns
-     - 19 fF
-     - 0.97 to 2.05 ns (0.61 to 1.38, 0.41 to 0.98)
-     - ``rst_n``
-   * - ``hclk``
-     - 15.15 ns, asynchronous
-     - 19 fF
-     - 1.09 to 1.39 ns (0.72 to 0.91, 0.51 to 0.64)
-     - ``hresetn``
+.. include:: integration_tables.rst
+   :start-after: .. CLOCK PINS
+   :end-before: .. CLOCK DRIVER
 
-The pin load and the insertion, from the pin to the earliest and the latest sink, are those of the
-Liberty views of run :doc:`../runs/signoff_7`, which has the leaf tree of the plan (Clock tree and
-timing). Each clock pin drives only the tree's root buffer, a ``sg13g2_buf_16`` next to the pin. The mean
-register arrival on ``clk`` is about 1.7 ns at slow. The earliest sinks on ``clk`` are the SRAM clock pins,
-which are clocked early on purpose, 0.4 to 0.7 ns ahead of that mean. The chip's tree must allow for the
-block's insertion when it balances the block against its neighbours, since the port budgets count from
-the block's registers.
+The pin load and the insertion, from the pin to the earliest and the latest sink at the rising edge,
+are those of the Liberty views (the pin's capacitance and its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs). The insertion is nominal, as the model's clock-to-output delays are. The
+earliest sinks on ``clk`` are the SRAM clock pins, which are clocked early on purpose. In release 1.2
+sign-off's clock report puts them 1.33 to 1.71 ns after the pin at slow, against a mean register arrival
+of 1.75 ns. The chip's tree must allow for the block's insertion when it balances the block against its
+neighbours, since the port budgets count from the block's registers.
 
 The views assume an ideal edge at ``clk`` and ``hclk``, because the chip's clock tree drives them.
-Sign-off timed them driven by ``sg13g2_buf_2``, which gives 74 ps of transition at ``clk`` and 75 ps at
-``hclk`` at slow into the root buffer. Run :doc:`../runs/signoff_7` and the read-back of its views give
-these worst slacks on the same database:
+Sign-off times the block with the SDC's driver at the clock pins, ``sg13g2_buf_2``, which gave 74 ps of
+transition at ``clk`` and 75 ps at ``hclk`` at slow into the root buffer in run
+:doc:`../runs/signoff_7`. The table gives sign-off's worst slack in the functional mode with that driver,
+and the read-back's worst slack of the flat netlist with the same parasitics and the hand-off SDC, which
+has an ideal edge at the clock pins:
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. CLOCK DRIVER
+   :end-before: .. REFERENCE ARRIVALS
 
-   * - corner
-     - setup, ``sg13g2_buf_2`` at the clock pins
-     - setup, ideal edge
-     - hold, ``sg13g2_buf_2``
-     - hold, ideal edge
-   * - slow
-     - +0.105 ns
-     - +0.105 ns
-     - +0.135 ns
-     - +0.135 ns
-   * - typical
-     - +1.794 ns
-     - +1.803 ns
-     - +0.094 ns
-     - +0.094 ns
-   * - fast
-     - +2.559 ns
-     - +2.565 ns
-     - +0.054 ns
-     - +0.054 ns
-
-The figures with ``sg13g2_buf_2`` and with an ideal edge differ by 9 ps at most, all of it on an input
-path at typical, so a clock driver as weak as ``sg13g2_buf_2`` is enough.
+A difference of a few picoseconds means that a clock driver as weak as ``sg13g2_buf_2`` is enough. In
+run :doc:`../runs/signoff_7` it was 9 ps at most, all of it on an input path at typical.
 
 Both resets may be asserted asynchronously, alone or together, and each is released through a two-flop
 synchronizer on its own clock. ``rst_n`` may rise at any time. ``hresetn`` must rise on an ``hclk``
@@ -250,57 +231,31 @@ registers are balanced with the block's.
      - 20 fF
      - 40 ns clocks
 
-The reference pins are ``peak_find/pair_count[12]$_DFF_P_/CLK`` on ``clk`` and
-``ahb_regs/g_live[18].word[19]$_DFF_PN0_/CLK`` on ``hclk``. Their arrival turns the budgets into
-numbers at the block's clock pins, for timing through the Liberty model. An input's maximum delay adds
-the late arrival and its minimum the early one, and an output's delays subtract them. With an ideal edge
-at the clock pin and the SDC's 5% derate, the views of run :doc:`../runs/signoff_7` give:
+The SDC names one reference pin for each clock. Its arrival turns the budgets into numbers at the
+block's clock pins, for timing through the Liberty model. An input's maximum delay adds the late arrival
+and its minimum the early one, and an output's delays subtract them. The arrivals are those of the
+read-back's flat timing, with an ideal edge at the clock pin and the SDC's 5% derate:
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. REFERENCE ARRIVALS
+   :end-before: .. PORT BUDGETS
 
-   * - corner
-     - ``clk`` reference, late and early (ns)
-     - ``hclk`` reference, late and early (ns)
-   * - slow
-     - 1.700, 1.538
-     - 1.331, 1.204
-   * - typical
-     - 1.087, 0.983
-     - 0.866, 0.784
-   * - fast
-     - 0.734, 0.664
-     - 0.601, 0.543
+The budgets of the first table then read as follows at the clock pins, maximum and minimum
+delay, each row a group of ports with the same budget:
 
-With these budgets the worst boundary slack of the flat block (netlist, SPEF and SDC) is:
+.. include:: integration_tables.rst
+   :start-after: .. PORT BUDGETS
+   :end-before: .. BOUNDARY SLACK
 
-.. list-table::
-   :header-rows: 1
+With these budgets, the worst boundary slack of the flat block (netlist, SPEF and the hand-off SDC with
+its drivers and loads), each port against its own clock, is:
 
-   * - corner
-     - input setup
-     - input hold
-     - output setup
-     - output hold
-   * - slow
-     - +0.422 ns
-     - +0.260 ns
-     - +2.050 ns
-     - +0.418 ns
-   * - typical
-     - +1.794 ns
-     - +0.163 ns
-     - +2.573 ns
-     - +0.243 ns
-   * - fast
-     - +2.559 ns
-     - +0.103 ns
-     - +2.877 ns
-     - +0.146 ns
+.. include:: integration_tables.rst
+   :start-after: .. BOUNDARY SLACK
+   :end-before: .. END
 
-The heaviest input is ``edge_tdata[14]`` at 0.084 pF at slow, then ``rst_n`` at 0.078 pF.
-The assumed drivers meet every budget with these loads, as the table shows. A weaker driver on the chip
-side must be timed against the pin capacitance that the model states.
+The assumed drivers meet every budget with these loads wherever the table shows positive slack. A
+weaker driver on the chip side must be timed against the pin capacitance that the model states.
 
 Clock crossings
 ===============

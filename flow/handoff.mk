@@ -4,6 +4,8 @@
 HANDOFF_FLOW ?= build/flow/results/ihp-sg13g2/hakea_ipm/eco
 HANDOFF_SIGNOFF ?= build/signoff/hakea_ipm
 HANDOFF_OUT ?= build/handoff
+# The run that the tables name, by default the checkout that holds the flow's results
+HANDOFF_RUN ?= $(patsubst %/build/flow/results/ihp-sg13g2/hakea_ipm/eco,%,$(abspath $(HANDOFF_FLOW)))
 HANDOFF_THREADS ?= 4
 HANDOFF_TOLERANCE_PS ?= 3
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -31,14 +33,24 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_OUT)/hakea_ipm,.gds .lef .v _lvs.v) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/hakea_ipm_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/hakea_ipm_$(corner).lib $(HANDOFF_OUT)/hakea_ipm_$(corner).spef)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-tables
 
-# The read-back fails the target on any mismatch between the views.
+# The read-back fails the target on any mismatch between the views. The tables of the integration
+# notes follow from its figures, and only from a read-back that passed.
+handoff_tables = $(HANDOFF_PYTHON) flow/handoff/tables.py --views $(HANDOFF_OUT) --work $(HANDOFF_WORK) \
+  --signoff $(HANDOFF_SIGNOFF) --odb $(HANDOFF_ODB) --run $(HANDOFF_RUN) --corners $(HANDOFF_CORNERS) \
+  --out $(HANDOFF_OUT)/tables.rst
+
 handoff: handoff-views
 	$(HANDOFF_PYTHON) flow/handoff/check.py --views $(HANDOFF_OUT) --work $(HANDOFF_WORK) \
 	  --lefs $(HANDOFF_LEFS) --macros $(HANDOFF_MACROS) --threads $(HANDOFF_THREADS) \
 	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(call handoff_libs,$(corner)))
+	$(handoff_tables)
+
+# The tables again from the last read-back, without timing the views again
+handoff-tables:
+	$(handoff_tables)
 
 handoff-views: $(HANDOFF_VIEWS)
 
