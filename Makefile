@@ -10,14 +10,18 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run signoff/hakea_ipm.toml
 
-.PHONY: ci ci-function ci-flow synth floorplan global-place place check-place cts route gds eco signoff model cases check-model clean-flow
+.PHONY: ci ci-function ci-flow ci-change synth floorplan global-place place check-place cts route gds eco signoff model cases check-model clean-flow
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-flow ci-change
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 4
+
+# The change's patch must still apply to the checkout, and its bench pass on its RTL.
+ci-change: change-tree
+	$(CHANGE_SIGNOFF) --only lock,design,bench --out build/signoff/ci-change -j 2
 
 # The flow's share stops at global placement, which holds every check that CI owes: the scan
 # chains, clock leaves and port buffers are in place, and legalisation changes none of them.
@@ -103,6 +107,49 @@ eco: gds
 	cp $(ECO_RESULTS)/6_0_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+# METAL-ONLY CHANGE
+# The change in eco/change.patch goes onto a copy of the checkout in build/change/tree, so that the
+# base's RTL, bench, cases and model stay as they are; the change's cases start as copies of the
+# base's. Its RTL is synthesized as the flow variant change and mapped onto the spare cells of the
+# base's final database in metal only (plan, Change flow).
+CHANGE = build/change
+CHANGE_TREE = $(CHANGE)/tree
+CHANGE_WORK = $(CHANGE)/work
+CHANGE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/change
+CHANGE_SIGNOFF = signoff run signoff/hakea_ipm_change.toml
+CHANGE_REVISION = 0x02
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_MODELS = $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v)
+
+.PHONY: change-tree change
+
+change-tree:
+	rm -rf $(CHANGE_TREE)
+	mkdir -p $(CHANGE_TREE)
+	git ls-files -z | tar -c --null -T - | tar -x -C $(CHANGE_TREE)
+	cp -r $(CHANGE_TREE)/tests/cases $(CHANGE_TREE)/tests/change_cases
+	patch -p1 -s -d $(CHANGE_TREE) < eco/change.patch
+	$(PYTHON) flow/change/design_json.py --tree $(CHANGE_TREE) --out $(CHANGE)/design.json
+
+change: change-tree
+	rm -rf $(CHANGE_RESULTS) $(CHANGE_WORK)
+	$(ORFS) FLOW_VARIANT=change VERILOG_FILES="$$(ls $(CURDIR)/$(CHANGE_TREE)/rtl/*.sv | sort | tr '\n' ' ')" synth
+	mkdir -p $(CHANGE_WORK)
+	$(ORFS) FLOW_VARIANT=change CHANGE_SYNTH=$(CHANGE_RESULTS)/1_2_yosys.v CHANGE_FLAT=$(CURDIR)/$(CHANGE_WORK)/change.v \
+	  run RUN_SCRIPT=$(CURDIR)/flow/change/flatten.tcl RUN_LOG_NAME_STEM=6_0_flatten
+	CHANGE_ODB=$(ECO_RESULTS)/6_final.odb CHANGE_LAYOUT=$(CHANGE_WORK)/layout.tsv \
+	  openroad -exit -no_splash flow/change/layout.tcl > $(CHANGE_WORK)/layout.log 2>&1
+	$(PYTHON) flow/change/patch.py --base $(ECO_RESULTS)/6_final.odb --layout $(CHANGE_WORK)/layout.tsv \
+	  --change $(CHANGE_WORK)/change.v --liberty $(KIT_LIB) --macro-models $(SRAM_MODELS) --work $(CHANGE_WORK)
+	cp $(ECO_RESULTS)/6_final.odb $(CHANGE_RESULTS)/6_0_base.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/6_0_base.sdc
+	cp $(ECO_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=change CHANGE_EDITS=$(CURDIR)/$(CHANGE_WORK)/edits.tcl CHANGE_REVISION=$(CHANGE_REVISION) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/change/apply.tcl RUN_LOG_NAME_STEM=6_0_change
+	cp $(CHANGE_RESULTS)/6_0_base.sdc $(CHANGE_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=change do-6_final.sdc do-6_report do-gds
+
 # SIGN-OFF
 # Rebuilds the block from a clean build folder to GDS and through the routed ECO, then runs the
 # sign-off command and the project's own checks on the repaired block. Every check runs, and any
@@ -111,7 +158,7 @@ eco: gds
 GATE = build/gate
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(GATE)
+	rm -rf $(FLOW_BUILD) $(GATE) $(CHANGE)
 	$(MAKE) eco
 	@status=0; \
 	$(MAKE) check-place || status=1; \
@@ -119,6 +166,11 @@ signoff:
 	$(PYTHON) tests/gate/scan_shift.py --netlist $(ECO_RESULTS)/6_final.odb --out $(GATE)/scan_shift || status=1; \
 	$(PYTHON) tests/gate/reset_x.py --netlist $(ECO_RESULTS)/6_final.odb --out $(GATE)/reset_x || status=1; \
 	$(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) change || exit 1; \
+	IPM_ODB=$(CHANGE_RESULTS)/6_final.odb IPM_SPEF=$(CHANGE_RESULTS)/6_final.spef openroad -exit flow/scripts/clock_report.tcl || status=1; \
+	$(PYTHON) tests/gate/scan_shift.py --netlist $(CHANGE_RESULTS)/6_final.odb --out $(GATE)/change_scan_shift || status=1; \
+	$(PYTHON) tests/gate/reset_x.py --netlist $(CHANGE_RESULTS)/6_final.odb --out $(GATE)/change_reset_x || status=1; \
+	$(CHANGE_SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	exit $$status
 
 clean-flow:

@@ -1264,14 +1264,17 @@ mapped onto these functions alone:
      - 1
      - the flop's reset pin, and a constant 1 for a change
 
-A change moves a signal from where the logic lies to the nearest cluster and back, so a reconnection adds
-at most twice the Manhattan distance from a point to its nearest cluster, which on a square grid of pitch
-P is P. We allow a reconnection 0.4 ns at the slow corner on a one-drive gate. ``sg13g2_nand2_1`` drives
-with about 4.3 kOhm there, so the new wire may carry 0.4 ns / 4.3 kOhm = 93 fF, or 520 um at the fitted
-0.18 fF/um (Wire model). That sets 2P <= 520 um, and the pitch is 250 um. The grid gives 66 points,
-of which 8 fall in the notch, so the base has 58 clusters of 16 cells: 928 cells and 10,944 um2, 0.29
-points of the notched core's utilization. A grid point inside a macro's halo moves up or down its column
-to the nearest free row.
+A change moves a gate from where its logic lies to the nearest cluster, so each net that a
+reconnection makes spans at most the Manhattan distance from a point to its nearest cluster, which on a
+square grid of pitch P is P. We allow such a net 0.45 ns at the slow corner on the slowest edge of a spare
+gate. ``sg13g2_nor2_1`` and ``sg13g2_xor2_1`` rise with about 9.1 kOhm there (``sg13g2_nand2_1`` with 4.3
+rising and 6.8 falling), so the net may carry 0.45 ns / 9.1 kOhm = 49 fF, which is a 2.8 fF pin and 255
+um at the fitted 0.181 fF/um (Wire parasitics). The pitch is 250 um. The grid gives 66 points, of which 8
+fall in the notch, so the base has 58 clusters of 16 cells: 928 cells and 10,944 um2, 0.29 points of the
+notched core's utilization. A grid point inside a macro's halo moves up or down its column to the nearest
+free row. The grid does not reach the core's edges everywhere: the last row lies at y = 1385 um, so a
+point by the notch's inner corner is up to 360 um from its nearest cluster, and a net there can take about
+0.6 ns on ``sg13g2_nor2_1``.
 
 A typical change of this kind is a status flag or a mode bit, a few flops and tens of gates. The change
 request of release 1.3 (below) mapped once by hand needs a registered clip flag beside each of the four

@@ -237,10 +237,13 @@ def main():
         failures.append(f"supply wiring on {' '.join(above)}")
 
     # SCAN
+    # Spare flops stay out of the chains, and a change lists each one it uses as a coverage loss
     flop_cells = [item for item in cells if item["master"] in flops]
+    spares = [item for item in flop_cells if item["name"].startswith("spare_")]
+    flop_cells = [item for item in flop_cells if not item["name"].startswith("spare_")]
     plain = sorted({item["master"] for item in flop_cells if not flops[item["master"]]})
     scan_count = sum(1 for item in flop_cells if flops[item["master"]])
-    print(f"{scan_count} scan flops, {len(flop_cells) - scan_count} other flops")
+    print(f"{scan_count} scan flops, {len(flop_cells) - scan_count} other flops, {len(spares)} spare flops")
     if plain or not scan_count:
         failures.append(f"flops without scan: {' '.join(plain) or 'no scan flops at all'}")
 

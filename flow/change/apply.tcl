@@ -46,6 +46,14 @@ if {[cell_places $block] ne $before} {
 }
 check_placement -verbose
 
+# REVISION
+source [file dirname [info script]]/../scripts/revision.tcl
+set revision [revision_value $block]
+if {$revision != $::env(CHANGE_REVISION)} {
+  error [format "change: the revision ties give 0x%02x, not 0x%02x" $revision $::env(CHANGE_REVISION)]
+}
+puts [format "change: revision 0x%02x" $revision]
+
 # TIMING
 # Estimated from the flow's fitted wires; sign-off extracts the routed nets.
 estimate_parasitics -placement

@@ -17,6 +17,8 @@ FANOUT = 8
 SPARE_LOGIC = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_a21o_1", "sg13g2_xor2_1",
                "sg13g2_mux2_1"]
 SPARE_FLOP = "sg13g2_dfrbpq_1"
+# ABC needs a buffer in its library
+MAP_CELLS = SPARE_LOGIC + ["sg13g2_buf_2"]
 HELD_PORTS = {"scan_en": 0, "test_mode": 0}
 INSERTED_OUTPUTS = ("scan_out",)
 
@@ -78,8 +80,22 @@ def bits(expression):
     return [expression]
 
 
+# A net that is 1 only when many inputs agree (a count at its top, say) would read 0 in every
+# pattern at even odds and match a constant, so the patterns come in blocks of several biases.
+BIASES = (0.5, 0.9, 0.97, 0.1)
+
+
 def keyed(key):
-    return random.Random(key).getrandbits(WIDTH)
+    generator = random.Random(key)
+    block = WIDTH // len(BIASES)
+    value = 0
+    for index, bias in enumerate(BIASES):
+        if bias == 0.5:
+            part = generator.getrandbits(block)
+        else:
+            part = sum(1 << bit for bit in range(block) if generator.random() < bias)
+        value |= part << (index * block)
+    return value
 
 
 class Design:
@@ -152,6 +168,16 @@ class Design:
             if pins.get(pin) and function is not None:
                 self.driver[pins[pin]] = ("gate", inst, cell, pin)
 
+    def rename(self, old, new):
+        self.flops[new] = self.flops.pop(old)
+        self.cells[new] = self.cells.pop(old)
+        self.connections[new] = self.connections.pop(old)
+        for net, kind in self.driver.items():
+            if kind[0] in ("key", "nkey") and kind[1] == f"state:{old}":
+                self.driver[net] = (kind[0], f"state:{new}")
+        for net, loads in self.loads.items():
+            self.loads[net] = [(new if inst == old else inst, pin) for inst, pin in loads]
+
     def value(self, net, functions):
         stack = [net]
         while stack:
@@ -211,6 +237,12 @@ def centre(points):
 
 
 # PATCH
+class Report(list):
+    def append(self, line):
+        print(line, flush=True)
+        super().append(line)
+
+
 def live_new_flops(change, functions, new_flops):
     """New registers whose outputs reach a base register, an output or a live new register; the rest
     are dead, as the floorplan's sweep found them in the base."""
@@ -262,7 +294,7 @@ def main():
     base = Design(args.base, functions, macros)
     change = Design(args.change, functions, macros)
     instances, layout_nets = read_layout(args.layout)
-    report = []
+    report = Report()
 
     # Revision bits: the base's loads read the cell that the change's loads read
     flips = []
@@ -280,10 +312,28 @@ def main():
     for net in list(base.driver):
         if layout_nets.get(net, {}).get("type") == "CLOCK":
             continue
-        by_value[base.value(net, functions)].append(net)
+        value = base.value(net, functions)
+        if value not in (0, MASK):
+            by_value[value].append(net)
+
+    # Registers that synthesis left unnamed (a recoded state machine) pair up in order within their unit
+    spare_names = {i for i in base.flops if i.startswith("spare_")}
+    anonymous = re.compile(r"(.*/)_(\d+)_$")
+    unpaired = defaultdict(lambda: ([], []))
+    for side, names in ((0, set(base.flops) - set(change.flops) - spare_names),
+                        (1, set(change.flops) - set(base.flops))):
+        for name in names:
+            match = anonymous.match(name)
+            if match:
+                unpaired[match.group(1)][side].append((int(match.group(2)), name))
+    for unit, (base_names, change_names) in sorted(unpaired.items()):
+        if len(base_names) != len(change_names):
+            raise ChangeError(f"{len(base_names)} unnamed registers in {unit} of the base, {len(change_names)} in the change")
+        for (_, base_name), (_, change_name) in zip(sorted(base_names), sorted(change_names)):
+            change.rename(change_name, base_name)
+        report.append(f"registers: {len(base_names)} unnamed registers of {unit} paired in order")
 
     # Changed and new registers
-    spare_names = {i for i in base.flops if i.startswith("spare_")}
     new_flops = live_new_flops(change, functions, sorted(set(change.flops) - set(base.flops)))
     lost = sorted(set(base.flops) - set(change.flops) - spare_names)
     if lost:
@@ -367,35 +417,40 @@ def main():
     mapped_instances = []
     if gates:
         (args.work / "patch.v").write_text("\n".join(verilog))
-        dont_use = " ".join(f"-dont_use {name}" for name in functions if name not in SPARE_LOGIC)
+        dont_use = " ".join(f"-dont_use {name}" for name in functions if name not in MAP_CELLS)
         script = (f"read_liberty -ignore_miss_func {args.liberty}; read_verilog {args.work / 'patch.v'}; "
                   f"hierarchy -top patch; flatten; opt; techmap; opt; abc -liberty {args.liberty} {dont_use}; "
-                  f"opt_clean; stat; write_verilog -noattr {args.work / 'mapped.v'}")
+                  f"opt_clean -purge; stat; write_verilog -noattr {args.work / 'mapped.v'}")
         result = subprocess.run(["yosys", "-q", "-l", str(args.work / "map.log"), "-p", script])
         if result.returncode != 0:
             raise ChangeError(f"yosys failed mapping the patch, see {args.work / 'map.log'}")
         mapped = nl.parse_top(args.work / "mapped.v", top="patch")
         mapped_instances = mapped.instances
-        bad = [c for c, _, _ in mapped.instances if c not in SPARE_LOGIC]
+        bad = [c for c, _, _ in mapped.instances if c not in MAP_CELLS]
         if bad:
             raise ChangeError(f"the patch mapped onto cells without spares: {sorted(set(bad))}")
 
         # A gate output that drives a target takes the target's name, and a target that the mapping
         # joined straight to an input takes that input's net
-        for lhs, rhs in mapped.assigns:
-            lhs, rhs = canon(lhs), canon(rhs)
-            if not lhs.startswith("o_") or lhs[2:] not in local_to_net:
-                raise ChangeError(f"unexpected assignment {lhs} = {rhs} in the mapped patch")
-            target = local_to_net[lhs[2:]]
-            if rhs in local_to_net and local_to_net[rhs] in new_q:
-                joined[target] = local_to_net[rhs]
-            elif rhs in local_to_net:
-                cut[target] = cut[local_to_net[rhs]]
+        aliases = {canon(lhs): canon(rhs) for lhs, rhs in mapped.assigns}
+
+        def source(name):
+            name = canon(name)
+            while name in aliases:
+                name = aliases[name]
+            return name
+
+        for net in outputs:
+            target, driver = net, source(f"o_{local(net)}")
+            if driver in local_to_net and local_to_net[driver] in new_q:
+                joined[target] = local_to_net[driver]
+            elif driver in local_to_net:
+                cut[target] = cut[local_to_net[driver]]
             else:
-                rename[rhs] = target
+                rename[driver] = target
 
     def resolve(name):
-        name = canon(name)
+        name = source(name) if gates else canon(name)
         if name in rename:
             return rename[name]
         if name in local_to_net:
@@ -408,7 +463,7 @@ def main():
         pins = {p: resolve(n) for p, n in connections.items() if n}
         mapped_gates.append({"cell": cell, "name": canon(name), "pins": pins})
     report.append(f"mapped: {len(mapped_gates)} gates: " +
-                  ", ".join(f"{c} {sum(g['cell'] == c for g in mapped_gates)}" for c in SPARE_LOGIC))
+                  ", ".join(f"{c} {sum(g['cell'] == c for g in mapped_gates)}" for c in MAP_CELLS))
 
     # Spares by master, with places
     free = defaultdict(list)
@@ -510,7 +565,9 @@ def main():
         """The base net, or a copy of it by value, nearest to the user with room under the fanout limit."""
         if net in new_q or net not in cut:
             if net not in new_nets:
-                new_nets[net] = f"change_net{len(new_nets)}"
+                # A new register's output is named as in the change, so that its crossing has the word's name
+                named = net.replace("[", "\\[").replace("]", "\\]")
+                new_nets[net] = named if net in new_q and net not in layout_nets else f"change_net{len(new_nets)}"
             return new_nets[net], True
         value = change.value(net, functions)
         if value in (0, MASK):
@@ -582,7 +639,6 @@ def main():
     (args.work / "mapping.tsv").write_text("\n".join(table) + "\n")
     report.append(f"edits: {len(assigned)} spares used, {len(new_nets)} new nets")
     (args.work / "patch.txt").write_text("\n".join(report) + "\n")
-    print("\n".join(report))
 
 
 if __name__ == "__main__":

@@ -212,6 +212,14 @@ if {[lsort $chain_clocks] ne [lsort [concat [lrepeat 9 clk] hclk]]} {
   fail "chain clocks are $chain_clocks, not nine on clk and one on hclk"
 }
 
+# REVISION
+source [file dirname [info script]]/revision.tcl
+if {[catch {revision_value $block} revision]} {
+  fail $revision
+} elseif {$revision != 1} {
+  fail [format "the revision ties give 0x%02x, not 0x01" $revision]
+}
+
 # DEF FOR THE FLOORPLAN CHECK
 file mkdir [file dirname $::env(IPM_CHECK_DEF)]
 write_def $::env(IPM_CHECK_DEF)
