@@ -109,8 +109,8 @@ eco: gds
 
 # METAL-ONLY CHANGE
 # The change in eco/change.patch goes onto a copy of the checkout in build/change/tree, so that the
-# base's RTL, bench, cases and model stay as they are; the change's cases start as copies of the
-# base's. Its RTL is synthesized as the flow variant change and mapped onto the spare cells of the
+# base's RTL, bench, cases and model stay as they are. The change's cases and the two bench files
+# that it edits start as copies of the base's. Its RTL is synthesized as the flow variant change and mapped onto the spare cells of the
 # base's final database in metal only (plan, Change flow).
 CHANGE = build/change
 CHANGE_TREE = $(CHANGE)/tree
@@ -129,6 +129,8 @@ change-tree:
 	mkdir -p $(CHANGE_TREE)
 	git ls-files -z | tar -c --null -T - | tar -x -C $(CHANGE_TREE)
 	cp -r $(CHANGE_TREE)/tests/cases $(CHANGE_TREE)/tests/change_cases
+	mkdir -p $(CHANGE_TREE)/tb/change
+	cp $(CHANGE_TREE)/tb/hakea_ipm_tb.sv $(CHANGE_TREE)/tb/ipm_tb_pkg.sv $(CHANGE_TREE)/tb/change/
 	patch -p1 -s -d $(CHANGE_TREE) < eco/change.patch
 	$(PYTHON) flow/change/design_json.py --tree $(CHANGE_TREE) --out $(CHANGE)/design.json
 
