@@ -23,6 +23,7 @@ def main():
     for key in ("files", "inc", "data"):
         design["bench"][key] = inside(design["bench"][key], args.tree)
     design["flow"] = {key: inside(value, args.tree) for key, value in design["flow"].items()}
+    design["bench"]["defines"] = [f'CASE_ROOT="{args.tree}/tests/change_cases"']
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(json.dumps(design, indent=2) + "\n")
 
