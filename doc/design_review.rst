@@ -371,3 +371,142 @@ found were in the plan's text:
      - low
      - recounted from the placed database: 10,848 flops, nine ``clk`` chains of 1,017 (Test)
      - the check-place scan target and the scan shift simulation of each whole run
+
+Change request and spare plan
+=============================
+
+The change request of release 1.3 (STATUS[6] VOTE_SATURATED and the revision 0x02), the spare plan and
+the change flow (plan, Spare cells and metal changes) were reviewed against the requirements and the plan
+before the RTL patch was written, by working cases through the RTL, the flow scripts and the locked bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``saturated[h]`` is valid only while the bank's data stage holds a vote. After a vote the held
+       selects and weight are recomputed against the word that moved on, so two votes that end a bin at
+       exactly 65,535 read as a clip in the idle cycle after them. The request also left open whether
+       reaching 65,535 exactly counts.
+     - high
+     - the bank's flag is set by ``data_vote & (saturated[0] | saturated[1])``, and a clip is a vote
+       whose count plus weight exceeds 65,535 (interface, STATUS), as in the model
+     - ``test=same_bin`` of the change's bench, which also plays ``vote_saturation``: its frame 1 brings a
+       bin to exactly 65,535 and adds weight-0 votes, and must read 0; ``check_model.py``
+   * - C2
+     - The request did not say when a frame's flag is captured. Captured at the publish, a clip by frame
+       n+1 during frame n's peak and pose steps would be published as frame n's; cleared at the close, the
+       last votes of frame n, up to 9 cycles behind, would go to frame n+1.
+     - high
+     - the bank flags are taken into the frame flag and cleared on ``scan_start``, when every vote of
+       frame n is written and none of frame n+1 has entered (plan, Frame sequence)
+     - ``vote_saturation`` (a clipped frame followed by a clean one) in the change's bench; a case in
+       which frame n+1 clips during frame n's peak and pose steps is not in the bench yet
+   * - C3
+     - The hold rule for the new result bit was unstated, and sign-off's crossings check does not judge
+       data stability.
+     - medium
+     - the bit comes from the frame flag through a new bit of the core's result copy, which holds from
+       ``res_req`` to the acknowledge as the rest of the word does. The frame flag alone would also hold,
+       since it changes only at the next ``scan_start``, but the copy keeps the word's one path
+     - the change configuration's ``crossings`` (``frame_ctrl.result_copy.data_out`` already names the
+       word); ``test=reset_core`` and ``test=reset_fabric`` of the change's bench
+   * - C4
+     - The locked bench checks ID against 0x4950_4D01 in every run, so it cannot run on the changed RTL,
+       and a patched bench where the lock reads fails ``lock``.
+     - high
+     - the change's configuration names its own design description inside the patched copy
+       (``build/change/design.json``), with the patched RTL, bench (``tb/change``), cases and model, while
+       ``lock`` reads the checkout, whose ``tb/`` and ``tests/cases/`` stay the lock's
+     - ``make ci-change`` in CI: ``lock``, ``design`` and ``bench`` of the change configuration
+   * - C5
+     - Rerouting as the routed ECO does removes and re-places fill and adds antenna diodes, which adds
+       cells and changes the base layers.
+     - high
+     - the change flow never touches fill or adds a diode: it routes the touched nets and only checks
+       antennas
+     - the change configuration's ``frozen`` (base layers, placement) and ``antenna``, and the flow's own
+       check that no cell is added, moved, turned or resized
+   * - C6
+     - The spare flops have no scan pin, and the floorplan check fails on any flop without one.
+     - high
+     - the floorplan check leaves out flops named ``spare_*`` and counts them apart; the change's new
+       flops stay outside scan and are listed as a coverage loss (plan, Spare cells)
+     - ``make ci-flow`` (check-place at global placement) on every commit
+   * - C7
+     - Most clock leaves and reset-tree nets already drive 8 pins, the Liberty fanout limit, and a new
+       flop needs room on a leaf of its own clock or gate and on a net of its reset.
+     - medium
+     - the change flow joins each new flop to the nearest leaf of its clock, and each input to the
+       nearest copy of its net, that has room under the limit, and stops if none has
+     - the change configuration's ``electrical``, and the change run record's list of the leaves used
+   * - C8
+     - The new flops are spare instances, so the crossing of the new bit cannot be named by instance.
+     - medium
+     - each new flop's output net is named as the register in the changed netlist (for example
+       ``frame_ctrl/result_copy.data_out[33]``), which the word's crossing entry already covers
+     - the change configuration's ``crossings``
+   * - C9
+     - Nets paired by their values on random patterns fail where a net is 1 only when many inputs agree:
+       the clip term needs 12 count bits at one and a carry, so at even odds it reads 0 and pairs with a
+       constant. A field added beside MEASURED would also rename every result copy bit behind it.
+     - high
+     - the patterns come in blocks of four biases (0.5, 0.9, 0.97 and 0.1), constant nets are never
+       paired, and every pairing stands only as far as sign-off's ``equiv`` against the resynthesized
+       patch proves it. The new field is the result word's top bit, so no existing register is renamed.
+       Registers that synthesis left unnamed pair up in order within their unit, and the flow stops on
+       any other register of the base that the change lacks
+     - the change configuration's ``equiv`` and ``rtl``; a run of the flow against the base's own
+       synthesis, which finds no changed register
+   * - C10
+     - A tap adds wire and a pin to its base net. The clip terms lie in the vote loop, whose paths are
+       among the block's tightest.
+     - medium
+     - the bank's first gate goes to the nearest cluster; the taps' cost is read from the change's
+       sign-off timing
+     - the change configuration's ``slack`` at every corner, and the change run record's timing before
+       and after
+   * - C11
+     - The request's own nets cross the die: the four banks lie up to 880 um apart and the fabric copy is
+       at the AHB registers, so some new nets are long.
+     - medium
+     - the bank flags are registered at each bank, so each long net has a whole cycle; no repeater is
+       inserted unless sign-off's slew or timing asks for one
+     - the change configuration's ``electrical`` and ``slack``
+   * - C12
+     - The pitch derivation used ``sg13g2_nand2_1``'s rising edge (4.3 kOhm) and twice the distance per
+       net, and the grid does not reach the notch's inner corner.
+     - low
+     - the rule is now per net, on the slowest spare edge (9.1 kOhm), and allows 0.45 ns, which gives
+       255 um; the corner by the notch, up to 360 um from a cluster, is stated as a weakness
+     - the plan's derivation (Spare cells); no run measures the farthest point yet
+   * - C13
+     - The goal on rerouted nets had no number.
+     - low
+     - the plan gives the estimate with its derivation (Change flow), and the change configuration's
+       goal is that figure
+     - the change configuration's ``goals``
+   * - C14
+     - The change starts from the base's final database as rebuilt by the same whole run, not from a
+       committed fingerprint of the released base.
+     - medium
+     - a rebuild at one commit and thread count repeats exactly, so the change's start is the released
+       base; a committed fingerprint is not kept yet
+     - not covered: open in the README
+   * - C15
+     - The plan's spare table left out the cluster's high tie and gave 15 cells a cluster.
+     - low
+     - the table, counts and area are corrected (16 cells, 928 in all, 10,944 um2)
+     - the base's run record (spares and their area)
+   * - C16
+     - The revision ties were checked only by count, so a bit read from both cells or from neither would
+       pass.
+     - low
+     - ``check-place`` reads the revision from the ties' loads and fails unless each bit hangs on one cell
+       and the value is 0x01; the change flow expects 0x02 in the same way
+     - ``make check-place``; the change flow's apply step

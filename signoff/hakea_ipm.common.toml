@@ -4,11 +4,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-[power]
-workload = "test=sustained_warp"
-from_ns = "warp_start_ns"
-to_ns = "warp_end_ns"
-
 [decks]
 # The kit's extra rule decks run one after another on one thread, and at this die size they had
 # not ended after 95 minutes. A release of over 10,000 cells leaves them out too.

@@ -32,3 +32,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 250
+
+[power]
+workload = "test=sustained_warp"
+from_ns = "warp_start_ns"
+to_ns = "warp_end_ns"
