@@ -1315,11 +1315,25 @@ they are, and then:
 6. routes only those nets, checks that no cell was added, removed, moved or resized, and writes the
    database and the GDS.
 
+Signatures are taken over 8,192 patterns in four blocks of different odds (0.5, 0.9, 0.97 and 0.1 for
+each register, SRAM output and input), so that a term that needs many inputs at one, such as the clip
+term, still differs from a constant. Constant nets are never paired, registers that synthesis left
+unnamed are paired in order within their unit, and a register of the base that the change lacks stops
+the flow. The pairing is a search, not a proof: sign-off's equivalence against the resynthesized patched
+RTL is the proof. Fill is never touched, and no antenna diode is added. The change's new flops are plain
+spare flops outside the scan chains, so each one is a loss of test coverage: for this request, eight.
+
+Mapped onto the base of release 1.3 the request takes about 66 spares and 200 pin moves. About 130 nets
+gain a pin (66 new ones and about 60 base nets that are tapped or extended), and about 60 lose one (the
+clusters' tie nets, the spare flops' old clock leaves, the revision ties and the changed register's old
+input), so about 190 nets are routed again. The goal allows 250, since the router may move a few
+neighbours' wires too.
+
 Timing repair after the change may use only spare buffers and delay cells. The change signs off with a
 configuration of its own that includes the same locked limits. Its ``[frozen]`` table starts from the
 base's final database and keeps the base layers, placement, pins, pin order, outline and ports, and its
-goals are no cell added, moved or resized and no more rerouted nets than the flow's estimate. Its
-equivalence compares with the resynthesized patched RTL.
+goals are no cell added, removed, moved or resized and at most 250 rerouted nets. Its equivalence
+compares with the resynthesized patched RTL.
 
 Verification
 ============

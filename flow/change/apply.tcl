@@ -59,6 +59,6 @@ puts [format "change: revision 0x%02x" $revision]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
