@@ -278,7 +278,7 @@ def live_new_flops(change, functions, new_flops):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="flat netlist of the base's final database")
+    parser.add_argument("--base", required=True, help="the base's final database, or its flat netlist")
     parser.add_argument("--layout", required=True, help="instances and nets of that database")
     parser.add_argument("--change", required=True, help="flat netlist of the resynthesized change")
     parser.add_argument("--liberty", required=True)
@@ -291,7 +291,7 @@ def main():
     for model in functions.values():
         model["compiled"] = {pin: compile_function(f) for pin, f in model["outputs"].items() if f}
     macros = nl.model_ports(args.macro_models)
-    base = Design(args.base, functions, macros)
+    base = Design(nl.write_netlist(args.base, args.work), functions, macros)
     change = Design(args.change, functions, macros)
     instances, layout_nets = read_layout(args.layout)
     report = Report()
@@ -550,12 +550,18 @@ def main():
              "  set net [$block findNet $name]",
              "  if {$net eq \"NULL\"} { set net [odb::dbNet_create $block $name] }",
              "  return $net", "}",
-             "proc change_pin {block inst pin net} {",
+             "# A spare is dont_touch, which also bars its pins from changing, so it is lifted for the edit",
+             "proc change_pin {block name pin net} {",
              "  global touched",
-             "  set iterm [[$block findInst $inst] findITerm $pin]",
-             "  if {$iterm eq \"NULL\"} { error \"change: no pin $inst/$pin\" }",
+             "  set inst [$block findInst $name]",
+             "  if {$inst eq \"NULL\"} { error \"change: no instance $name\" }",
+             "  set iterm [$inst findITerm $pin]",
+             "  if {$iterm eq \"NULL\"} { error \"change: no pin $name/$pin\" }",
+             "  set kept [$inst isDoNotTouch]",
+             "  $inst setDoNotTouch 0",
              "  if {[$iterm getNet] ne \"NULL\"} { lappend touched [[$iterm getNet] getName]; $iterm disconnect }",
              "  $iterm connect $net",
+             "  $inst setDoNotTouch $kept",
              "  lappend touched [$net getName]", "}"]
     added_loads = defaultdict(int)
     table = ["function\tspare\tdistance_um"]
