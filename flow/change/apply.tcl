@@ -33,9 +33,19 @@ close $rerouted
 
 # ROUTING
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_change_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_change_drc.rpt -verbose 1]
+detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "change: the design has unrouted nets"
+}
+
+# ANTENNAS
+# A diode would be a new cell, so rerouted nets that break the antenna rule get jumpers only.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas -jumper_only
+  detailed_route {*}$route_args
+  incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_change_antennas.log
 
