@@ -467,6 +467,41 @@ no longer loads where it would take the value that it already holds, or where it
 until their valid flag is set. No gate sits behind another gate, so the clock tree builds every new gate
 as it builds the units' gates (Clock tree and timing).
 
+Power over a frame
+------------------
+
+The sustained warp is the busiest phase, but a frame spends most of its time voting or waiting. We take
+sign-off's power of the same routed base over two more windows of the bench: ``test=sustained_vote``
+from 7.5 to 80 us, where the edge input takes one beat every two cycles and both lanes vote, and its last
+7 us, with no beat, vote, memory access or warp. At the reset configuration a frame is 1,125 lines of
+4,000 cycles. Rows 540 to 1,000 vote (461 lines, 41.0% of the frame), the warp of 512 x 256 pixels at
+0.747 pixels a cycle takes 175,465 cycles (3.9%) from the warp row on, and the rest (55.1%) is neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - phase
+     - power
+     - configuration
+   * - sustained warp
+     - 41.3 mW
+     - ``signoff/hakea_ipm.toml``
+   * - full-rate voting
+     - 36.3 mW
+     - ``signoff/hakea_ipm_vote.toml``
+   * - idle
+     - 25.9 mW
+     - ``signoff/hakea_ipm_idle.toml``
+   * - frame average
+     - 30.8 mW
+     - 0.410 x 36.3 + 0.039 x 41.3 + 0.551 x 25.9
+
+The figures are those of the base of release 1.3, typical corner, extracted wires. The voting window is
+an upper bound for a frame, because a real frame's edge pixels are sparser than one every two cycles,
+and in the bench's case only 2,851 of its 19,864 votes reach a bank. The idle figure is nearly all clock
+network, which no gate stops. These figures are reported only; the specification sets no target on them.
+
 Arithmetic
 ==========
 

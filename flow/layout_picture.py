@@ -28,6 +28,8 @@ parser.add_argument("width", type=int, nargs="?", default=800, help="picture wid
 parser.add_argument("--clock-tree", action="store_true", help="draw the clock tree instead of the cells")
 parser.add_argument("--clock", default="clk", help="clock port whose tree is drawn")
 parser.add_argument("--latency", type=pathlib.Path, help="register latency map from clock_latency_map.tcl")
+parser.add_argument("--spares", action="store_true", help="mark the spare cells, used ones apart")
+parser.add_argument("--nets", type=pathlib.Path, help="file of net names to draw, one a line")
 arguments = parser.parse_args()
 if arguments.latency and not arguments.clock_tree:
     fail("--latency needs --clock-tree")
@@ -128,7 +130,15 @@ def read_def(path, want_nets):
     return design
 
 
-design = read_def(arguments.layout, arguments.clock_tree)
+design = read_def(arguments.layout, arguments.clock_tree or arguments.spares or arguments.nets)
+drawn_nets = []
+if arguments.nets:
+    if not arguments.nets.is_file():
+        fail(f"{arguments.nets}: no such file")
+    drawn_nets = [bare(line.strip()) for line in arguments.nets.read_text().splitlines() if line.strip()]
+    missing = [net for net in drawn_nets if net not in design["nets"]]
+    if missing:
+        fail(f"{len(missing)} nets of {arguments.nets} are not in {arguments.layout}, first {missing[0]}")
 if design["die"] is None or not design["components"]:
     fail(f"{arguments.layout}: no die area or no placed components")
 for master in {component[0] for component in design["components"].values()} - set(masters):
@@ -305,6 +315,38 @@ if arguments.clock_tree:
         mark(gate_shapes, *centre(name), 10)
     legend.append((buffer_shapes, f"buffers, inverters ({len(buffers)})"))
     legend.append((gate_shapes, f"clock gates ({len(gates)})"))
+
+
+# SPARES AND CHANGED NETS
+# A spare counts as used when any of its outputs drives a net.
+if arguments.spares or drawn_nets:
+    def middle(name):
+        point = box_of(name).center()
+        return point.x, point.y
+
+    driving = set()
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance.startswith("spare_") and instance in design["components"]:
+                if pin in masters[design["components"][instance][0]]["outputs"]:
+                    driving.add(instance)
+    spare_names = [name for name, component in design["components"].items()
+                   if name.startswith("spare_") and "_tie" not in component[0]]
+    driving &= set(spare_names)
+    if drawn_nets:
+        net_shapes = layer(0xc0392b, fill=False, width=2)
+        for net in drawn_nets:
+            points = [middle(instance) for instance, _ in design["nets"][net] if instance in design["components"]]
+            for point in points[1:]:
+                net_shapes.insert(db.DPath([db.DPoint(*points[0]), db.DPoint(*point)], 0))
+        legend.append((net_shapes, f"changed nets ({len(drawn_nets)})"))
+    if arguments.spares:
+        free_shapes = layer(0xffffff, frame=0x202020, fill=False, width=1)
+        used_shapes = layer(0xc0392b, frame=0x202020)
+        for name in spare_names:
+            mark(used_shapes if name in driving else free_shapes, *middle(name), 4)
+        legend.append((free_shapes, f"spare cells ({len(spare_names) - len(driving)})"))
+        legend.append((used_shapes, f"spares in use ({len(driving)})"))
 
 
 # SRAMS, OUTLINE AND PINS

@@ -11,7 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tests" / "gate"))
 import netlist as nl  # noqa: E402
 
-WIDTH = 8192
+WIDTH = int(__import__("os").environ.get("CHANGE_PATTERNS", 65536))
 MASK = (1 << WIDTH) - 1
 FANOUT = 8
 SPARE_LOGIC = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_a21o_1", "sg13g2_xor2_1",
@@ -81,21 +81,25 @@ def bits(expression):
 
 
 # A net that is 1 only when many inputs agree (a count at its top, say) would read 0 in every
-# pattern at even odds and match a constant, so the patterns come in blocks of several biases.
-BIASES = (0.5, 0.9, 0.97, 0.1)
+# pattern at even odds and match a constant, and one that needs a whole address matched would match
+# another by chance on a few patterns, so the patterns come in blocks of several odds: 1/2, 15/16,
+# 31/32 and 1/8, made by OR and AND of even words.
+BLOCK = WIDTH // 4
+
+
+SALT = [""]
 
 
 def keyed(key):
-    generator = random.Random(key)
-    block = WIDTH // len(BIASES)
-    value = 0
-    for index, bias in enumerate(BIASES):
-        if bias == 0.5:
-            part = generator.getrandbits(block)
-        else:
-            part = sum(1 << bit for bit in range(block) if generator.random() < bias)
-        value |= part << (index * block)
-    return value
+    generator = random.Random(SALT[0] + key)
+
+    def word():
+        return generator.getrandbits(BLOCK)
+
+    high = word() | word() | word() | word()
+    higher = high | word()
+    low = word() & word() & word()
+    return word() | (high << BLOCK) | (higher << (2 * BLOCK)) | (low << (3 * BLOCK))
 
 
 class Design:
@@ -526,10 +530,25 @@ def main():
         others = [place[user] for user in net_users[net] if user != node]
         return centre(others)
 
+    # A new flop is drawn to the leaves of its own clock with room, so that its clock pin is a short
+    # wire from one of them
+    def clock_leaves(inst):
+        clock = change.flops[inst]["pins"].get("CLK")
+        siblings = [f for f, data in change.flops.items() if data["pins"].get("CLK") == clock and f in base.flops]
+        return {base.flops[f]["pins"]["CLK"] for f in siblings}
+
+    leaf_centres = {}
+    for inst in new_flops:
+        roomy = [n for n in clock_leaves(inst) if n in layout_nets and layout_nets[n]["loads"] < FANOUT]
+        leaf_centres[inst] = [c for c in (centre([place_of(i) for i, _ in base.loads[n] if i in instances])
+                                          for n in roomy) if c]
+
     for _ in range(30):
         for node in nodes:
             points = [net_place(net, node) for net in node_nets(node)]
             points = [p for p in points if p]
+            if node[0] == "flop" and leaf_centres[node[1]]:
+                points += 2 * [min(leaf_centres[node[1]], key=lambda c: distance(c, place[node]))]
             if points:
                 place[node] = centre(points)
 
@@ -564,6 +583,7 @@ def main():
              "  $inst setDoNotTouch $kept",
              "  lappend touched [$net getName]", "}"]
     added_loads = defaultdict(int)
+    used_pairs = set()
     table = ["function\tspare\tdistance_um"]
     new_nets = {}
 
@@ -572,8 +592,9 @@ def main():
         if net in new_q or net not in cut:
             if net not in new_nets:
                 # A new register's output is named as in the change, so that its crossing has the word's name
-                named = net.replace("[", "\\[").replace("]", "\\]")
-                new_nets[net] = named if net in new_q and net not in layout_nets else f"change_net{len(new_nets)}"
+                register = re.sub(r"\$_.*$", "", new_q.get(net, ""))
+                named = register.replace("[", "\\[").replace("]", "\\]")
+                new_nets[net] = named if register and register not in layout_nets else f"change_net{len(new_nets)}"
             return new_nets[net], True
         value = change.value(net, functions)
         if value in (0, MASK):
@@ -584,6 +605,7 @@ def main():
             raise ChangeError(f"no copy of {net} with room for another load")
         best = min(choices, key=lambda c: distance(driver_place(c), user_place))
         added_loads[best] += 1
+        used_pairs.add((net, best))
         return layout_nets[best]["odb"], False
 
     def net_ref(net, user_place):
@@ -618,8 +640,7 @@ def main():
                 added_loads[best] += 1
                 edits.append(f"change_pin $block {{{spare_odb}}} RESET_B [$block findNet {{{layout_nets[best]['odb']}}}]")
             clock = pins.get("CLK")
-            siblings = [f for f, data in change.flops.items() if data["pins"].get("CLK") == clock and f in base.flops]
-            leaves = {base.flops[f]["pins"]["CLK"] for f in siblings}
+            leaves = clock_leaves(inst)
             current = base.connections[spare].get("CLK")
             if current not in leaves:
                 roomy = [n for n in leaves if n in layout_nets and layout_nets[n]["loads"] + added_loads[n] < FANOUT]
@@ -640,6 +661,13 @@ def main():
         for load_inst, pin in base.loads[base.revision[old]]:
             edits.append(f"change_pin $block {{{instances[load_inst]['odb']}}} {pin} [$block findNet {{{new_net}}}]")
         edits.append(f"lappend touched {{{old_net}}}")
+    # Every pairing that the edits use holds again on patterns of a new seed
+    SALT[0] = "check:"
+    base.values, change.values = {}, {}
+    wrong = [(c, b) for c, b in sorted(used_pairs) if change.value(c, functions) != base.value(b, functions)]
+    if wrong:
+        raise ChangeError(f"{len(wrong)} pairings fail on new patterns, first {wrong[0][0]} with {wrong[0][1]}")
+    report.append(f"check: {len(used_pairs)} pairings of change and base nets hold on patterns of a new seed")
     edits.append("set touched [lsort -unique $touched]")
     (args.work / "edits.tcl").write_text("\n".join(edits) + "\n")
     (args.work / "mapping.tsv").write_text("\n".join(table) + "\n")
