@@ -161,8 +161,9 @@ has an ideal edge at the clock pins:
    :start-after: .. CLOCK DRIVER
    :end-before: .. REFERENCE ARRIVALS
 
-A difference of a few picoseconds means that a clock driver as weak as ``sg13g2_buf_2`` is enough. In
-run :doc:`../runs/signoff_7` it was 9 ps at most, all of it on an input path at typical.
+The difference is what the weak driver costs. Sign-off's columns time the block with ``sg13g2_buf_2`` at
+the clock pins, so where they show positive slack a clock driver as weak as that is enough. In run
+:doc:`../runs/signoff_7` the two differed by 9 ps at most, all of it on an input path at typical.
 
 Both resets may be asserted asynchronously, alone or together, and each is released through a two-flop
 synchronizer on its own clock. ``rst_n`` may rise at any time. ``hresetn`` must rise on an ``hclk``

@@ -236,6 +236,11 @@ def slack(value):
     return f"{value:+.3f} ns"
 
 
+def budget(value):
+    text = f"{value:g}"
+    return text if "." in text else f"{text}.0"
+
+
 def port_names(ports, every):
     """Port bits as buses where a bus is whole, otherwise as ranges of bits."""
     bits = collections.defaultdict(list)
@@ -352,7 +357,7 @@ def generate(args):
     for key in sorted(groups, key=lambda key: (order.index(key[0]), key[1], -key[3], key[4])):
         clock, kind, pin, late_budget, early_budget = key
         ports = groups[key]
-        row = [f"``{clock}``", f"{kind}s {port_names(ports, every)}", f"{late_budget:g}, {early_budget:g} ns"]
+        row = [f"``{clock}``", f"{kind}s {port_names(ports, every)}", f"{budget(late_budget)}, {budget(early_budget)} ns"]
         for corner in corners:
             values = []
             for side in ("max", "min"):
