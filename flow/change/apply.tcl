@@ -37,13 +37,22 @@ if {![design_is_routed]} {
 }
 
 # ANTENNAS
-# A diode would be a new cell, so rerouted nets that break the antenna rule get jumpers only.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas -jumper_only
-  detailed_route {*}$route_args
-  incr antenna_rounds
+# A diode would be a new cell, so rerouted nets that break the antenna rule get jumpers only. After
+# detailed routing the jumpers may not take, so the rounds stop once one leaves as many violations.
+proc antenna_rounds {route_args} {
+  set violations [check_antennas]
+  for {set round 0} {$violations > 0 && $round < 3} {incr round} {
+    repair_antennas -jumper_only
+    detailed_route {*}$route_args
+    set before $violations
+    set violations [check_antennas]
+    if {$violations >= $before} {
+      puts "change: $violations antenna violations left, which jumpers do not mend"
+      break
+    }
+  }
 }
+antenna_rounds $route_args
 
 # HOLD
 # Timed on the flow's own extraction of the routed change. A new or changed register's input that
@@ -121,12 +130,7 @@ for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
   }
   global_route -end_incremental
   detailed_route {*}$route_args
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas -jumper_only
-    detailed_route {*}$route_args
-    incr antenna_rounds
-  }
+  antenna_rounds $route_args
 }
 set rerouted [open $::env(RESULTS_DIR)/6_0_rerouted.txt w]
 puts $rerouted [join $touched "\n"]
