@@ -55,7 +55,7 @@ proc antenna_rounds {route_args} {
 antenna_rounds $route_args
 
 # HOLD
-# Timed on the flow's own extraction of the routed change. A new or changed register's input that
+# Timed on the flow's own extraction of the routed change. A new or changed register's data input that
 # misses hold by the margin gets the nearest free spare delay cell in front of it, and the two nets
 # are routed again. Setup is not repaired here.
 set hold_margin 0.05
@@ -82,7 +82,8 @@ for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] ||
+          [[$iterm getMTerm] getName] ne "D"} {
         continue
       }
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
