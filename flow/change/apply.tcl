@@ -37,22 +37,9 @@ if {![design_is_routed]} {
 }
 
 # ANTENNAS
-# A diode would be a new cell, so rerouted nets that break the antenna rule get jumpers only. After
-# detailed routing the jumpers may not take, so the rounds stop once one leaves as many violations.
-proc antenna_rounds {route_args} {
-  set violations [check_antennas]
-  for {set round 0} {$violations > 0 && $round < 3} {incr round} {
-    repair_antennas -jumper_only
-    detailed_route {*}$route_args
-    set before $violations
-    set violations [check_antennas]
-    if {$violations >= $before} {
-      puts "change: $violations antenna violations left, which jumpers do not mend"
-      break
-    }
-  }
-}
-antenna_rounds $route_args
+# A diode would be a new cell, and jumper repair after detailed routing left 15,555 Metal2 minimum-area
+# violations over the whole block in run change_1 without mending a single net, so antennas are only
+# reported here.
 
 # HOLD
 # Timed on the flow's own extraction of the routed change. A new or changed register's data input that
@@ -131,7 +118,6 @@ for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
   }
   global_route -end_incremental
   detailed_route {*}$route_args
-  antenna_rounds $route_args
 }
 set rerouted [open $::env(RESULTS_DIR)/6_0_rerouted.txt w]
 puts $rerouted [join $touched "\n"]
