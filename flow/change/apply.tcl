@@ -37,9 +37,9 @@ if {![design_is_routed]} {
 }
 
 # ANTENNAS
-# A diode would be a new cell, and jumper repair after detailed routing left 15,555 Metal2 minimum-area
-# violations over the whole block in run change_1 without mending a single net, so antennas are only
-# reported here.
+# A diode would be a new cell. In run change_1, jumper repair after detailed routing mended none of the
+# three nets, and sign-off then found minimum-area violations all over the block (15,555 on Metal2),
+# which a change routed without it had not shown. Antennas are therefore only reported here.
 
 # HOLD
 # Timed on the flow's own extraction of the routed change. A new or changed register's data input that
