@@ -429,9 +429,10 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
        cells and changes the base layers.
      - high
      - the change flow never touches fill or adds a diode: it routes the touched nets and only checks
-       antennas
-     - the change configuration's ``frozen`` (base layers, placement) and ``antenna``, and the flow's own
-       check that no cell is added, moved, turned or resized
+       antennas. Three rerouted nets still break the rule in run ``change_1``, so the diode question stays
+       open: the clusters hold none
+     - the change configuration's ``frozen`` (passes in run ``change_1``) and ``antenna`` (fails there,
+       in the pending list), and the flow's own check that no cell is added, moved, turned or resized
    * - C6
      - The spare flops have no scan pin, and the floorplan check fails on any flop without one.
      - high
@@ -489,8 +490,8 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
      - The goal on rerouted nets had no number.
      - low
      - the plan gives the estimate with its derivation (Change flow), and the change configuration's
-       goal is that figure
-     - the change configuration's ``goals``
+       goal is that figure. The router then reworked 50,910 nets, so holding the untouched wires is open
+     - the change configuration's ``goals``, which fail in run ``change_1``
    * - C14
      - The change starts from the base's final database as rebuilt by the same whole run, not from a
        committed fingerprint of the released base.

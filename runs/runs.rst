@@ -264,3 +264,21 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - release 1.2: 53,363 logic cells, 70,094 placed cells, 53.9% of the notched core at placement, 41.4 mW; SIGNOFF PASS, READ-BACK PASS
+   * - :doc:`signoff_12`
+     - 97c425c to 69d16a5, clean clone, one run with the change
+     - GDS, ECO round, whole sign-off run, hand-off
+     - +0.240
+     - 0
+     - +0.055
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - base of release 1.3: spares and revision ties, ``sg13g2_buf_2`` leaves, 53.8% at placement, 41.3 mW; SIGNOFF PASS, READ-BACK PASS
+   * - :doc:`change_1`
+     - 69d16a5, in the run of signoff_12
+     - metal-only change, its own sign-off configuration
+     - +0.250
+     - 0
+     - +0.053
+     - 0
+     - 15,555 minimum-area markers on Metal2; 8 KLayout markers
+     - 67 spares, no cell added or moved, frozen passes; SIGNOFF FAIL on routing, antenna, DRC and 50,910 rerouted nets

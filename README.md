@@ -19,9 +19,16 @@ metal can change, and one functional change made on that base in metal only: STA
 and the revision 0x02 (plan, Spare cells and metal changes). Its run, [signoff_12](runs/signoff_12.rst)
 for the base and [change_1](runs/change_1.rst) for the change, is one `make signoff` on a clean clone with
 10 threads. It began at commit 97c425c, and the clone was brought to commit 69d16a5 before the run reached
-the change, so it is not a whole run at one commit; the base's inputs are the same at both. CHANGE_STATUS
+the change, so it is not a whole run at one commit; the base's inputs are the same at both.
 
-The base signs off: `SIGNOFF PASS hakea_ipm` BASE_COUNT, with check-place and the floorplan check at
+The change does not sign off. Its run [change_1](runs/change_1.rst) mapped the patched RTL onto 67 spare
+cells with no cell added, removed, moved or resized, and sign-off's frozen, equivalence, gate simulation,
+timing, crossings and clock checks pass on it. It fails on routing: the detailed router reworked 50,910
+nets against the goal of 250, three rerouted nets break the antenna rule, and minimum-area and Metal2
+markers appeared after a jumper repair that the flow has since dropped (`SIGNOFF FAIL hakea_ipm_change:
+26 passed; failed: routing, antenna, drc, goals`).
+
+The base signs off: `SIGNOFF PASS hakea_ipm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with check-place and the floorplan check at
 53.8% (spares included), the clock report, and the scan shift and reset simulations passing. Release 1.2
 (commit 28f6034, run [signoff_11](runs/signoff_11.rst)) stays the released block until 1.3 has its whole
 run at one commit, its hand-off on the changed database and `--release` on both configurations.
@@ -48,9 +55,9 @@ otherwise.
 | outline | 2760 x 1620 um with the 966 x 648 um notch | fixed in `flow/floorplan.py`; `die_area_um2` 4,471,200 | signoff_12 |
 | utilization | 53% of the notched core (the floorplan check allows 3 points) | **53.8% at placement with the spares, missed** (53.9% in release 1.2) | signoff_12 |
 | bench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 16 of 16; 27 of 30 and 19 of 20; 99.3% of lines, 97.9% of branches | signoff_12 |
-| metal-only change | no cell added, removed, moved or resized; base layers kept | CHANGE_FROZEN | change_1 |
+| metal-only change | no cell added, removed, moved or resized; base layers kept | 0 cells added, removed, moved or resized, base layers unchanged (`frozen` passes); 50,910 nets rerouted against the goal of 250, 3 antenna nets, routing and DRC markers | change_1 |
 | whole run | one `make signoff` at one commit | not at one commit (see above) | signoff_12 |
-| CI | about 20 minutes | CI_TIME | CI |
+| CI | about 20 minutes | 5 minutes 33 seconds on a clean clone of 65af7a2, beside the release runs | CI |
 
 Closed: the specification, interface and review table, with the change request's review; the reference
 model and its cases; the RTL; the testbench, its mutants and coverage; the constraints of both modes; the
@@ -61,7 +68,32 @@ edits, routing, hold repair with spare delay cells) and the change's own sign-of
 hand-off's generated tables.
 
 Open:
-OPEN_LIST
+- The change's routing: the detailed router reworks the whole block when the touched nets are routed
+  again, so 50,910 nets changed against the goal of 250. Holding the other wires (as special nets in a
+  scratch session from the DEF, with the routed nets spliced back) is not in the flow yet.
+- Three nets that the change rerouted break the antenna rule; a diode would be a new cell, and the spare
+  clusters hold none.
+- The change's routing and DRC markers after jumper repair; the flow no longer runs it, and no change has
+  been routed and judged since.
+- Release 1.3 has no whole `make signoff` at one commit yet, no hand-off of the changed database, and no
+  `--release` of the change's configuration. The base's hand-off ended `READ-BACK PASS` and wrote the
+  integration notes' tables (`doc/integration_tables.rst`); the base's `--release` is listed in its
+  record.
+- Utilization is 53.8% of the notched core at placement with the spares (0.29 points of them), against
+  the specification's 53%. The register gates take 38,900 um2 of logic out, but their gates, clones,
+  leaves and enable trees put 43,300 um2 back ([place_10](runs/place_10.rst)). The floorplan check,
+  which allows 3 points, passes.
+- The spare grid does not reach the notch's inner corner: a point there is up to 360 um from a cluster.
+- The change's eight new flops are outside the scan chains, a loss of test coverage.
+- The clock network is 27.5 of the 41.3 mW; the SRAM clocks lead the registers by 0.31 ns at the mean, not
+  the plan's 0.8 ns.
+- The kit's extra DRC rule decks are left out; mutants 14, 21 and 90 survive, argued equivalent in the plan
+  (Verification); the size is 53,411 logic cells against about 32,000; no TopMetal2 feed spacing has been
+  analysed.
+- With the SDC's drivers added, the Liberty model reads more input hold slack than the flat block, which
+  the read-back reports and does not judge.
+- The RTL instantiates `ipm_clock_gate` beside its registers' block in about 160 places; only the plainest
+  use `ipm_gated_register`.
 
 ## Releases
 
