@@ -32,7 +32,22 @@ Verdict
    RESET X PASS
    PASS  slack        36 of 36 items passed
    PASS  electrical   19 of 19 items passed
-BASE_VERDICT
+   SIGNOFF PASS hakea_ipm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``make -j2 handoff HANDOFF_THREADS=2`` on this database, from the checkout of commit 69d16a5, exited 0
+(slack in ns under the SDC's derates, model less flat, then with the SDC's drivers)::
+
+   slow_1p08V_125C   input setup     161    0.518    0.517     -0.6 to  -0.5      0.453    0.449    -20.5 to  -0.4
+   slow_1p08V_125C   input hold      161    0.255    0.255     -0.6 to  -0.5      0.260    0.260     -0.6 to +18.6
+   slow_1p08V_125C   output setup     85    2.174    2.173     -1.0 to  -0.5      2.174    2.173     -1.0 to  -0.5
+   typ_1p20V_25C     output hold      85    0.193    0.193     -1.1 to  -0.3      0.193    0.193     -1.1 to  -0.3
+   fast_1p32V_m40C   output hold      85    0.104    0.104     -1.1 to  -0.4      0.104    0.104     -1.1 to  -0.4
+   READ-BACK PASS
+
+It wrote the integration notes' tables, committed as ``doc/integration_tables.rst``. ``signoff run
+signoff/hakea_ipm.toml --release --out build/signoff/release -j 3`` on the same database ended::
+
+   SIGNOFF PASS hakea_ipm: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 What the base adds
 ==================

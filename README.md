@@ -77,8 +77,8 @@ Open:
   been routed and judged since.
 - Release 1.3 has no whole `make signoff` at one commit yet, no hand-off of the changed database, and no
   `--release` of the change's configuration. The base's hand-off ended `READ-BACK PASS` and wrote the
-  integration notes' tables (`doc/integration_tables.rst`); the base's `--release` is listed in its
-  record.
+  integration notes' tables (`doc/integration_tables.rst`), and the base's `--release` ended `SIGNOFF
+  PASS hakea_ipm: 30 passed`.
 - Utilization is 53.8% of the notched core at placement with the spares (0.29 points of them), against
   the specification's 53%. The register gates take 38,900 um2 of logic out, but their gates, clones,
   leaves and enable trees put 43,300 um2 back ([place_10](runs/place_10.rst)). The floorplan check,
