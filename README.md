@@ -57,7 +57,7 @@ otherwise.
 | bench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 16 of 16; 27 of 30 and 19 of 20; 99.3% of lines, 97.9% of branches | signoff_12 |
 | metal-only change | no cell added, removed, moved or resized; base layers kept | 0 cells added, removed, moved or resized, base layers unchanged (`frozen` passes); 50,910 nets rerouted against the goal of 250, 3 antenna nets, routing and DRC markers | change_1 |
 | whole run | one `make signoff` at one commit | not at one commit (see above) | signoff_12 |
-| CI | about 20 minutes | 5 minutes 33 seconds on a clean clone of 65af7a2, beside the release runs | CI |
+| CI | about 20 minutes | 7 minutes 6 seconds on a clean clone of f924baf (rc 0) | CI |
 
 Closed: the specification, interface and review table, with the change request's review; the reference
 model and its cases; the RTL; the testbench, its mutants and coverage; the constraints of both modes; the
