@@ -142,6 +142,9 @@ change: change-tree
 	  run RUN_SCRIPT=$(CURDIR)/flow/change/flatten.tcl RUN_LOG_NAME_STEM=6_0_flatten
 	CHANGE_ODB=$(ECO_RESULTS)/6_final.odb CHANGE_LAYOUT=$(CHANGE_WORK)/layout.tsv \
 	  openroad -exit -no_splash flow/change/layout.tcl > $(CHANGE_WORK)/layout.log 2>&1
+	CHANGE_ODB=$(ECO_RESULTS)/6_final.odb CHANGE_WORK=$(CHANGE_WORK) \
+	  openroad -exit -no_splash flow/change/wires_check.tcl > $(CHANGE_WORK)/wires_check.log 2>&1 || \
+	  { tail -5 $(CHANGE_WORK)/wires_check.log; exit 1; }
 	$(PYTHON) flow/change/patch.py --base $(ECO_RESULTS)/6_final.odb --layout $(CHANGE_WORK)/layout.tsv \
 	  --change $(CHANGE_WORK)/change.v --liberty $(KIT_LIB) --macro-models $(SRAM_MODELS) --work $(CHANGE_WORK)
 	cp $(ECO_RESULTS)/6_final.odb $(CHANGE_RESULTS)/6_0_base.odb

@@ -1345,17 +1345,25 @@ they are, and then:
 4. maps the patch onto the spare functions (ABC with only those cells), and each gate onto the nearest
    free spare of its function;
 5. reconnects the spares, joins each new flop's clock to the nearest leaf of its clock or gate with room
-   under the fanout limit and its reset to the nearest net of its reset, moves the revision bits, and
-   destroys the wires of every touched net;
-6. routes only those nets, checks that no cell was added, removed, moved or resized, and writes the
-   database and the GDS.
+   under the fanout limit and its reset to the nearest net of its reset, and moves the revision bits;
+6. repeats each connection that the change makes and that is longer than one pitch with the free spare
+   buffer (or, where none is left near enough, the free spare delay cell) that best halves it, as long
+   as no part is left longer than three quarters of the whole, longest first;
+7. routes only the touched nets: a scratch session reads the changed design from DEF, turns every other
+   wire into fixed special wiring, routes globally with antenna jumpers and then in detail, and the new
+   wires are spliced into the changed database op by op. A held net that a marker of the detailed router
+   names beside a routed one is released and routed too, in up to three passes;
+8. gives a new register's data input that misses hold by 0.05 ns on the flow's extraction the nearest free
+   spare delay cell, routed the same way, checks that no cell was added, removed, moved or resized and
+   that the revision reads 0x02, and writes the database and the GDS.
 
-Signatures are taken over 8,192 patterns in four blocks of different odds (0.5, 0.9, 0.97 and 0.1 for
+Signatures are taken over 65,536 patterns in four blocks of different odds (0.5, 0.9, 0.97 and 0.1 for
 each register, SRAM output and input), so that a term that needs many inputs at one, such as the clip
 term, still differs from a constant. Constant nets are never paired, registers that synthesis left
 unnamed are paired in order within their unit, and a register of the base that the change lacks stops
-the flow. The pairing is a search, not a proof: sign-off's equivalence against the resynthesized patched
-RTL is the proof. Fill is never touched, and no antenna diode is added. The change's new flops are plain
+the flow. Every pairing that the patch uses is simulated again on patterns of a new seed, and a pair that
+then differs stops the flow (at 4,096 patterns this stopped it on three false pairs). The pairing is a
+search, not a proof: sign-off's equivalence against the resynthesized patched RTL is the proof. Fill is never touched, and no antenna diode is added. The change's new flops are plain
 spare flops outside the scan chains, so each one is a loss of test coverage: for this request, eight.
 
 Mapped onto the base of release 1.3 the request takes about 66 spares and 200 pin moves. About 130 nets

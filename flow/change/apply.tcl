@@ -14,48 +14,240 @@ proc cell_places {block} {
 }
 set before [cell_places $block]
 
-# EDITS
-global_route -start_incremental
-source $::env(CHANGE_EDITS)
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "change: touched net $name not found"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "change: [llength $touched] nets to route again"
-
 # ROUTING
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_change_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "change: the design has unrouted nets"
+# Only the touched nets are routed again, in a scratch session that holds every other wire as fixed
+# special wiring (flow/change/route_held.tcl); their new wires are then spliced in. A detailed route
+# on this database reworks nets far from the change as well: run change_1 rerouted 50,910.
+source [file dirname [info script]]/wires.tcl
+set ::change_dir [file dirname [info script]]
+proc route_touched {block names tag} {
+  global touched
+  set scratch $::env(RESULTS_DIR)/6_0_scratch_$tag
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set ::env(CHANGE_SDC) $::env(RESULTS_DIR)/6_0_base.sdc
+  # A held wire can bar a changed pin's only access. Each pass releases the held nets that detailed
+  # routing left in a marker beside a routed one; the last pass routes to the end and keeps its markers.
+  set passes 3
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set dir ${scratch}_$pass
+    file delete -force $dir
+    file mkdir $dir
+    set routable {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "change: touched net $name not found"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      # A net left with one pin or none has nothing to route.
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend routable $name
+      }
+    }
+    set out [open $dir/touched.txt w]
+    puts $out [join $routable "\n"]
+    close $out
+    write_def $dir/design.def
+    set ::env(CHANGE_SCRATCH) $dir
+    if {$pass < $passes} {
+      set ::env(CHANGE_DRT_ITER) 12
+    } else {
+      unset -nocomplain ::env(CHANGE_DRT_ITER)
+    }
+    if {[catch {exec $openroad -exit -no_splash -no_init $::change_dir/route_held.tcl \
+                  > $dir/route.log 2>@1} message]} {
+      error "change: routing in $dir failed: $message"
+    }
+    set released {}
+    set markers 0
+    set in [open $dir/drc.rpt r]
+    while {[gets $in line] >= 0} {
+      if {[string match "*violation type:*" $line]} {
+        incr markers
+      }
+      if {[regexp {srcs:(.*)} $line -> sources]} {
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {![regexp {^net:(.+)$} $source -> name]} {
+            continue
+          }
+          # The scratch session read the design from DEF, whose escapes a name may or may not keep.
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          if {$net eq "NULL"} {
+            error "change: net $name of a marker in $dir/drc.rpt not found"
+          }
+          set name [$net getName]
+          if {$name ni $names && $name ni $released} {
+            lappend released $name
+          }
+        }
+      }
+    }
+    close $in
+    puts "change: pass $pass ($tag) routed [llength $routable] nets, $markers markers left"
+    if {$markers == 0 || $pass == $passes} {
+      break
+    }
+    if {[llength $released] == 0} {
+      puts "change: no held net lies in the markers, so no pass can mend them"
+      break
+    }
+    puts "change: released [llength $released] held nets: [join $released { }]"
+    set names [concat $names $released]
+    set touched [lsort -unique [concat $touched $released]]
+  }
+  set spliced [wires_read $block $dir/wires.txt]
+  if {[lsort $spliced] ne [lsort $routable]} {
+    error "change: the scratch routing returned other nets than it was given"
+  }
+  file copy -force $dir/drc.rpt $::env(REPORTS_DIR)/6_0_change_drc_$tag.rpt
+  file copy -force $dir/antennas.log $::env(REPORTS_DIR)/6_0_change_antennas_$tag.log
+  puts "change: [llength $routable] nets routed again with every other wire held ($tag)"
 }
+
+# Connections before the change, to tell the pins that it joins to a net.
+proc connections {block} {
+  set joined [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set joined "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+      }
+    }
+  }
+  return $joined
+}
+set base_connections [connections $block]
+source $::env(CHANGE_EDITS)
+
+# REPEATERS
+# The plan sizes the clusters for connections of at most one pitch (about 0.45 ns at the slow corner on
+# a spare gate), but a patch of tens of gates fills the nearest clusters and spreads over the next ones,
+# and run change_1 made connections of up to 750 um, with 1.9 ns edges and antenna ratios up to 484.
+# Each connection that the change makes (a spare's pin, or a pin newly joined to a net) and that is
+# longer than one pitch gets the free spare buffer that best halves it, if that buffer leaves no part
+# longer than three quarters of the whole (a spare delay cell where no buffer is left near enough); the
+# longest connection goes first, and the parts are judged again. Clock pins keep their leaf.
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+proc long_connections {block base limit} {
+  set found {}
+  foreach name $::touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set spare_driver [string match spare_* [[$driver getInst] getName]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set joined [expr {![dict exists $base $key] || [dict get $base $key] ne $name}]
+      if {!$spare_driver && !$joined && ![string match spare_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set length [manhattan [pin_point $driver] [pin_point $iterm]]
+      if {$length > $limit} {
+        lappend found [list $length $driver $iterm]
+      }
+    }
+  }
+  return [lsort -integer -decreasing -index 0 $found]
+}
+proc free_spares {block master output} {
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $master &&
+        [[$inst findITerm $output] getNet] eq "NULL"} {
+      lappend free $inst
+    }
+  }
+  return $free
+}
+set limit [expr {$::env(IPM_SPARE_PITCH) * 1000}]
+set repeaters 0
+set refused {}
+while {1} {
+  set candidates {}
+  foreach entry [long_connections $block $base_connections $limit] {
+    if {[lindex $entry 2] ni $refused} {
+      lappend candidates $entry
+    }
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  lassign [lindex $candidates 0] length driver iterm
+  set from [pin_point $driver]
+  set to [pin_point $iterm]
+  # A buffer first; where none is left near enough, a delay cell, which is slower but drives the same.
+  foreach master {sg13g2_buf_2 sg13g2_dlygate4sd3_1} {
+    set best ""
+    set best_part $length
+    foreach inst [free_spares $block $master X] {
+      set at [pin_point [$inst findITerm A]]
+      set part [expr {max([manhattan $from $at], [manhattan $at $to])}]
+      if {$part < $best_part} {
+        set best $inst
+        set best_part $part
+      }
+    }
+    if {$best ne "" && $best_part <= 0.75 * $length} {
+      break
+    }
+  }
+  set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best eq "" || $best_part > 0.75 * $length} {
+    puts [format "change: %s stays %.0f um from its driver, with no spare buffer or delay cell to halve it" \
+      $load [expr {$length / 1000.0}]]
+    lappend refused $iterm
+    continue
+  }
+  set net [$driver getNet]
+  set repeated [odb::dbNet_create $block "[$best getName]_net"]
+  change_pin $block [$best getName] A $net
+  change_pin $block [$best getName] X $repeated
+  change_pin $block [[$iterm getInst] getName] [[$iterm getMTerm] getName] $repeated
+  incr repeaters
+  puts [format "change: %s was %.0f um from %s/%s; %s leaves at most %.0f um" $load \
+    [expr {$length / 1000.0}] [[$driver getInst] getName] [[$driver getMTerm] getName] [$best getName] \
+    [expr {$best_part / 1000.0}]]
+}
+set touched [lsort -unique $touched]
+puts "change: $repeaters spare buffers and delay cells repeat long connections"
+route_touched $block $touched edits
 
 # ANTENNAS
-# A diode would be a new cell. In run change_1, jumper repair after detailed routing mended none of the
-# three nets, and sign-off then found minimum-area violations all over the block (15,555 on Metal2),
-# which a change routed without it had not shown. Antennas are therefore only reported here.
+# A diode would be a new cell. The scratch session inserts jumpers at global routing instead
+# (flow/change/route_held.tcl), and the repeaters above shorten the longest connections. Jumper repair
+# after detailed routing is not run: in run change_1 it mended none of three nets and left
+# minimum-area violations all over the block. What is left is reported here and judged by sign-off.
 
 # HOLD
 # Timed on the flow's own extraction of the routed change. A new or changed register's data input that
 # misses hold by the margin gets the nearest free spare delay cell in front of it, and the two nets
 # are routed again. Setup is not repaired here.
 set hold_margin 0.05
-proc free_delay_cells {block} {
-  set free {}
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1" &&
-        [[$inst findITerm X] getNet] eq "NULL"} {
-      lappend free $inst
-    }
-  }
-  return $free
-}
 for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_0_change.spef
@@ -84,8 +276,8 @@ for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
   if {[llength $late] == 0} {
     break
   }
-  global_route -start_incremental
-  set free [free_delay_cells $block]
+  set free [free_spares $block sg13g2_dlygate4sd3_1 X]
+  set mark [llength $touched]
   foreach entry $late {
     lassign $entry iterm slack
     if {[llength $free] == 0} {
@@ -109,15 +301,9 @@ for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
     puts [format "change: %s/%s at %.3f ns of hold behind %s" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] $slack [$best getName]]
   }
+  # change_pin lists each net that it changes, the spare's tie nets too.
+  route_touched $block [lsort -unique [lrange $touched $mark end]] hold$hold_round
   set touched [lsort -unique $touched]
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
 }
 set rerouted [open $::env(RESULTS_DIR)/6_0_rerouted.txt w]
 puts $rerouted [join $touched "\n"]
