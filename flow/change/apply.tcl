@@ -15,99 +15,8 @@ proc cell_places {block} {
 set before [cell_places $block]
 
 # ROUTING
-# Only the touched nets are routed again, in a scratch session that holds every other wire as fixed
-# special wiring (flow/change/route_held.tcl); their new wires are then spliced in. A detailed route
-# on this database reworks nets far from the change as well: run change_1 rerouted 50,910.
-source [file dirname [info script]]/wires.tcl
-set ::change_dir [file dirname [info script]]
-proc route_touched {block names tag} {
-  global touched
-  set scratch $::env(RESULTS_DIR)/6_0_scratch_$tag
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  set ::env(CHANGE_SDC) $::env(RESULTS_DIR)/6_0_base.sdc
-  # A held wire can bar a changed pin's only access. Each pass releases the held nets that detailed
-  # routing left in a marker beside a routed one; the last pass routes to the end and keeps its markers.
-  set passes 3
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set dir ${scratch}_$pass
-    file delete -force $dir
-    file mkdir $dir
-    set routable {}
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "change: touched net $name not found"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      # A net left with one pin or none has nothing to route.
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend routable $name
-      }
-    }
-    set out [open $dir/touched.txt w]
-    puts $out [join $routable "\n"]
-    close $out
-    write_def $dir/design.def
-    set ::env(CHANGE_SCRATCH) $dir
-    if {$pass < $passes} {
-      set ::env(CHANGE_DRT_ITER) 12
-    } else {
-      unset -nocomplain ::env(CHANGE_DRT_ITER)
-    }
-    if {[catch {exec $openroad -exit -no_splash -no_init $::change_dir/route_held.tcl \
-                  > $dir/route.log 2>@1} message]} {
-      error "change: routing in $dir failed: $message"
-    }
-    set released {}
-    set markers 0
-    set in [open $dir/drc.rpt r]
-    while {[gets $in line] >= 0} {
-      if {[string match "*violation type:*" $line]} {
-        incr markers
-      }
-      if {[regexp {srcs:(.*)} $line -> sources]} {
-        foreach source [regexp -all -inline {\S+} $sources] {
-          if {![regexp {^net:(.+)$} $source -> name]} {
-            continue
-          }
-          # The scratch session read the design from DEF, whose escapes a name may or may not keep.
-          set net [$block findNet $name]
-          if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-          }
-          if {$net eq "NULL"} {
-            error "change: net $name of a marker in $dir/drc.rpt not found"
-          }
-          set name [$net getName]
-          if {$name ni $names && $name ni $released} {
-            lappend released $name
-          }
-        }
-      }
-    }
-    close $in
-    puts "change: pass $pass ($tag) routed [llength $routable] nets, $markers markers left"
-    if {$markers == 0 || $pass == $passes} {
-      break
-    }
-    if {[llength $released] == 0} {
-      puts "change: no held net lies in the markers, so no pass can mend them"
-      break
-    }
-    puts "change: released [llength $released] held nets: [join $released { }]"
-    set names [concat $names $released]
-    set touched [lsort -unique [concat $touched $released]]
-  }
-  set spliced [wires_read $block $dir/wires.txt]
-  if {[lsort $spliced] ne [lsort $routable]} {
-    error "change: the scratch routing returned other nets than it was given"
-  }
-  file copy -force $dir/drc.rpt $::env(REPORTS_DIR)/6_0_change_drc_$tag.rpt
-  file copy -force $dir/antennas.log $::env(REPORTS_DIR)/6_0_change_antennas_$tag.log
-  puts "change: [llength $routable] nets routed again with every other wire held ($tag)"
-}
+# Only the touched nets are routed again, with every other wire held (flow/change/route.tcl).
+source [file dirname [info script]]/route.tcl
 
 # Connections before the change, to tell the pins that it joins to a net.
 proc connections {block} {
@@ -238,10 +147,10 @@ puts "change: $repeaters spare buffers and delay cells repeat long connections"
 route_touched $block $touched edits
 
 # ANTENNAS
-# A diode would be a new cell. The scratch session inserts jumpers at global routing instead
-# (flow/change/route_held.tcl), and the repeaters above shorten the longest connections. Jumper repair
-# after detailed routing is not run: in run change_1 it mended none of three nets and left
-# minimum-area violations all over the block. What is left is reported here and judged by sign-off.
+# A diode would be a new cell. The scratch session inserts jumpers at global routing, the repeaters
+# above shorten the longest connections, and a net that still breaks the rule is routed again on the
+# two lowest signal layers (flow/change/route.tcl). Jumper repair after detailed routing is not run: in
+# run change_1 it mended none of three nets and left minimum-area violations all over the block.
 
 # HOLD
 # Timed on the flow's own extraction of the routed change. A new or changed register's data input that

@@ -8,7 +8,8 @@
 # Environment: CHANGE_SCRATCH holds design.def and touched.txt (one net a line) and receives
 # wires.txt, drc.rpt and antennas.log. CHANGE_SDC names the changed design's constraints, read with
 # the slow corner's libraries so that the global router knows the clock nets and keeps them on the
-# clock layers. CHANGE_DRT_ITER, if set, ends detailed routing after that many iterations.
+# clock layers. CHANGE_DRT_ITER, if set, ends detailed routing after that many iterations, and
+# CHANGE_TOP_LAYER keeps the routed nets below it.
 # TECH_LEF, SC_LEF, ADDITIONAL_LEFS, SLOW_LIB_FILES, FASTROUTE_TCL and NUM_CORES are the flow's.
 source [file dirname [info script]]/wires.tcl
 
@@ -91,10 +92,17 @@ puts "route_held: $held nets held as special wiring ($shapes shapes), [llength $
 
 # ROUTING
 source $::env(FASTROUTE_TCL)
-global_route -verbose
-# Jumpers move a long wire's last stretch before a gate up a layer; the change may add no diode.
-repair_antennas -jumper_only
 set route_args [list -output_drc $scratch/drc.rpt -verbose 1]
+# CHANGE_TOP_LAYER, if set, keeps the routed nets on the layers up to it (nets that broke the antenna rule).
+if {[info exists ::env(CHANGE_TOP_LAYER)]} {
+  set layers $::env(MIN_ROUTING_LAYER)-$::env(CHANGE_TOP_LAYER)
+  set_routing_layers -signal $layers -clock $layers
+  global_route -verbose
+} else {
+  global_route -verbose
+  # Jumpers move a long wire's last stretch before a gate up a layer; the change may add no diode.
+  repair_antennas -jumper_only
+}
 if {[info exists ::env(CHANGE_DRT_ITER)]} {
   lappend route_args -droute_end_iter $::env(CHANGE_DRT_ITER)
 }
