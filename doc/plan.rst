@@ -1352,7 +1352,9 @@ they are, and then:
 7. routes only the touched nets: a scratch session reads the changed design from DEF, turns every other
    wire into fixed special wiring, routes globally with antenna jumpers and then in detail, and the new
    wires are spliced into the changed database op by op. A held net that a marker of the detailed router
-   names beside a routed one is released and routed too, in up to three passes;
+   names beside a routed one is released and routed too, in up to three passes, and a routed net that
+   still breaks the antenna rule is routed again on Metal2 and Metal3 only, so that each of its wires
+   joins the driver as it is drawn;
 8. gives a new register's data input that misses hold by 0.05 ns on the flow's extraction the nearest free
    spare delay cell, routed the same way, checks that no cell was added, removed, moved or resized and
    that the revision reads 0x02, and writes the database and the GDS.

@@ -552,13 +552,23 @@ def main():
             if points:
                 place[node] = centre(points)
 
-    # New flops first, then gates, each onto the nearest free spare of its master
+    # New flops first, then gates, each onto the nearest free spare of its master. A new flop takes the
+    # free spare flop nearest to a driver of its clock's leaves with room: a spare buffer can repeat a
+    # long data wire, but nothing can repeat a clock leaf, and in run change_2 a flop 413 um from its
+    # leaf's driver broke the clock slew limit at the typical corner.
+    leaf_drivers = {}
+    for inst in new_flops:
+        roomy = [n for n in clock_leaves(inst) if n in layout_nets and layout_nets[n]["loads"] < FANOUT]
+        leaf_drivers[inst] = [d for d in (driver_place(n) for n in roomy) if d]
     assigned = {}
     for node in [n for n in nodes if n[0] == "flop"] + [n for n in nodes if n[0] == "gate"]:
         master = SPARE_FLOP if node[0] == "flop" else mapped_gates[node[1]]["cell"]
         if not free[master]:
             raise ChangeError(f"no free spare {master} left")
-        spare = min(free[master], key=lambda i: distance(place_of(i), place[node]))
+        if node[0] == "flop" and leaf_drivers[node[1]]:
+            spare = min(free[master], key=lambda i: min(distance(place_of(i), d) for d in leaf_drivers[node[1]]))
+        else:
+            spare = min(free[master], key=lambda i: distance(place_of(i), place[node]))
         free[master].remove(spare)
         assigned[node] = spare
         place[node] = place_of(spare)
@@ -646,11 +656,15 @@ def main():
                 roomy = [n for n in leaves if n in layout_nets and layout_nets[n]["loads"] + added_loads[n] < FANOUT]
                 if not roomy:
                     raise ChangeError(f"no clock leaf of {clock} with room for {inst}")
-                leaf_places = {n: centre([place_of(i) for i, _ in base.loads[n] if i in instances]) for n in roomy}
-                best = min(roomy, key=lambda n: distance(leaf_places[n], place_of(spare)))
-                added_loads[best] += 1
-                edits.append(f"change_pin $block {{{spare_odb}}} CLK [$block findNet {{{layout_nets[best]['odb']}}}]")
-            table.append(f"register {inst}\t{spare}\t0")
+                leaf_places = {n: driver_place(n) or centre([place_of(i) for i, _ in base.loads[n] if i in instances])
+                               for n in roomy}
+                current = min(roomy, key=lambda n: distance(leaf_places[n], place_of(spare)))
+                added_loads[current] += 1
+                edits.append(f"change_pin $block {{{spare_odb}}} CLK [$block findNet {{{layout_nets[current]['odb']}}}]")
+            # A register's distance is its clock pin's from the driver of its leaf
+            leaf_driver = driver_place(current)
+            span = distance(leaf_driver, place_of(spare)) / 1000 if leaf_driver else 0
+            table.append(f"register {inst}\t{spare}\t{span:.0f}")
     for inst in changed:
         inst_odb = instances[inst]["odb"]
         target = change.flops[inst]["pins"]["D"]
