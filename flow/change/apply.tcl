@@ -13,6 +13,8 @@ proc cell_places {block} {
   return $places
 }
 set before [cell_places $block]
+source [file dirname [info script]]/wires.tcl
+set wires_before [wires_table $block]
 
 # ROUTING
 # Only the touched nets are routed again, with every other wire held (flow/change/route.tcl).
@@ -153,32 +155,60 @@ route_touched $block $touched edits
 # run change_1 it mended none of three nets and left minimum-area violations all over the block.
 
 # HOLD
-# Timed on the flow's own extraction of the routed change. A new or changed register's data input that
-# misses hold by the margin gets the nearest free spare delay cell in front of it, and the two nets
-# are routed again. Setup is not repaired here.
+# Timed on the flow's own extraction of the routed change, made on a copy (flow/change/timing.tcl). A new
+# or changed register's data input that misses hold by the margin gets the nearest free spare delay cell
+# in front of it, and the two nets are routed again. Setup is not repaired here.
+proc change_timing {block pins tag} {
+  set list $::env(RESULTS_DIR)/6_0_timing_$tag.txt
+  set out [open $list w]
+  puts $out [join $pins "\n"]
+  close $out
+  write_db $::env(RESULTS_DIR)/6_0_timing.odb
+  set ::env(CHANGE_HOLD_PINS) $list
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set log $::env(LOG_DIR)/6_0_timing_$tag.log
+  if {[catch {exec $openroad -exit -no_splash $::change_dir/timing.tcl > $log 2>@1} message]} {
+    error "change: timing of the change failed ($log): $message"
+  }
+  file delete $::env(RESULTS_DIR)/6_0_timing.odb
+  set slacks [dict create]
+  set in [open $log r]
+  while {[gets $in line] >= 0} {
+    if {[string match "hold *" $line]} {
+      dict set slacks [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $in
+  foreach pin $pins {
+    if {![dict exists $slacks $pin] || ![string is double -strict [dict get $slacks $pin]]} {
+      error "change: no hold slack for $pin in $log"
+    }
+  }
+  return [list $slacks $log]
+}
 set hold_margin 0.05
 for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_change.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_change.spef
-  }
-  set late {}
+  set pins {}
+  set iterms [dict create]
   foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] ||
-          [[$iterm getMTerm] getName] ne "D"} {
-        continue
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] &&
+          [[$iterm getMTerm] getName] eq "D"} {
+        set pin "[[$iterm getInst] getName]/D"
+        lappend pins $pin
+        dict set iterms $pin $iterm
       }
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set slack [get_property $pin slack_min]
-      if {$slack < $hold_margin} {
-        lappend late [list $iterm $slack]
-      }
+    }
+  }
+  lassign [change_timing $block $pins hold$hold_round] slacks log
+  set late {}
+  dict for {pin slack} $slacks {
+    if {$slack < $hold_margin} {
+      lappend late [list [dict get $iterms $pin] $slack]
     }
   }
   puts "change: [llength $late] register inputs on touched nets within $hold_margin ns of hold"
@@ -226,6 +256,26 @@ if {[cell_places $block] ne $before} {
 }
 check_placement -verbose
 
+# HELD WIRES
+# Every net that the change did not route again keeps its wire entry for entry.
+set moved 0
+dict for {name entries} $wires_before {
+  set net [$block findNet $name]
+  if {$name in $touched} {
+    continue
+  }
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [wires_entries [$net getWire]] ne $entries} {
+    incr moved
+    if {$moved <= 10} {
+      puts "change: the wire of $name changed, though the change did not route it"
+    }
+  }
+}
+if {$moved > 0} {
+  error "change: $moved wires that the change did not route differ from the base's"
+}
+puts "change: [expr {[dict size $wires_before] - [llength $touched]}] nets not routed again keep their wires"
+
 # REVISION
 source [file dirname [info script]]/../scripts/revision.tcl
 set revision [revision_value $block]
@@ -235,9 +285,11 @@ if {$revision != $::env(CHANGE_REVISION)} {
 puts [format "change: revision 0x%02x" $revision]
 
 # TIMING
-# On the flow's own extraction of the last routing; sign-off extracts the block again.
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+# On the flow's own extraction of the last routing, made on a copy; sign-off extracts the block again.
+lassign [change_timing $block {} final] slacks log
+set in [open $log r]
+set text [read $in]
+close $in
+puts [string range $text [string first "worst slack max" $text] end]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -178,3 +178,23 @@ proc wires_layer {tech name} {
   }
   return $layer
 }
+
+# A wire's entries (opcodes and data), which equal only if the wire is encoded the same.
+proc wires_entries {wire} {
+  set found {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend found [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $found
+}
+
+# Every routed net's entries, by name.
+proc wires_table {block} {
+  set table [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set table [$net getName] [wires_entries [$net getWire]]
+    }
+  }
+  return $table
+}

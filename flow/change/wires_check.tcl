@@ -8,26 +8,13 @@ read_db $::env(CHANGE_ODB)
 set block [ord::get_db_block]
 set work $::env(CHANGE_WORK)
 
-proc entries {wire} {
-  set found {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    lappend found [$wire getOpcode $i] [$wire getData $i]
-  }
-  return $found
-}
-set names {}
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    lappend names [$net getName]
-    dict set before [$net getName] [entries [$net getWire]]
-  }
-}
+set before [wires_table $block]
+set names [dict keys $before]
 wires_write $block $names $work/wires_all.txt
 wires_read $block $work/wires_all.txt
 set differ 0
 foreach name $names {
-  if {[entries [[$block findNet $name] getWire]] ne [dict get $before $name]} {
+  if {[wires_entries [[$block findNet $name] getWire]] ne [dict get $before $name]} {
     incr differ
     puts "wires_check: $name differs after the round trip"
   }
