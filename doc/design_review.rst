@@ -428,11 +428,12 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
      - Rerouting as the routed ECO does removes and re-places fill and adds antenna diodes, which adds
        cells and changes the base layers.
      - high
-     - the change flow never touches fill or adds a diode: it routes the touched nets and only checks
-       antennas. Three rerouted nets still break the rule in run ``change_1``, so the diode question stays
-       open: the clusters hold none
-     - the change configuration's ``frozen`` (passes in run ``change_1``) and ``antenna`` (fails there,
-       in the pending list), and the flow's own check that no cell is added, moved, turned or resized
+     - the change flow never touches fill or adds a diode: it routes the touched nets with antenna
+       jumpers at global routing, and routes a net that still breaks the rule again on Metal2 and Metal3
+       only. Three rerouted nets broke the rule in run ``change_1`` and six in the trial ``change_2``,
+       before that pass existed
+     - the change configuration's ``frozen`` and ``antenna`` (run ``change_3``), and the flow's own
+       checks that no cell is added, moved, turned or resized and that no held wire differs
    * - C6
      - The spare flops have no scan pin, and the floorplan check fails on any flop without one.
      - high
@@ -443,9 +444,13 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
      - Most clock leaves and reset-tree nets already drive 8 pins, the Liberty fanout limit, and a new
        flop needs room on a leaf of its own clock or gate and on a net of its reset.
      - medium
-     - the change flow joins each new flop to the nearest leaf of its clock, and each input to the
-       nearest copy of its net, that has room under the limit, and stops if none has
-     - the change configuration's ``electrical``, and the change run record's list of the leaves used
+     - the change flow joins each new flop to the leaf of its clock or gate whose driver is nearest and
+       that has room under the limit, and each input to the nearest copy of its net with room, and stops
+       if none has. A new flop takes the spare flop nearest to a driver of its clock's leaves, since a
+       clock leaf cannot be repeated: in the trial ``change_2`` a flop 413 um from its leaf's driver broke
+       the clock slew limit at typical
+     - the change configuration's ``electrical`` and ``clocks``, and the mapping table's distance from
+       each new flop to its leaf's driver
    * - C8
      - The new flops are spare instances, so the crossing of the new bit cannot be named by instance.
      - medium
@@ -476,9 +481,12 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
      - The request's own nets cross the die: the four banks lie up to 880 um apart and the fabric copy is
        at the AHB registers, so some new nets are long.
      - medium
-     - the bank flags are registered at each bank, so each long net has a whole cycle; no repeater is
-       inserted unless sign-off's slew or timing asks for one
-     - the change configuration's ``electrical`` and ``slack``
+     - the bank flags are registered at each bank, so each long net has a whole cycle. The patch still
+       spreads over clusters up to two pitches apart, so every connection of the change longer than one
+       pitch gets the free spare buffer (or delay cell) that best halves it; a few stay up to about 500
+       um where none lies between the ends
+     - the change configuration's ``electrical`` and ``slack``, and the flow's list of repeated and
+       unrepeated connections
    * - C12
      - The pitch derivation used ``sg13g2_nand2_1``'s rising edge (4.3 kOhm) and twice the distance per
        net, and the grid does not reach the notch's inner corner.
@@ -490,8 +498,11 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
      - The goal on rerouted nets had no number.
      - low
      - the plan gives the estimate with its derivation (Change flow), and the change configuration's
-       goal is that figure. The router then reworked 50,910 nets, so holding the untouched wires is open
-     - the change configuration's ``goals``, which fail in run ``change_1``
+       goal is that figure. The flow now routes only the touched nets with every other wire held, and
+       times the change on a copy, since the flow's extraction had re-encoded every wire (run
+       ``change_2``)
+     - the change configuration's ``goals`` (run ``change_3``), and the flow's check that every wire it
+       did not route keeps its entries
    * - C14
      - The change starts from the base's final database as rebuilt by the same whole run, not from a
        committed fingerprint of the released base.

@@ -1372,9 +1372,12 @@ Mapped onto the base of release 1.3 the request takes about 66 spares and 200 pi
 gain a pin (66 new ones and about 60 base nets that are tapped or extended), and about 60 lose one (the
 clusters' tie nets, the spare flops' old clock leaves, the revision ties and the changed register's old
 input), so about 190 nets are routed again. The goal allows 250, since the router may move a few
-neighbours' wires too. In run ``change_1`` the edits touched 188 nets, but the detailed router then
-reworked the wires of 50,910, so the untouched wires must be held (as special nets in a session of their
-own, with the routed nets spliced back) before the goal can be met.
+neighbours' wires too. In run ``change_1`` the edits touched 188 nets, but sign-off counted 50,910 nets
+whose wires changed: the detailed router reworked the whole block, and the flow's extraction for the hold
+step re-encoded every wire that it read and dropped the wires' patches (run ``change_2``). The flow now
+holds every wire that it does not route, times the change on a copy, and fails if a held wire differs from
+the base's. The repeaters (22 in run ``change_2``), the held nets that the router's markers release (11
+there) and the antenna pass add to the touched nets.
 
 Timing repair after the change may use only spare buffers and delay cells. The change signs off with a
 configuration of its own that includes the same locked limits. Its ``[frozen]`` table starts from the

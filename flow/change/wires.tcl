@@ -133,21 +133,16 @@ proc wires_read {block path} {
         lassign $args jct x y ext
         dict set junctions $jct [$enc addPoint $x $y $ext]
       }
-      via {
-        lassign $args jct name
-        set via [$block findVia $name]
-        if {$via eq "NULL"} {
-          error "wires: via $name not found"
-        }
-        dict set junctions $jct [$enc addVia $via]
-      }
+      via -
       tech_via {
+        # A block's own via or the technology's
         lassign $args jct name
-        set via [$tech findVia $name]
+        lassign [expr {$op eq "via" ? [list $block addVia] : [list $tech addTechVia]}] owner add
+        set via [$owner findVia $name]
         if {$via eq "NULL"} {
           error "wires: via $name not found"
         }
-        dict set junctions $jct [$enc addTechVia $via]
+        dict set junctions $jct [$enc $add $via]
       }
       rect {
         $enc addRect {*}$args

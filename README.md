@@ -128,7 +128,7 @@ the registers with a hold multiplexer and the fanout trees by root,
 `flow/margin_gaps.py` compare a stage's estimate with sign-off's extraction,
 `flow/fit_layer_rc.py` fits the flow's wire parasitics to sign-off's extraction and writes
 `flow/scripts/layer_rc.tcl`, `flow/layout_picture.py` draws the routed block, its clock tree, or its
-spares and changed nets, `flow/change/patch.py` maps a functional change onto the spare cells, and
+spares and changed nets, `flow/change/patch.py` maps a functional change onto the spare cells, `flow/change/route.tcl` and `flow/change/route_held.tcl` route a change's touched nets with every other wire held, `flow/change/wires_check.tcl` checks the wire splice on the base's database, and
 `flow/handoff/tables.py` writes the integration notes' tables.
 
 ## Commands
@@ -142,7 +142,7 @@ spares and changed nets, `flow/change/patch.py` maps a functional change onto th
 | `make eco` | up to three rounds of repair on the routed block, each against sign-off's extraction of the round before, in the flow variant `eco`, with its own final database and GDS |
 | `make signoff` | rebuilds the block from an empty `build/flow` to GDS and through the routed ECO, runs check-place (with the floorplan check), the clock report, the scan shift and reset simulations and `signoff run --record`, then builds the change (`make change`) and runs the same checks and `signoff run signoff/hakea_ipm_change.toml --record` on it |
 | `make handoff` | after `make signoff`, writes the views for chip integration to `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of both modes), reads each back, failing on a mismatch, and writes the integration notes' tables (`tables.rst`); for the change, `make handoff HANDOFF_FLOW=build/flow/results/ihp-sg13g2/hakea_ipm/change HANDOFF_SIGNOFF=build/signoff/hakea_ipm_change HANDOFF_OUT=build/handoff_change` |
-| `make change` | after the base's routed ECO, applies `eco/change.patch` to a copy of the checkout in `build/change/tree`, synthesizes it, maps it onto the base's spare cells in metal only and routes the touched nets, in the flow variant `change` |
+| `make change` | after the base's routed ECO, applies `eco/change.patch` to a copy of the checkout in `build/change/tree`, synthesizes it, maps it onto the base's spare cells in metal only, repeats its long connections with spare buffers and routes only the touched nets with every other wire held, in the flow variant `change` |
 | `make ci-change` | applies the patch and runs the change's configuration with `--only lock,design,bench` (part of `make ci`) |
 | `make cases` | rewrites `tests/cases/` from the reference model |
 | `make check-model` | the reference model's own self-test |
