@@ -68,6 +68,12 @@ proc hold_net {net} {
       incr count
     }
   }
+  # The path iterator leaves out the wire's patches (minimum-area and notch fills), and a router that
+  # does not see them draws new wires 0.17 um from them (53 Metal2 space markers in a trial).
+  foreach patch [wires_patches $wire] {
+    odb::dbSBox_create $swire {*}$patch NONE
+    incr count
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
   return $count

@@ -193,3 +193,32 @@ proc wires_table {block} {
   }
   return $table
 }
+
+# A wire's patch rectangles as {layer x1 y1 x2 y2}: each is given relative to the last point before it,
+# on the layer where the wire stands there.
+proc wires_patches {wire} {
+  set rects [wires_rects $wire]
+  set patches {}
+  if {[llength $rects] == 0} {
+    return $patches
+  }
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set x 0
+  set y 0
+  while {1} {
+    set op [$dec next]
+    if {$op == 12} {
+      break
+    }
+    if {$op == 4 || $op == 5} {
+      lassign [$dec getPoint] x y
+    } elseif {$op == 8} {
+      set rects [lassign $rects rect]
+      lassign $rect dx1 dy1 dx2 dy2
+      lappend patches [list [$dec getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] \
+        [expr {$y + $dy2}]]
+    }
+  }
+  return $patches
+}
