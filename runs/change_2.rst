@@ -2,19 +2,20 @@
 change_2: the change routed with the other wires held (trial)
 ==============================================================
 
-A trial of the change flow on the base of run :doc:`signoff_12` (its final database, copied), not a whole
-run. The flow of commit 06e28f4 ran its metal-only edits, repeaters and routing with 12 threads
+Two trials of the change flow on the base of run :doc:`signoff_12` (its final database, copied), not a
+whole run. In the first, the flow of commit 06e28f4 ran its metal-only edits, repeaters and routing with 12 threads
 (``flow/change/apply.tcl``, 15 minutes), then ``do-6_final.sdc do-6_report do-gds``, and
 ``signoff run signoff/hakea_ipm_change.toml --out build/signoff/change_t15`` judged it. It ended
 ``SIGNOFF FAIL hakea_ipm_change``. It showed the causes of the routing failures of :doc:`change_1`, and the
-flow was changed for each of them before the next whole run.
+flow was changed for each of them. The second trial, with the flow of commit 29b35d6 and 4 threads, is
+at the end.
 
 .. image:: change_2.png
    :width: 640
    :alt: the changed block, spare cells marked (the 89 in use filled), the 230 nets that the flow routed again drawn between their pins
 
-Verdict
-=======
+Verdict of the first trial
+==========================
 
 ::
 
@@ -72,3 +73,35 @@ What it showed
 
 Setup (+0.240 ns at slow), hold (+0.055 ns at fast) and power (41.28 mW) equal the base's within 2 ps and
 0.05 mW. No cell was added, removed, moved or resized.
+
+Second trial
+============
+
+The flow of commit 29b35d6 (antenna pass, flops by their leaves' drivers, timing on a copy, the check on
+held wires) on the same base, judged with ``--out build/signoff/change_t16``::
+
+   change: pass 3 (edits) routed 212 nets, 0 markers left
+   change: 9 nets break the antenna rule (edits): ahb_regs/net10235 ... spare_4_3_9_net
+   change: pass 1 (edits_antenna) routed 9 nets, 0 markers left
+   change: 0 register inputs on touched nets within 0.05 ns of hold
+   change: 70318 nets not routed again keep their wires
+   change: revision 0x02
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        8 of 8 items passed            (nets_rerouted 230, at most 250)
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row hakea_ipm_change:antenna: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail rule/M2.b: 53 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' ...
+   FAIL  lvs          10 of 11 items passed
+           fail shorts: 2 shorts: net14507 ... with vote_array.g_bank[1].bank/_452_ ..., ahb_regs/net10759 ... with spare_0_2_tie2_net ...
+   OPEN  routing      4 of 7 items passed
+   SIGNOFF FAIL hakea_ipm_change (not signed off): 27 passed; failed: antenna, drc, lvs; open: routing
+
+The rerouted nets (230), the antenna rule, the clock slew and the held wires were now right, and the pending
+list was out of date. All 53 Metal2 markers lie within 1 um of a routed wire, and the first of them is a
+new wire ending 0.17 um below a Metal2 patch of the held net ``ahb_regs/phase_address[7]``; both shorts lie
+on Metal3 patches of held nets (``ahb_regs/net10759`` at 131.91 to 132.48, 633.26 to 633.46 um, and
+``net14507``). OpenDB's path iterator, with which the scratch session turned held wires into special
+wiring, leaves out the wires' patches, so the router never saw them. The flow now adds each held wire's
+patches, read from its entries as the splice reads them (commit 6c6c4e2). Setup +0.240 ns, hold +0.055 ns,
+41.28 mW.

@@ -283,11 +283,11 @@ the global router's where it ran.
      - 15,555 minimum-area markers on Metal2; 8 KLayout markers
      - 67 spares, no cell added or moved, frozen passes; SIGNOFF FAIL on routing, antenna, DRC and 50,910 rerouted nets
    * - :doc:`change_2`
-     - 06e28f4, on the database of signoff_12 (trial)
+     - 06e28f4 and 29b35d6, on the database of signoff_12 (two trials)
      - metal-only change routed with the other wires held, its own sign-off configuration
      - +0.240
      - 0
      - +0.055
      - 0
      - 15,543 minimum-area markers from the flow's extraction; 8 KLayout markers at the SRAM pins
-     - 89 spares (22 as repeaters), 211 nets routed, no router marker left in the scratch session; SIGNOFF FAIL on DRC, a clock leaf's slew and 50,927 rerouted nets, all three traced to the flow
+     - 89 spares (22 as repeaters), 211 nets routed, no router marker left in the scratch session; SIGNOFF FAIL on DRC, a clock leaf's slew and 50,927 rerouted nets, all three traced to the flow; the second trial met the goals (230 rerouted) and the clock and antenna rules, and failed on 53 Metal2 markers and 2 shorts at held wires' patches
