@@ -405,8 +405,9 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
      - high
      - the bank flags are taken into the frame flag and cleared on ``scan_start``, when every vote of
        frame n is written and none of frame n+1 has entered (plan, Frame sequence)
-     - ``vote_saturation`` (a clipped frame followed by a clean one) in the change's bench; a case in
-       which frame n+1 clips during frame n's peak and pose steps is not in the bench yet
+     - ``vote_saturation`` in the change's bench (a clipped frame, a clean one, then three frames in which
+       banks 1, 0 and 2 in turn clip alone); a case in which frame n+1 clips during frame n's peak and
+       pose steps is not in the bench yet
    * - C3
      - The hold rule for the new result bit was unstated, and sign-off's crossings check does not judge
        data stability.
@@ -483,8 +484,8 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
      - medium
      - the bank flags are registered at each bank, so each long net has a whole cycle. The patch still
        spreads over clusters up to two pitches apart, so every connection of the change longer than one
-       pitch gets the free spare buffer (or delay cell) that best halves it; a few stay up to about 500
-       um where none lies between the ends
+       pitch gets the free spare buffer (or delay cell) that best halves it. Where none lies between the
+       ends, the connection stays as it is (76 in run ``change_3``, up to 511 um)
      - the change configuration's ``electrical`` and ``slack``, and the flow's list of repeated and
        unrepeated connections
    * - C12
@@ -508,7 +509,8 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
        committed fingerprint of the released base.
      - medium
      - a rebuild at one commit and thread count repeats exactly, so the change's start is the released
-       base; a committed fingerprint is not kept yet
+       base. The base's run record gives its final database's MD5 checksum (run ``signoff_13``), and the
+       change's record the checksum of its start, but no check compares them
      - not covered: open in the README
    * - C15
      - The plan's spare table left out the cluster's high tie and gave 15 cells a cluster.

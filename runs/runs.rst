@@ -291,3 +291,21 @@ the global router's where it ran.
      - 0
      - 15,543 minimum-area markers from the flow's extraction; 8 KLayout markers at the SRAM pins
      - 89 spares (22 as repeaters), 211 nets routed, no router marker left in the scratch session; SIGNOFF FAIL on DRC, a clock leaf's slew and 50,927 rerouted nets, all three traced to the flow; the second trial met the goals (230 rerouted) and the clock and antenna rules, and failed on 53 Metal2 markers and 2 shorts at held wires' patches
+   * - :doc:`signoff_13`
+     - fab814c, clean clone, one whole run with the change
+     - GDS, ECO round, whole sign-off run, hand-off, release
+     - +0.240
+     - 0
+     - +0.055
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - base of release 1.3, byte for byte that of signoff_12: 53.8% at placement, 41.3 mW; SIGNOFF PASS, READ-BACK PASS, release SIGNOFF PASS
+   * - :doc:`change_3`
+     - fab814c, in the run of signoff_13
+     - metal-only change, its own sign-off configuration, hand-off, release
+     - +0.240
+     - 0
+     - +0.055
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - release 1.3: 89 spares (22 as repeaters), 230 nets rerouted, no cell added, removed, moved or resized, base layers unchanged; SIGNOFF PASS, READ-BACK PASS, release SIGNOFF PASS
