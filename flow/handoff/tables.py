@@ -205,8 +205,8 @@ def signoff_report(folder, corners):
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise Unfilled(f"{path}: {error}")
-    if report.get("name") != NAME or "slack" in report.get("not_run", []) or "slack" not in report.get("checks", {}):
-        raise Unfilled(f"{path} is not a run of {NAME} that timed its slack")
+    if report.get("top") != NAME or "slack" in report.get("not_run", []) or "slack" not in report.get("checks", {}):
+        raise Unfilled(f"{path} is not a run on the block {NAME} that timed its slack")
     if not report.get("verdict"):
         raise Unfilled(f"{path} has no verdict")
     figures = report.get("figures", {})
