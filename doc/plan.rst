@@ -1394,9 +1394,20 @@ specification and runs on the RTL and on the netlists. Its sustained warp run me
 and gives the activity for power. The tile cache's miss and fill protocol and the accumulator's
 read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).
 
-Three of the sign-off command's 50 drawn mutants survive every bench run. Each of them is equivalent at
-the ports, so no bench run can kill it, and all three stay listed:
+Four of the sign-off command's 50 drawn mutants survive every bench run. Each of them is equivalent at
+the ports, so no bench run can kill it, and all four stay listed. The command set mutant 8 aside in one
+run of the base and let it survive in the others, and the change's configuration draws the same four:
 
+- 8, the peak finder's clock gate held shut during reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``,
+  instance ``peak_find.clock_gate``). The gate then opens only on ``finder_active``, which is 0 throughout
+  a core reset, so the finder's registers without reset do not load while ``rst_n`` is low. Those are the
+  scan pipeline (``bank_addr``, ``bank_count``, ``bank_half`` and the pair registers), the product
+  operands, ``determinant_ok`` and the registers that load on a phase flag. The pair values are read only
+  under ``pair_valid``, which is reset, and the first valid pair after reset is built from a new scan
+  word. The operands are loaded in the first cycle of every product step, an edge before they are used,
+  and ``determinant_ok`` is loaded on every cycle of the sequence that ends before the finish step reads
+  it. The phase registers load only on phase flags, which are reset. Every output of the finder has an
+  asynchronous reset, so no stale value reaches a port.
 - 14, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``, bank
   2). With both enables high the macro writes the word and also passes it to its read data. The bank's
   contents are unchanged, and only its read data differs, from a fill write until the bank's next read. A
@@ -1427,3 +1438,4 @@ the ports, so no bench run can kill it, and all three stay listed:
   stage before it changes only on an edge on which it loads, and its loaded flag is set after every such
   edge, so in any other cycle the stage's inputs are the values that it took on its last load, and a load
   takes the same value again. Only the power changes.
+
