@@ -99,7 +99,7 @@ Open:
 
 | release | signed-off build | record | rebuild |
 |---|---|---|---|
-| 1.3 | commit fab814c, one whole `make signoff` (base and change), `make handoff` on both databases and `--release` of both configurations | [signoff_13](runs/signoff_13.rst), [change_3](runs/change_3.rst) | `git checkout fab814c`, then `make signoff`, `make handoff`, `make handoff HANDOFF_FLOW=build/flow/results/ihp-sg13g2/hakea_ipm/change HANDOFF_SIGNOFF=build/signoff/hakea_ipm_change HANDOFF_OUT=build/handoff_change`, `signoff run signoff/hakea_ipm.toml --release --out build/signoff/release` and `signoff run signoff/hakea_ipm_change.toml --release --out build/signoff/release_change` |
+| 1.3 | commit fab814c, one whole `make signoff` (base and change), `make handoff` on both databases and `--release` of both configurations | [signoff_13](runs/signoff_13.rst), [change_3](runs/change_3.rst) | `git checkout fab814c`, then `make signoff`, `make handoff`, `make handoff HANDOFF_FLOW=build/flow/results/ihp-sg13g2/hakea_ipm/change HANDOFF_SIGNOFF=build/signoff/hakea_ipm_change HANDOFF_OUT=build/handoff_change`, `signoff run signoff/hakea_ipm.toml --release --out build/signoff/release` and `signoff run signoff/hakea_ipm_change.toml --release --out build/signoff/release_change`; the changed database's tables step needs `flow/handoff/tables.py` of commit 1c985a0 |
 | 1.2 | commit 28f6034, one whole `make signoff`, `make handoff` and `--release` on its database | [signoff_11](runs/signoff_11.rst) | `git checkout 28f6034`, then `make signoff`, `make handoff` and `signoff run signoff/hakea_ipm.toml --release --out build/signoff/release` |
 | 1.1 | commit 8ab385c, the same three steps | [signoff_8](runs/signoff_8.rst) | `git checkout 8ab385c`, then the same three commands |
 | 1.0 | commit 3a32e1c | [signoff_5](runs/signoff_5.rst) | `git checkout 3a32e1c`, then `make signoff` and `signoff run signoff/hakea_ipm.toml --release --out build/signoff/release`; its views are those of `make handoff` at commit 65e61dc on that database |
