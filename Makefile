@@ -2,22 +2,47 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
 
-FLOW_BUILD = $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/base
-FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/hakea_ipm/base
+# VARIANT
+# The two-lane block is the default. LANES=4 builds the four-lane derivative (plan, Four-lane
+# derivative) with the settings of flow/lanes4.mk, in a build folder of its own beside the two-lane
+# block's, as the flow variant lanes4 (lanes4_eco after the routed ECO), and judges it by its own
+# sign-off configuration.
+LANES ?= 2
+ifeq ($(LANES),2)
+BLOCK = hakea_ipm
+BUILD_DIR = build
+VARIANT = base
+ECO_VARIANT = eco
+FLOORPLAN_ARGS =
+else
+VARIANT = lanes$(LANES)
+include flow/$(VARIANT).mk
+BLOCK = hakea_ipm_$(VARIANT)
+BUILD_DIR = build/$(VARIANT)
+ECO_VARIANT = $(VARIANT)_eco
+FLOORPLAN_ARGS = --die $(IPM_DIE)
+endif
+
+FLOW_BUILD = $(CURDIR)/$(BUILD_DIR)/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/$(VARIANT)
+FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/hakea_ipm/$(VARIANT)
 # The flow's own Makefile is not safe under parallel make, so it runs serially inside 'make -j'.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
-SIGNOFF = signoff run signoff/hakea_ipm.toml
+  WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) IPM_LANES=$(LANES) FLOW_VARIANT=$(VARIANT)
+SIGNOFF = signoff run signoff/$(BLOCK).toml
 
-.PHONY: ci ci-function ci-flow ci-change synth floorplan global-place place check-place cts route gds eco signoff model cases check-model clean-flow
+.PHONY: ci ci-function ci-flow ci-change ci-lanes4 synth floorplan global-place place check-place cts route gds eco signoff signoff-lanes4 signoff-change model cases check-model clean-flow
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(MAKE) -j3 ci-function ci-flow ci-change
+	$(MAKE) -j4 ci-function ci-flow ci-change ci-lanes4
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 4
+
+# The four-lane derivative's bench, on its own design description
+ci-lanes4:
+	signoff run signoff/hakea_ipm_lanes4.toml --only lock,design,bench --out build/signoff/ci-lanes4 -j 2
 
 # The change's patch must still apply to the checkout, and its bench pass on its RTL.
 ci-change: change-tree
@@ -35,13 +60,13 @@ SRAM_LIBS = $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 synth:
-	$(PYTHON) flow/floorplan.py --out $(FLOW_BUILD)/floorplan
+	$(PYTHON) flow/floorplan.py --out $(FLOW_BUILD)/floorplan $(FLOORPLAN_ARGS)
 	$(PYTHON) flow/sram_views.py --out $(FLOW_BUILD)/lib --factor 0.8 $(SRAM_LIBS)
 	$(ORFS) synth
 
 # FLOORPLAN AND PLACEMENT
 floorplan: synth
-	$(PYTHON) flow/floorplan.py --out $(FLOW_BUILD)/floorplan --synth-stat $(FLOW_REPORTS)/synth_stat.txt
+	$(PYTHON) flow/floorplan.py --out $(FLOW_BUILD)/floorplan --synth-stat $(FLOW_REPORTS)/synth_stat.txt $(FLOORPLAN_ARGS)
 	$(ORFS) floorplan
 
 global-place: floorplan
@@ -61,9 +86,10 @@ check-place:
 	rm -f $(FLOW_BUILD)/check/$(CHECK_STAGE).def; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place \
 	  IPM_CHECK_STAGE=$(CHECK_STAGE) IPM_CHECK_DEF=$(FLOW_BUILD)/check/$(CHECK_STAGE).def || status=1; \
-	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/check/$(CHECK_STAGE).def || status=1; \
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/check/$(CHECK_STAGE).def $(FLOORPLAN_ARGS) \
+	  $(CHECK_FLOORPLAN_ARGS) || status=1; \
 	IPM_ODB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -exit -no_splash flow/scripts/output_ports.tcl || status=1; \
-	$(SIGNOFF) --early $(FLOW_RESULTS)/$(CHECK_STAGE).odb -j $(NUM_CORES) --out build/signoff/hakea_ipm.early || status=1; \
+	$(SIGNOFF) --early $(FLOW_RESULTS)/$(CHECK_STAGE).odb -j $(NUM_CORES) --out build/signoff/$(BLOCK).early || status=1; \
 	exit $$status
 
 # CLOCK TREE, ROUTING AND GDS
@@ -82,8 +108,8 @@ gds: route
 # the cells and wires of the earlier repair extracted. A round that finds the block within its
 # targets, or the last of ECO_ROUNDS, ends the loop; its database becomes the block's, whose final
 # report and GDS follow.
-ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/eco
-ECO_INPUT = build/signoff/eco_input
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/hakea_ipm/$(ECO_VARIANT)
+ECO_INPUT = $(BUILD_DIR)/signoff/eco_input
 ECO_ROUNDS ?= 3
 
 eco: gds
@@ -95,8 +121,8 @@ eco: gds
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	@round=0; \
 	while :; do \
-	  $(SIGNOFF) --only parasitics --out $(ECO_INPUT)/round$$round -D variant=eco -D stage=6_0_round$$round || exit 1; \
-	  $(ORFS) FLOW_VARIANT=eco IPM_ECO_PARASITICS=$(CURDIR)/$(ECO_INPUT)/round$$round/parasitics \
+	  $(SIGNOFF) --only parasitics --out $(ECO_INPUT)/round$$round -D variant=$(ECO_VARIANT) -D stage=6_0_round$$round || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) IPM_ECO_PARASITICS=$(CURDIR)/$(ECO_INPUT)/round$$round/parasitics \
 	    IPM_ECO_ROUND=$$round IPM_ECO_ROUNDS=$(ECO_ROUNDS) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round$$round || exit 1; \
 	  if [ -f $(ECO_RESULTS)/6_0_round$$round.final ]; then break; fi; \
@@ -105,7 +131,7 @@ eco: gds
 	cat $(ECO_RESULTS)/6_0_round$$round.final; \
 	cp $(ECO_RESULTS)/6_0_round$$round.odb $(ECO_RESULTS)/6_1_fill.odb; \
 	cp $(ECO_RESULTS)/6_0_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # METAL-ONLY CHANGE
 # The change in eco/change.patch goes onto a copy of the checkout in build/change/tree, so that the
@@ -159,11 +185,13 @@ change: change-tree
 # Rebuilds the block from a clean build folder to GDS and through the routed ECO, then runs the
 # sign-off command and the project's own checks on the repaired block. Every check runs, and any
 # failure fails the target. The floorplan check runs on the placed design inside check-place,
-# because the final DEF has lost the notch's routing blockages.
-GATE = build/gate
+# because the final DEF has lost the notch's routing blockages. The two-lane block's target goes on
+# to its metal-only change; make signoff-lanes4 builds the four-lane derivative alone, in its own
+# build folder.
+GATE = $(BUILD_DIR)/gate
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(GATE) $(CHANGE)
+	rm -rf $(FLOW_BUILD) $(GATE) $(if $(filter 2,$(LANES)),$(CHANGE))
 	$(MAKE) eco
 	@status=0; \
 	$(MAKE) check-place || status=1; \
@@ -171,7 +199,15 @@ signoff:
 	$(PYTHON) tests/gate/scan_shift.py --netlist $(ECO_RESULTS)/6_final.odb --out $(GATE)/scan_shift || status=1; \
 	$(PYTHON) tests/gate/reset_x.py --netlist $(ECO_RESULTS)/6_final.odb --out $(GATE)/reset_x || status=1; \
 	$(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) change || exit 1; \
+	$(if $(filter 2,$(LANES)),$(MAKE) signoff-change || status=1;) \
+	exit $$status
+
+signoff-lanes4:
+	$(MAKE) signoff LANES=4
+
+signoff-change:
+	$(MAKE) change
+	@status=0; \
 	IPM_ODB=$(CHANGE_RESULTS)/6_final.odb IPM_SPEF=$(CHANGE_RESULTS)/6_final.spef openroad -exit flow/scripts/clock_report.tcl || status=1; \
 	$(PYTHON) tests/gate/scan_shift.py --netlist $(CHANGE_RESULTS)/6_final.odb --out $(GATE)/change_scan_shift || status=1; \
 	$(PYTHON) tests/gate/reset_x.py --netlist $(CHANGE_RESULTS)/6_final.odb --out $(GATE)/change_reset_x || status=1; \

@@ -105,22 +105,28 @@ def die_outline(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
+    parser.add_argument("--die", type=float, nargs=2, default=(floorplan.DIE_WIDTH, floorplan.DIE_HEIGHT),
+                        metavar=("WIDTH", "HEIGHT"), help="the outline's bounding rectangle in um")
+    parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOLERANCE,
+                        help="how far utilization may lie from the target")
+    parser.add_argument("--limits", type=pathlib.Path, default=ROOT / "signoff/hakea_ipm.limits.toml")
     args = parser.parse_args()
 
     components, pins, special_layers, rows, blockages = read_def(args.def_file)
-    plan = floorplan.build()
+    plan = floorplan.build(*args.die)
+    notch_width, notch_height = floorplan.notch_size(*args.die)
     sizes = lef_sizes([PLATFORM / "lef/sg13g2_stdcell.lef"] + [SRAM_DIR / "lef" / f"{name}.lef" for name in
                                                               (floorplan.CACHE_MACRO, floorplan.ACCUMULATOR_MACRO)])
     flops = liberty_flops(PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-    limits = tomllib.loads((ROOT / "signoff/hakea_ipm.limits.toml").read_text())
+    limits = tomllib.loads(args.limits.read_text())
     failures = []
 
     # OUTLINE
     die = die_outline(args.def_file)
     print(f"die outline {' '.join(f'({x:g}, {y:g})' for x, y in die)}")
     if sorted(die) != sorted(plan["die"]):
-        failures.append(f"the die outline is not the fixed {floorplan.DIE_WIDTH:g} x {floorplan.DIE_HEIGHT:g} um "
-                        f"with its {floorplan.NOTCH_WIDTH:g} x {floorplan.NOTCH_HEIGHT:g} um northeast notch")
+        failures.append(f"the die outline is not the fixed {args.die[0]:g} x {args.die[1]:g} um "
+                        f"with its {notch_width:g} x {notch_height:g} um northeast notch")
     macro_masters = {slot["master"] for slot in plan["slots"]}
 
     # UTILIZATION
@@ -136,8 +142,8 @@ def main():
     utilization = (cell_area + macro_area) / plan["core_area"]
     print(f"utilization {utilization:.3f} of the notched core ({cell_area / 1e6:.3f} mm2 cells, "
           f"{macro_area / 1e6:.3f} mm2 macros, {plan['core_area'] / 1e6:.3f} mm2 core)")
-    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {utilization:.3f} is more than {UTILIZATION_TOLERANCE} from {UTILIZATION_TARGET}")
+    if abs(utilization - UTILIZATION_TARGET) > args.tolerance:
+        failures.append(f"utilization {utilization:.3f} is more than {args.tolerance:g} from {UTILIZATION_TARGET}")
 
     # MACROS
     # Each bank sits in its slot, and each row of a quad has its pins toward the other row.

@@ -3,6 +3,12 @@ FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# VARIANT
+# IPM_LANES=4 (from the Makefile's LANES) builds the four-lane derivative with flow/lanes4.mk.
+ifneq ($(filter-out 2,$(IPM_LANES)),)
+include $(PROJECT_ROOT)/flow/lanes$(IPM_LANES).mk
+endif
+
 # DESIGN
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = hakea_ipm

@@ -8,11 +8,12 @@ import sys
 
 # OUTLINE
 # Fixed at RTL freeze. A netlist that grows or shrinks is judged against it through the expected
-# utilization, never by moving the outline.
+# utilization, never by moving the outline. The four-lane derivative gives its own rectangle (--die)
+# with the same notch: the northeast 35% of the width by 40% of the height.
 DIE_WIDTH = 2760.0
 DIE_HEIGHT = 1620.0
-NOTCH_WIDTH = 966.0
-NOTCH_HEIGHT = 648.0
+NOTCH_WIDTH_SHARE = 0.35
+NOTCH_HEIGHT_SHARE = 0.40
 UTILIZATION = 0.53
 UTILIZATION_LIMIT = 0.58
 
@@ -61,9 +62,14 @@ def grow(box, amount):
     return (box[0] - amount, box[1] - amount, box[2] + amount, box[3] + amount)
 
 
+def notch_size(die_width, die_height):
+    return round(die_width * NOTCH_WIDTH_SHARE, 3), round(die_height * NOTCH_HEIGHT_SHARE, 3)
+
+
 def build(die_width=DIE_WIDTH, die_height=DIE_HEIGHT):
-    notch_x = die_width - NOTCH_WIDTH
-    notch_y = die_height - NOTCH_HEIGHT
+    notch_width, notch_height = notch_size(die_width, die_height)
+    notch_x = round(die_width - notch_width, 3)
+    notch_y = round(die_height - notch_height, 3)
     die = [(0.0, 0.0), (die_width, 0.0), (die_width, notch_y), (notch_x, notch_y), (notch_x, die_height), (0.0, die_height)]
 
     # CORE
@@ -202,8 +208,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--synth-stat", type=pathlib.Path, help="synthesis statistics, to judge the expected utilization")
+    parser.add_argument("--die", type=float, nargs=2, default=(DIE_WIDTH, DIE_HEIGHT), metavar=("WIDTH", "HEIGHT"),
+                        help="the outline's bounding rectangle in um (default: the two-lane block's)")
     args = parser.parse_args()
-    plan = build()
+    plan = build(*args.die)
     if args.synth_stat:
         synthesized, placed = placed_cell_area(args.synth_stat)
         utilization = (placed + plan["macro_area"]) / plan["core_area"]

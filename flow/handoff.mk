@@ -1,11 +1,12 @@
 # HAND-OFF VIEWS
 # Views for chip integration from the routed database that sign-off judged, and sign-off's own
 # parasitics. Both folders can be pointed elsewhere, and so can the output.
-HANDOFF_FLOW ?= build/flow/results/ihp-sg13g2/hakea_ipm/eco
-HANDOFF_SIGNOFF ?= build/signoff/hakea_ipm
-HANDOFF_OUT ?= build/handoff
+# With LANES=4 they default to the four-lane derivative's.
+HANDOFF_FLOW ?= $(BUILD_DIR)/flow/results/ihp-sg13g2/hakea_ipm/$(ECO_VARIANT)
+HANDOFF_SIGNOFF ?= build/signoff/$(BLOCK)
+HANDOFF_OUT ?= $(BUILD_DIR)/handoff
 # The run that the tables name, by default the checkout that holds the flow's results
-HANDOFF_RUN ?= $(patsubst %/build/flow/results/ihp-sg13g2/hakea_ipm/eco,%,$(abspath $(HANDOFF_FLOW)))
+HANDOFF_RUN ?= $(patsubst %/$(BUILD_DIR)/flow/results/ihp-sg13g2/hakea_ipm/$(ECO_VARIANT),%,$(abspath $(HANDOFF_FLOW)))
 HANDOFF_THREADS ?= 4
 HANDOFF_TOLERANCE_PS ?= 3
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -2,7 +2,7 @@
 module hakea_ipm
   import ipm_pkg::*;
 #(
-  parameter int THETA_LANES = 2,
+  parameter int THETA_LANES = `ifdef IPM_THETA_LANES `IPM_THETA_LANES `else 2 `endif,  // the design description's define chooses
   parameter int SCAN_CHAINS = 10
 ) (
   input  logic                   clk,

@@ -1,0 +1,12 @@
+# THE FOUR-LANE DERIVATIVE
+# Settings of the flow variant lanes4 (plan, Four-lane derivative), read by the Makefile and by
+# flow/config.mk when LANES=4. Everything else is the two-lane block's flow.
+
+# The lane count is chosen by the design description's define, as in design_lanes4.json.
+export VERILOG_DEFINES = -D IPM_THETA_LANES=4
+
+# The outline's bounding rectangle in um, with the northeast 35% by 40% notched out (flow/floorplan.py)
+IPM_DIE = 2840 1670
+
+# The floorplan check holds placement to 53% of the notched core within half a point
+CHECK_FLOORPLAN_ARGS = --tolerance 0.005 --limits signoff/hakea_ipm_lanes4.limits.toml
