@@ -1385,6 +1385,232 @@ base's final database and keeps the base layers, placement, pins, pin order, out
 goals are no cell added, removed, moved or resized and at most 250 rerouted nets. Its equivalence
 compares with the resynthesized patched RTL.
 
+Four-lane derivative
+====================
+
+The block ships at ``THETA_LANES`` = 2, which came nearest the planned size at the first synthesis. The
+derivative is the same RTL at ``THETA_LANES`` = 4: its edge input takes one edge pixel every cycle, with
+four votes per pixel, on an outline of its own. Clocks, modes, corners, port names and budgets, memories,
+pin edges, the bench and its cases are the two-lane block's.
+
+Lane selection
+--------------
+
+The top's ``THETA_LANES`` takes the define ``IPM_THETA_LANES`` where one is given, and 2 where none is.
+The derivative's design description (``design_lanes4.json``) defines it as 4, and so does its flow
+variant (``flow/lanes4.mk``), so the bench runs unchanged and overrides no parameter. The two-lane design
+description defines nothing, and its RTL, netlist and database are those of release 1.3. The derivative
+has its own sign-off configuration, ``signoff/hakea_ipm_lanes4.toml``, with its own locked limits: the
+same clocks and budgets, a ceiling of 64,000 cells, and goals of four lanes, at least 0.99 edge pixels
+and 0.5 warp pixels a cycle.
+
+Size at four lanes
+------------------
+
+The flow's synthesis of the derivative (``flow/cell_table.py``, buffers and ties left out) against the
+two-lane block's at the same commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - unit
+     - two lanes
+     - four lanes
+     - what differs
+   * - ``ipm_vote_lane``
+     - 7,571 (2 lanes)
+     - 14,236 (4 lanes)
+     - each lane serves one bank, without the bank select and the second cycle's registers
+   * - ``ipm_edge_rx``
+     - 1,568
+     - 1,602
+     - no pacing; the skid buffer's paths differ
+   * - ``ipm_pose_est``, ``ipm_warp_coord``, ``ipm_tile_cache``
+     - 30,013
+     - 29,867
+     - the same RTL; synthesis differs by 0.5%
+   * - all other units
+     - 16,259
+     - 16,262
+     - the same RTL
+   * - logic cells
+     - 53,411
+     - 59,967
+     - +6,556
+   * - flops
+     - 10,851
+     - 11,276
+     - +425, all in the lanes
+
+With buffers and ties, synthesis counts 63,763 cells, 237 under the locked ceiling of 64,000. The
+first synthesis of the block counted 6,570 more logic cells at four lanes than at two, and today's
+netlist counts 6,556 more.
+
+Outline
+-------
+
+The outline keeps the two-lane block's shape: a rectangle with the northeast 35% of its width by 40% of
+its height notched out, the core 10 um inside the die. Its size follows from the derivative's synthesis
+and from the area that the two-lane block added between synthesis and placement, class by class
+(``flow/area_table.py`` on run signoff_13, the placed database of release 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 20 16
+
+   * - class at placement
+     - two lanes, um2
+     - scaled by
+     - four lanes, um2
+   * - SRAMs
+     - 757,789
+     - 1
+     - 757,789
+   * - registers, clock gates, gate clones and enable trees, clock leaves and balancing, tie cells,
+       reset trees
+     - 801,145
+     - flop area at synthesis, 552,398 / 531,577
+     - 832,525
+   * - logic, buffers and inverters, repair buffers and upsizing at placement
+     - 442,022
+     - other cell area at synthesis, 480,478 / 419,972
+     - 505,706
+   * - port and clock pin buffers
+     - 1,949
+     - 1
+     - 1,949
+   * - spare clusters
+     - 10,944 (58 clusters)
+     - notched core area
+     - 11,635
+   * - total
+     - 2,013,849
+     -
+     - 2,109,604
+   * - notched core at 53%
+     - 3.746 mm2 (53.8%)
+     -
+     - 3.980 mm2
+
+The spare clusters are counted in the area table's class of repair buffers at global placement, since they
+are placed there; the table above takes them out of it. On a 20 um step in width and a 10 um step in
+height, at the two-lane block's aspect ratio, the outline whose notched core comes nearest 3.980 mm2 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - width
+     - 2840 um
+   * - height
+     - 1670 um
+   * - notch
+     - 994 x 668 um, at x >= 1846 um and y >= 1002 um
+   * - bounding rectangle (``die_area_um2``)
+     - 2840 x 1670 = 4,742,800 um2, held by a goal in the derivative's configuration
+   * - notched core
+     - 3.982 mm2, with 52.98% expected at placement
+
+The floorplan check holds the derivative's placement to 53.0% within half a point (the two-lane block's
+check allows 3 points). The outline is fixed at the first placement; one correction is allowed if that
+placement lands more than half a point off, and none once routing has started.
+
+Floorplan
+---------
+
+The floorplan script derives the same arrangement from the larger outline, and the pin script places the
+same pins in the zones that it derives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lower-left (um)
+     - orientation
+   * - cache bank 0, 1
+     - (20.16, 18.90), (1419.84, 18.90)
+     - MX
+   * - cache bank 2, 3
+     - (20.16, 502.74), (1419.84, 502.74)
+     - R0
+   * - accumulator bank 0, 1
+     - (20.16, 1020.60), (923.04, 1020.60)
+     - MX
+   * - accumulator bank 2, 3
+     - (20.16, 1512.00), (923.04, 1512.00)
+     - R0
+
+- The accumulator channel (y 1158 to 1512) holds the four vote lanes, each lane beside the bank that it
+  alone feeds, and the bank logic. Its east end meets the edge pins on the notch's inner edges.
+- The south pins lie between the lower cache banks (x 815 to 1410), the west pins between the quads
+  (y 632 to 1011), and the edge pins on the notch's inner edges at the same 7.56 um pitch.
+- The power grid, the macro grid, the tap cells and the notch's routing blockages follow from the outline
+  as in the two-lane block.
+
+Spares, clock tree and power
+----------------------------
+
+- Spare cells. The pitch stays 250 um, since it is set by what a reconnection adds to a one-drive gate,
+  not by the outline. The spare script's grid on the larger core gives about 62 clusters (58 in the
+  two-lane block); the run record gives the count.
+- Clock tree. The budget stays a mean clk register insertion of 2.2 ns and a 5th to 95th percentile spread
+  of 0.3 ns at slow (Clock tree and timing). The die grows by 3% in each direction, which lengthens the
+  trunk by under 90 um, about 0.03 ns at a trunk buffer's pitch of 500 um. The two-lane block reads a mean
+  of 1.74 ns and a spread of 0.27 ns (run signoff_13).
+- Power. The two-lane block uses 41.3 mW on the sustained warp, 36.3 mW voting at one beat every two
+  cycles and 25.9 mW idle (Power over a frame). The lanes add 4% to the registers and the clock network,
+  which no warp or idle cycle stops, and at one beat a cycle the lanes and banks vote twice as often, so
+  the voting phase's increment over idle (10.4 mW) doubles. The budgets for the derivative, at the typical
+  corner with extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - phase
+     - budget
+     - estimate
+   * - sustained warp
+     - 45 mW
+     - 41.3 x 1.04 = 43.0 mW; the specification's target is 70.6 mW
+   * - full-rate voting, one beat a cycle
+     - 52 mW
+     - 25.9 x 1.04 + 2 x 10.4 = 47.7 mW
+   * - idle
+     - 28 mW
+     - 25.9 x 1.04 = 26.9 mW
+   * - frame average
+     - 40 mW
+     - 0.410 x 47.7 + 0.039 x 43.0 + 0.551 x 26.9 = 35.0 mW, at the same line timing
+
+The frame average keeps the line timing of Power over a frame: the voting rows take the same 41% of the
+frame, since a line lasts 4,000 cycles whatever the edge rate. The static IR drop budget stays 3%.
+
+What differs at four lanes
+--------------------------
+
+- The vote lane's single-bank branch. Each lane serves bank ``LANE`` alone in every cycle, so the lane has
+  no bank select and no second cycle; the two-lane block never builds this branch.
+- The edge input never paces. ``pace_hold`` is constant 0, so the skid buffer takes a beat in every cycle
+  in which the input offers one. The bench's ``sustained_vote`` reads one edge pixel a cycle with no
+  back-pressure.
+- Every bank does a read-modify-write in every cycle of a full-rate frame, so the write-back bypass is
+  taken for back-to-back votes into one bin, which the bench's ``same_bin`` case drives.
+- The scan and clear in the sky rows are the banks' own: every bank runs the same scan over its 256
+  words, whatever feeds it, so the lane count changes neither the scan's order nor its length.
+
+Flow
+----
+
+The flow variant ``lanes4`` builds the derivative in ``build/lanes4``, beside the two-lane block's build
+folder, with ``make ... LANES=4``; its routed ECO is the variant ``lanes4_eco``. Every setting that
+differs stands in ``flow/lanes4.mk``: the define, the outline and the floorplan check's tolerance. All
+else, the macro slots, pin zones, power grid, tap cells, spare grid and revision ties included, follows
+from the outline through the floorplan script. ``make signoff-lanes4`` builds the derivative from an
+empty build folder, runs the project's own checks on it and records its sign-off.
+
 Verification
 ============
 
