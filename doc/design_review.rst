@@ -524,3 +524,99 @@ before the RTL patch was written, by working cases through the RTL, the flow scr
      - ``check-place`` reads the revision from the ties' loads and fails unless each bit hangs on one cell
        and the value is 0x01; the change flow expects 0x02 in the same way
      - ``make check-place``; the change flow's apply step
+
+Review of the four-lane derivative
+==================================
+
+The plan's section Four-lane derivative was reviewed against the requirements and the rest of the plan
+before the derivative's first placement, by working its figures and the four-lane hazards through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The outline was to be fixed at the first placement, with one correction allowed, while the
+       requirements fix an outline at RTL freeze; the estimate scales classes, and the two-lane block's
+       freeze estimate of 53.2% once landed at 55.5%.
+     - high
+     - the outline (2840 x 1670 um) is fixed before the first placement, at the derivative's RTL freeze,
+       and held by a goal on ``die_area_um2``. One correction, from the first placement's own class
+       table, stays allowed if that placement lands more than half a point off, and is recorded
+     - the derivative's ``goals`` (``die_area_um2``) and ``make check-place LANES=4`` (53.0% within half
+       a point)
+   * - L2
+     - The size table's rows did not add up to its totals (the other units read 16,259 for 14,259), and the
+       237-cell margin under 64,000 is smaller than the 0.5% by which unchanged RTL synthesizes
+       differently.
+     - medium
+     - the rows are corrected, and the plan states the margin as thin and leaves the verdict to sign-off's
+       count
+     - the derivative's ``size``
+   * - L3
+     - The spare grid on the new core has 77 points, 12 in the notch: 65 clusters, not about 62, and the
+       corner under the notch's east end is about 320 um from a cluster.
+     - medium
+     - the area estimate takes 65 clusters (52.99%); the far corner is stated as the same weakness as the
+       two-lane block's (C12)
+     - the spare script's count in the derivative's run record
+   * - L4
+     - The voting estimate doubles an increment measured where about one vote in seven reaches a bank; at
+       full rate every bank does a read-modify-write each cycle.
+     - medium
+     - the budgets are stated for the bench's workloads, and a frame whose every vote reaches a bank is
+       named as drawing more
+     - the derivative's voting configuration (``signoff/hakea_ipm_lanes4_vote.toml``)
+   * - L5
+     - The frame average read 35.0 mW; the terms give 36.1 mW.
+     - medium
+     - corrected, and the voting term named an upper bound
+     - the plan's arithmetic
+   * - L6
+     - The locked goal of at least 0.99 edge pixels a cycle would pass about 50 held cycles in the
+       bench's window, against "no back-pressure".
+     - medium
+     - the limit is locked; the plan gives the bench's count of held beats (none of 5,060) as the stricter
+       reading
+     - ``test=sustained_vote`` (its line of held beats)
+   * - L7
+     - At full rate a bin can be voted again two or three cycles later (A, B, A and A, B, C, A), which
+       takes the older bypass slots; the two-lane block never produced it and no named case drives it.
+     - medium
+     - none in the RTL; the Murphi model of the bank's pipeline takes a vote or none on every clock, so
+       these sequences are in its state space
+     - ``make model`` (the accumulator bank's model), ``test=same_bin`` at four lanes
+   * - L8
+     - No four-lane voting or idle configuration was named, and at four lanes voting may outweigh the
+       warp, so the voting budget and its drop would go unmeasured.
+     - medium
+     - ``signoff/hakea_ipm_lanes4_vote.toml`` and ``..._idle.toml`` are added, and the voting drop is read
+       beside the warp's
+     - those configurations' ``power`` and ``ir``
+   * - L9
+     - The clock budget of 2.2 ns is not the about 2 ns that Clock tree and timing derives.
+     - medium
+     - the plan names both: the clock report's 2.2 ns and the derivation's 2 ns, and expects about
+       1.78 ns
+     - ``flow/scripts/clock_report.tcl`` on the derivative
+   * - L10
+     - The lanes' 4% was said to be clocked in every warp and idle cycle, which the lanes' gates deny.
+     - low
+     - reworded; the factor of 1.04 on the whole power is named an upper bound
+     - the derivative's ``power``
+   * - L11
+     - No pin counts or pitches were given for the larger zones.
+     - low
+     - a table of zones, pin counts, layers and pitches
+     - ``make check-place LANES=4`` (pins in their zones)
+   * - L12
+     - "Scan and clear in the sky rows" conflicted with Frame sequence, which runs them below the region
+       and in blanking.
+     - low
+     - one wording, tied to Frame sequence
+     - ``test=frames``

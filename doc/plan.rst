@@ -1431,8 +1431,8 @@ two-lane block's at the same commit:
      - 29,867
      - the same RTL; synthesis differs by 0.5%
    * - all other units
-     - 16,259
-     - 16,262
+     - 14,259
+     - 14,262
      - the same RTL
    * - logic cells
      - 53,411
@@ -1443,9 +1443,11 @@ two-lane block's at the same commit:
      - 11,276
      - +425, all in the lanes
 
-With buffers and ties, synthesis counts 63,763 cells, 237 under the locked ceiling of 64,000. The
-first synthesis of the block counted 6,570 more logic cells at four lanes than at two, and today's
-netlist counts 6,556 more.
+With buffers and ties, synthesis counts 63,763 cells, 237 under the locked ceiling of 64,000, a margin
+of 0.4%, which is less than the 0.5% by which the same RTL of the three unchanged units synthesizes
+differently beside two or four lanes. The margin is therefore thin, and sign-off's cell count of the
+derivative's netlist, not this table, decides it. The first synthesis of the block counted 6,570 more
+logic cells at four lanes than at two, and today's netlist counts 6,556 more.
 
 Outline
 -------
@@ -1482,20 +1484,23 @@ and from the area that the two-lane block added between synthesis and placement,
      - 1,949
    * - spare clusters
      - 10,944 (58 clusters)
-     - notched core area
-     - 11,635
+     - the spare grid on the outline, 65 clusters
+     - 12,263
    * - total
      - 2,013,849
      -
-     - 2,109,604
+     - 2,110,232
    * - notched core at 53%
      - 3.746 mm2 (53.8%)
      -
-     - 3.980 mm2
+     - 3.982 mm2
 
 The spare clusters are counted in the area table's class of repair buffers at global placement, since they
-are placed there; the table above takes them out of it. On a 20 um step in width and a 10 um step in
-height, at the two-lane block's aspect ratio, the outline whose notched core comes nearest 3.980 mm2 is:
+are placed there; the table above takes them out of it. The outline was first chosen with the spares
+scaled by core area (11,635 um2, a core of 3.980 mm2): on a 20 um step in width and a 10 um step in
+height, at the two-lane block's aspect ratio, the nearest is 2840 x 1670 um. The spare grid on that
+outline has 77 points at 250 um, of which 12 fall in the notch, so 65 clusters; with them the estimate
+is 2,110,232 um2 in 3.982 mm2, 52.99%.
 
 .. list-table::
    :header-rows: 1
@@ -1511,11 +1516,15 @@ height, at the two-lane block's aspect ratio, the outline whose notched core com
    * - bounding rectangle (``die_area_um2``)
      - 2840 x 1670 = 4,742,800 um2, held by a goal in the derivative's configuration
    * - notched core
-     - 3.982 mm2, with 52.98% expected at placement
+     - 3.982 mm2, with 53.0% expected at placement
 
 The floorplan check holds the derivative's placement to 53.0% within half a point (the two-lane block's
-check allows 3 points). The outline is fixed at the first placement; one correction is allowed if that
-placement lands more than half a point off, and none once routing has started.
+check allows 3 points). The derivative's RTL is frozen with the two-lane block's, and its outline is
+fixed here, before its first placement, and held by the goal on ``die_area_um2``. The estimate scales
+measured classes, but a class that grows faster than its scale (repair buffers, where the lanes' paths
+are tighter) can move the placement by a point. If the first placement lands more than half a point off,
+the outline is corrected once, from that placement's own class table, and the correction is recorded;
+once routing has started it is not corrected.
 
 Floorplan
 ---------
@@ -1544,8 +1553,31 @@ same pins in the zones that it derives:
 
 - The accumulator channel (y 1158 to 1512) holds the four vote lanes, each lane beside the bank that it
   alone feeds, and the bank logic. Its east end meets the edge pins on the notch's inner edges.
-- The south pins lie between the lower cache banks (x 815 to 1410), the west pins between the quads
-  (y 632 to 1011), and the edge pins on the notch's inner edges at the same 7.56 um pitch.
+- The pins are those of the two-lane block, spread evenly over zones that are wider here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - pins
+     - layer
+     - span
+     - pitch
+   * - south, between the lower cache banks
+     - 156 (AXI, view, ``clk``, ``rst_n``, scan, ``test_mode``)
+     - Metal2
+     - x 815 to 1410 um
+     - 3.82 um (3.56 um at two lanes)
+   * - west, between the quads
+     - 89 (AHB-Lite, ``hclk``, ``hresetn``, ``irq``)
+     - Metal3
+     - y 632 to 1011 um
+     - 4.26 um (4.09 um at two lanes)
+   * - notch, inner edges
+     - 36 (edge stream)
+     - Metal3 west-facing, Metal2 south-facing
+     - centred on the inner corner (1846, 1002)
+     - 7.56 um, two rows
 - The power grid, the macro grid, the tap cells and the notch's routing blockages follow from the outline
   as in the two-lane block.
 
@@ -1553,17 +1585,25 @@ Spares, clock tree and power
 ----------------------------
 
 - Spare cells. The pitch stays 250 um, since it is set by what a reconnection adds to a one-drive gate,
-  not by the outline. The spare script's grid on the larger core gives about 62 clusters (58 in the
-  two-lane block); the run record gives the count.
-- Clock tree. The budget stays a mean clk register insertion of 2.2 ns and a 5th to 95th percentile spread
-  of 0.3 ns at slow (Clock tree and timing). The die grows by 3% in each direction, which lengthens the
-  trunk by under 90 um, about 0.03 ns at a trunk buffer's pitch of 500 um. The two-lane block reads a mean
-  of 1.74 ns and a spread of 0.27 ns (run signoff_13).
+  not by the outline. The spare grid on the larger core gives 65 clusters (58 in the two-lane block); the
+  run record gives the count that the spare script placed. As in the two-lane block, the core's corner
+  under the notch's east end lies beyond one pitch from any cluster (about 320 um), which stays a
+  weakness (review C12).
+- Clock tree. The project's clock report holds each block to a mean clk register insertion of 2.2 ns and
+  a 5th to 95th percentile spread of 0.3 ns at slow; the derivation in Clock tree and timing allows about
+  2 ns. The die grows by 3% in each direction, which lengthens the trunk by under 90 um, about 0.03 ns at
+  a trunk buffer's pitch of 500 um. The two-lane block reads a mean of 1.74 ns and a spread of 0.27 ns
+  (run signoff_13), so we expect about 1.78 ns, inside both.
 - Power. The two-lane block uses 41.3 mW on the sustained warp, 36.3 mW voting at one beat every two
-  cycles and 25.9 mW idle (Power over a frame). The lanes add 4% to the registers and the clock network,
-  which no warp or idle cycle stops, and at one beat a cycle the lanes and banks vote twice as often, so
-  the voting phase's increment over idle (10.4 mW) doubles. The budgets for the derivative, at the typical
-  corner with extracted wires:
+  cycles and 25.9 mW idle (Power over a frame). The lanes add 4% of registers and about 4% of the clock
+  network. Their registers sit behind the lanes' clock gates, so only the gates and clones above them
+  take the clock in a warp or idle cycle; scaling the whole power by 1.04 is an upper bound. At one beat a
+  cycle the lanes and banks vote twice as often, so the voting phase's increment over idle (10.4 mW)
+  doubles. That increment comes from the bench's ``sustained_vote`` case, in which about one vote in seven
+  reaches a bank; a frame whose votes all reach the banks does a read-modify-write in every bank every
+  cycle and uses more. The budgets are for the bench's workloads, each measured by a sign-off
+  configuration of its own (``signoff/hakea_ipm_lanes4.toml``, ``..._vote.toml``, ``..._idle.toml``), at
+  the typical corner with extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -1583,10 +1623,13 @@ Spares, clock tree and power
      - 25.9 x 1.04 = 26.9 mW
    * - frame average
      - 40 mW
-     - 0.410 x 47.7 + 0.039 x 43.0 + 0.551 x 26.9 = 35.0 mW, at the same line timing
+     - 0.410 x 47.7 + 0.039 x 43.0 + 0.551 x 26.9 = 36.1 mW, at the same line timing
 
 The frame average keeps the line timing of Power over a frame: the voting rows take the same 41% of the
-frame, since a line lasts 4,000 cycles whatever the edge rate. The static IR drop budget stays 3%.
+frame, since a line lasts 4,000 cycles whatever the edge rate. Voting at one beat in every cycle of those
+rows is an upper bound, since a line of edge pixels is sparser. The static IR drop budget stays 3%;
+sign-off judges it on the sustained warp, and the voting configuration's drop is read beside it, since at
+four lanes voting may draw more than the warp.
 
 What differs at four lanes
 --------------------------
@@ -1594,12 +1637,19 @@ What differs at four lanes
 - The vote lane's single-bank branch. Each lane serves bank ``LANE`` alone in every cycle, so the lane has
   no bank select and no second cycle; the two-lane block never builds this branch.
 - The edge input never paces. ``pace_hold`` is constant 0, so the skid buffer takes a beat in every cycle
-  in which the input offers one. The bench's ``sustained_vote`` reads one edge pixel a cycle with no
-  back-pressure.
+  in which the input offers one. The bench's ``sustained_vote`` reads one edge pixel a cycle: 5,060 beats
+  accepted in 5,060 offered cycles, none held. The locked goal of at least 0.99 would pass a few held
+  cycles; the bench's count of held beats is the stricter reading.
 - Every bank does a read-modify-write in every cycle of a full-rate frame, so the write-back bypass is
-  taken for back-to-back votes into one bin, which the bench's ``same_bin`` case drives.
-- The scan and clear in the sky rows are the banks' own: every bank runs the same scan over its 256
-  words, whatever feeds it, so the lane count changes neither the scan's order nor its length.
+  taken for back-to-back votes into one bin and for a bin voted again two or three cycles later (A, B, A
+  and A, B, C, A), which the two-lane block never produces. The bench's ``same_bin`` case drives votes
+  into one bin back to back. The Murphi model of the bank's pipeline (:doc:`protocol_models`) takes a
+  vote or none on every clock, so every such sequence over its words and halves is in its state space,
+  and its invariant that every increment lands holds for them.
+- The scan and clear are the banks' own: every bank runs the same scan over its 256 words, whatever
+  feeds it, in the rows below the region and in vertical blanking, which end before the next frame's
+  region starts, so the next frame's sky rows are free of it (Frame sequence). The lane count changes
+  neither the scan's order nor its length, and the scan's 256 reads fit the same rows.
 
 Flow
 ----
