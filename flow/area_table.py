@@ -23,6 +23,7 @@ ADDED = [
     ("clock gate enable trees", re.compile(r"_enable(_\d+)*$")),
     ("reset trees", re.compile(r"^reset_tree\d+")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^(scan_in|scan_out)_\d+_buffer$|^test_mode_buffer$")),
+    ("spare clusters", re.compile(r"^spare_\d+_\d+_")),
 ]
 
 
