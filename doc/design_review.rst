@@ -590,7 +590,8 @@ before the derivative's first placement, by working its figures and the four-lan
      - medium
      - none in the RTL; the Murphi model of the bank's pipeline takes a vote or none on every clock, so
        these sequences are in its state space
-     - ``make model`` (the accumulator bank's model), ``test=same_bin`` at four lanes
+     - ``make model`` (the accumulator bank's model: 5,080,321 states, no error); ``test=same_bin`` at
+       four lanes, which revotes a word one, two and three cycles later in every bank
    * - L8
      - No four-lane voting or idle configuration was named, and at four lanes voting may outweigh the
        warp, so the voting budget and its drop would go unmeasured.

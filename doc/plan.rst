@@ -1585,8 +1585,9 @@ Spares, clock tree and power
 ----------------------------
 
 - Spare cells. The pitch stays 250 um, since it is set by what a reconnection adds to a one-drive gate,
-  not by the outline. The spare grid on the larger core gives 65 clusters (58 in the two-lane block); the
-  run record gives the count that the spare script placed. As in the two-lane block, the core's corner
+  not by the outline. The grid on the larger core has 77 points at 250 um; 12 fall in the notch and 7
+  on the top row, which lies in the upper accumulator row's band at this height, so the spare script
+  places 58 clusters, as in the two-lane block, whose grid has no such row. As in the two-lane block, the core's corner
   under the notch's east end lies beyond one pitch from any cluster (about 320 um), which stays a
   weakness (review C12).
 - Clock tree. The project's clock report holds each block to a mean clk register insertion of 2.2 ns and
@@ -1642,14 +1643,44 @@ What differs at four lanes
   cycles; the bench's count of held beats is the stricter reading.
 - Every bank does a read-modify-write in every cycle of a full-rate frame, so the write-back bypass is
   taken for back-to-back votes into one bin and for a bin voted again two or three cycles later (A, B, A
-  and A, B, C, A), which the two-lane block never produces. The bench's ``same_bin`` case drives votes
-  into one bin back to back. The Murphi model of the bank's pipeline (:doc:`protocol_models`) takes a
-  vote or none on every clock, so every such sequence over its words and halves is in its state space,
-  and its invariant that every increment lands holds for them.
+  and A, B, C, A), which the two-lane block never produces. At one beat a cycle the bench's ``same_bin``
+  case gives every bank such revotes at all three distances (2,273 to 3,604 at distance 1, 127 to 223
+  at distance 2 and 63 to 209 at distance 3 per bank in its first frame, counted on the case), and the
+  reference model's pipeline check finds that taking out any one bypass slot changes that case's peaks.
+  The Murphi model of the bank's pipeline (:doc:`protocol_models`) takes a vote or none on every clock,
+  so every such sequence over its words and halves is in its state space, and its invariant that every
+  increment lands holds (5,080,321 states, no error, every cover hit).
 - The scan and clear are the banks' own: every bank runs the same scan over its 256 words, whatever
   feeds it, in the rows below the region and in vertical blanking, which end before the next frame's
   region starts, so the next frame's sky rows are free of it (Frame sequence). The lane count changes
   neither the scan's order nor its length, and the scan's 256 reads fit the same rows.
+
+Verification at four lanes
+--------------------------
+
+The derivative's sign-off configuration runs the locked bench and cases on the four-lane RTL; every case
+is valid at both lane counts. With ``--only lock,design,bench,mutants,coverage`` at commit 05cfc93 all
+five checks pass. The bench reads four lanes, its sustained vote run accepts 5,060 beats in 5,060
+offered cycles with none held, and the sustained warp gives 0.7474 pixels a cycle. Coverage reaches
+1,962 of 1,977 lines and 684 of 699 branches; the 15 points that no run reaches are those of the
+two-lane block (handshakes, the frame sequencer's pending frame, the pose estimator's wide overflow and
+the warp's W step). The vote lane's single-bank branch and the edge input's pacing term are plain
+assignments with no coverage point, and no mutant is drawn in them; the bench's bit-exact results and
+the lane and edge-rate figures judge them.
+
+The mutants catch 28 of 30, and 18 of 20 in control logic. The peak finder's clock gate held shut in
+reset is number 9 in this draw and is set aside. Numbers 14, 21 and 90 survive as in the two-lane
+block, in the tile cache and the coordinate generator, which the lane count does not reach, and their
+arguments under Verification stand. Number 109 removes ``history_valid`` from accumulator bank 1's
+control gate enable (``bank_active``). The term matters only in a cycle in which ``history_valid`` is
+the enable's sole true input: no vote, scan, issue, data or write is pending, so the gated edge only
+loads ``history_valid`` from ``write_valid``, which is 0, and reloads 0 into the other control
+registers. Under the mutant ``history_valid`` stays 1 until the next vote or scan opens the gate, and
+until then it reaches only the bypass select registers, which load behind ``issue_vote`` or
+``issue_scan`` on a gate that is shut, and the older word's gate, which reloads the word that it already
+holds, since ``history_data`` cannot change without ``write_valid``. The next vote or scan's first edge
+clears it, before a select samples it. Only the power changes, so the mutant is equivalent at the ports
+and stays listed; sign-off's own proof of it ran out of time.
 
 Flow
 ----
