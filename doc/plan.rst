@@ -1379,6 +1379,19 @@ holds every wire that it does not route, times the change on a copy, and fails i
 the base's. The repeaters (22 in run ``change_2``), the held nets that the router's markers release (11
 there) and the antenna pass add to the touched nets.
 
+The change's longest unrepeated connections are slower than the rest of the block. The flow's final
+report on the changed database of release 1.3 lists 13 pins over its 1.0 ns data slew limit, the worst
+two at 1.38 ns on the net from a spare ``sg13g2_nor2_1`` in one cluster to a spare ``sg13g2_nand2_1``
+in the next cluster up (``change_net48``, an ``hclk`` path into ``ahb_hrdata[6]`` with 3.21 ns of setup
+slack). The clusters are 253 um apart, but with every other wire held the router took 694 um of Metal2
+and Metal3, so the net carries about 100 fF, twice what a spare net is allowed (Spare cells), and no
+free spare buffer lies between the two clusters to repeat it. The 1.0 ns limit is the flow's own
+repair margin (review T8), set only in the flow's constraints; the mode constraints that sign-off reads
+keep the kit's 2.51 ns. On sign-off's slow extraction the same pins read 1.52 ns with 0.98 ns of slack
+against that limit, and 19 pins are over 1.0 ns. The change therefore meets the Liberty limits but not
+the margin that the rest of the block holds. Why the router took the long way was not settled; held
+wires on the direct column are the likely cause, but no routing trial was run.
+
 Timing repair after the change may use only spare buffers and delay cells. The change signs off with a
 configuration of its own that includes the same locked limits. Its ``[frozen]`` table starts from the
 base's final database and keeps the base layers, placement, pins, pin order, outline and ports, and its
