@@ -29,11 +29,11 @@ hakea_ipm_change,die_area_um2,4.4712e+06
 hakea_ipm_change,edge_rate_per_lane_share,1.0002
 hakea_ipm_change,excepted_endpoints,3224
 hakea_ipm_change,exceptions,14
-hakea_ipm_change,hold_slack_ns,0.053454
+hakea_ipm_change,hold_slack_ns,0.054926
 hakea_ipm_change,max_delays_ns,7.3
 hakea_ipm_change,period_ns,7.3
-hakea_ipm_change,power_mw,41.2846
-hakea_ipm_change,setup_slack_ns,0.250316
+hakea_ipm_change,power_mw,41.2812
+hakea_ipm_change,setup_slack_ns,0.240121
 hakea_ipm_change,synth_cells,56970
 hakea_ipm_change,timed_endpoints,51455
-hakea_ipm_change,wire_length_um,4.23508e+06
+hakea_ipm_change,wire_length_um,4.23772e+06
