@@ -405,6 +405,50 @@ input checks read 68 to 253 ps more slack than the netlist at slow and 31 to 92 
 ``ahb_hreadyout`` against ``hclk`` read 391.5 ps more slack than the netlist at slow, because the port was
 then a gate of the ready flop and the reset synchronizer's first stage; it now comes from one flop.
 
+Four-lane derivative
+====================
+
+The derivative ``hakea_ipm`` at four lanes (plan, Four-lane derivative) is the same RTL, top module and
+ports at ``THETA_LANES`` = 4, on an outline of its own. Its edge input takes one edge pixel every cycle
+and never holds ``edge_tready`` low for pacing; at two lanes it takes one every second cycle. Clocks,
+modes, corners, port budgets, the register map, the SRAMs and the pin edges are the two-lane block's.
+``make signoff-lanes4`` builds it and ``make handoff LANES=4`` writes its views into
+``build/lanes4/handoff`` under the same file names, from the flow variant ``lanes4_eco`` and the
+sign-off folder ``build/signoff/hakea_ipm_lanes4``.
+
+- Outline. The die is the polygon (0, 0), (2840, 0), (2840, 1002), (1846, 1002), (1846, 1670),
+  (0, 1670) in um: a 2840 x 1670 um rectangle with the northeast 994 x 668 um notched out, the notch at
+  x >= 1846 um and y >= 1002 um. The abstract gives ``SIZE 2840 BY 1670``, and the core lies 10 to 14 um
+  inside the die as in the two-lane block.
+- SRAMs. Cache banks 0 to 3 at (20.16, 18.90), (1419.84, 18.90), (20.16, 502.74) and
+  (1419.84, 502.74); accumulator banks 0 to 3 at (20.16, 1020.60), (923.04, 1020.60), (20.16, 1512.00)
+  and (923.04, 1512.00), with the two-lane block's orientations.
+- Pins, in the two-lane block's order and layers (positions are pin centres):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - group
+     - layer
+     - place
+   * - edge stream, ``edge_tvalid`` to ``edge_tdata[13]``
+     - Metal3
+     - notch edge x = 1846 um, y from 1134.30 down to 1005.78 um
+   * - edge stream, ``edge_tdata[14]`` to ``[31]``
+     - Metal2
+     - notch edge y = 1002 um, x from 1849.78 to 1978.30 um
+   * - frame memory, top view, core clock and reset, test
+     - Metal2
+     - south edge, x from 816.48 to 1407.84 um, 156 pins
+   * - AHB-Lite, fabric clock and reset, interrupt
+     - Metal3
+     - west edge, y from 633.78 up to 1008.42 um, 89 pins
+
+- Supply. ``VDD`` and ``VSS`` on TopMetal1 stripes as in the two-lane block, over the larger outline.
+- What else differs. The derivative has 425 more flops, all in the vote lanes, so its scan chains are
+  longer; its cell count and power are in its run record.
+
 Open items
 ==========
 
