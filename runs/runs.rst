@@ -309,3 +309,30 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - release 1.3: 89 spares (22 as repeaters), 230 nets rerouted, no cell added, removed, moved or resized, base layers unchanged; SIGNOFF PASS, READ-BACK PASS, release SIGNOFF PASS
+   * - :doc:`signoff_14`
+     - bfeeb33, clean clone, one whole run with the change, beside lanes4_1
+     - GDS, ECO round, whole sign-off run, hand-off, release
+     - +0.240
+     - 0
+     - +0.055
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - two-lane base at the commit of release 1.4, byte for byte that of signoff_13; SIGNOFF PASS, READ-BACK PASS
+   * - :doc:`change_4`
+     - bfeeb33, in the run of signoff_14
+     - metal-only change with the stronger case, its own sign-off configuration
+     - +0.240
+     - 0
+     - +0.055
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - byte for byte the change of change_3; gate simulation with the stronger case passes; SIGNOFF PASS
+   * - :doc:`lanes4_1`
+     - bfeeb33, clean clone, one whole run, 6 threads
+     - four-lane derivative: GDS, four ECO rounds, whole sign-off run
+     - -0.009
+     - -0.009
+     - +0.054
+     - 0
+     - 0 router markers
+     - 2840 x 1670 um, 52.9% at its first placement, 63,763 cells; sign-off FAIL on one setup endpoint (slack), its other checks that had ended pass; layout checks unfinished
