@@ -11,6 +11,7 @@
     "rtl/ipm_peak_find.sv",
     "rtl/ipm_pose_est.sv",
     "rtl/ipm_reset_sync.sv",
+    "rtl/ipm_reset_hold.sv",
     "rtl/ipm_sram_2p_256x32.sv",
     "rtl/ipm_accum_bank.sv",
     "rtl/ipm_vote_lane.sv",

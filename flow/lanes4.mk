@@ -10,3 +10,7 @@ IPM_DIE = 2840 1670
 
 # The floorplan check holds placement to 53% of the notched core within half a point
 CHECK_FLOORPLAN_ARGS = --tolerance 0.005 --limits signoff/hakea_ipm_lanes4.limits.toml
+
+# The routed ECO repairs in up to five rounds. In run lanes4_1 the worst slack rose from -0.130 to
+# -0.009 ns over three rounds, each gaining on the last, and the fourth could only judge.
+ECO_ROUNDS = 5

@@ -60,14 +60,32 @@ module hakea_ipm
 );
 
   // RESETS
-  // The memory port is reset only when both clock domains are, so that it can drain the
-  // reads in flight across a core reset alone.
+  // The memory port is reset only when both clock domains are, so that it can drain the reads in
+  // flight across a core reset alone. Each pin counts toward the port's reset only once it has been
+  // low for two clk edges, and stops counting as it rises, so that one reset released as the other
+  // is asserted never resets the port.
   logic core_rst_n;
   logic fab_rst_n;
   logic axi_rst_n;
   logic axi_reset_in_n;
+  logic core_reset_held;
+  logic fabric_reset_held;
 
-  assign axi_reset_in_n = rst_n | hresetn;
+  ipm_reset_hold core_reset_hold (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .held(core_reset_held)
+  );
+
+  ipm_reset_hold fabric_reset_hold (
+    .clk(clk),
+    .rst_n(hresetn),
+    .test_mode(test_mode),
+    .held(fabric_reset_held)
+  );
+
+  assign axi_reset_in_n = ~(core_reset_held & fabric_reset_held);
 
   ipm_reset_sync core_reset (
     .clk(clk),
@@ -119,6 +137,7 @@ module hakea_ipm
   logic             beat_user;
   logic [10:0]      beat_row;
   logic [15:0]      holdoff_count;
+  logic             holdoff_clear;
   logic             scan_start;
   logic             scan_done;
   logic             votes_busy;
@@ -197,6 +216,7 @@ module hakea_ipm
     .beat_user(beat_user),
     .beat_row(beat_row),
     .holdoff_count(holdoff_count),
+    .holdoff_clear(holdoff_clear),
     .pix_valid(pix_valid),
     .pix_x(pix_x),
     .pix_y(pix_y),
@@ -209,6 +229,7 @@ module hakea_ipm
   ipm_frame_ctrl frame_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
     .scan_en(scan_en),
     .fab_rst_n(fab_rst_n),
     .cfg_req(cfg_req),
@@ -229,6 +250,7 @@ module hakea_ipm
     .beat_row(beat_row),
     .pix_valid(pix_valid),
     .holdoff_count(holdoff_count),
+    .holdoff_clear(holdoff_clear),
     .scan_start(scan_start),
     .scan_done(scan_done),
     .votes_busy(votes_busy),

@@ -99,10 +99,22 @@ module ipm_ahb_regs
     .data_out({cfg_ack_sync, cfg_need_sync, res_req_sync})
   );
 
+  // A core reset shorter than an hclk cycle is caught by a flop that it sets, so that the result
+  // crossing always sees it. The flop clears on the first hclk edge after the reset ends.
+  logic core_reset_caught;
+
+  always_ff @(posedge hclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_caught <= 1'b1;
+    end else begin
+      core_reset_caught <= 1'b0;
+    end
+  end
+
   ipm_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) core_reset_sync (
     .clk(hclk),
     .rst_n(rst_n),
-    .data_in(~core_rst_n),
+    .data_in(core_reset_caught),
     .data_out(core_in_reset)
   );
 
@@ -414,6 +426,8 @@ module ipm_ahb_regs
   logic                        frame_done;
   logic                        axi_error;
   logic [15:0]                 frame_count;
+  logic [15:0]                 holdoff_count;
+  logic [15:0]                 skip_count;
   logic                        status_write;
 
   assign capture = (res_state == RES_IDLE) & res_req_sync & ~core_in_reset;
@@ -484,15 +498,26 @@ module ipm_ahb_regs
   assign staged_result = unpack_kept_result(res_staged);
   assign result = unpack_kept_result(result_fields);
 
-  // STATUS AND COUNT
+  // STATUS AND COUNTS
+  // Each result carries the held cycles and skipped warps since the one before
+  function automatic logic [15:0] add_saturating(input logic [15:0] count, input logic [15:0] events);
+    logic [16:0] sum;
+    sum = {1'b0, count} + {1'b0, events};
+    return sum[16] ? 16'hffff : sum[15:0];
+  endfunction
+
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       frame_done <= 1'b0;
       axi_error <= 1'b0;
       frame_count <= 16'd0;
+      holdoff_count <= 16'd0;
+      skip_count <= 16'd0;
     end else begin
       if (land) begin
         frame_count <= frame_count + 16'd1;
+        holdoff_count <= add_saturating(holdoff_count, staged_result.holdoff_count);
+        skip_count <= add_saturating(skip_count, staged_result.skip_count);
       end
 
       // A result landing wins over a clear on the same edge
@@ -551,8 +576,8 @@ module ipm_ahb_regs
       ADDR_STATUS: read_word = {26'd0, core_in_reset, axi_error, result.right_found,
                                 result.left_found, result.measured, frame_done};
       ADDR_FRAME_COUNT: read_word = {16'd0, frame_count};
-      ADDR_HOLDOFF_COUNT: read_word = {16'd0, result.holdoff_count};
-      ADDR_SKIP_COUNT: read_word = {16'd0, result.skip_count};
+      ADDR_HOLDOFF_COUNT: read_word = {16'd0, holdoff_count};
+      ADDR_SKIP_COUNT: read_word = {16'd0, skip_count};
       ADDR_PITCH: read_word = 32'(result.pitch);
       ADDR_ROLL: read_word = 32'(result.roll);
       ADDR_PITCH_RATE: read_word = 32'(result.pitch_rate);

@@ -35,6 +35,7 @@ module ipm_edge_rx #(
   output logic                beat_user,
   output logic [10:0]         beat_row,
   output logic [15:0]         holdoff_count,
+  input  logic                holdoff_clear,
 
   // VOTING PIXEL
   output logic                pix_valid,
@@ -368,9 +369,9 @@ module ipm_edge_rx #(
   ) holdoff_counter (
     .clk(clk),
     .rst_n(rst_n),
-    .load(hold && holdoff_count != 16'hffff),
+    .load(holdoff_clear || (hold && holdoff_count != 16'hffff)),
     .test_enable(scan_en),
-    .data_in(holdoff_count + 16'd1),
+    .data_in(holdoff_clear ? 16'(hold) : holdoff_count + 16'd1),
     .data_out(holdoff_count)
   );
 

@@ -4,6 +4,7 @@ module ipm_frame_ctrl
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            axi_rst_n,
   input  logic            scan_en,
 
   // CONFIGURATION CROSSING
@@ -30,6 +31,7 @@ module ipm_frame_ctrl
   input  logic [10:0]     beat_row,
   input  logic            pix_valid,
   input  logic [15:0]     holdoff_count,
+  output logic            holdoff_clear,
 
   // VOTE, PEAK AND POSE
   output logic            scan_start,
@@ -72,9 +74,10 @@ module ipm_frame_ctrl
     .data_out({cfg_req_sync, res_ack_sync})
   );
 
+  // Reset with the memory port, so that a core reset alone does not show the fabric in reset
   ipm_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) fabric_reset_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(axi_rst_n),
     .data_in(~fab_rst_n),
     .data_out(fab_in_reset)
   );
@@ -203,7 +206,9 @@ module ipm_frame_ctrl
   logic        beat_close;
   logic        frame_start;
   logic        close;
-  logic        start_open;
+  logic        start_below;
+  logic        closing;
+  logic        closing_due;
   logic        row_clk;
 
   assign tuser_starts_frame = ~started | ~counter_no_beat | ~frame_open;
@@ -218,10 +223,13 @@ module ipm_frame_ctrl
   assign counter_close = tick & line_end & (row == vote_cfg.row_bottom);
   assign beat_close = beat_event & ~new_frame_user & (beat_row > vote_cfg.row_bottom);
 
-  // A frame started by a beat below the region has no row to vote and is not opened.
+  // A frame started by a beat below the region has no row to vote. It opens, and closes once no
+  // other closed frame waits and the vote copy holds its configuration, so that only the start of
+  // a further frame can drop it.
   assign frame_start = new_frame_user | counter_start;
-  assign close = frame_open & (frame_start | counter_close | beat_close);
-  assign start_open = counter_start | (new_frame_user & (beat_row <= shadow_cfg.row_bottom));
+  assign start_below = new_frame_user & (beat_row > shadow_cfg.row_bottom);
+  assign closing_due = ~pend & ~reload_due;
+  assign close = frame_open & (frame_start | (closing ? closing_due : (counter_close | beat_close)));
 
   // The phase steps in every cycle once started, so only the row has a gate
   ipm_clock_gate row_gate (
@@ -248,6 +256,7 @@ module ipm_frame_ctrl
       phase <= 16'd0;
       counter_no_beat <= 1'b0;
       frame_open <= 1'b0;
+      closing <= 1'b0;
     end else begin
       if (beat_event && beat_user) begin
         started <= 1'b1;
@@ -268,9 +277,11 @@ module ipm_frame_ctrl
       end
 
       if (frame_start) begin
-        frame_open <= start_open;
+        frame_open <= 1'b1;
+        closing <= start_below;
       end else if (close) begin
         frame_open <= 1'b0;
+        closing <= 1'b0;
       end
     end
   end
@@ -452,6 +463,11 @@ module ipm_frame_ctrl
   end
 
   // SKIPPED WARPS
+  // Both counts go out with each result as the events since the previous one, and the fabric adds
+  // them up. They restart with every result and through a fabric reset.
+  logic publish_latch;
+
+  assign holdoff_clear = publish_latch | fab_in_reset;
   assign skip = (job_state == JOB_WARP_WAIT) & warp_due & warp_busy & (skip_count != 16'hffff);
 
   ipm_gated_register #(
@@ -459,29 +475,33 @@ module ipm_frame_ctrl
   ) skip_counter (
     .clk(clk),
     .rst_n(rst_n),
-    .load(skip),
+    .load(skip | holdoff_clear),
     .test_enable(scan_en),
-    .data_in(skip_count + 16'd1),
+    .data_in(holdoff_clear ? 16'd0 : skip_count + 16'd1),
     .data_out(skip_count)
   );
 
   // FRAME COPY
   // The sequencer takes a closed frame's fields for steps 2 to 6 from the vote copy. The warp
-  // engine reads the warp fields only with warp_start, so a frame taken on the edge that ends the
-  // previous frame's wait takes them one cycle later, after the previous frame's warp_start.
+  // engine takes the warp fields on the edge after warp_start and on the one after that, so a
+  // frame taken on the edge that raises warp_start, or while it is high, loads its warp fields
+  // only on the second edge after warp_start rose.
   logic [FRAME_STEP_BITS-1:0] frame_steps;
   logic [FRAME_WARP_BITS-1:0] frame_warp;
   ipm_cfg_t                   warp_cfg;
+  logic                       warp_defer;
   logic                       warp_late;
   logic                       warp_load;
 
-  assign warp_load = (job_take & ~job_end) | warp_late;
+  assign warp_load = (job_take & ~job_end & ~warp_start) | warp_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      warp_defer <= 1'b0;
       warp_late <= 1'b0;
     end else begin
-      warp_late <= job_take & job_end;
+      warp_defer <= job_take & job_end;
+      warp_late <= warp_defer | (job_take & warp_start);
     end
   end
 
@@ -519,23 +539,28 @@ module ipm_frame_ctrl
   assign warp_view_height = warp_cfg.view_height;
 
   // RESULT FIELDS
+  // An error waits for the next result on the memory port's reset, so that a core reset alone
+  // keeps it, and a fabric reset drops it.
   logic fill_error_last;
   logic error_seen;
-  logic publish_latch;
 
   assign publish_latch = (job_state == JOB_POSE) & pose_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_error_last <= 1'b0;
-      error_seen <= 1'b0;
     end else begin
       fill_error_last <= fill_error;
-      if (publish_latch) begin
-        error_seen <= 1'b0;
-      end else if (fill_error && !fill_error_last) begin
-        error_seen <= 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      error_seen <= 1'b0;
+    end else if (publish_latch || fab_in_reset) begin
+      error_seen <= 1'b0;
+    end else if (fill_error && !fill_error_last) begin
+      error_seen <= 1'b1;
     end
   end
 

@@ -938,6 +938,7 @@ module ipm_tile_cache #(
   logic       beat_keep;     // beat taken while no flush was in progress
   logic       beat_last;
   logic       beat_error;
+  logic       beat_owned;    // some issued burst is still waiting for its beats
 
   ipm_sync #(
     .WIDTH(1),
@@ -949,8 +950,10 @@ module ipm_tile_cache #(
     .data_out(stop)
   );
 
-  assign flush = stop || draining;
+  // The core's reset level stops new addresses at once, ahead of its synchronizer
+  assign flush = stop || draining || !core_rst_n;
   assign quiet = (outstanding == '0) && !axi_arvalid && !handshake;
+  assign beat_owned = (outstanding != '0) || handshake;
 
   // The fill state clears in the cycle after the port went quiet; nothing starts in that cycle
   always_ff @(posedge clk or negedge axi_rst_n) begin
@@ -961,7 +964,7 @@ module ipm_tile_cache #(
     end else begin
       draining <= flush && !quiet;
       fill_clear <= flush && quiet;
-      outstanding <= outstanding + 6'(handshake) - 6'(beat_valid && beat_last);
+      outstanding <= outstanding + 6'(handshake) - 6'(beat_valid && beat_last && (outstanding != '0));
     end
   end
 
@@ -1146,7 +1149,7 @@ module ipm_tile_cache #(
     end else begin
       axi_rready <= 1'b1;
       beat_valid <= axi_rvalid && axi_rready;
-      beat_keep <= axi_rvalid && axi_rready && !flush;
+      beat_keep <= axi_rvalid && axi_rready && !flush && beat_owned;
     end
   end
 
