@@ -621,3 +621,69 @@ before the derivative's first placement, by working its figures and the four-lan
      - low
      - one wording, tied to Frame sequence
      - ``test=frames``
+
+Faults seen at the ports of the release 1.4 RTL
+================================================
+
+Seven faults of the RTL that the two-lane block and the derivative share were seen at the ports after
+release 1.4. Each row's test fails on the RTL of release 1.4 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A frame taken by the sequencer on the edge that ends the previous frame's wait, or during that
+       warp's start cycle, reloaded the warp fields while the coordinate generator still took its
+       configuration. The warp ran with the next frame's view size, gave wrong pixels and hung the engine.
+     - high
+     - such a frame loads its warp fields on the second edge after warp_start rose
+     - ``test=commit``, case ``close_before_warp``: 23 frame pairs at LINE_PERIOD 65535 whose second close
+       comes 90 to 540 cycles after the first, and one cycle apart around the first warp's start
+   * - F2
+     - A frame whose ``edge_tuser`` beat lay below the region was never opened, so it had no result,
+       interrupt, filter step or view.
+     - high
+     - the frame opens and closes at that beat, once no other closed frame waits
+     - ``test=frames``, case ``start_below_region``: frames started at rows 1001 and 1050
+   * - F3
+     - ``hresetn`` released on the instant that ``rst_n`` was asserted reset the memory port through a
+       glitch of the OR of the two pins, with reads in flight. The late beats wrapped the outstanding
+       count, and the port never read again.
+     - high
+     - each pin counts toward the port's reset only after two ``clk`` edges low (``ipm_reset_hold``); the
+       count has a floor, and a beat that no burst owns is dropped
+     - ``test=reset_fabric`` (the overlap, 32 bursts in flight, three exact frames after it);
+       ``test=reset_core`` (both resets together with the memory running, late beats, three exact frames)
+   * - F4
+     - The port issued new addresses for two edges after ``rst_n`` was asserted, while its stop crossed
+       a synchronizer.
+     - medium
+     - the core's reset level stops new addresses at once
+     - ``test=reset_core``: ``rst_n`` at six points of the cycle after an address handshake; a monitor in
+       every run fails a rise of ``axi_arvalid`` under ``rst_n``
+   * - F5
+     - HOLDOFF_COUNT and SKIP_COUNT went back after ``rst_n`` alone, and after ``hresetn`` alone came back
+       with counts from before it, because they were core counters that each result carried whole.
+     - medium
+     - each result carries the events since the one before, and the fabric adds them, saturating
+     - ``test=reset_core`` (270 held cycles and 3 skips, then ``rst_n`` alone); ``test=reset_fabric``
+       (the same, then ``hresetn`` alone)
+   * - F6
+     - A core reset shorter than an ``hclk`` cycle during a result's capture could fall between two
+       ``hclk`` samples, and the fabric published the core's cleared result.
+     - medium
+     - a flop on ``hclk`` that the core's reset sets, read by the synchronizer
+     - ``test=reset_core``: a 1 ns pulse at 12 points across the crossing; every result lands whole or
+       is withdrawn
+   * - F7
+     - An AXI error not yet published was lost on ``rst_n`` alone.
+     - medium
+     - the unpublished error is kept on the memory port's reset
+     - ``test=reset_core``: every tile answers SLVERR, then ``rst_n`` alone; AXI_ERROR reads 1 at the next
+       result

@@ -170,6 +170,11 @@ synchronizer on its own clock. ``rst_n`` may rise at any time. ``hresetn`` must 
 rising edge, within the fabric ports' input budget, as AHB-Lite has it. The two may be released in either
 order, because the core asks for the configuration again when it leaves reset. We release ``hresetn``
 first, then ``rst_n``, and software commits its configuration before the first ``edge_tuser``.
+
+The frame memory port is reset only by both resets together, once each has been low for two ``clk`` edges.
+An overlap shorter than one ``clk`` period, as when one reset is released at the instant the other is
+asserted, never resets the port, and an overlap longer than three ``clk`` periods always does. No gap is
+needed between releasing one reset and asserting the other.
 :doc:`interface` (Resets, Wait states) gives what each reset alone does to every port and the wait states
 after release.
 
@@ -264,8 +269,8 @@ Clock crossings
 Every path between ``clk`` and ``hclk`` is bounded by ``set_max_delay 7.30 -ignore_clock_latency`` in both
 directions and has no hold check, in both modes. The crossings inside the block are handshakes through
 two-flop synchronizers and need nothing else from the chip. One crossing starts at a port. ``hresetn``,
-timed against ``hclk``, also resets the frame memory port through a two-flop synchronizer on ``clk``, and
-the SDC bounds that path at one ``clk`` period, the port's own budget included.
+timed against ``hclk``, also counts toward the frame memory port's reset through two flops on ``clk``, which
+it clears as it rises, and the SDC bounds that path at one ``clk`` period, the port's own budget included.
 
 Test
 ====
@@ -408,10 +413,11 @@ then a gate of the ready flop and the reset synchronizer's first stage; it now c
 Four-lane derivative
 ====================
 
-The derivative ``hakea_ipm`` at four lanes (plan, Four-lane derivative) is the same RTL, top module and
+The derivative ``hakea_ipm`` at four lanes (plan, Four-lane derivative) is the base RTL, top module and
 ports at ``THETA_LANES`` = 4, on an outline of its own. Its edge input takes one edge pixel every cycle
 and never holds ``edge_tready`` low for pacing; at two lanes it takes one every second cycle. Clocks,
-modes, corners, port budgets, the register map, the SRAMs and the pin edges are the two-lane block's.
+modes, corners, port budgets, the SRAMs and the pin edges are the two-lane block's. The derivative is built
+from the base RTL without the release 1.3 change, so its ID reads 0x4950_4D01 and STATUS[6] reads 0.
 ``make signoff-lanes4`` builds it and ``make handoff LANES=4`` writes its views into
 ``build/lanes4/handoff`` under the same file names, from the flow variant ``lanes4_eco`` and the
 sign-off folder ``build/signoff/hakea_ipm_lanes4``.

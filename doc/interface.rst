@@ -210,8 +210,8 @@ Frame memory
 ============
 
 A tile miss issues 8 bursts, one per tile row, in row order, each of 4 beats of 8 bytes at
-LUMA_BASE + (8 ty + i) LUMA_STRIDE + 32 tx. The responses must return in order on ID 0. ``axi_rready`` is high
-whenever a burst is outstanding. No address is issued while ``rst_n`` is asserted, except that an address
+LUMA_BASE + (8 ty + i) LUMA_STRIDE + 32 tx. Only tiles that the footprint of a pixel inside the frame touches
+are read. The responses must return in order on ID 0. ``axi_rready`` is high whenever a burst is outstanding. No address is issued while ``rst_n`` is asserted, except that an address
 handshake in progress is completed.
 
 Top view
@@ -224,7 +224,7 @@ Registers
 =========
 
 Addresses are byte addresses on ``ahb_haddr``. Every access is a 32-bit word access, whatever
-``ahb_hsize`` says. Unmapped addresses read 0 and ignore writes. Fields not listed read 0.
+``ahb_hsize`` says. ``ahb_haddr[1:0]`` are ignored, so any access reads or writes the whole word. Unmapped addresses read 0 and ignore writes. Fields not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +259,12 @@ Addresses are byte addresses on ``ahb_haddr``. Every access is a 32-bit word acc
    * - 0x010
      - HOLDOFF_COUNT
      - RO
-     - [15:0] cycles an in-region beat was held off, saturating
+     - [15:0] cycles an in-region beat was held off, saturating, updated when a result lands
      - 0
    * - 0x014
      - SKIP_COUNT
      - RO
-     - [15:0] warps skipped, saturating
+     - [15:0] warps skipped, saturating, updated when a result lands
      - 0
    * - 0x020
      - CAM_CENTER
@@ -399,12 +399,12 @@ Addresses are byte addresses on ``ahb_haddr``. Every access is a 32-bit word acc
    * - 0x114
      - PEAK_LEFT
      - RO
-     - count [15:0], theta code [21:16], rho bin [29:24]
+     - count [15:0], theta code [21:16], rho bin [29:24] of the band's kept bin, found or not
      - 0
    * - 0x118
      - PEAK_RIGHT
      - RO
-     - count [15:0], theta code [21:16], rho bin [29:24]
+     - count [15:0], theta code [21:16], rho bin [29:24] of the band's kept bin, found or not
      - 0
    * - 0x120 to 0x140
      - H00 to H22
@@ -487,8 +487,9 @@ Where requests meet
      - outstanding beats are accepted and dropped. No beat of a read issued before the reset is written
        into the cache.
    * - AXI beats across ``rst_n`` and ``hresetn`` together
-     - the port and its outstanding count clear at once. The memory path must be reset with them, or have
-       no read in flight, because a late beat would be taken as the first beat of the next burst.
+     - the port and its outstanding count clear at once. A beat that arrives while no burst is outstanding
+       is dropped, but one that arrives after the next address is taken as a beat of that burst, so the
+       memory path must be reset with them or have no read in flight.
 
 Resets
 ======
@@ -504,7 +505,7 @@ Resets
      - ``edge_tready`` low; beats dropped after release until the first ``edge_tuser``
      - no effect
    * - AXI read
-     - no new address; outstanding beats drained and dropped, then the port resets
+     - no new address from the assertion on; outstanding beats drained and dropped, then the port resets
      - no effect
    * - top view
      - ``view_tvalid`` low; the view in progress is abandoned

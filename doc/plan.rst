@@ -548,6 +548,8 @@ The quotients are truncated toward zero and saturated to signed 16 bits, so the 
 Q12.4 pixels about the principal point. A frame is measured when both bands are found, |det| >= det_min and
 |vx| <= 16 win_x and |vy| <= 16 win_y. Otherwise it has no measurement, the filters only predict and the
 published vanishing point is zero. Near-parallel lines give a small determinant and are caught by det_min.
+A kept bin whose code passes 63 counts 0 and reads code k - 64. A zero determinant gives quotients
+saturated to the numerator's sign, so the frame is not measured.
 
 Pose estimator
 --------------
@@ -670,6 +672,9 @@ Frame n closes at the first of these events:
 - the line counter passing the region's last row,
 - the start of a new frame, by the counter's wrap or by ``edge_tuser``.
 
+A frame whose ``edge_tuser`` beat lies below the region opens and closes at that beat with no votes, so it
+is not measured and its filters predict. Its close goes to the sequencer once no other closed frame waits.
+
 While a frame opened by the counter's wrap is still open and no beat has been accepted in it,
 ``edge_tuser`` only re-aligns the counter, and its beat becomes that frame's first beat. Once that frame has
 closed, ``edge_tuser`` starts a new frame as usual. An ``edge_tuser`` accepted on the cycle in which the
@@ -697,6 +702,7 @@ The region must end at least one line before the next frame's region starts, cou
 the clear always ends before the next in-region beat. Beats outside the region are accepted and dropped at
 any time. An in-region beat of a new frame that arrives before the clear ends, which only a misprogrammed
 line period or region can cause, is held off with ``edge_tready`` low, and each held cycle is counted.
+If its frame closes while it waits, what becomes of the beat and of that frame's result is free.
 After ``rst_n``, beats are dropped until the first ``edge_tuser``, so no partial frame is processed or
 warped.
 
@@ -797,14 +803,21 @@ when it leaves reset.
 Results cross the other way by the same handshake, and the fabric side raises ``irq`` when they land. Both
 levels reset to idle, so a reset on either side can only withdraw a request. Each domain's reset is sent to
 the other as a synchronized level, and a receiver keeps a capture only if the sender's reset level stayed
-clear through it. After ``rst_n`` the core clears the accumulator before ``edge_tready`` rises, and every
+clear through it. A core reset shorter than an ``hclk`` cycle sets a flop on the fabric side, which the
+synchronizer then reads, so that no capture misses it. Each result carries the held cycles and the skipped
+warps since the result before, and the fabric side adds them into HOLDOFF_COUNT and SKIP_COUNT. A core reset
+therefore never takes the counts back, and after a fabric reset they count only what follows it. An AXI
+error waits for the next result in a flop on the memory port's reset, so a core reset alone keeps it. After ``rst_n`` the core clears the accumulator before ``edge_tready`` rises, and every
 tile slot is invalid.
 
 The AXI read port must not forget reads in flight. When ``rst_n`` alone is asserted, the tile cache stops
-issuing, completes an address handshake in progress, accepts and drops the outstanding beats, and only then
-resets its fill state. The memory path must keep running in that case. When ``rst_n`` and ``hresetn`` are
-both asserted, as at power-up, the port and its outstanding count are cleared asynchronously, so an unknown
-count can never wait for beats that will not come. The handshake outputs of every port come from flops.
+issuing at once, completes an address handshake in progress, accepts and drops the outstanding beats, and
+only then resets its fill state. The memory path must keep running in that case. When ``rst_n`` and
+``hresetn`` are both asserted, as at power-up, the port and its outstanding count are cleared
+asynchronously, so an unknown count can never wait for beats that will not come. ``ipm_reset_hold`` counts a
+pin toward that reset only once it has been low for two ``clk`` edges, and drops it as the pin rises, so a
+reset released as the other is asserted never clears the port with reads in flight. The count never goes
+below zero, and a beat that arrives while no burst is outstanding is dropped. The handshake outputs of every port come from flops.
 
 Every path between the clocks is bounded by a ``set_max_delay`` of one ``clk`` period with no hold check.
 AHB-Lite outputs are registered, because a combinational path from an AHB input to an AHB output would need
@@ -1402,8 +1415,9 @@ Four-lane derivative
 ====================
 
 The block ships at ``THETA_LANES`` = 2, which came nearest the planned size at the first synthesis. The
-derivative is the same RTL at ``THETA_LANES`` = 4: its edge input takes one edge pixel every cycle, with
-four votes per pixel, on an outline of its own. Clocks, modes, corners, port names and budgets, memories,
+derivative is the base RTL at ``THETA_LANES`` = 4: its edge input takes one edge pixel every cycle, with
+four votes per pixel, on an outline of its own. The derivative is built from the base RTL without the
+release 1.3 change, so its ID reads 0x4950_4D01 and STATUS[6] reads 0. Clocks, modes, corners, port names and budgets, memories,
 pin edges, the bench and its cases are the two-lane block's.
 
 Lane selection

@@ -19,6 +19,7 @@ PROCESS_MAX = 1500
 COMMIT_CYCLES = 1500
 PUBLISH_SPACING = 1500
 BENCH_WAIT = 300
+CLOSE_BEFORE_WARP_PAIRS = 23     # 4 at fixed delays and 19 over the bench's window about the interrupt
 SKEWS = (-4, 0, 4)
 ESTIMATE_DEPTH = 8
 
@@ -150,6 +151,7 @@ class Case:
     tag_beats: list = None
     lanes: int = 0
     estimates: list = None
+    timed_by_bench: bool = False    # the bench spaces the frames, so the timing margins are not applied
 
 
 def sustained_warp():
@@ -445,6 +447,60 @@ def reset_short():
                        configs, stream, 2))
 
 
+def close_before_warp():
+    # Pairs of frames without votes, each a beat in the sky rows and a beat on the warp row. Frame A of a pair
+    # has a 20 x 10 view, and frame B, committed after A's close, an 8 x 4 view of other ground on another
+    # luma buffer. The bench holds the beats and closes B while A's results are being made or on the cycle
+    # that A's warp starts, so it spaces the frames itself. A last frame publishes the skip count of the last
+    # pair.
+    first = model.Config(line_period=65535, warp_row=1001, view_width=20, view_height=10, luma_base=BUFFERS[0])
+    second = replace(first, view_width=8, view_height=4, ground_sx=120, ground_x0=-2000, luma_base=BUFFERS[1])
+    configs = [first, second] * CLOSE_BEFORE_WARP_PAIRS + [first]
+    stream = Stream()
+    time = 0
+    for index, config in enumerate(configs):
+        time += 10
+        stream.add(time, 200 + 8 * index, 400, 16, 9, index, tuser=True)
+        time += 1
+        stream.add(time, 300 + 8 * index, config.warp_row, 16, 9, index)
+    return finish(Case("close_before_warp", "frames that close before the previous frame's warp starts, with "
+                       "another view size and ground committed", configs, stream, len(configs),
+                       memory=model.Memory(latency=40), timed_by_bench=True))
+
+
+def start_below_region():
+    # Frames 1 and 2 begin with their edge_tuser beat below the region, on its first row and 50 rows on, so
+    # each is a frame without votes whose filters predict from the measured frame 0. Every frame ends with a
+    # beat past the warp row, which makes its warp due.
+    base = model.Config(line_period=65535, view_width=32, view_height=16, ka_pitch=24576, kr_pitch=8192,
+                        ka_roll=20000, kr_roll=6000)
+    configs = [replace(base, luma_base=BUFFERS[index % 2]) for index in range(4)]
+    rows = range(base.row_top, base.row_bottom + 1, 6)
+    stream = Stream()
+
+    def measured_frame(index, time, vanish):
+        stream.add(time, 100, base.row_top - 40, 16, 9, index, tuser=True)
+        pixels = raster(lane_line(16, vanish, base, rows, band=0), lane_line(48, vanish, base, rows, band=1))
+        for column, row, angle, weight in pixels:
+            time += 3
+            stream.add(time, column, row, angle, weight, index)
+        stream.add(time + 3, 40, base.row_bottom + 1, 16, 9, index)
+        return time + 3
+
+    def below_region_frame(index, time, row):
+        stream.add(time, 60, row, 16, 9, index, tuser=True)
+        stream.add(time + 20, 80, base.warp_row + 9, 16, 9, index)
+
+    time = measured_frame(0, 10, (0, -12))
+    stream.add(time + 20, 90, base.warp_row + 9, 16, 9, 0)
+    below_region_frame(1, time + 4500, base.row_bottom + 1)
+    below_region_frame(2, time + 9000, base.row_bottom + 50)
+    time = measured_frame(3, time + 13500, (6, -20))
+    stream.add(time + 20, 90, base.warp_row + 9, 16, 9, 3)
+    return finish(Case("start_below_region", "frames whose edge_tuser beat is below the region, on its first "
+                       "row and 50 rows on, between measured frames", configs, stream, 4))
+
+
 CASE_BUILDERS = [
     sustained_warp,
     sustained_vote,
@@ -457,6 +513,8 @@ CASE_BUILDERS = [
     warp_sweep,
     multi_frame,
     reset_short,
+    close_before_warp,
+    start_below_region,
 ]
 
 
@@ -549,7 +607,7 @@ def check_variants(case, lanes):
         for expected, frame in zip(case.frames, frames):
             if expected.votes != frame.votes or expected.beats != frame.beats:
                 problems.append(f"{label}: frame {frame.index} takes other beats")
-        if not problems:
+        if not problems and not case.timed_by_bench:
             problems += check_timing(case, frames, times, label)
     return problems
 
@@ -619,7 +677,7 @@ def case_parameters(case):
 
     Header, words 0 to 15:
       0 frames listed (results.mem and view.mem hold this many)
-      1 view width, 2 view height (every frame of a case has the same view size)
+      1 view width, 2 view height of frame 0 (of every frame unless word 14 is 1)
       3 cycles from an AR handshake to the burst's first R beat
       4, 5 SLVERR window: a beat whose first byte address A has low <= A <= high returns SLVERR
       6, 7 DECERR window, the same way (an empty window has low 0xFFFFFFFF and high 0)
@@ -628,7 +686,9 @@ def case_parameters(case):
       10 expected HOLDOFF_COUNT, 11 expected SKIP_COUNT, both after the last listed frame's view
       12 entries in the extra idle list
       13 words per frame record (6)
-      14, 15 zero
+      14 1 when the frames' view sizes differ: each frame's view then has the size of its own VIEW_SIZE, and
+        view.mem holds the views one after another
+      15 zero
     Frame records, 6 words each, for frames 0 to N-1:
       0 index of the frame's first beat (0xFFFFFFFF when the frame has no beat and is opened by the line
         counter)
@@ -651,9 +711,11 @@ def case_parameters(case):
     gaps = case.stream.gaps()
     idle = [(index, gap - 255) for index, gap in enumerate(gaps) if gap > 255]
     memory = case.memory
+    sizes_differ = any((c.view_width, c.view_height) != (config.view_width, config.view_height)
+                       for c in case.configs[:case.frame_count])
     header = [case.frame_count, config.view_width, config.view_height, memory.latency,
               memory.slverr_low, memory.slverr_high, memory.decerr_low, memory.decerr_high,
-              len(case.stream.beats), case.lanes, 0, 0, len(idle), 6, 0, 0]
+              len(case.stream.beats), case.lanes, 0, 0, len(idle), 6, int(sizes_differ), 0]
     records = []
     for frame, result in zip(case.frames, case.results):
         commit = case.commit_beats[frame.index]
@@ -670,7 +732,6 @@ def write_case(case, directory):
     os.makedirs(directory, exist_ok=True)
     for config in case.configs:
         assert model.Config.from_registers(config.registers()) == config
-        assert (config.view_width, config.view_height) == (case.configs[0].view_width, case.configs[0].view_height)
         assert (config.line_period, config.lines_per_frame) == (case.configs[0].line_period,
                                                                  case.configs[0].lines_per_frame)
     write_words(os.path.join(directory, "config.mem"), [w for c in case.configs for w in c.registers()])

@@ -79,12 +79,12 @@ reason = "the result word is held while res_req is high and copied once the sync
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-reason = "asynchronous reset pin, released through a two-flop synchronizer on clk, which the memory port's reset also uses"
+reason = "asynchronous reset pin, released through a two-flop synchronizer on clk; it also clears the two flops on clk that count it toward the memory port's reset"
 
 # hresetn is released on an hclk edge, as AHB-Lite has it, and is timed against hclk in its own domain
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["hresetn"]
-to = ["axi_reset.early_rst_n", "axi_reset.release_n"]
-reason = "the fabric reset pin also resets the memory port, through a two-flop synchronizer on clk"
+to = ["fabric_reset_hold.low"]
+reason = "the fabric reset pin clears two flops on clk that count it toward the memory port's reset once they have seen it low for two edges; the port's reset is released through a two-flop synchronizer on clk"

@@ -36,6 +36,15 @@ module hakea_ipm_tb;
   localparam logic [31:0] RELEASE_DATA = 32'h0155_02AA;
   localparam int RESET_ACCESS_CYCLES = 6;      // hclk cycles of hresetn that an access in reset needs
   localparam logic [31:0] PARTIAL_UPDATE = 32'h0123_0456;
+  localparam int NEXT_CASE_CYCLES = 300000;    // most watchdog cycles of a case played after the run's own
+  localparam int QUIET_CYCLES = 1000;          // cycles with no read burst or view pixel that end a warp
+  localparam int EARLY_CLOSE_LIMIT = 20000;    // cycles from a close by which its frame's view must be out
+  // Frames that close before the warp of the frame ahead of them starts. The first pairs close frame B a
+  // fixed delay after frame A, and the others one cycle apart from 6 cycles before A's interrupt on.
+  localparam int EARLY_CLOSE_DELAYS [4] = '{90, 240, 390, 540};
+  localparam int EARLY_CLOSE_WINDOW_START = -6;
+  localparam int EARLY_CLOSE_LATENCIES [3] = '{20, 40, 60};
+  localparam real EARLY_CLOSE_PHASE_NS = 2.0;  // hclk phase of the clk edge that takes frame A's close
 
   // CLOCKS AND RESETS
   real clk_period_ns = 7.30;
@@ -53,6 +62,7 @@ module hakea_ipm_tb;
   bit clocks_stopped = 0;
   int cycle = 0;
   int hclk_cycle = 0;
+  real hclk_rise_ns = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
@@ -74,8 +84,10 @@ module hakea_ipm_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  always @(posedge hclk)
+  always @(posedge hclk) begin
     hclk_cycle <= hclk_cycle + 1;
+    hclk_rise_ns = $realtime;
+  end
 
   // Control changes are made just after a rising edge, and monitors look just after a falling edge, when
   // the drivers have set the values that the next rising edge samples.
@@ -233,6 +245,7 @@ module hakea_ipm_tb;
   bit stalls_expected = 0;      // only the hold-off tail of the frames run may hold beats off
   int expected_skips = 0;
   int watchdog_cycles = 0;
+  real watchdog_end_ns = 0.0;
   bit started = 0;
   int pass = 0;
 
@@ -247,6 +260,7 @@ module hakea_ipm_tb;
 
   // COMMITS
   int commit_request = 0;
+  int held_from = MAX_BEATS;
   int landed_frame = 0;
   logic [31:0] live_config [CONFIG_REGISTERS];
   bit reset_on_commit = 0;      // a fabric reset hits the next commit handshake, which leaves hresetn asserted
@@ -298,6 +312,7 @@ module hakea_ipm_tb;
   // FABRIC RELEASES
   int release_accesses = 0;
   int accesses_in_reset = 0;
+  bit core_reset_at_release = 0;  // rst_n is asserted at the next hresetn release, reaching the block first
 
   // LAST RESULTS
   logic [31:0] published [RESULT_WORDS];
@@ -307,6 +322,7 @@ module hakea_ipm_tb;
   bit warp_start_open = 1;
   int warp_start_cycle [MAX_FRAMES];
   int views_seen = 0;
+  int first_irq_cycle = -1;     // first cycle with irq high since a test cleared it
 
   // CASE LOADING
   function automatic string case_of(string test);
@@ -315,6 +331,15 @@ module hakea_ipm_tb;
       "commit": return "commit_midframe";
       "reset_core", "reset_fabric": return "reset_short";
       default: return test;
+    endcase
+  endfunction
+
+  // Case that a run plays after its own, from a reset of both domains
+  function automatic string next_case_of(string test);
+    case (test)
+      "commit": return "close_before_warp";
+      "frames": return "start_below_region";
+      default: return "";
     endcase
   endfunction
 
@@ -346,7 +371,7 @@ module hakea_ipm_tb;
       return 0;
     end
     if (view_width < 1 || view_width > 512 || view_height < 1 || view_height > 256
-        || frame_total * view_width * view_height > MAX_VIEW_BYTES) begin
+        || set_view_sizes() > MAX_VIEW_BYTES) begin
       fail($sformatf("case.mem gives a %0d x %0d view for %0d frames", view_width, view_height, frame_total));
       return 0;
     end
@@ -372,12 +397,30 @@ module hakea_ipm_tb;
         tag_beat[f] = int'(frame_record(f, 2));
         status_bits[f] = frame_record(f, 3);
         warp_error[f] = frame_record(f, 4) != 0;
-        if (frame_config(f, REG_VIEW_SIZE) != ((view_height << 16) | view_width))
+        if (frame_config(f, REG_VIEW_SIZE) != ((frame_view_height[f] << 16) | frame_view_width[f]))
           fail($sformatf("configuration of frame %0d sets VIEW_SIZE 0x%08h against a %0d x %0d view", f,
-                         frame_config(f, REG_VIEW_SIZE), view_width, view_height));
+                         frame_config(f, REG_VIEW_SIZE), frame_view_width[f], frame_view_height[f]));
       end
     end
     return 1;
+  endfunction
+
+  // Each frame's view has the case's size, or its own VIEW_SIZE where case.mem says that sizes differ. Returns
+  // the bytes of all views.
+  function automatic int set_view_sizes();
+    int start;
+    start = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      frame_view_width[f] = view_width;
+      frame_view_height[f] = view_height;
+      if (case_words[14][0]) begin
+        frame_view_width[f] = int'(frame_config(f, REG_VIEW_SIZE) & 32'h3FF);
+        frame_view_height[f] = int'((frame_config(f, REG_VIEW_SIZE) >> 16) & 32'h1FF);
+      end
+      frame_view_start[f] = start;
+      start += frame_view_width[f] * frame_view_height[f];
+    end
+    return start;
   endfunction
 
   function automatic int region_top(int frame);
@@ -420,14 +463,15 @@ module hakea_ipm_tb;
     update_stop();
   endfunction
 
-  // The first beat of a frame waits until the frame's configuration has landed.
+  // The first beat of a frame waits until the frame's configuration has landed, and a test that times the
+  // beats itself holds them from held_from on.
   function automatic void update_stop();
     int stop;
     stop = beat_total;
     for (int f = frame_total - 1; f > landed_frame; f--)
       if (first_beat[f] >= 0)
         stop = first_beat[f];
-    source.stop_before = stop;
+    source.stop_before = (stop < held_from) ? stop : held_from;
   endfunction
 
   // BUS ACCESS
@@ -684,7 +728,6 @@ module hakea_ipm_tb;
     address_check_views.delete();
     ready_seen = 0;
     rate_active = 0;
-    region_stalls = 0;
     memory.mark_reset();
   endfunction
 
@@ -722,6 +765,8 @@ module hakea_ipm_tb;
     rst_n_high_cycles++;
     if (!started)
       return;
+    if (first_irq_cycle < 0 && irq === 1'b1)
+      first_irq_cycle = cycle;
 
     // EDGE STREAM
     accept = (edge_tvalid === 1'b1) && (edge_tready === 1'b1);
@@ -1078,6 +1123,10 @@ module hakea_ipm_tb;
   task automatic fabric_reset(input string why, input int restore_frame, input int cycles);
     logic [31:0] status;
     fabric_reset_active = 1;
+
+    // counts restart at the fabric reset
+    expected_skips = 0;
+    region_stalls = 0;
     note($sformatf("hresetn asserted %s", why));
     if (cycles >= RESET_ACCESS_CYCLES) begin
       access_in_reset();
@@ -1085,6 +1134,12 @@ module hakea_ipm_tb;
     end
     repeat (cycles) @(negedge hclk);
     hclk_control_point();
+
+    // rst_n leads by 1 ps, so the block sees both resets low for that instant, as when rst_n arrives first.
+    if (core_reset_at_release) begin
+      rst_n = 1'b0;
+      #0.001;
+    end
     hresetn = 1'b1;
     source.skip_gap = 1;
     access_after_release();
@@ -1276,6 +1331,488 @@ module hakea_ipm_tb;
     if (release_accesses < RELEASE_ACCESSES || accesses_in_reset < 2)
       fail($sformatf("%0d of %0d first accesses after hresetn and %0d of 2 accesses in reset were made",
                      release_accesses, RELEASE_ACCESSES, accesses_in_reset));
+  endtask
+
+  // RESET TAILS
+  // They follow the reset runs' own scenarios, on frames of their own sent after the case. Each begins with
+  // the core just out of reset, so that its first edge_tuser starts a frame and the line counter holds
+  // nothing from before.
+  localparam int PULSE_CYCLES = 20;
+  localparam int IDLE_CYCLES = 300;           // cycles without a burst, an address or a pixel that end a warp
+  localparam int VIEW_WAIT_LIMIT = 20000;
+  localparam int RESET_TAIL_CYCLES = 100000;  // watchdog allowance of the tails
+  localparam int COUNT_LATENCY = 4000;        // memory latency while the skipping frames are sent
+  localparam int SKIPPED_FRAMES = 3;
+  // Assertion points after the edge that takes a tile's first address, in clk cycles
+  localparam real STOP_PHASE [6] = '{0.05, 0.2, 0.4, 0.6, 0.8, 0.95};
+  localparam int OVERLAP_LATENCY = 200;
+  localparam int OVERLAP_BURSTS = 4;
+  localparam int OVERLAP_FABRIC_CYCLES = 4;
+  localparam int OVERLAP_CORE_CYCLES = 400;
+  localparam int OVERLAP_FRAMES = 3;
+  localparam int SHORT_PULSE_POINTS = 12;
+  localparam int SHORT_PULSE_LAST = 4;        // hclk cycles between the last point and the unpulsed interrupt
+  localparam real SHORT_PULSE_NS = 1.0;
+  localparam real SHORT_PULSE_MARGIN_NS = 0.2;
+  localparam int SHORT_PULSE_SETTLE = 60;     // hclk cycles for a landing and its interrupt to be handled
+
+  real clk_rise_ns = 0.0;
+  real irq_rise_ns = 0.0;
+  real rst_n_fall_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  always @(posedge irq)
+    irq_rise_ns = $realtime;
+
+  always @(negedge rst_n)
+    rst_n_fall_ns = $realtime;
+
+  // ADDRESS STOP
+  // An address offered before rst_n may complete its handshake, but none may be offered from the assertion on.
+  always @(posedge axi_arvalid) begin
+    if (started && rst_n !== 1'b1)
+      fail($sformatf("axi_arvalid rose with address 0x%08h %0.2f ns after rst_n was asserted", axi_araddr,
+                     $realtime - rst_n_fall_ns));
+  end
+
+  task automatic reset_tails();
+    if (test_name == "reset_core") begin
+      address_stop_sweep();
+      count_tail(0);
+      error_tail();
+      publish_pulse_sweep();
+      joint_reset_tail();
+    end else if (test_name == "reset_fabric") begin
+      count_tail(1);
+      overlap_tail();
+    end
+  endtask
+
+  // CORE PULSES
+  // Holds rst_n, which the caller has asserted, for the given cycles and until every burst issued before it
+  // has been answered, then releases it.
+  task automatic release_core(input int cycles);
+    int start;
+    start = cycle;
+    while (cycle < start + cycles || !memory.drained())
+      @(negedge clk);
+    clk_control_point();
+    rst_n = 1'b1;
+    views_at_epoch = sink.views_done + sink.views_aborted;
+  endtask
+
+  task automatic core_pulse(input int cycles);
+    clk_control_point();
+    rst_n = 1'b0;
+    release_core(cycles);
+  endtask
+
+  task automatic wait_memory_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < IDLE_CYCLES) begin
+      @(negedge clk);
+      if (memory.queue_count == 0 && axi_arvalid !== 1'b1 && view_tvalid !== 1'b1)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // A frame of two beats after the case (see add_frame_beats), whose result it waits for.
+  task automatic send_short_frame(input int column);
+    int first;
+    int index;
+    first = beat_total;
+    index = first;
+    add_frame_beats(index, frame_total - 1, column);
+    beat_words[index] = '1;
+    source.stop_before = first;
+    beat_total = index;
+    send_tail_beats(beat_total);
+  endtask
+
+  function automatic bit tile_first_burst(logic [31:0] address);
+    int buffer;
+    buffer = find_buffer(address);
+    if (buffer < 0)
+      return 0;
+    return (int'(address - buffer_base[buffer]) / int'(buffer_stride[buffer])) % 8 == 0;
+  endfunction
+
+  // ADDRESS STOP SWEEP
+  // rst_n is asserted in the cycle after the handshake of a tile's first address, with seven still to come,
+  // at points across that cycle. The monitor above fails any address offered after it.
+  task automatic address_stop_sweep();
+    int start;
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+    foreach (STOP_PHASE[i]) begin
+      send_short_frame(500 + 29 * i);
+      start = cycle;
+      do begin
+        @(negedge clk);
+        #0.5;
+      end while (!(axi_arvalid === 1'b1 && axi_arready === 1'b1 && tile_first_burst(axi_araddr))
+                 && cycle < start + VIEW_WAIT_LIMIT);
+      if (cycle >= start + VIEW_WAIT_LIMIT) begin
+        fail("address stop sweep: no tile fill started after the frame's result");
+        return;
+      end
+      @(posedge clk);
+      #(STOP_PHASE[i] * clk_period_ns);
+      rst_n = 1'b0;
+      note($sformatf("rst_n asserted %0.2f ns after the handshake of a tile's first address", $realtime - clk_rise_ns));
+      release_core(PULSE_CYCLES);
+    end
+  endtask
+
+  // COUNT TAILS
+  // A frame closed by a beat below the region is followed at once by a frame whose in-region beats arrive
+  // during the clear and are held off, and which the line counter closes well after the first warp has
+  // ended. Then three frames follow a fourth while its warp waits on a slow memory, so their warps are
+  // skipped, and one more frame publishes the three skips once that warp has ended. The counts must survive
+  // rst_n alone, and after hresetn alone they must count only what follows it.
+  task automatic count_traffic();
+    int frame;
+    int top;
+    int bottom;
+    int first;
+    int index;
+    int target;
+    int reads;
+    frame = frame_total - 1;
+    top = region_top(frame);
+    bottom = region_bottom(frame);
+    first = beat_total;
+    index = first;
+    add_tail_beat(index, 0, 1, top, 7);
+    for (int i = 0; i < 64; i++)
+      add_tail_beat(index, 0, 0, top + i / 32, 100 + 13 * i);
+    add_tail_beat(index, 0, 0, bottom + 1, 5);
+    add_tail_beat(index, 0, 1, top, 11);
+    for (int i = 0; i < 400; i++)
+      add_tail_beat(index, 0, 0, top + i / 200, 40 + 4 * i);
+    beat_words[index] = '1;
+    source.stop_before = first;
+    beat_total = index;
+    stalls_expected = 1;
+    target = publishes + 2;
+    source.stop_before = beat_total;
+    while (publishes < target)
+      @(negedge clk);
+    if (region_stalls == 0)
+      fail("the count tail held no beat off");
+    while (!mirror_due_marked)
+      @(negedge clk);
+    wait_memory_idle();
+
+    // skips
+    wait_counter_clear();
+    memory.latency = COUNT_LATENCY;
+    reads = memory.address_total;
+    send_short_frame(800);
+    while (memory.address_total == reads)
+      @(negedge clk);
+    for (int i = 1; i <= SKIPPED_FRAMES; i++) begin
+      send_short_frame(800 + 13 * i);
+      expected_skips++;
+      repeat (100) @(negedge clk);
+    end
+    memory.latency = int'(case_words[3]);
+    wait_memory_idle();
+    wait_counter_clear();
+    send_short_frame(860);
+    wait_memory_idle();
+  endtask
+
+  task automatic count_tail(input bit fabric);
+    core_pulse(PULSE_CYCLES);
+    count_traffic();
+    note($sformatf("count tail: HOLDOFF_COUNT and SKIP_COUNT at %0d and %0d before the reset", irq_region_stalls,
+                   expected_skips));
+    if (fabric) begin
+      bus_acquire();
+      hclk_control_point();
+      hresetn = 1'b0;
+      fabric_reset("after the count tail's held beats and skips", landed_frame, FABRIC_RESET_CYCLES);
+      bus_release();
+      wait_counter_clear();
+    end else begin
+      note($sformatf("rst_n pulsed alone for %0d cycles after the count tail", PULSE_CYCLES));
+      core_pulse(PULSE_CYCLES);
+    end
+    send_short_frame(900);
+  endtask
+
+  // Waits until the line counter is a few rows away from its wrap and from the region's end, where the
+  // counter inside may not agree with the mirror on which frame an edge_tuser meets.
+  task automatic wait_counter_clear();
+    int frame;
+    frame = clamp_frame(mirror_frame);
+    while (mirror_active && (mirror_row < 2 || (mirror_row + 3 > region_bottom(frame) && mirror_row < region_bottom(frame) + 4)
+                             || mirror_row + 3 >= int'(frame_config(frame, REG_FRAME_LINES) & 32'h7FF)))
+      @(negedge clk);
+  endtask
+
+  // ERROR TAIL
+  // Every tile of a warp answers SLVERR, so its view is all BORDER. rst_n alone after that view must keep the
+  // error for the next result, which the publish check expects with AXI_ERROR set.
+  task automatic error_tail();
+    int captures;
+    int errors;
+    int wrong;
+    logic [7:0] border;
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+    memory.slverr_low = '0;
+    memory.slverr_high = '1;
+    errors = memory.error_beats;
+    captures = sink.captures_done;
+    sink.capture_next = 1;
+    send_short_frame(700);
+    while (sink.captures_done == captures)
+      @(negedge clk);
+    wait_memory_idle();
+    memory.slverr_low = case_words[4];
+    memory.slverr_high = case_words[5];
+    border = 8'(frame_config(frame_total - 1, REG_BORDER));
+    wrong = 0;
+    for (int i = 0; i < view_width * view_height; i++)
+      if (sink.captured[i] !== border)
+        wrong++;
+    if (memory.error_beats == errors || wrong > 0)
+      fail($sformatf("error tail: %0d error beats, and %0d view pixels differ from BORDER", memory.error_beats - errors,
+                     wrong));
+    note($sformatf("rst_n pulsed alone for %0d cycles after a view whose every tile failed", PULSE_CYCLES));
+    core_pulse(PULSE_CYCLES);
+    send_short_frame(710);
+  endtask
+
+  // PUBLISH PULSE SWEEP
+  // rst_n is pulsed for a nanosecond between two clk edges, around the time a frame's result crosses to the
+  // fabric. The result must then land whole or not at all. Each point comes one hclk cycle later in the
+  // crossing, and starts just after an hclk edge, so that the core's reset can fall between two hclk edges.
+  // The frame is case frame 0 at full rate, closed by a beat past the warp row, so after a core reset it
+  // publishes frame 0's results. The points stop a few hclk cycles before the interrupt, because the
+  // publish check reads STATUS at once and a result that lands just ahead of a pulse may show CORE_IN_RESET.
+  task automatic publish_pulse_sweep();
+    real close_ns;
+    real delay_ns;
+    real wait_ns;
+    real lead_ns;
+    int earlier;
+    int landed;
+    logic [31:0] count;
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      if (i != REG_LUMA_BASE && frame_config(0, i) != frame_config(frame_total - 1, i))
+        fail($sformatf("publish pulse sweep: case frame 0 and the last case frame differ in register %0d", i));
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+    earlier = publishes;
+    send_frame_zero(close_ns);
+    while (publishes == earlier)
+      @(negedge clk);
+    delay_ns = irq_rise_ns - close_ns;
+    check_frame_zero("publish pulse sweep, no pulse");
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+
+    landed = 0;
+    for (int point = 0; point < SHORT_PULSE_POINTS; point++) begin
+      earlier = publishes;
+      send_frame_zero(close_ns);
+      wait_ns = close_ns + delay_ns - (SHORT_PULSE_LAST + SHORT_PULSE_POINTS - 1 - point) * HCLK_PERIOD_NS
+                - $realtime;
+      if (wait_ns > 0.0)
+        #(wait_ns);
+      @(posedge hclk);
+      if (clk_rise_ns + clk_period_ns - $realtime < SHORT_PULSE_NS + 2 * SHORT_PULSE_MARGIN_NS)
+        @(posedge clk);
+      #(SHORT_PULSE_MARGIN_NS);
+      rst_n = 1'b0;
+      lead_ns = close_ns + delay_ns - $realtime;
+
+      // The monitors may miss so short a pulse, so the bench enters the core reset itself. A result that
+      // lands after it belongs to a frame after the case.
+      enter_core_reset();
+      sink.abandon();
+      #(SHORT_PULSE_NS);
+      rst_n = 1'b1;
+      mirror_frame = frame_total;
+      rst_n_high_cycles = 0;
+      views_at_epoch = sink.views_done + sink.views_aborted;
+      repeat (SHORT_PULSE_SETTLE) @(negedge hclk);
+
+      bus_acquire();
+      bus_read(ADDR_FRAME_COUNT, count);
+      bus_release();
+      if (count !== 32'(publishes_since_fabric_reset & 16'hFFFF))
+        fail($sformatf("publish pulse sweep: FRAME_COUNT reads %0d after %0d interrupts", count,
+                       publishes_since_fabric_reset));
+      if (publishes > earlier + 1)
+        fail($sformatf("publish pulse sweep: %0d results published for one frame", publishes - earlier));
+      if (publishes > earlier) begin
+        landed++;
+        check_frame_zero($sformatf("publish pulse sweep, result landed across a pulse %0.2f ns ahead of the unpulsed interrupt",
+                                   lead_ns));
+      end
+      wait_memory_idle();
+    end
+    note($sformatf("publish pulse sweep: %0d of %0d results landed, the others were withdrawn", landed,
+                   SHORT_PULSE_POINTS));
+  endtask
+
+  // Sends case frame 0's beats without their gaps, then a beat past the warp row, and returns when that
+  // beat has been taken, with the time of the edge that took it.
+  task automatic send_frame_zero(output real close_ns);
+    int first;
+    int index;
+    int target;
+    first = beat_total;
+    index = first;
+    for (int i = 0; i < frame_beats(0); i++) begin
+      beat_words[index] = {8'hFE, 8'd0, beat_words[first_beat[0] + i][39:0]};
+      extra_idle[index] = 0;
+      index++;
+    end
+    add_tail_beat(index, 0, 0, int'((frame_config(0, REG_FRAME_LINES) >> 16) & 32'h7FF) + 4, 9);
+    beat_words[index] = '1;
+    source.stop_before = first;
+    beat_total = index;
+    target = source.accepted_total + (index - first);
+    source.stop_before = beat_total;
+    while (source.accepted_total < target)
+      @(negedge clk);
+    close_ns = clk_rise_ns;
+  endtask
+
+  function automatic void check_frame_zero(string what);
+    int mismatches;
+    mismatches = 0;
+    for (int i = 0; i < RESULT_WORDS; i++) begin
+      if (published[i] !== frame_result(0, i)) begin
+        if (mismatches == 0)
+          fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, ADDR_RESULTS + 12'(4 * i),
+                         published[i], frame_result(0, i)));
+        mismatches++;
+      end
+    end
+    if (mismatches > 1)
+      fail($sformatf("%s: %0d result registers differ from frame 0's", what, mismatches));
+  endfunction
+
+  // OVERLAP TAIL
+  // hresetn alone for a few hclk cycles during a warp with reads in flight, released as rst_n is asserted.
+  // That is rst_n alone for the memory port, which must take every outstanding beat, and the core must warp
+  // each frame after its release.
+  task automatic overlap_tail();
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+    memory.latency = OVERLAP_LATENCY;
+    send_short_frame(600);
+    while (memory.queue_count < OVERLAP_BURSTS)
+      @(negedge clk);
+    bus_acquire();
+    hclk_control_point();
+    hresetn = 1'b0;
+    core_reset_at_release = 1;
+    fabric_reset($sformatf("during a warp with %0d bursts outstanding, released as rst_n is asserted",
+                           memory.queue_count), landed_frame, OVERLAP_FABRIC_CYCLES);
+    core_reset_at_release = 0;
+    bus_release();
+    while (rst_n_low_cycles < OVERLAP_CORE_CYCLES)
+      @(negedge clk);
+    if (!memory.drained())
+      fail("bursts issued before the reset overlap are still outstanding at the rst_n release");
+    clk_control_point();
+    rst_n = 1'b1;
+    views_at_epoch = sink.views_done + sink.views_aborted;
+    warp_frames("reset overlap", 600);
+    memory.latency = int'(case_words[3]);
+  endtask
+
+  // JOINT RESET TAIL
+  // rst_n and hresetn asserted together during a warp with reads in flight. The memory path is not reset, so
+  // it answers those reads after the port has cleared its count. hresetn is released first and rst_n once
+  // the last late beat has come, so the port must drop every late beat and still warp each later frame.
+  task automatic joint_reset_tail();
+    int captures;
+    int index;
+    int late;
+    int start;
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+    memory.latency = OVERLAP_LATENCY;
+
+    // The bus is held from before the frame, so that its interrupt cannot delay the resets past the first
+    // late beat. The reset withdraws the frame's result.
+    bus_acquire();
+    index = beat_total;
+    add_frame_beats(index, frame_total - 1, 650);
+    beat_words[index] = '1;
+    beat_total = index;
+    source.stop_before = beat_total;
+    start = cycle;
+    while (memory.queue_count < OVERLAP_BURSTS && cycle < start + VIEW_WAIT_LIMIT)
+      @(negedge clk);
+    if (memory.queue_count < OVERLAP_BURSTS) begin
+      fail($sformatf("joint reset tail: %0d bursts outstanding, the warp did not start", memory.queue_count));
+      bus_release();
+      memory.latency = int'(case_words[3]);
+      return;
+    end
+    late = memory.stale_beats;
+    memory.keep_through_reset = 1;
+    hclk_control_point();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    fabric_reset($sformatf("with rst_n during a warp with %0d bursts outstanding", memory.queue_count), landed_frame,
+                 FABRIC_RESET_CYCLES);
+    bus_release();
+    release_core(PULSE_CYCLES);
+    late = memory.stale_beats - late;
+    note($sformatf("rst_n released after %0d late beats of reads issued before the joint reset", late));
+    if (late == 0)
+      fail("joint reset tail: no read issued before the reset was answered after it");
+
+    // A commit just after the release would meet the core's own fetch of its configuration
+    repeat (COMMIT_WAIT_LIMIT) @(negedge hclk);
+    bus_acquire();
+    commit_config(landed_frame, 0, 0);
+    bus_release();
+    captures = sink.captures_done;
+    warp_frames("joint reset", 650);
+    note($sformatf("joint reset tail: %0d of %0d frames warped after the reset", sink.captures_done - captures,
+                   OVERLAP_FRAMES));
+    memory.keep_through_reset = 0;
+    memory.latency = int'(case_words[3]);
+  endtask
+
+  // Frames after a reset, each of whose views must be the warp of its published homography
+  task automatic warp_frames(input string what, input int column);
+    int captures;
+    int reads;
+    int start;
+    for (int i = 0; i < OVERLAP_FRAMES; i++) begin
+      reads = memory.address_total;
+      captures = sink.captures_done;
+      sink.capture_next = 1;
+      send_short_frame(column + 17 * i);
+      start = cycle;
+      while (sink.captures_done == captures && cycle < start + VIEW_WAIT_LIMIT)
+        @(negedge clk);
+      if (sink.captures_done == captures) begin
+        fail($sformatf("no view of frame %0d after the %s, %0d read addresses since its result", i, what,
+                       memory.address_total - reads));
+        break;
+      end
+      if (memory.address_total == reads)
+        fail($sformatf("frame %0d after the %s was warped with no read address", i, what));
+      void'(check_kept_view(frame_total - 1, $sformatf("frame %0d after the %s", i, what)));
+    end
   endtask
 
   // The hold-off tail after the case. It starts in the sky rows of a frame that the line counter opened,
@@ -1570,6 +2107,8 @@ module hakea_ipm_tb;
     repeat (100) @(negedge clk);
     expected_skips++;
     send_tail_beats(first + 7);
+    // The frames that the line counter opens from here on warp at the case's latency, so none is skipped.
+    memory.latency = int'(case_words[3]);
   endtask
 
   // Beats of the two lines of the warp tail in raster order, the first with edge_tuser. A line at code k
@@ -1726,10 +2265,13 @@ module hakea_ipm_tb;
     frame_period = longint'(frame_config(0, REG_LINE_PERIOD) & 32'hFFFF)
                    * longint'(frame_config(0, REG_FRAME_LINES) & 32'h7FF);
     watchdog_cycles = int'(20000 + 2 * beat_cycles + 2 * frame_period + 4 * view_width * view_height);
+    if (test_name == "reset_core" || test_name == "reset_fabric")
+      watchdog_cycles += RESET_TAIL_CYCLES;
     if (test_name == "reset_core")
       watchdog_cycles *= 3;
     if (test_name == "frames")
       watchdog_cycles += int'(TAIL_FRAMES * frame_period);
+    watchdog_end_ns = $realtime + real'(watchdog_cycles) * clk_period_ns;
   endfunction
 
   function automatic bit all_done();
@@ -1824,6 +2366,180 @@ module hakea_ipm_tb;
       @(negedge clk);
   endtask
 
+  // EARLY CLOSE
+  // The pairs of close_before_warp. Frame A's close makes its warp due, and frame B, with another view size,
+  // closes before A's warp starts, so B waits for A's sequence or is taken on the cycle that A's warp starts.
+  // Neither may change A's view. The first pairs close B a fixed delay after A. The warp start itself is not
+  // seen at the ports. It follows the publish of A's result, so each later pair closes B one cycle later,
+  // over a window about A's interrupt as the last of the first pairs saw it. B's warp then follows A's, or it
+  // is skipped, which the next result counts.
+  task automatic early_close_pairs();
+    int publish_delay;
+    int fixed_pairs;
+    fixed_pairs = $size(EARLY_CLOSE_DELAYS);
+    publish_delay = 0;
+    for (int pair = 0; 2 * pair + 1 < frame_total; pair++) begin
+      int first;
+      int second;
+      int delay;
+      int close;
+      int quiet;
+      bit done;
+      first = 2 * pair;
+      second = first + 1;
+      delay = (pair < fixed_pairs) ? EARLY_CLOSE_DELAYS[pair]
+                                   : publish_delay + EARLY_CLOSE_WINDOW_START + pair - fixed_pairs;
+      memory.latency = EARLY_CLOSE_LATENCIES[pair % $size(EARLY_CLOSE_LATENCIES)];
+      held_from = first_beat[first] + 1;
+      update_stop();
+
+      // A's close is taken at the same phase of hclk in every pair, so that its result crosses to the fabric
+      // in the same number of cycles and its warp starts on the same cycle after the close.
+      wait_accepted(first_beat[first]);
+      clk_control_point();
+      for (int i = 0; i < 64 && !in_close_phase($realtime - 0.5 + clk_period_ns); i++)
+        clk_control_point();
+      held_from = first_beat[second] + 1;
+      update_stop();
+      wait_accepted(first_beat[first] + 1);
+      close = cycle;
+      first_irq_cycle = -1;
+
+      // B's close is offered on the falling edge before the rising edge that must take it
+      while (cycle + 1 < close + delay || source.beat_index <= first_beat[second])
+        clk_control_point();
+      held_from = MAX_BEATS;
+      if (second + 1 < frame_total)
+        held_from = first_beat[second + 1];
+      update_stop();
+      wait_accepted(first_beat[second] + 1);
+      note($sformatf("frame %0d closed %0d cycles after frame %0d, at %0d cycles of memory latency", second,
+                     cycle - close, first, memory.latency));
+      if (cycle - close != delay)
+        fail($sformatf("frame %0d closed %0d cycles after frame %0d, not %0d", second, cycle - close, first, delay));
+
+      wait_early_view(first, close, done);
+      if (!done)
+        return;
+      if (pair == fixed_pairs - 1)
+        publish_delay = first_irq_cycle - close;
+      while (result_outcome[second] == EXPECTED && cycle < close + EARLY_CLOSE_LIMIT)
+        @(negedge clk);
+      if (result_outcome[second] == EXPECTED)
+        return;
+
+      // B's view, or its warp skipped
+      quiet = 0;
+      while (view_outcome[second] == EXPECTED && sink.current_frame != second && quiet < QUIET_CYCLES) begin
+        @(negedge clk);
+        quiet = (memory.queue_count != 0 || view_tvalid === 1'b1) ? 0 : quiet + 1;
+      end
+      if (sink.current_frame == second || view_outcome[second] != EXPECTED) begin
+        wait_early_view(second, close, done);
+        if (!done)
+          return;
+      end else begin
+        note($sformatf("warp of frame %0d skipped", second));
+        view_outcome[second] = LOST;
+        sink.search_from = second + 1;
+        expected_skips++;
+      end
+    end
+    held_from = MAX_BEATS;
+    update_stop();
+    wait_case_done();
+  endtask
+
+  // At the rated clk period the edges step through the hclk phase by 0.55 ns every two cycles, so one of the
+  // next 56 edges falls in the window.
+  function automatic bit in_close_phase(real edge_ns);
+    real phase;
+    phase = edge_ns - hclk_rise_ns;
+    while (phase >= HCLK_PERIOD_NS)
+      phase -= HCLK_PERIOD_NS;
+    return phase >= EARLY_CLOSE_PHASE_NS && phase < EARLY_CLOSE_PHASE_NS + 0.6;
+  endfunction
+
+  task automatic wait_accepted(input int beat);
+    while (source.beat_index <= beat) begin
+      @(negedge clk);
+      #0.5;
+    end
+  endtask
+
+  // A frame's view must be out EARLY_CLOSE_LIMIT cycles after the given close.
+  task automatic wait_early_view(input int frame, input int close, output bit done);
+    while (view_outcome[frame] == EXPECTED && cycle < close + EARLY_CLOSE_LIMIT)
+      @(negedge clk);
+    done = view_outcome[frame] != EXPECTED;
+    if (!done)
+      fail($sformatf("view of frame %0d stops after %0d of %0d pixels", frame,
+                     (sink.current_frame == frame) ? sink.pixel_index : 0,
+                     frame_view_width[frame] * frame_view_height[frame]));
+  endtask
+
+  // NEXT CASE
+  // The run goes on from a reset of both domains, taken once the memory and the view have been idle for a
+  // while, and plays another case from power-up.
+  task automatic play_next_case(input string name);
+    int quiet;
+    logic [31:0] status;
+    quiet = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(negedge clk);
+      quiet = (memory.queue_count != 0 || view_tvalid === 1'b1) ? 0 : quiet + 1;
+    end
+    started = 0;
+    bus_acquire();
+    clk_control_point();
+    rst_n = 1'b0;
+    source.hold = 1;
+    enter_core_reset();
+    status = '0;
+    for (int i = 0; i < 16 && (status & STATUS_CORE_IN_RESET) == 0; i++)
+      bus_read(ADDR_STATUS, status);
+    if ((status & STATUS_CORE_IN_RESET) == 0)
+      fail("STATUS CORE_IN_RESET stays clear while rst_n is asserted");
+    hclk_control_point();
+    hresetn = 1'b0;
+    bus_release();
+
+    // load the case while both domains are in reset
+    case_directory = {"tests/cases/", name};
+    note($sformatf("both resets asserted, case %s next", case_directory));
+    buffer_total = 0;
+    if (!load_case())
+      finish_run();
+    configure_run();
+    // The line counter of a case with a long line period never ends a frame, so its frames give no bound.
+    if (watchdog_cycles > NEXT_CASE_CYCLES)
+      watchdog_end_ns = $realtime + real'(NEXT_CASE_CYCLES) * clk_period_ns;
+    views_at_epoch = sink.views_done + sink.views_aborted;
+    publishes_since_fabric_reset = 0;
+    stalls_expected = 0;
+    voting_followed = 0;
+    voting_paced = 0;
+    lane_backlog_peak = 0;
+    memory.error_beats = 0;
+    irq_error_beats = 0;
+    previous_irq_error_beats = 0;
+    for (int i = 0; i < RESULT_WORDS; i++)
+      published[i] = '0;
+    published_status = '0;
+
+    power_up();
+    bring_up();
+    begin_pass();
+    started = 1;
+    source.hold = 0;
+    if (name == "close_before_warp")
+      early_close_pairs();
+    else
+      wait_case_done();
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    final_checks();
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sustained_warp";
@@ -1859,14 +2575,18 @@ module hakea_ipm_tb;
       if (test_name == "reset_fabric")
         short_fabric_resets();
       final_checks();
+      reset_tails();
     end
+    if (next_case_of(test_name) != "" && failures < FAILURE_PRINT_LIMIT)
+      play_next_case(next_case_of(test_name));
     finish_run();
   end
 
   // WATCHDOG
   initial begin : watchdog
     wait (watchdog_cycles > 0);
-    #(real'(watchdog_cycles) * clk_period_ns);
+    while ($realtime + 1.0 < watchdog_end_ns)
+      #(watchdog_end_ns - $realtime);
     fail($sformatf("watchdog after %0d cycles: %0d of %0d beats accepted, %0d publishes, %0d views", cycle,
                    source.accepted_total, beat_total, publishes, sink.views_done));
     for (int f = 0; f < frame_total; f++)

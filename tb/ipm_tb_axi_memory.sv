@@ -35,6 +35,7 @@ module ipm_tb_axi_memory
   logic [31:0] slverr_high = '0;
   logic [31:0] decerr_low = '1;     // and DECERR in this window
   logic [31:0] decerr_high = '0;
+  bit keep_through_reset = 0;   // the queue outlives a reset of both pins, as a memory path left running
 
   // BURST QUEUE
   logic [31:0] burst_address [QUEUE_DEPTH];
@@ -44,6 +45,7 @@ module ipm_tb_axi_memory
   int queue_head = 0;
   int queue_count = 0;
   int beat = 0;
+  int stale_count = 0;          // queued bursts issued before the last reset of both pins
 
   // OPEN TILE FILLS
   int open_buffer [OPEN_TILE_LIMIT];
@@ -56,6 +58,7 @@ module ipm_tb_axi_memory
   int address_total = 0;
   int error_beats = 0;
   int tile_total = 0;
+  int stale_beats = 0;
 
   // HANDSHAKE STATE
   bit read_pending = 0;
@@ -207,20 +210,29 @@ module ipm_tb_axi_memory
     if (read_pending) begin
       if (axi_rresp != 2'b00)
         error_beats++;
+      if (stale_count > 0)
+        stale_beats++;
       beat++;
       if (beat == BEATS_PER_BURST) begin
         beat = 0;
         queue_head = (queue_head + 1) % QUEUE_DEPTH;
         queue_count--;
+        if (stale_count > 0)
+          stale_count--;
       end
       axi_rvalid = 1'b0;
     end
 
-    // Both resets together clear the memory path, as the chip's reset does.
+    // Both resets together clear the memory path, as the chip's reset does, unless it is kept running.
+    // A kept queue is no longer outstanding at the port, and its beats wait for the release.
     if (!rst_n && !hresetn) begin
-      queue_count = 0;
-      beat = 0;
-      axi_rvalid = 1'b0;
+      if (keep_through_reset) begin
+        stale_count = queue_count;
+      end else begin
+        queue_count = 0;
+        beat = 0;
+        axi_rvalid = 1'b0;
+      end
       address_waiting = 0;
       forget_tiles();
     end
@@ -253,7 +265,7 @@ module ipm_tb_axi_memory
 
     // R channel
     if (!axi_rvalid && queue_count > 0 && burst_due[queue_head] <= cycle + 1 && !beat_paused(burst_address[queue_head])
-        && (rvalid_pattern == 0 || step_pattern() != 0)) begin
+        && (rst_n || hresetn) && (rvalid_pattern == 0 || step_pattern() != 0)) begin
       slot = queue_head;
       axi_rvalid = 1'b1;
       axi_rdata = beat_data(burst_address[slot] + 32'(8 * beat), burst_tag[slot]);
@@ -264,6 +276,8 @@ module ipm_tb_axi_memory
     end
     if (axi_rvalid && axi_rready !== 1'b1)
       fail("axi_rready low with a read beat waiting");
+    else if (queue_count > stale_count && axi_rready !== 1'b1)
+      fail($sformatf("axi_rready low with %0d bursts outstanding", queue_count - stale_count));
     read_pending = axi_rvalid && (axi_rready === 1'b1);
     rst_n_before = rst_n;
   end

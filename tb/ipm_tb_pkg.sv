@@ -82,6 +82,11 @@ package ipm_tb_pkg;
   int view_height = 0;
   int beat_total = 0;
 
+  // VIEWS OF THE LISTED FRAMES
+  int frame_view_width [MAX_FRAMES];
+  int frame_view_height [MAX_FRAMES];
+  int frame_view_start [MAX_FRAMES];      // index of the frame's first pixel in view_bytes
+
   // EXPECTED OUTCOME PER FRAME
   typedef enum int {EXPECTED, DONE, LOST, OPTIONAL} outcome_t;
   outcome_t result_outcome [MAX_FRAMES];

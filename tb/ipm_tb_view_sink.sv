@@ -89,16 +89,24 @@ module ipm_tb_view_sink
     return -1;
   endfunction
 
+  // Size of the view in progress: a listed frame's own, or the case's for a kept view
+  function automatic int columns();
+    return (current_frame >= 0) ? frame_view_width[current_frame] : view_width;
+  endfunction
+
+  function automatic int pixels();
+    return (current_frame >= 0) ? frame_view_width[current_frame] * frame_view_height[current_frame]
+                                : view_width * view_height;
+  endfunction
+
   // PIXEL CHECK
   function automatic void take_pixel();
     int u;
-    int pixels;
     logic [7:0] expected;
-    pixels = view_width * view_height;
     if (view_tuser) begin
       if (current_frame >= 0 || capturing)
         fail($sformatf("view of frame %0d restarted after %0d of %0d pixels", current_frame, pixel_index,
-                       pixels));
+                       pixels()));
       current_frame = next_expected_frame();
       capturing = 0;
       pixel_index = 0;
@@ -119,34 +127,34 @@ module ipm_tb_view_sink
       return;
     end
 
-    u = pixel_index % view_width;
+    u = pixel_index % columns();
     if (capturing) begin
       if (view_tlast !== (u == view_width - 1))
         fail($sformatf("view_tlast is %b at pixel (%0d, %0d) of the kept view", view_tlast, u,
                        pixel_index / view_width));
       captured[pixel_index] = view_tdata;
       pixel_index++;
-      if (pixel_index == pixels) begin
+      if (pixel_index == pixels()) begin
         capturing = 0;
         captures_done++;
         pixel_index = 0;
       end
       return;
     end
-    expected = view_bytes[current_frame * pixels + pixel_index];
+    expected = view_bytes[frame_view_start[current_frame] + pixel_index];
     if (view_tdata !== expected) begin
       if (mismatches_in_view < MISMATCH_PRINT_LIMIT)
         fail($sformatf("view of frame %0d pixel (%0d, %0d) is %0d, expected %0d", current_frame, u,
-                       pixel_index / view_width, view_tdata, expected));
+                       pixel_index / columns(), view_tdata, expected));
       else
         failures++;
       mismatches_in_view++;
     end
-    if (view_tlast !== (u == view_width - 1))
+    if (view_tlast !== (u == columns() - 1))
       fail($sformatf("view_tlast is %b at pixel (%0d, %0d) of frame %0d", view_tlast, u,
-                     pixel_index / view_width, current_frame));
+                     pixel_index / columns(), current_frame));
     pixel_index++;
-    if (pixel_index == pixels) begin
+    if (pixel_index == pixels()) begin
       last_pixel_cycle[current_frame] = cycle + 1;
       view_outcome[current_frame] = DONE;
       search_from = current_frame + 1;
