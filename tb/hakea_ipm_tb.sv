@@ -1488,14 +1488,7 @@ module hakea_ipm_tb;
     bottom = region_bottom(frame);
     first = beat_total;
     index = first;
-    add_tail_beat(index, 0, 1, top, 7);
-    for (int i = 0; i < 64; i++)
-      add_tail_beat(index, 0, 0, top + i / 32, 100 + 13 * i);
-    add_tail_beat(index, 0, 0, bottom + 1, 5);
-    add_tail_beat(index, 0, 1, top, 11);
-    for (int i = 0; i < 400; i++)
-      add_tail_beat(index, 0, 0, top + i / 200, 40 + 4 * i);
-    beat_words[index] = '1;
+    add_holdoff_beats(index, top, bottom);
     source.stop_before = first;
     beat_total = index;
     stalls_expected = 1;
@@ -1828,14 +1821,7 @@ module hakea_ipm_tb;
     top = region_top(frame);
     bottom = region_bottom(frame);
     index = beat_total;
-    add_tail_beat(index, 0, 1, top, 7);
-    for (int i = 0; i < 64; i++)
-      add_tail_beat(index, 0, 0, top + i / 32, 100 + 13 * i);
-    add_tail_beat(index, 0, 0, bottom + 1, 5);
-    add_tail_beat(index, 0, 1, top, 11);
-    for (int i = 0; i < 400; i++)
-      add_tail_beat(index, 0, 0, top + i / 200, 40 + 4 * i);
-    beat_words[index] = '1;
+    add_holdoff_beats(index, top, bottom);
     source.stop_before = beat_total;
     beat_total = index;
     // Wait a line past the counter's wrap. The counter inside trails this mirror by a cycle or two, and an
@@ -2158,6 +2144,19 @@ module hakea_ipm_tb;
     beat_words[index] = {8'hFE, 8'(gap), 6'b0, tuser, 1'b0, 4'd9, 6'(angle), 11'(row), 11'(column)};
     extra_idle[index] = 0;
     index++;
+  endfunction
+
+  // A frame voted and closed below the region, then a new frame whose in-region beats arrive during the
+  // clear, so that they are held off
+  function automatic void add_holdoff_beats(inout int index, input int top, input int bottom);
+    add_tail_beat(index, 0, 1, top, 7);
+    for (int i = 0; i < 64; i++)
+      add_tail_beat(index, 0, 0, top + i / 32, 100 + 13 * i);
+    add_tail_beat(index, 0, 0, bottom + 1, 5);
+    add_tail_beat(index, 0, 1, top, 11);
+    for (int i = 0; i < 400; i++)
+      add_tail_beat(index, 0, 0, top + i / 200, 40 + 4 * i);
+    beat_words[index] = '1;
   endfunction
 
   // POWER-UP
