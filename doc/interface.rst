@@ -537,7 +537,9 @@ on its own clock, so a domain leaves reset on the second rising edge of its cloc
 ``rst_n`` may rise at any time, and if it rises within the synchronizer's recovery window of an edge the core
 can take one edge more. ``hresetn`` must rise on an ``hclk`` rising edge within the fabric ports' input
 budget, as the AMBA 3 AHB-Lite Protocol Specification has it for HRESETn, so the edge counts below are exact.
-On the core side, ``edge_tready`` rises only once the accumulator is clear.
+On the core side, ``edge_tready`` rises only once the accumulator is clear. The frame memory port's own reset
+needs both resets and is asserted on the second ``clk`` rising edge after both pins are low, so ``clk`` must
+run for two edges in reset before ``axi_arvalid`` and ``axi_rready`` are defined.
 
 Every output port comes from one flop through buffers only, or from a tie cell, with one exception. The kit
 has no flop with an asynchronous set, so the flop behind ``ahb_hreadyout`` holds the inverted level, is cleared

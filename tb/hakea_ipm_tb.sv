@@ -1383,7 +1383,8 @@ module hakea_ipm_tb;
       count_tail(0);
       error_tail();
       publish_pulse_sweep();
-      joint_reset_tail();
+      joint_reset_tail(1);
+      joint_reset_tail(0);
     end else if (test_name == "reset_fabric") begin
       count_tail(1);
       overlap_tail();
@@ -1728,10 +1729,11 @@ module hakea_ipm_tb;
   endtask
 
   // JOINT RESET TAIL
-  // rst_n and hresetn asserted together during a warp with reads in flight. The memory path is not reset, so
-  // it answers those reads after the port has cleared its count. hresetn is released first and rst_n once
-  // the last late beat has come, so the port must drop every late beat and still warp each later frame.
-  task automatic joint_reset_tail();
+  // rst_n and hresetn asserted together during a warp with reads in flight. With the memory path left
+  // running, it answers those reads after the port has cleared its count. hresetn is released first and rst_n
+  // once the last late beat has come, so the port must drop every late beat and still warp each later frame.
+  // With the memory path reset too, those reads are never answered, so the port must not wait for them.
+  task automatic joint_reset_tail(input bit memory_running);
     int captures;
     int index;
     int late;
@@ -1758,7 +1760,7 @@ module hakea_ipm_tb;
       return;
     end
     late = memory.stale_beats;
-    memory.keep_through_reset = 1;
+    memory.keep_through_reset = memory_running;
     hclk_control_point();
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1768,7 +1770,7 @@ module hakea_ipm_tb;
     release_core(PULSE_CYCLES);
     late = memory.stale_beats - late;
     note($sformatf("rst_n released after %0d late beats of reads issued before the joint reset", late));
-    if (late == 0)
+    if (memory_running && late == 0)
       fail("joint reset tail: no read issued before the reset was answered after it");
 
     // A commit just after the release would meet the core's own fetch of its configuration

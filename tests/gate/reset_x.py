@@ -23,6 +23,9 @@ CONTROL = {
     "irq": "hclk",
 }
 IDLE = {"axi_arready": 1, "view_tready": 1, "ahb_hready": 1}
+# The memory port is reset only once both reset pins have been low for two clk edges (interface,
+# Resets), so its outputs are judged from the second rising edge of clk on.
+PORT_RESET_EDGES = {"axi_arvalid": 2, "axi_rready": 2}
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$")
 
 BENCH = """\
@@ -175,9 +178,14 @@ def main():
     print(f"resets asserted from 0 ns, first sample at {CLOCK_START / 2} ns before any clock edge, "
           f"released at {release} ns, checked to {release + run} ns ({args.cycles} clk cycles after release)")
     failures = []
+    for output, edges in PORT_RESET_EDGES.items():
+        print(f"{output} judged from {CLOCK_START + (2 * edges - 1) * CLK_HALF:.3f} ns, the clk edge {edges} "
+              f"that resets the memory port")
     for output, clock in CONTROL.items():
         rows = [(int(phase), float(at), value) for name, phase, at, value in samples if name == output]
-        unknown = [(phase, at) for phase, at, value in rows if value not in ("0", "1")]
+        judged_from = CLOCK_START + (2 * PORT_RESET_EDGES[output] - 1) * CLK_HALF if output in PORT_RESET_EDGES else 0
+        unknown = [(phase, at) for phase, at, value in rows
+                   if value not in ("0", "1") and (phase or at > judged_from)]
         after = sum(1 for phase, _, _ in rows if phase == 1)
         values = sorted({value for _, _, value in rows})
         if after == 0:
