@@ -1388,6 +1388,7 @@ module hakea_ipm_tb;
     end else if (test_name == "reset_fabric") begin
       count_tail(1);
       overlap_tail();
+      test_mode_tail();
     end
   endtask
 
@@ -1784,6 +1785,16 @@ module hakea_ipm_tb;
                    OVERLAP_FRAMES));
     memory.keep_through_reset = 0;
     memory.latency = int'(case_words[3]);
+  endtask
+
+  // TEST MODE TAIL
+  // With test_mode high the resets come straight from the pins, and with both pins high the block warps as
+  // before. test_mode is static in use, so the run ends in it.
+  task automatic test_mode_tail();
+    wait_memory_idle();
+    clk_control_point();
+    test_mode = 1'b1;
+    warp_frames("switch to test mode", 700);
   endtask
 
   // Frames after a reset, each of whose views must be the warp of its published homography
