@@ -1479,18 +1479,14 @@ module hakea_ipm_tb;
   // rst_n alone, and after hresetn alone they must count only what follows it.
   task automatic count_traffic();
     int frame;
-    int top;
-    int bottom;
     int first;
     int index;
     int target;
     int reads;
     frame = frame_total - 1;
-    top = region_top(frame);
-    bottom = region_bottom(frame);
     first = beat_total;
     index = first;
-    add_holdoff_beats(index, top, bottom);
+    add_holdoff_beats(index, frame);
     source.stop_before = first;
     beat_total = index;
     stalls_expected = 1;
@@ -1827,14 +1823,12 @@ module hakea_ipm_tb;
   task automatic holdoff_tail();
     int frame;
     int top;
-    int bottom;
     int index;
     int target;
     frame = frame_total - 1;
     top = region_top(frame);
-    bottom = region_bottom(frame);
     index = beat_total;
-    add_holdoff_beats(index, top, bottom);
+    add_holdoff_beats(index, frame);
     source.stop_before = beat_total;
     beat_total = index;
     // Wait a line past the counter's wrap. The counter inside trails this mirror by a cycle or two, and an
@@ -1849,6 +1843,37 @@ module hakea_ipm_tb;
       @(negedge clk);
     if (region_stalls == 0)
       fail("the hold-off tail held no beat off");
+    held_frame_again(frame);
+  endtask
+
+  // The held frame is sent again once its clear has ended, so that none of its beats is held. Its peaks and
+  // vanishing point depend only on its votes, so they must read as they did with the beats held off.
+  task automatic held_frame_again(input int frame);
+    logic [31:0] held [3];
+    int index;
+    int stalls;
+    int target;
+    for (int i = 0; i < 3; i++)
+      held[i] = published[4 + i];
+    index = beat_total;
+    add_held_frame_beats(index, frame);
+    beat_words[index] = '1;
+    stalls = region_stalls;
+    target = publishes + 1;
+    source.stop_before = index;
+    beat_total = index;
+    while (publishes < target)
+      @(negedge clk);
+    note($sformatf("held frame sent again: VANISH, PEAK_LEFT, PEAK_RIGHT 0x%08h 0x%08h 0x%08h held, 0x%08h 0x%08h 0x%08h unheld",
+                   held[0], held[1], held[2], published[4], published[5], published[6]));
+    if (region_stalls != stalls)
+      fail($sformatf("the held frame sent again was held off for %0d cycles", region_stalls - stalls));
+    if (held[1][15:0] == 16'd0)
+      fail("the held frame's beats gave the left band no vote");
+    for (int i = 0; i < 3; i++)
+      if (published[4 + i] !== held[i])
+        fail($sformatf("register 0x%03h of the held frame reads 0x%08h, and 0x%08h when sent again unheld",
+                       ADDR_RESULTS + 12'(4 * (4 + i)), held[i], published[4 + i]));
   endtask
 
   // The re-align tail. The counter's wrap opens a frame, and a commit that moves the principal point lands
@@ -2161,15 +2186,31 @@ module hakea_ipm_tb;
 
   // A frame voted and closed below the region, then a new frame whose in-region beats arrive during the
   // clear, so that they are held off
-  function automatic void add_holdoff_beats(inout int index, input int top, input int bottom);
-    add_tail_beat(index, 0, 1, top, 7);
+  function automatic void add_holdoff_beats(inout int index, input int frame);
+    add_tail_beat(index, 0, 1, region_top(frame), 7);
     for (int i = 0; i < 64; i++)
-      add_tail_beat(index, 0, 0, top + i / 32, 100 + 13 * i);
-    add_tail_beat(index, 0, 0, bottom + 1, 5);
-    add_tail_beat(index, 0, 1, top, 11);
-    for (int i = 0; i < 400; i++)
-      add_tail_beat(index, 0, 0, top + i / 200, 40 + 4 * i);
+      add_tail_beat(index, 0, 0, region_top(frame) + i / 32, 100 + 13 * i);
+    add_tail_beat(index, 0, 0, region_bottom(frame) + 1, 5);
+    add_held_frame_beats(index, frame);
     beat_words[index] = '1;
+  endfunction
+
+  // Every held beat votes at one pixel, left of the principal point and at a code inside the left band, so
+  // that a beat lost or changed in the skid buffer moves the left peak's count
+  function automatic void add_held_frame_beats(inout int index, input int frame);
+    logic [31:0] center;
+    int row;
+    int column;
+    int code;
+    center = frame_config(frame, REG_CAM_CENTER);
+    row = region_top(frame);
+    code = int'((frame_config(frame, REG_BANDS) >> 16) & 32'h3F) + 6;
+    column = int'(center & 32'h7FF) - 8;
+    while (column > 8 && vote_bin(frame_config(frame, REG_RHO), center, row, column, code, 0) < 0)
+      column -= 8;
+    add_tail_beat(index, 0, 1, row, 11);
+    for (int i = 0; i < 400; i++)
+      add_tail_beat(index, 0, 0, row, column, code);
   endfunction
 
   // POWER-UP
