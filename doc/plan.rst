@@ -1695,19 +1695,12 @@ the warp's W step). The vote lane's single-bank branch and the edge input's paci
 assignments with no coverage point, and no mutant is drawn in them; the bench's bit-exact results and
 the lane and edge-rate figures judge them.
 
-The mutants catch 28 of 30, and 18 of 20 in control logic. The peak finder's clock gate held shut in
-reset is number 9 in this draw and is set aside. Numbers 14, 21 and 90 survive as in the two-lane
-block, in the tile cache and the coordinate generator, which the lane count does not reach, and their
-arguments under Verification stand. Number 109 removes ``history_valid`` from accumulator bank 1's
-control gate enable (``bank_active``). The term matters only in a cycle in which ``history_valid`` is
-the enable's sole true input: no vote, scan, issue, data or write is pending, so the gated edge only
-loads ``history_valid`` from ``write_valid``, which is 0, and reloads 0 into the other control
-registers. Under the mutant ``history_valid`` stays 1 until the next vote or scan opens the gate, and
-until then it reaches only the bypass select registers, which load behind ``issue_vote`` or
-``issue_scan`` on a gate that is shut, and the older word's gate, which reloads the word that it already
-holds, since ``history_data`` cannot change without ``write_valid``. The next vote or scan's first edge
-clears it, before a select samples it. Only the power changes, so the mutant is equivalent at the ports
-and stays listed; sign-off's own proof of it ran out of time.
+The mutants catch 27 of 30 with one proved equivalent, and 19 of 20 in control logic. Numbers 15, 22 and
+90 survive as in the two-lane block, in the tile cache and the coordinate generator, which the lane count
+does not reach, and their arguments under Verification stand. Number 7, the skid buffer's entry 0 never
+written, survived until the hold-off tail's held frame voted. At four lanes only a hold-off fills the skid
+buffer, so that frame's beats all vote at one pixel, and the frame is sent again unheld, with the same
+peaks required.
 
 Flow
 ----
@@ -1728,21 +1721,12 @@ specification and runs on the RTL and on the netlists. Its sustained warp run me
 and gives the activity for power. The tile cache's miss and fill protocol and the accumulator's
 read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).
 
-Four of the sign-off command's 50 drawn mutants survive every bench run. Each of them is equivalent at
-the ports, so no bench run can kill it, and all four stay listed. The command set mutant 8 aside in one
-run of the base and let it survive in the others, and the change's configuration draws the same four:
+Three of the sign-off command's 50 drawn mutants survive every bench run. Each of them is equivalent at
+the ports, so no bench run can kill it, and all three stay listed. The change's configuration and the
+derivative's draw the same three. The command sets mutants 8 and 19 aside (9 and 19 at four lanes), as
+changing only a RAM's idle pins, unused reads, word order or scan mode:
 
-- 8, the peak finder's clock gate held shut during reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``,
-  instance ``peak_find.clock_gate``). The gate then opens only on ``finder_active``, which is 0 throughout
-  a core reset, so the finder's registers without reset do not load while ``rst_n`` is low. Those are the
-  scan pipeline (``bank_addr``, ``bank_count``, ``bank_half`` and the pair registers), the product
-  operands, ``determinant_ok`` and the registers that load on a phase flag. The pair values are read only
-  under ``pair_valid``, which is reset, and the first valid pair after reset is built from a new scan
-  word. The operands are loaded in the first cycle of every product step, an edge before they are used,
-  and ``determinant_ok`` is loaded on every cycle of the sequence that ends before the finish step reads
-  it. The phase registers load only on phase flags, which are reset. Every output of the finder has an
-  asynchronous reset, so no stale value reaches a port.
-- 14, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``, bank
+- 15, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``, bank
   2). With both enables high the macro writes the word and also passes it to its read data. The bank's
   contents are unchanged, and only its read data differs, from a fill write until the bank's next read. A
   pixel fires in cycle c+1 only if no fill beat counted in cycle c writes a bank that it needs
@@ -1752,7 +1736,7 @@ run of the base and let it survive in the others, and the change's configuration
   column c only when x[3] = c or x[2:0] = 7, which is exactly when the issue stage reads that column
   (``prefetch_needed``), and a border pixel takes the border value whatever the data. A word that a write
   passed to the read data meets only zero byte selects, or a blend stage whose valid flag is low.
-- 21, the tile cache's prefetch register reloaded while it is empty (``'!prefetch_valid_next'`` stuck at 0
+- 22, the tile cache's prefetch register reloaded while it is empty (``'!prefetch_valid_next'`` stuck at 0
   in ``take_prefetch``). Under the mutant an empty prefetch register stops loading while the issue register
   holds a stalled pixel A. Its last load is on the edge on which A moved from prefetch into issue, when the
   issue pointer already points at the next entry B, so it differs only if B is written into the queue after

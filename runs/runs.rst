@@ -336,3 +336,30 @@ the global router's where it ran.
      - 0
      - 0 router markers
      - 2840 x 1670 um, 52.9% at its first placement, 63,763 cells; sign-off FAIL on one setup endpoint (slack), its other checks that had ended pass; layout checks unfinished
+   * - :doc:`signoff_15`
+     - e3f1e20, clean clone, 6 threads, beside lanes4_2; sign-off at 150a14d
+     - mended RTL: GDS, ECO round, sign-off, hand-off, release
+     - +0.132
+     - 0
+     - +0.048
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - two-lane base of release 1.5, 54.0% at placement, 42.2 mW; reset simulation judged from the port's reset edge; SIGNOFF PASS
+   * - :doc:`change_5`
+     - e3f1e20, in the run of signoff_15; sign-off at 150a14d
+     - metal-only change on the new base, its own sign-off configuration
+     - +0.139
+     - 0
+     - +0.048
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 264 nets rerouted against the goal of 250 (pending), clock spread 0.305 ns against 0.3; sign-off FAIL on that goal alone
+   * - :doc:`lanes4_2`
+     - e3f1e20, clean clone, 6 threads; sign-off at 150a14d
+     - four-lane derivative of the mended RTL: GDS, ECO round, sign-off, power windows, hand-off, release
+     - +0.183
+     - 0
+     - +0.042
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 53.0% at placement, 64,150 cells; 43.2, 46.7 and 27.9 mW, 36.2 mW over a frame; sign-off FAIL only on the stale setup row, dropped since
