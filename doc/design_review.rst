@@ -659,7 +659,8 @@ release 1.4. Each row's test fails on the RTL of release 1.4 and passes on the m
      - each pin counts toward the port's reset only after two ``clk`` edges low (``ipm_reset_hold``); the
        count has a floor, and a beat that no burst owns is dropped
      - ``test=reset_fabric`` (the overlap, 32 bursts in flight, three exact frames after it);
-       ``test=reset_core`` (both resets together with the memory running, late beats, three exact frames)
+       ``test=reset_core`` (both resets together with the memory running and late beats, and with the
+       memory path reset too, each followed by three exact frames)
    * - F4
      - The port issued new addresses for two edges after ``rst_n`` was asserted, while its stop crossed
        a synchronizer.

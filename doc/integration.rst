@@ -456,6 +456,14 @@ sign-off folder ``build/signoff/hakea_ipm_lanes4``.
 - What else differs. The derivative has 425 more flops, all in the vote lanes, so its scan chains are
   longer; its cell count and power are in its run record.
 
+``make handoff LANES=4`` wrote the derivative's tables, which follow in the order of the two-lane block's.
+The sign-off report behind them failed only on a pending row that nothing failed under any more, since
+dropped (run :doc:`../runs/lanes4_2`).
+
+.. include:: integration_tables_lanes4.rst
+   :start-after: .. SOURCE
+   :end-before: .. END
+
 Open items
 ==========
 
