@@ -1685,15 +1685,14 @@ What differs at four lanes
 Verification at four lanes
 --------------------------
 
-The derivative's sign-off configuration runs the locked bench and cases on the four-lane RTL; every case
-is valid at both lane counts. With ``--only lock,design,bench,mutants,coverage`` at commit 05cfc93 all
-five checks pass. The bench reads four lanes, its sustained vote run accepts 5,060 beats in 5,060
-offered cycles with none held, and the sustained warp gives 0.7474 pixels a cycle. Coverage reaches
-1,962 of 1,977 lines and 684 of 699 branches; the 15 points that no run reaches are those of the
-two-lane block (handshakes, the frame sequencer's pending frame, the pose estimator's wide overflow and
-the warp's W step). The vote lane's single-bank branch and the edge input's pacing term are plain
-assignments with no coverage point, and no mutant is drawn in them; the bench's bit-exact results and
-the lane and edge-rate figures judge them.
+The derivative's sign-off configuration runs the bench and cases on the four-lane RTL; every case is
+valid at both lane counts. In run :doc:`../runs/lanes4_2` the bench reads four lanes, its sustained vote
+run takes a beat in every offered cycle with none held, and the sustained warp gives 0.7474 pixels a
+cycle. Coverage reaches 1,996 of 2,003 lines and 697 of 708 branches. The points that no run reaches are
+the two-lane block's (handshakes, the frame sequencer's pending frame, the pose estimator's wide overflow
+and the warp's W step) and the saturation of the fabric's counts. The vote lane's single-bank branch and
+the edge input's pacing term are plain assignments with no coverage point, and no mutant is drawn in
+them; the bench's bit-exact results and the lane and edge-rate figures judge them.
 
 The mutants catch 27 of 30 with one proved equivalent, and 19 of 20 in control logic. Numbers 15, 22 and
 90 survive as in the two-lane block, in the tile cache and the coordinate generator, which the lane count
