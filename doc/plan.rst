@@ -1694,12 +1694,12 @@ and the warp's W step) and the saturation of the fabric's counts. The vote lane'
 the edge input's pacing term are plain assignments with no coverage point, and no mutant is drawn in
 them; the bench's bit-exact results and the lane and edge-rate figures judge them.
 
-The mutants catch 27 of 30 with one proved equivalent, and 19 of 20 in control logic. Numbers 15, 22 and
-90 survive as in the two-lane block, in the tile cache and the coordinate generator, which the lane count
-does not reach, and their arguments under Verification stand. Number 7, the skid buffer's entry 0 never
-written, survived until the hold-off tail's held frame voted. At four lanes only a hold-off fills the skid
-buffer, so that frame's beats all vote at one pixel, and the frame is sent again unheld, with the same
-peaks required.
+In the release run at 224ac5a the mutants catch 28 of 30 with one proved equivalent, and 19 of 20 in
+control logic. Numbers 15, 22 and 90 survive as in the two-lane block, in the tile cache and the
+coordinate generator, which the lane count does not reach, and their arguments under Verification stand.
+Number 7, the skid buffer's entry 0 never written, survived until the hold-off tail's held frame voted. At
+four lanes only a hold-off fills the skid buffer, so that frame's beats all vote at one pixel, and the
+frame is sent again unheld, with the same peaks required.
 
 Flow
 ----

@@ -74,5 +74,6 @@ Not run or not checked
 ======================
 
 - The change's eight flops stay outside the scan chains, as in every change run.
-- ``make handoff`` of the changed database and its ``--release`` ran at 224ac5a; their outcome is in the
-  README.
+- ``make handoff`` of the changed database at 224ac5a ran through its tables step and ended
+  ``READ-BACK PASS``; the integration notes' tables are its own. Its ``--release`` at 224ac5a ended
+  ``SIGNOFF FAIL hakea_ipm_change (not signed off): 30 passed; failed: goals``, on the same goal.

@@ -100,12 +100,14 @@ Figures
      - 0 DRC violations on the kit's main deck, LVS passes, 0 markers
    * - mutants, coverage
      - 26 of 30 and 14 of 20; 90%
-     - 27 of 30, 19 of 20; 99.65% of lines, 98.45% of branches
+     - 27 of 30 at 150a14d, 28 of 30 at 224ac5a, 19 of 20; 99.65% of lines, 98.45% of branches
 
 The mutants at 150a14d left 7, 15, 22 and 90. Number 7 (the skid buffer's entry 0 never written) needed
 a better test: at four lanes only the hold-off tail fills the skid buffer, and none of its held beats
 voted. The tail's held frame now votes at one pixel and is sent again unheld, so the mutant fails the
-frames run at 224ac5a (PEAK_LEFT 0x200d0e07 held against 0x200d0e10 unheld).
+frames run at 224ac5a (PEAK_LEFT 0x200d0e07 held against 0x200d0e10 unheld). The release run at 224ac5a
+ended ``SIGNOFF PASS hakea_ipm_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+with 15, 22 and 90 left, as in the two-lane block.
 
 The idle window reads 27.9 mW against 28 mW, the closest of the budgets.
 
@@ -115,3 +117,6 @@ Not run or not checked
 - The kit's extra DRC rule decks.
 - The voting window's activity is the bench's, in which about one vote in seven reaches a bank
   (review L4); a frame whose every vote reaches a bank draws more.
+- A whole ``make signoff-lanes4`` at one commit: the layout came from ``make eco LANES=4`` and the
+  project's checks run one by one, and the sign-off from a later commit with the same RTL and flow files.
+  ``make handoff LANES=4`` at 224ac5a ended ``READ-BACK PASS`` with its tables.

@@ -109,11 +109,18 @@ Figures
      - 28 of 30 (one proved equivalent, two set aside), 19 of 20; 99.65% of lines, 98.49% of branches
 
 The mutants at 150a14d leave 15, 22 and 90 as survivors, the three argued equivalent in the plan
-(Verification); the later bench changes kill no mutant of this draw.
+(Verification), and so does the release run at 224ac5a.
+
+Hand-off and release
+====================
+
+``make handoff HANDOFF_THREADS=3`` at 224ac5a ended ``READ-BACK PASS`` and wrote its tables, and
+``signoff run signoff/hakea_ipm.toml --release`` at 224ac5a ended ``SIGNOFF PASS hakea_ipm: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``.
 
 Not run or not checked
 ======================
 
 - The kit's extra DRC rule decks, as in every release over 10,000 cells.
-- ``make handoff`` and ``--release`` ran at 224ac5a after this record's figures; their outcome is in the
-  README.
+- A whole ``make signoff`` at one commit: the layout came from ``make eco`` and the project's checks run
+  one by one, and the sign-off from a later commit with the same RTL and flow files.
