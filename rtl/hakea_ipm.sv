@@ -191,6 +191,7 @@ module hakea_ipm
   ) edge_rx (
     .clk(clk),
     .rst_n(core_rst_n),
+    .count_rst_n(axi_rst_n),
     .scan_en(scan_en),
     .edge_tdata(edge_tdata),
     .edge_tvalid(edge_tvalid),

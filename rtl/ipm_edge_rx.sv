@@ -4,6 +4,7 @@ module ipm_edge_rx #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                count_rst_n,
   input  logic                scan_en,
 
   // EDGE STREAM
@@ -364,11 +365,12 @@ module ipm_edge_rx #(
   end
 
   // HOLD-OFF COUNT
+  // On the memory port's reset, so that a core reset alone keeps the cycles not yet published
   ipm_gated_register #(
     .WIDTH(16)
   ) holdoff_counter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(count_rst_n),
     .load(holdoff_clear || (hold && holdoff_count != 16'hffff)),
     .test_enable(scan_en),
     .data_in(holdoff_clear ? 16'(hold) : holdoff_count + 16'd1),

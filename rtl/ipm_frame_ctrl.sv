@@ -464,7 +464,8 @@ module ipm_frame_ctrl
 
   // SKIPPED WARPS
   // Both counts go out with each result as the events since the previous one, and the fabric adds
-  // them up. They restart with every result and through a fabric reset.
+  // them up. They restart with every result and through a fabric reset, and sit on the memory
+  // port's reset, so that a core reset alone keeps them.
   logic publish_latch;
 
   assign holdoff_clear = publish_latch | fab_in_reset;
@@ -474,7 +475,7 @@ module ipm_frame_ctrl
     .WIDTH(16)
   ) skip_counter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(axi_rst_n),
     .load(skip | holdoff_clear),
     .test_enable(scan_en),
     .data_in(holdoff_clear ? 16'd0 : skip_count + 16'd1),
@@ -485,15 +486,19 @@ module ipm_frame_ctrl
   // The sequencer takes a closed frame's fields for steps 2 to 6 from the vote copy. The warp
   // engine takes the warp fields on the edge after warp_start and on the one after that, so a
   // frame taken on the edge that raises warp_start, or while it is high, loads its warp fields
-  // only on the second edge after warp_start rose.
+  // only on the second edge after warp_start rose. Such a frame's warp fields are held from the
+  // edge that takes it, because the vote copy can be reloaded before they load.
   logic [FRAME_STEP_BITS-1:0] frame_steps;
   logic [FRAME_WARP_BITS-1:0] frame_warp;
+  logic [FRAME_WARP_BITS-1:0] taken_warp;
   ipm_cfg_t                   warp_cfg;
   logic                       warp_defer;
   logic                       warp_late;
   logic                       warp_load;
+  logic                       warp_hold;
 
   assign warp_load = (job_take & ~job_end & ~warp_start) | warp_late;
+  assign warp_hold = job_take & (job_end | warp_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -518,12 +523,23 @@ module ipm_frame_ctrl
 
   ipm_gated_register #(
     .WIDTH(FRAME_WARP_BITS)
+  ) taken_warp_copy (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(warp_hold),
+    .test_enable(scan_en),
+    .data_in(pack_frame_warp(vote_cfg)),
+    .data_out(taken_warp)
+  );
+
+  ipm_gated_register #(
+    .WIDTH(FRAME_WARP_BITS)
   ) warp_copy (
     .clk(clk),
     .rst_n(rst_n),
     .load(warp_load),
     .test_enable(scan_en),
-    .data_in(pack_frame_warp(vote_cfg)),
+    .data_in(warp_late ? taken_warp : pack_frame_warp(vote_cfg)),
     .data_out(frame_warp)
   );
 
@@ -539,27 +555,19 @@ module ipm_frame_ctrl
   assign warp_view_height = warp_cfg.view_height;
 
   // RESULT FIELDS
-  // An error waits for the next result on the memory port's reset, so that a core reset alone
-  // keeps it, and a fabric reset drops it.
-  logic fill_error_last;
+  // fill_error is high for one cycle with each error fill that lands. An error waits for the next
+  // result on the memory port's reset, so that a core reset alone keeps it, and a fabric reset
+  // drops it.
   logic error_seen;
 
   assign publish_latch = (job_state == JOB_POSE) & pose_done;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_error_last <= 1'b0;
-    end else begin
-      fill_error_last <= fill_error;
-    end
-  end
 
   always_ff @(posedge clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       error_seen <= 1'b0;
     end else if (publish_latch || fab_in_reset) begin
       error_seen <= 1'b0;
-    end else if (fill_error && !fill_error_last) begin
+    end else if (fill_error) begin
       error_seen <= 1'b1;
     end
   end
@@ -571,7 +579,7 @@ module ipm_frame_ctrl
     .rst_n(rst_n),
     .load(publish_latch),
     .test_enable(scan_en),
-    .data_in({holdoff_count, skip_count, error_seen | (fill_error & ~fill_error_last)}),
+    .data_in({holdoff_count, skip_count, error_seen | fill_error}),
     .data_out({res_holdoff_count, res_skip_count, res_axi_error})
   );
 

@@ -1219,13 +1219,12 @@ module ipm_tile_cache #(
                     || (outstanding != '0) || draining || beat_valid || fill_landed;
 
   // FILL ERROR
+  // High for one cycle with each error fill that lands
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fill_error <= 1'b0;
-    end else if (start) begin
-      fill_error <= 1'b0;
-    end else if (fill_landed && fill_landed_error) begin
-      fill_error <= 1'b1;
+    end else begin
+      fill_error <= fill_landed & fill_landed_error;
     end
   end
 
