@@ -173,7 +173,9 @@ first, then ``rst_n``, and software commits its configuration before the first `
 
 The frame memory port is reset only by both resets together, once each has been low for two ``clk`` edges.
 An overlap shorter than one ``clk`` period, as when one reset is released at the instant the other is
-asserted, never resets the port, and an overlap longer than three ``clk`` periods always does. No gap is
+asserted, never resets the port, and an overlap longer than three ``clk`` periods always does. With a
+read in flight, both resets together must overlap for more than three ``clk`` periods, with the memory
+path reset with them, or for less than one, with the memory path running as under ``rst_n`` alone. No gap is
 needed between releasing one reset and asserting the other. At power-up ``clk`` must therefore run for two
 edges with both resets asserted before ``axi_arvalid`` and ``axi_rready`` are defined.
 :doc:`interface` (Resets, Wait states) gives what each reset alone does to every port and the wait states

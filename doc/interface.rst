@@ -243,7 +243,8 @@ Addresses are byte addresses on ``ahb_haddr``. Every access is a 32-bit word acc
    * - 0x004
      - CTRL
      - RW
-     - [0] COMMIT: write 1 to commit, reads 1 while pending; [1] IRQ_ENABLE
+     - [0] COMMIT: write 1 to commit; reads 1 while a configuration transfer is pending, including the
+       one that the core asks for when it leaves reset; [1] IRQ_ENABLE
      - 0
    * - 0x008
      - STATUS
@@ -487,9 +488,10 @@ Where requests meet
      - outstanding beats are accepted and dropped. No beat of a read issued before the reset is written
        into the cache.
    * - AXI beats across ``rst_n`` and ``hresetn`` together
-     - the port and its outstanding count clear at once. A beat that arrives while no burst is outstanding
-       is dropped, but one that arrives after the next address is taken as a beat of that burst, so the
-       memory path must be reset with them or have no read in flight.
+     - the port and its outstanding count clear on the second ``clk`` rising edge after both pins are
+       low. A beat that arrives while no burst is outstanding is dropped, but one that arrives after the
+       next address is taken as a beat of that burst, so the memory path must be reset with them or have
+       no read in flight.
 
 Resets
 ======

@@ -703,6 +703,8 @@ the clear always ends before the next in-region beat. Beats outside the region a
 any time. An in-region beat of a new frame that arrives before the clear ends, which only a misprogrammed
 line period or region can cause, is held off with ``edge_tready`` low, and each held cycle is counted.
 If its frame closes while it waits, what becomes of the beat and of that frame's result is free.
+A frame that closes while another closed frame waits for the sequencer, which only the same misprogramming
+can cause, is dropped: it gives no result, interrupt or view, and is not counted as skipped.
 After ``rst_n``, beats are dropped until the first ``edge_tuser``, so no partial frame is processed or
 warped.
 
@@ -723,7 +725,8 @@ The tag check runs ahead of the bank read through a lookahead queue, so misses a
 hits still read. A footprint can touch up to four tiles. A missing tile takes 8 AXI bursts of 4 beats
 (INCR, 64-bit, 32-byte aligned, one per tile row, never across 4 KB) on one ID, so the responses return in
 order. Fill writes take a bank cycle from reads. A slot is not replaced while a queued pixel still needs it.
-An error response (SLVERR or DECERR) fills the tile with the border value and sets a status bit. The output
+An error response (SLVERR or DECERR) fills the tile with the border value and sets a status bit. Every
+error fill that lands sets AXI_ERROR with the next result, also when the warp spans several results. The output
 queue gives credits back to the issue stage, so ``view_tready`` never stalls the pipeline combinationally.
 
 The queue depth and the replacement policy are sized on the sustained run (a 128 x 128 patch at 100 cycles
@@ -807,14 +810,15 @@ clear through it. A core reset shorter than an ``hclk`` cycle sets a flop on the
 synchronizer then reads, so that no capture misses it. Each result carries the held cycles and the skipped
 warps since the result before, and the fabric side adds them into HOLDOFF_COUNT and SKIP_COUNT. A core reset
 therefore never takes the counts back, and after a fabric reset they count only what follows it. An AXI
-error waits for the next result in a flop on the memory port's reset, so a core reset alone keeps it. After ``rst_n`` the core clears the accumulator before ``edge_tready`` rises, and every
-tile slot is invalid.
+error, and the held cycles and skips since the last result, wait for the next result in flops on the memory
+port's reset, so a core reset alone keeps them. After ``rst_n`` the core clears the accumulator before
+``edge_tready`` rises, and every tile slot is invalid.
 
 The AXI read port must not forget reads in flight. When ``rst_n`` alone is asserted, the tile cache stops
 issuing at once, completes an address handshake in progress, accepts and drops the outstanding beats, and
 only then resets its fill state. The memory path must keep running in that case. When ``rst_n`` and
-``hresetn`` are both asserted, as at power-up, the port and its outstanding count are cleared
-asynchronously, so an unknown count can never wait for beats that will not come. ``ipm_reset_hold`` counts a
+``hresetn`` are both asserted, as at power-up, the port and its outstanding count are cleared on the
+second ``clk`` rising edge after both pins are low, so an unknown count can never wait for beats that will not come. ``ipm_reset_hold`` counts a
 pin toward that reset only once it has been low for two ``clk`` edges, and drops it as the pin rises, so a
 reset released as the other is asserted never clears the port with reads in flight. The count never goes
 below zero, and a beat that arrives while no burst is outstanding is dropped. The handshake outputs of every port come from flops.
