@@ -2531,6 +2531,311 @@ module hakea_ipm_tb;
                      frame_view_width[frame] * frame_view_height[frame]));
   endtask
 
+  // PENDING TAIL
+  // Follows close_before_warp in the commit run. Frames A and B each have a beat in the sky rows and one on
+  // the warp row, and B closes while A's results are being made, so it waits as the pending frame. A commit
+  // of another luma base, border and view size then lands, and frame C starts while B still waits. B's view
+  // must be the warp of its own configuration, read from its own luma buffer, and C's view that of C's. C
+  // closes only once B's view is out. Each triple runs at another memory latency and closes B at another
+  // delay after A.
+  localparam int PENDING_LATENCIES [3] = '{2, 16, 30};
+  localparam int PENDING_DELAYS [3] = '{3, 60, 150};   // cycles from A's close to B's
+  localparam int PENDING_LEAD = 20;                    // cycles by which C's start must come before A's interrupt
+  localparam logic [31:0] PENDING_BORDER [2] = '{32'h58, 32'h7B};
+  localparam logic [31:0] PENDING_VIEW_SIZE [2] = '{32'h0008_0013, 32'h0006_001B};
+  localparam logic [31:0] PENDING_GROUND_X0 = 32'h0003_1AB4;  // -58700, so that each view crosses the frame's left edge
+
+  int pending_publish_base = 0;
+  logic [31:0] pending_matrix [3][9];   // homography published by A, B and C
+
+  task automatic pending_tail();
+    logic [31:0] own [CONFIG_REGISTERS];
+    logic [31:0] next [CONFIG_REGISTERS];
+    int frame;
+    frame = frame_total - 1;
+    for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+      own[i] = frame_config(frame, i);
+      next[i] = frame_config(frame, i);
+    end
+    own[REG_GROUND_X0] = PENDING_GROUND_X0;
+    next[REG_GROUND_X0] = PENDING_GROUND_X0;
+    own[REG_BORDER] = PENDING_BORDER[0];
+    own[REG_VIEW_SIZE] = PENDING_VIEW_SIZE[0];
+    next[REG_BORDER] = PENDING_BORDER[1];
+    next[REG_VIEW_SIZE] = PENDING_VIEW_SIZE[1];
+    next[REG_LUMA_BASE] = frame_config(frame - 1, REG_LUMA_BASE);
+    if (find_buffer(own[REG_LUMA_BASE]) < 0 || find_buffer(next[REG_LUMA_BASE]) < 0
+        || find_buffer(own[REG_LUMA_BASE]) == find_buffer(next[REG_LUMA_BASE])) begin
+      fail("the pending tail finds no two luma buffers in the case");
+      return;
+    end
+    wait_memory_idle();
+    foreach (PENDING_LATENCIES[i])
+      pending_triple(own, next, PENDING_LATENCIES[i], PENDING_DELAYS[i]);
+    memory.latency = int'(case_words[3]);
+    sink.capture_width = 0;
+    sink.capture_height = 0;
+  endtask
+
+  task automatic pending_triple(input logic [31:0] own [CONFIG_REGISTERS], input logic [31:0] next [CONFIG_REGISTERS],
+                                input int latency, input int delay);
+    int first;
+    int index;
+    int sky;
+    int close_row;
+    int close;
+    int closed_b;
+    int start;
+    int starts;
+    int captures;
+    int limit;
+    bit pending;
+    string state;
+    string what;
+    int reads [MAX_BUFFERS];
+    int reads_a [MAX_BUFFERS];
+    int reads_b [MAX_BUFFERS];
+    what = $sformatf("pending tail at %0d cycles of latency", latency);
+    sky = region_top(frame_total - 1) / 2;
+    close_row = int'((own[REG_FRAME_LINES] >> 16) & 32'h7FF);
+    first = beat_total;
+    index = first;
+    for (int f = 0; f < 3; f++) begin
+      add_tail_beat(index, 0, 1, sky, 200 + 8 * f);
+      add_tail_beat(index, 0, 0, close_row, 300 + 8 * f);
+    end
+    beat_words[index] = '1;
+    source.stop_before = first;
+    beat_total = index;
+    commit_values(own, {what, ": commit of frames A and B"});
+    memory.latency = latency;
+    pending_publish_base = publishes;
+    starts = sink.view_starts;
+    set_capture(own);
+
+    // A, then B's close a fixed delay after A's
+    source.stop_before = first + 3;
+    wait_accepted(first + 1);
+    close = cycle;
+    first_irq_cycle = -1;
+    reads = memory.buffer_reads;
+    while (cycle + 1 < close + delay || source.beat_index <= first + 2)
+      clk_control_point();
+    source.stop_before = first + 4;
+    wait_accepted(first + 3);
+    closed_b = cycle - close;
+
+    // C's configuration lands, and C starts while B waits
+    commit_values(next, {what, ": commit of frame C"});
+    source.stop_before = first + 5;
+    wait_accepted(first + 4);
+    start = cycle;
+    pending = first_irq_cycle < 0 && publishes == pending_publish_base && sink.view_starts == starts;
+
+    // A's view
+    captures = sink.captures_done;
+    limit = cycle + VIEW_WAIT_LIMIT;
+    while (sink.captures_done == captures && cycle < limit) begin
+      @(negedge clk);
+      pending_record();
+    end
+    reads_a = memory.buffer_reads;
+    set_capture(own);
+    pending = pending && first_irq_cycle >= start + PENDING_LEAD;
+    state = pending ? "pending" : "no longer pending";
+    note($sformatf("%s: frame B closed %0d cycles after frame A, and frame C started %0d cycles after A's close and %0d cycles before A's interrupt, with B %s",
+                   what, closed_b, start - close, first_irq_cycle - start, state));
+    if (!pending)
+      fail($sformatf("%s: frame C started %0d cycles before frame A's interrupt, with %0d results and %0d views since A's close, so frame B was no longer pending",
+                     what, first_irq_cycle - start, publishes - pending_publish_base, sink.view_starts - starts));
+    if (sink.captures_done == captures) begin
+      fail($sformatf("%s: no view of frame A", what));
+      return;
+    end
+    pending_check(what, "frame A", 0, own, next, "frame C", reads, reads_a);
+
+    // B's view, then C's close
+    starts = sink.view_starts;
+    captures = sink.captures_done;
+    pending_quiet(starts);
+    reads_b = memory.buffer_reads;
+    if (sink.view_starts == starts) begin
+      fail($sformatf("%s: no view of the pending frame B", what));
+      return;
+    end
+    if (sink.captures_done == captures)
+      fail($sformatf("%s: the view of the pending frame B ended after %0d of %0d pixels, in lines of %0d", what,
+                     sink.view_pixels, pending_width(own) * pending_height(own), sink.view_columns));
+    else
+      pending_check(what, "the pending frame B", 1, own, next, "frame C", reads_a, reads_b);
+    sink.capturing = 0;
+    set_capture(next);
+    starts = sink.view_starts;
+    captures = sink.captures_done;
+    source.stop_before = beat_total;
+    pending_quiet(starts);
+    reads = memory.buffer_reads;
+    if (sink.view_starts == starts || sink.captures_done == captures) begin
+      fail($sformatf("%s: no whole view of frame C (%0d pixels)", what, sink.view_pixels));
+      return;
+    end
+    pending_check(what, "frame C", 2, next, own, "frame B", reads_b, reads);
+  endtask
+
+  // Writes the registers of a configuration that differ from the live copy and commits it. The write behind
+  // the commit waits for the handshake, so the configuration has landed when this returns.
+  task automatic commit_values(input logic [31:0] values [CONFIG_REGISTERS], input string what);
+    int waits;
+    bus_acquire();
+    for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+      if (live_config[i] != values[i]) begin
+        bus_write(ADDR_CONFIG + 12'(4 * i), values[i], waits);
+        live_config[i] = values[i];
+      end
+    end
+    bus_write(ADDR_CTRL, CTRL_IRQ_ENABLE | CTRL_COMMIT, waits);
+    bus_write(ADDR_CONFIG + 12'(4 * REG_BORDER), values[REG_BORDER], waits);
+    expect_read(ADDR_CTRL, '1, CTRL_IRQ_ENABLE, what);
+    bus_release();
+  endtask
+
+  function automatic int pending_width(logic [31:0] values [CONFIG_REGISTERS]);
+    return int'(values[REG_VIEW_SIZE] & 32'h3FF);
+  endfunction
+
+  function automatic int pending_height(logic [31:0] values [CONFIG_REGISTERS]);
+    return int'((values[REG_VIEW_SIZE] >> 16) & 32'h1FF);
+  endfunction
+
+  function automatic void set_capture(logic [31:0] values [CONFIG_REGISTERS]);
+    sink.capture_width = pending_width(values);
+    sink.capture_height = pending_height(values);
+    sink.capture_next = 1;
+  endfunction
+
+  // Keeps the homography of each result since A's close
+  function automatic void pending_record();
+    int order;
+    order = publishes - pending_publish_base - 1;
+    if (order >= 0 && order < 3)
+      for (int i = 0; i < 9; i++)
+        pending_matrix[order][i] = published[8 + i];
+  endfunction
+
+  // Waits for a view to start and then for the memory and the view to stay idle
+  task automatic pending_quiet(input int starts);
+    int quiet;
+    int limit;
+    quiet = 0;
+    limit = cycle + VIEW_WAIT_LIMIT;
+    while (!(sink.view_starts > starts && quiet >= IDLE_CYCLES) && cycle < limit) begin
+      @(negedge clk);
+      pending_record();
+      quiet = (memory.queue_count == 0 && axi_arvalid !== 1'b1 && view_tvalid !== 1'b1) ? quiet + 1 : 0;
+    end
+  endtask
+
+  // Pixels of the kept view, among its first count, that differ from the warp of the specification under the
+  // homography that a frame of the tail published, with the luma buffer, border and view width of a
+  // configuration. The warp reads the published homography, so the frame's own is put in its place.
+  function automatic int pending_mismatches(int order, logic [31:0] values [CONFIG_REGISTERS], int count,
+                                            output int border_pixels);
+    logic [31:0] latest [9];
+    logic [31:0] base;
+    logic [7:0] expected;
+    int width;
+    int tag;
+    int mismatches;
+    bit outside;
+    width = pending_width(values);
+    base = values[REG_LUMA_BASE] & 32'hFFFF_FFE0;
+    tag = buffer_tag[find_buffer(base)];
+    for (int i = 0; i < 9; i++) begin
+      latest[i] = published[8 + i];
+      published[8 + i] = pending_matrix[order][i];
+    end
+    mismatches = 0;
+    border_pixels = 0;
+    for (int i = 0; i < count; i++) begin
+      expected = warp_pixel(i % width, i / width, base, values[REG_LUMA_STRIDE] & 32'h0000_FFE0,
+                            8'(values[REG_BORDER]), tag, outside);
+      if (outside)
+        border_pixels++;
+      if (sink.captured[i] !== expected)
+        mismatches++;
+    end
+    for (int i = 0; i < 9; i++)
+      published[8 + i] = latest[i];
+    return mismatches;
+  endfunction
+
+  // Judges a frame's kept view and measured view size against its own configuration, and its reads between
+  // two counts of bursts by buffer. The other frame's configuration shows which fields the warp took instead.
+  function automatic void pending_check(string what, string name, int order, logic [31:0] values [CONFIG_REGISTERS],
+                                        logic [31:0] other [CONFIG_REGISTERS], string other_name,
+                                        int reads_before [MAX_BUFFERS], int reads_after [MAX_BUFFERS]);
+    logic [31:0] base;
+    logic [31:0] other_base;
+    int width;
+    int height;
+    int count;
+    int other_count;
+    int columns;
+    int pixels;
+    int buffer;
+    int other_buffer;
+    int own_reads;
+    int other_reads;
+    int foreign_reads;
+    int mismatches;
+    int other_mismatches;
+    int border_pixels;
+    int other_border_pixels;
+    width = pending_width(values);
+    height = pending_height(values);
+    count = width * height;
+    other_count = pending_width(other) * pending_height(other);
+    if (other_count > count)
+      other_count = count;
+    columns = sink.view_columns;
+    pixels = sink.view_pixels;
+    base = values[REG_LUMA_BASE] & 32'hFFFF_FFE0;
+    other_base = other[REG_LUMA_BASE] & 32'hFFFF_FFE0;
+    buffer = find_buffer(base);
+    other_buffer = find_buffer(other_base);
+    own_reads = 0;
+    other_reads = 0;
+    foreign_reads = 0;
+    for (int i = 0; i < buffer_total; i++) begin
+      if (i == buffer)
+        own_reads += reads_after[i] - reads_before[i];
+      else if (i == other_buffer)
+        other_reads += reads_after[i] - reads_before[i];
+      else
+        foreign_reads += reads_after[i] - reads_before[i];
+    end
+    if (publishes - pending_publish_base <= order)
+      fail($sformatf("%s: %s is warped with %0d results since frame A's close", what, name,
+                     publishes - pending_publish_base));
+    mismatches = pending_mismatches(order, values, count, border_pixels);
+    other_mismatches = pending_mismatches(order, other, other_count, other_border_pixels);
+
+    note($sformatf("%s: %s gave a %0d x %0d view, %0d of %0d pixels off its own warp (%0d on the border) and %0d of %0d off the warp of %s's configuration, with %0d bursts from its own luma buffer, %0d from %s's and %0d from others",
+                   what, name, columns, (columns > 0) ? pixels / columns : 0, mismatches, count, border_pixels,
+                   other_mismatches, other_count, other_name, own_reads, other_reads, other_name, foreign_reads));
+    if (columns != width || pixels != count || sink.kept_tlast_errors > 0)
+      fail($sformatf("%s: %s was warped as a view of %0d pixels in lines of %0d (%0d misplaced view_tlast), its own VIEW_SIZE gives %0d x %0d and %s's %0d x %0d",
+                     what, name, pixels, columns, sink.kept_tlast_errors, width, height, other_name,
+                     pending_width(other), pending_height(other)));
+    if (own_reads == 0 || other_reads > 0 || foreign_reads > 0)
+      fail($sformatf("%s: the warp of %s read %0d bursts from %s's luma buffer at 0x%08h, %0d from other buffers and %0d from its own LUMA_BASE 0x%08h",
+                     what, name, other_reads, other_name, other_base, foreign_reads, own_reads, base));
+    if (mismatches > 0)
+      fail($sformatf("%s: the view of %s differs from the warp of its own LUMA_BASE 0x%08h and BORDER 0x%02h in %0d of %0d pixels, and from that of %s's configuration in %0d of %0d",
+                     what, name, base, values[REG_BORDER], mismatches, count, other_name, other_mismatches,
+                     other_count));
+  endfunction
+
   // NEXT CASE
   // The run goes on from a reset of both domains, taken once the memory and the view have been idle for a
   // while, and plays another case from power-up.
@@ -2591,6 +2896,8 @@ module hakea_ipm_tb;
       wait_case_done();
     repeat (DRAIN_CYCLES) @(negedge clk);
     final_checks();
+    if (name == "close_before_warp" && all_done())
+      pending_tail();
   endtask
 
   initial begin : main

@@ -59,6 +59,7 @@ module ipm_tb_axi_memory
   int error_beats = 0;
   int tile_total = 0;
   int stale_beats = 0;
+  int buffer_reads [MAX_BUFFERS];
 
   // HANDSHAKE STATE
   bit read_pending = 0;
@@ -78,6 +79,8 @@ module ipm_tb_axi_memory
     axi_rvalid = 1'b0;
     for (int i = 0; i < OPEN_TILE_LIMIT; i++)
       open_used[i] = 0;
+    for (int i = 0; i < MAX_BUFFERS; i++)
+      buffer_reads[i] = 0;
   end
 
   always @(posedge clk)
@@ -164,6 +167,7 @@ module ipm_tb_axi_memory
       fail($sformatf("read address 0x%08h is outside every luma buffer", address));
       return;
     end
+    buffer_reads[buffer]++;
     offset = int'(address - buffer_base[buffer]);
     row = offset / int'(buffer_stride[buffer]);
     column = offset % int'(buffer_stride[buffer]);

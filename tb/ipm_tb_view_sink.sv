@@ -18,6 +18,9 @@ module ipm_tb_view_sink
   int ready_pattern = 0;     // 0 always ready, 1 random three in four, 2 long stalls, 3 both in turn
   bit after_case = 0;        // the line counter has opened frames past the case's last one
   bit capture_next = 0;      // keep the next view that no frame of the case expects
+  int capture_width = 0;     // size of a kept view, the case's while 0
+  int capture_height = 0;
+  int kept_tlast_errors = 0; // misplaced view_tlast in a kept view of a set size, which the testbench judges
 
   // PROGRESS
   int cycle = 0;
@@ -32,6 +35,9 @@ module ipm_tb_view_sink
   bit capturing = 0;
   int captures_done = 0;
   logic [7:0] captured [MAX_VIEW_BYTES];
+  int view_starts = 0;
+  int view_pixels = 0;       // pixels of the view in progress or the last one
+  int view_columns = 0;      // pixels up to that view's first view_tlast
 
   // HANDSHAKE STATE
   bit stalled = 0;
@@ -89,20 +95,34 @@ module ipm_tb_view_sink
     return -1;
   endfunction
 
-  // Size of the view in progress: a listed frame's own, or the case's for a kept view
+  // Size of the view in progress: a listed frame's own, or the kept size for a kept view
   function automatic int columns();
-    return (current_frame >= 0) ? frame_view_width[current_frame] : view_width;
+    if (current_frame >= 0)
+      return frame_view_width[current_frame];
+    return (capture_width > 0) ? capture_width : view_width;
   endfunction
 
   function automatic int pixels();
-    return (current_frame >= 0) ? frame_view_width[current_frame] * frame_view_height[current_frame]
-                                : view_width * view_height;
+    if (current_frame >= 0)
+      return frame_view_width[current_frame] * frame_view_height[current_frame];
+    return (capture_width > 0) ? capture_width * capture_height : view_width * view_height;
   endfunction
 
   // PIXEL CHECK
   function automatic void take_pixel();
     int u;
     logic [7:0] expected;
+
+    // SIZE MEASURE
+    if (view_tuser) begin
+      view_starts++;
+      view_pixels = 0;
+      view_columns = 0;
+    end
+    view_pixels++;
+    if (view_tlast === 1'b1 && view_columns == 0)
+      view_columns = view_pixels;
+
     if (view_tuser) begin
       if (current_frame >= 0 || capturing)
         fail($sformatf("view of frame %0d restarted after %0d of %0d pixels", current_frame, pixel_index,
@@ -118,6 +138,7 @@ module ipm_tb_view_sink
           return;
         capture_next = 0;
         capturing = 1;
+        kept_tlast_errors = 0;
       end else begin
         first_pixel_cycle[current_frame] = cycle + 1;
       end
@@ -129,9 +150,13 @@ module ipm_tb_view_sink
 
     u = pixel_index % columns();
     if (capturing) begin
-      if (view_tlast !== (u == view_width - 1))
-        fail($sformatf("view_tlast is %b at pixel (%0d, %0d) of the kept view", view_tlast, u,
-                       pixel_index / view_width));
+      if (view_tlast !== (u == columns() - 1)) begin
+        if (capture_width > 0)
+          kept_tlast_errors++;
+        else
+          fail($sformatf("view_tlast is %b at pixel (%0d, %0d) of the kept view", view_tlast, u,
+                         pixel_index / columns()));
+      end
       captured[pixel_index] = view_tdata;
       pixel_index++;
       if (pixel_index == pixels()) begin
