@@ -295,6 +295,7 @@ module hakea_ipm_tb;
   int lane_allowance = 0;
   bit ready_low_before = 0;
   int region_stalls = 0;
+  int holdoff_episodes = 0;     // hold-off sequences sent since the last fabric reset
   int rst_n_low_cycles = 0;
   int rst_n_high_cycles = 0;
 
@@ -317,6 +318,8 @@ module hakea_ipm_tb;
   // LAST RESULTS
   logic [31:0] published [RESULT_WORDS];
   logic [31:0] published_status = '0;
+  logic [31:0] published_holdoff = '0;
+  logic [31:0] published_skips = '0;
 
   // WARP TIMING
   bit warp_start_open = 1;
@@ -1024,6 +1027,7 @@ module hakea_ipm_tb;
     logic [31:0] skip;
     logic [31:0] words [RESULT_WORDS];
     bit axi_error_expected;
+    int holdoff_margin;
     int frame;
     int mismatches;
     int waits;
@@ -1050,9 +1054,12 @@ module hakea_ipm_tb;
                      status[4], axi_error_expected, irq_error_beats - previous_irq_error_beats));
     if (rst_n_high_cycles > 64 && status[5] !== 1'b0)
       fail("STATUS CORE_IN_RESET set with the core running");
+    // The stream's count of held cycles may differ from the block's by a cycle or two in each hold-off
+    // sequence, and the count runs on across the sequences of a run, so the margin grows with them.
+    holdoff_margin = HOLDOFF_TOLERANCE * ((holdoff_episodes > 1) ? holdoff_episodes : 1);
     if (stalls_expected) begin
       note($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held in-region cycles", holdoff, irq_region_stalls));
-      if ((int'(holdoff) > irq_region_stalls + HOLDOFF_TOLERANCE || int'(holdoff) + HOLDOFF_TOLERANCE < irq_region_stalls))
+      if ((int'(holdoff) > irq_region_stalls + holdoff_margin || int'(holdoff) + holdoff_margin < irq_region_stalls))
         fail($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held cycles", holdoff, irq_region_stalls));
       if ((holdoff == 0) != (irq_region_stalls == 0))
         fail($sformatf("HOLDOFF_COUNT reads %0d, the stream saw %0d held cycles", holdoff, irq_region_stalls));
@@ -1065,6 +1072,8 @@ module hakea_ipm_tb;
     for (int i = 0; i < RESULT_WORDS; i++)
       published[i] = words[i];
     published_status = status;
+    published_holdoff = holdoff;
+    published_skips = skip;
 
     // WHICH FRAME
     frame = -1;
@@ -1124,9 +1133,11 @@ module hakea_ipm_tb;
     logic [31:0] status;
     fabric_reset_active = 1;
 
-    // counts restart at the fabric reset
+    // counts and a pending AXI error restart at the fabric reset
     expected_skips = 0;
     region_stalls = 0;
+    holdoff_episodes = 0;
+    irq_error_beats = memory.error_beats;
     note($sformatf("hresetn asserted %s", why));
     if (cycles >= RESET_ACCESS_CYCLES) begin
       access_in_reset();
@@ -1381,12 +1392,21 @@ module hakea_ipm_tb;
     if (test_name == "reset_core") begin
       address_stop_sweep();
       count_tail(0);
+      foreach (CARRY_PULSE_CYCLES[i])
+        skip_carry_tail(CARRY_PULSE_CYCLES[i], CARRY_LATENCIES[i], 0);
+      skip_carry_tail(PULSE_CYCLES, CARRY_LATENCIES[1], 1);
+      holdoff_carry_tail(CARRY_PULSE_CYCLES[0], 0);
+      holdoff_carry_tail(CARRY_PULSE_CYCLES[2], 1);
       error_tail();
+      foreach (ERROR_LATENCIES[i])
+        error_publish_tail(ERROR_LATENCIES[i], 0);
       publish_pulse_sweep();
       joint_reset_tail(1);
       joint_reset_tail(0);
     end else if (test_name == "reset_fabric") begin
       count_tail(1);
+      foreach (ERROR_LATENCIES[i])
+        error_publish_tail(ERROR_LATENCIES[i], 1);
       overlap_tail();
       test_mode_tail();
     end
@@ -1580,6 +1600,217 @@ module hakea_ipm_tb;
     note($sformatf("rst_n pulsed alone for %0d cycles after a view whose every tile failed", PULSE_CYCLES));
     core_pulse(PULSE_CYCLES);
     send_short_frame(710);
+  endtask
+
+  // CARRY TAILS
+  // Skips and held cycles that no result has carried yet must survive rst_n alone and reach the next result.
+  // In the skip tail frame B closes during frame A's warp, so B's warp is skipped once B's own result has
+  // landed. rst_n is then pulsed before any later result, either after A's warp or during it, when the pulse
+  // lasts until every burst has been answered. In the hold-off tail rst_n is pulsed after some cycles of an
+  // in-region beat held off during a clear, and before the closed frame's result lands, either while the
+  // beat is still held or once it has been taken.
+  // rst_n stays low a cycle longer than release_core waits, so these pulses last 2, 10 and 40 cycles
+  localparam int CARRY_PULSE_CYCLES [3] = '{1, 9, 39};
+  localparam int CARRY_LATENCIES [3] = '{50, 100, 150};
+  localparam int CARRY_HELD_CYCLES = 64;     // held cycles before the pulse while the beat is still held
+  localparam int HOLD_END_CYCLES = 20;       // cycles with no held beat that end a hold-off
+
+  task automatic skip_carry_tail(input int pulse, input int latency, input bit during_warp);
+    int captures;
+    int earlier;
+    int start;
+    int bursts;
+    string when;
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+    memory.latency = latency;
+    captures = sink.captures_done;
+    sink.capture_next = 1;
+    send_short_frame(820);
+    send_short_frame(833);
+    if (sink.captures_done != captures)
+      fail("skip carry tail: the view of frame A ended before frame B's result, so B's warp was not skipped");
+    else
+      expected_skips++;
+    earlier = publishes;
+    when = "during frame A's warp";
+    if (during_warp) begin
+      while (memory.queue_count == 0 && sink.captures_done == captures)
+        @(negedge clk);
+      if (memory.queue_count == 0)
+        fail("skip carry tail: frame A's warp ended before the pulse meant to come during it");
+    end else begin
+      start = cycle;
+      while (sink.captures_done == captures && cycle < start + VIEW_WAIT_LIMIT)
+        @(negedge clk);
+      wait_memory_idle();
+      when = "after frame A's warp";
+    end
+    sink.capture_next = 0;
+    memory.latency = int'(case_words[3]);
+    if (publishes != earlier)
+      fail($sformatf("skip carry tail: %0d results landed between frame B's skip and the pulse", publishes - earlier));
+    bursts = memory.queue_count;
+    core_pulse(pulse);
+    note($sformatf("skip carry tail: rst_n pulsed alone for %0.0f cycles %s with %0d bursts outstanding, at %0d cycles of latency, with frame B's skip not yet published",
+                   ($realtime - rst_n_fall_ns) / clk_period_ns, when, bursts, latency));
+    send_short_frame(846);
+    note($sformatf("skip carry tail: SKIP_COUNT reads %0d in the next result, expected %0d", published_skips,
+                   expected_skips));
+    // The count is taken as read after a failure, so that later results are checked on their own.
+    if (published_skips !== 32'(expected_skips)) begin
+      fail($sformatf("skip carry tail: SKIP_COUNT reads %0d, expected %0d, so a skip not yet published was lost at rst_n",
+                     published_skips, expected_skips));
+      expected_skips = int'(published_skips);
+    end
+  endtask
+
+  task automatic holdoff_carry_tail(input int pulse, input bit after_hold);
+    int first;
+    int index;
+    int earlier;
+    int stalls;
+    int held;
+    int growth;
+    int quiet;
+    int start;
+    logic [31:0] counted;
+    string when;
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+    first = beat_total;
+    index = first;
+    add_holdoff_beats(index, frame_total - 1);
+    beat_total = index;
+    stalls_expected = 1;
+    stalls = region_stalls;
+    counted = published_holdoff;
+    earlier = publishes;
+    source.stop_before = beat_total;
+    start = cycle;
+    while (region_stalls < stalls + CARRY_HELD_CYCLES && cycle < start + VIEW_WAIT_LIMIT)
+      @(negedge clk);
+    when = "while the beat is held";
+    if (after_hold) begin
+      quiet = 0;
+      while (quiet < HOLD_END_CYCLES) begin
+        held = region_stalls;
+        @(negedge clk);
+        quiet = (region_stalls == held) ? quiet + 1 : 0;
+      end
+      when = "after the hold-off";
+    end
+    if (region_stalls == stalls || publishes != earlier) begin
+      fail($sformatf("hold-off carry tail: %0d cycles held and %0d results landed before the pulse", region_stalls - stalls,
+                     publishes - earlier));
+      return;
+    end
+
+    core_pulse(pulse);
+    held = region_stalls - stalls;
+    note($sformatf("hold-off carry tail: rst_n pulsed alone for %0.0f cycles %s, after %0d held cycles not yet published",
+                   ($realtime - rst_n_fall_ns) / clk_period_ns, when, held));
+
+    // A beat held at the pulse is the new frame's edge_tuser, which starts a frame of its own after the
+    // release. Otherwise a frame is sent for the next result.
+    while (source.beat_index < beat_total)
+      @(negedge clk);
+    if (mirror_active) begin
+      while (publishes == earlier)
+        @(negedge clk);
+    end else begin
+      send_short_frame(880);
+    end
+    // A pulse that cuts a hold-off short leaves the block's count two cycles past the stream's, where a
+    // whole hold-off leaves it one past, so the margin is twice the bench's.
+    growth = int'(published_holdoff - counted);
+    note($sformatf("hold-off carry tail: HOLDOFF_COUNT grows by %0d in the next result, expected %0d", growth, held));
+    if (growth > held + 2 * HOLDOFF_TOLERANCE || growth + 2 * HOLDOFF_TOLERANCE < held) begin
+      fail($sformatf("hold-off carry tail: HOLDOFF_COUNT grows by %0d, expected %0d, so held cycles not yet published were lost at rst_n",
+                     growth, held));
+      // as in the skip tail, the count is taken as read
+      region_stalls -= held - growth;
+    end
+  endtask
+
+  // ERROR PUBLISH TAILS
+  // Every tile of frame A's warp answers SLVERR, and its first error beats are followed, while the warp goes
+  // on, by another frame's result or by hresetn alone. The result publishes the errors so far and the fabric
+  // reset drops them. The warp's later error beats must set AXI_ERROR again in the next result. Frame B's
+  // warp is skipped, since A's is still running.
+  localparam int ERROR_LATENCIES [2] = '{60, 120};
+
+  task automatic error_publish_tail(input int latency, input bit fabric);
+    int errors;
+    int captures;
+    int start;
+    int mark;
+    int first_errors;
+    int later_errors;
+    int wrong;
+    string earlier;
+    string later;
+    string boundary;
+    wait_memory_idle();
+    core_pulse(PULSE_CYCLES);
+    memory.latency = latency;
+    memory.slverr_low = '0;
+    memory.slverr_high = '1;
+    errors = memory.error_beats;
+    captures = sink.captures_done;
+    sink.capture_next = 1;
+    send_short_frame(720);
+    start = cycle;
+    while (memory.error_beats == errors && cycle < start + VIEW_WAIT_LIMIT)
+      @(negedge clk);
+
+    if (fabric) begin
+      earlier = "hresetn";
+      later = "its release";
+      boundary = "the hresetn release";
+      bus_acquire();
+      hclk_control_point();
+      hresetn = 1'b0;
+      first_errors = memory.error_beats - errors;
+      fabric_reset($sformatf("after %0d error beats of a warp", first_errors), landed_frame, FABRIC_RESET_CYCLES);
+      bus_release();
+      mark = memory.error_beats;
+    end else begin
+      earlier = "frame B's result";
+      later = "it";
+      boundary = earlier;
+      send_short_frame(733);
+      first_errors = irq_error_beats - errors;
+      mark = irq_error_beats;
+    end
+    if (sink.captures_done != captures)
+      fail($sformatf("error publish tail: the view of frame A ended before %s", earlier));
+    else if (!fabric)
+      expected_skips++;
+    start = cycle;
+    while (sink.captures_done == captures && cycle < start + VIEW_WAIT_LIMIT)
+      @(negedge clk);
+    wait_memory_idle();
+    later_errors = memory.error_beats - mark;
+    memory.latency = int'(case_words[3]);
+    memory.slverr_low = case_words[4];
+    memory.slverr_high = case_words[5];
+    wrong = 0;
+    for (int i = 0; i < view_width * view_height; i++)
+      if (sink.captured[i] !== 8'(frame_config(frame_total - 1, REG_BORDER)))
+        wrong++;
+    note($sformatf("error publish tail: %0d error beats of frame A's warp before %s and %0d after %s, at %0d cycles of latency",
+                   first_errors, earlier, later_errors, later, latency));
+    if (first_errors == 0 || later_errors == 0 || wrong > 0)
+      fail($sformatf("error publish tail: %0d error beats before %s, %0d after %s, and %0d view pixels differ from BORDER",
+                     first_errors, earlier, later_errors, later, wrong));
+
+    wait_counter_clear();
+    send_short_frame(746);
+    note($sformatf("error publish tail: STATUS AXI_ERROR reads %b in the next result, expected 1", published_status[4]));
+    if (published_status[4] !== 1'b1)
+      fail($sformatf("error publish tail: STATUS AXI_ERROR reads 0 after %0d error beats that came after %s, so later errors of a warp were lost",
+                     later_errors, boundary));
   endtask
 
   // PUBLISH PULSE SWEEP
@@ -2187,6 +2418,7 @@ module hakea_ipm_tb;
   // A frame voted and closed below the region, then a new frame whose in-region beats arrive during the
   // clear, so that they are held off
   function automatic void add_holdoff_beats(inout int index, input int frame);
+    holdoff_episodes++;
     add_tail_beat(index, 0, 1, region_top(frame), 7);
     for (int i = 0; i < 64; i++)
       add_tail_beat(index, 0, 0, region_top(frame) + i / 32, 100 + 13 * i);
@@ -2884,6 +3116,8 @@ module hakea_ipm_tb;
     for (int i = 0; i < RESULT_WORDS; i++)
       published[i] = '0;
     published_status = '0;
+    published_holdoff = '0;
+    published_skips = '0;
 
     power_up();
     bring_up();
