@@ -688,3 +688,41 @@ release 1.4. Each row's test fails on the RTL of release 1.4 and passes on the m
      - the unpublished error is kept on the memory port's reset
      - ``test=reset_core``: every tile answers SLVERR, then ``rst_n`` alone; AXI_ERROR reads 1 at the next
        result
+
+Faults seen at the ports of the release 1.5 RTL
+================================================
+
+Three faults of the shared RTL were seen at the ports after release 1.5. Each row's test fails on the RTL
+of release 1.5 and passes on the mended RTL at both lane counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F8
+     - A frame taken from the pending slot on the edge that ended the previous job loaded its warp fields
+       two edges later from the vote copy, which a frame started while it waited had reloaded by then.
+       Its warp read the next frame's luma base, border and view size.
+     - high
+     - such a frame's warp fields are held from the edge that takes it, and the deferred load takes them
+       from that copy
+     - ``test=commit``, pending tail: frame C starts while B waits behind A, at 2, 16 and 30 clk of
+       latency; B's and C's views are checked whole against their own configurations
+   * - F9
+     - An error fill after the first one of a warp was not reported once that first error had been
+       published, cleared or dropped by ``hresetn``, because the status took only the first error's edge.
+     - medium
+     - every error fill that lands sets the unpublished error
+     - ``test=reset_core`` and ``test=reset_fabric``, error publish tails: a result, or ``hresetn``
+       alone, during a warp whose every tile answers SLVERR; the result after the view reads AXI_ERROR 1
+   * - F10
+     - Skips and held cycles not yet published were lost at ``rst_n`` alone.
+     - medium
+     - both counts since the last result are kept on the memory port's reset
+     - ``test=reset_core``, carry tails: pulses of 2, 10 and 40 clk after a skip, one during the warp,
+       and two across a hold-off; the next result carries them
