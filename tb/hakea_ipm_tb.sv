@@ -2458,6 +2458,7 @@ module hakea_ipm_tb;
     if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0 || ahb_hreadyout !== 1'b1)
       fail($sformatf("outputs in reset with the clocks stopped: edge_tready %b, axi_arvalid %b, view_tvalid %b, irq %b, ahb_hreadyout %b",
                      edge_tready, axi_arvalid, view_tvalid, irq, ahb_hreadyout));
+    memory.port_defined = 1;
     rst_n = 1'b1;
     hresetn = 1'b1;
     #(2 * HCLK_PERIOD_NS);
@@ -2477,6 +2478,7 @@ module hakea_ipm_tb;
     if (edge_tready !== 1'b0 || axi_arvalid !== 1'b0 || view_tvalid !== 1'b0 || irq !== 1'b0 || ahb_hreadyout !== 1'b1)
       fail($sformatf("outputs in reset: edge_tready %b, axi_arvalid %b, view_tvalid %b, irq %b, ahb_hreadyout %b",
                      edge_tready, axi_arvalid, view_tvalid, irq, ahb_hreadyout));
+    memory.port_defined = 1;
     case (test_name)
       "reset_core": begin
         hclk_control_point();

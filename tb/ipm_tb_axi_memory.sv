@@ -66,6 +66,7 @@ module ipm_tb_axi_memory
   bit address_waiting = 0;
   logic [31:0] waiting_address = '0;
   bit rst_n_before = 0;
+  bit port_defined = 0;      // set by the testbench once the port's outputs read their reset values
   int pattern_state = 1;
   int pause_left = 0;
   bit pause_done = 0;
@@ -242,12 +243,16 @@ module ipm_tb_axi_memory
     end
 
     // AR channel
+    // At power-up the port's outputs are undefined until clk has run two edges with both resets asserted
+    // (interface, Resets), so no address is taken or judged before the testbench has seen them defined.
     if (address_waiting && (axi_arvalid !== 1'b1 || axi_araddr !== waiting_address))
       fail("axi_arvalid or axi_araddr changed before the address was accepted");
-    if (axi_arvalid === 1'b1 && !address_waiting && !rst_n && !rst_n_before)
+    if (port_defined && axi_arvalid === 1'b1 && !address_waiting && !rst_n && !rst_n_before)
       fail("read address offered while rst_n is asserted");
     axi_arready = (arready_pattern == 0) ? 1'b1 : (step_pattern() != 0);
-    if (axi_arvalid === 1'b1 && axi_arready) begin
+    if (!port_defined) begin
+      address_waiting = 0;
+    end else if (axi_arvalid === 1'b1 && axi_arready) begin
       address_total++;
       check_address(axi_araddr);
       if (queue_count == QUEUE_DEPTH) begin
