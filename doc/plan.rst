@@ -1690,17 +1690,31 @@ Verification at four lanes
 --------------------------
 
 The derivative's sign-off configuration runs the bench and cases on the four-lane RTL; every case is
-valid at both lane counts. In run :doc:`../runs/lanes4_2` the bench reads four lanes, its sustained vote
+valid at both lane counts. In run :doc:`../runs/lanes4_3` the bench reads four lanes, its sustained vote
 run takes a beat in every offered cycle with none held, and the sustained warp gives 0.7474 pixels a
-cycle. Coverage reaches 1,996 of 2,003 lines and 697 of 708 branches. The points that no run reaches are
+cycle. Coverage reaches 1,989 of 1,996 lines and 693 of 704 branches. The points that no run reaches are
 the two-lane block's (handshakes, the frame sequencer's pending frame, the pose estimator's wide overflow
 and the warp's W step) and the saturation of the fabric's counts. The vote lane's single-bank branch and
 the edge input's pacing term are plain assignments with no coverage point, and no mutant is drawn in
 them; the bench's bit-exact results and the lane and edge-rate figures judge them.
 
-In the release run at 224ac5a the mutants catch 28 of 30 with one proved equivalent, and 19 of 20 in
+In run :doc:`../runs/lanes4_3` the mutants catch 27 of 30 with one proved equivalent, and 19 of 20 in
 control logic. Numbers 15, 22 and 90 survive as in the two-lane block, in the tile cache and the
 coordinate generator, which the lane count does not reach, and their arguments under Verification stand.
+Number 9 survives too, and only at four lanes, where the draw of the mended RTL takes it:
+
+- 9, the peak finder's clock gate closed during reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``,
+  instance ``peak_find.clock_gate``). The gate then opens only with ``finder_active``, which is 0 in
+  reset, so the finder's flops that have no reset are not clocked while ``rst_n`` is low. Every flop
+  behind the gate that has a reset takes it asynchronously, and the register gates below it take
+  ``unit_open``, which keeps its own ``!rst_n`` term. A flop without a reset keeps its value through the
+  reset, but it is read only on or after a step that writes it: the bank and pair stages are qualified by
+  their valid flags, which have a reset, ``wide_stage_trig``, ``wide_stage``, ``serial_stage`` and
+  ``product_subtract`` are loaded on every open edge and read by the multiply steps that follow, and
+  ``determinant_ok``, the divider's sign flags and the window flags are loaded by the steps that precede
+  their reads in the same frame's sequence. A frame's work holds ``finder_active`` high from its first scan
+  word to its last step, so every such write lands before its read. Only the values held between frames
+  differ.
 Number 7, the skid buffer's entry 0 never written, survived until the hold-off tail's held frame voted. At
 four lanes only a hold-off fills the skid buffer, so that frame's beats all vote at one pixel, and the
 frame is sent again unheld, with the same peaks required.
@@ -1726,7 +1740,8 @@ read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).
 
 Three of the sign-off command's 50 drawn mutants survive every bench run. Each of them is equivalent at
 the ports, so no bench run can kill it, and all three stay listed. The change's configuration and the
-derivative's draw the same three. The command sets mutants 8 and 19 aside (9 and 19 at four lanes), as
+derivative's draw the same three, and the derivative's also number 9 (Verification at four lanes), which
+the pending list does not hold. The command sets mutants 8 and 19 aside (19 alone at four lanes), as
 changing only a RAM's idle pins, unused reads, word order or scan mode:
 
 - 15, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``, bank
