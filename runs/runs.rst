@@ -363,3 +363,30 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 53.0% at placement, 64,150 cells; 43.2, 46.7 and 27.9 mW, 36.2 mW over a frame; sign-off FAIL only on the stale setup row, dropped since
+   * - :doc:`signoff_16`
+     - c271fcc, clean clone, 6 threads, beside lanes4_3; sign-off at 9aa566c
+     - RTL mended again: GDS, two ECO rounds, sign-off, hand-off, release
+     - +0.208
+     - 0
+     - +0.059
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - two-lane base of release 1.6, 54.2% at placement, 43.2 mW; gate simulation judged the memory port from power-up's reset after 9aa566c; SIGNOFF PASS
+   * - :doc:`change_6`
+     - c271fcc, in the run of signoff_16; sign-off at 9aa566c
+     - metal-only change on the new base, its own sign-off configuration
+     - -1.264
+     - -1.264
+     - +0.059
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - setup missed on one hclk path through 13 spares, 3 pins over the slew limit, 259 nets rerouted against 250; clock spread 0.270 ns; sign-off FAIL
+   * - :doc:`lanes4_3`
+     - c271fcc, clean clone, 6 threads; sign-off at 9aa566c
+     - four-lane derivative of the RTL mended again: GDS, two ECO rounds, sign-off, power windows, hand-off, release
+     - +0.150
+     - 0
+     - +0.048
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 53.2% at placement, 64,283 cells; 44.2, 47.8 and 28.9 mW, 37.2 mW over a frame; clock spread 0.319 ns against 0.3; SIGNOFF PASS
