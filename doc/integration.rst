@@ -459,8 +459,7 @@ sign-off folder ``build/signoff/hakea_ipm_lanes4``.
   longer; its cell count and power are in its run record.
 
 ``make handoff LANES=4`` wrote the derivative's tables, which follow in the order of the two-lane block's.
-The sign-off report behind them failed only on a pending row that nothing failed under any more, since
-dropped (run :doc:`../runs/lanes4_2`).
+The sign-off report behind them passed (run :doc:`../runs/lanes4_3`).
 
 .. include:: integration_tables_lanes4.rst
    :start-after: .. SOURCE
@@ -469,9 +468,13 @@ dropped (run :doc:`../runs/lanes4_2`).
 Open items
 ==========
 
-The pending list in ``signoff/`` holds the misses of the last whole ``make signoff``. Two items are open on
-the hand-off itself:
+The pending list in ``signoff/`` holds the misses of the last whole ``make signoff``. Three items are open
+on the hand-off itself:
 
+- The changed database, whose tables these notes hold, is not signed off (run :doc:`../runs/change_6`). It
+  misses setup at slow by 1.264 ns on one path inside the block, ``ahb_regs/address[2]`` to
+  ``ahb_regs/ahb_hrdata[6]`` (the read of STATUS[6]), and three pins on the same part of the change are
+  over the slew limit. The boundary tables are not on that path.
 - No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
 - ``write_timing_model`` carries neither the SDC's derates nor an earliest path, and its output tables
   read short of the netlist, so the hand-off rewrites those arcs from its own timing (see `Liberty
