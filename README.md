@@ -67,7 +67,7 @@ The figures below come from those runs.
 | size | about 32,000 cells (requirements), the derivative about 64,000 | 53,728 logic cells, 57,298 after synthesis | 60,465 logic cells, 64,283 after synthesis |
 | outline and utilization | 53% of the notched core | 2760 x 1620 um; **54.2% at placement, missed** (pending, which names 54.0%) | 2840 x 1670 um; **53.2%, missed** |
 | bench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 16 of 16; 28 of 30 and 19 of 20; 99.65% of lines, 98.49% of branches | 16 of 16; 27 of 30 and 19 of 20; 99.65% of lines, 98.44% of branches |
-| CI | about 20 minutes | 18 minutes 13 seconds on a clean clone of 0614a4d with an empty HOME (rc 0), beside three sign-off and three hand-off runs; later commits change documents and run records only | |
+| CI | about 20 minutes | 6 minutes 47 seconds on a clean clone of fa144d6 with an empty HOME (rc 0), with nothing else running; 18 minutes 13 seconds at 0614a4d beside three sign-off and three hand-off runs | |
 
 Closed: the specification, interface and review table; the reference model and its cases; the RTL with
 the ten mends and their tests; the testbench, its mutants and coverage; the constraints of both modes;
