@@ -288,11 +288,13 @@ module ipm_frame_ctrl
 
   // VOTE COPY
   // A frame start while a closed frame waits for the sequencer keeps the vote copy, which is
-  // that frame's configuration, and loads the shadow once the waiting frame has taken it.
+  // that frame's configuration, and loads the shadow once the waiting frame has taken it. The
+  // copy also holds while a taken frame's warp fields are still to load from it (FRAME COPY).
   logic reload;
+  logic reload_hold;
 
   assign reload_ready = ~pend & ~(frame_open & job_busy) & shadow_valid;
-  assign reload = frame_start ? reload_ready : (reload_due & ~pend & shadow_valid);
+  assign reload = ~reload_hold & (frame_start ? reload_ready : (reload_due & ~pend & shadow_valid));
 
   ipm_gated_register #(
     .WIDTH($bits(ipm_cfg_t))
@@ -486,11 +488,10 @@ module ipm_frame_ctrl
   // The sequencer takes a closed frame's fields for steps 2 to 6 from the vote copy. The warp
   // engine takes the warp fields on the edge after warp_start and on the one after that, so a
   // frame taken on the edge that raises warp_start, or while it is high, loads its warp fields
-  // only on the second edge after warp_start rose. Such a frame's warp fields are held from the
-  // edge that takes it, because the vote copy can be reloaded before they load.
+  // only on the second edge after warp_start rose. The vote copy holds from the edge that takes
+  // such a frame until that load.
   logic [FRAME_STEP_BITS-1:0] frame_steps;
   logic [FRAME_WARP_BITS-1:0] frame_warp;
-  logic [FRAME_WARP_BITS-1:0] taken_warp;
   ipm_cfg_t                   warp_cfg;
   logic                       warp_defer;
   logic                       warp_late;
@@ -499,6 +500,7 @@ module ipm_frame_ctrl
 
   assign warp_load = (job_take & ~job_end & ~warp_start) | warp_late;
   assign warp_hold = job_take & (job_end | warp_start);
+  assign reload_hold = warp_hold | warp_defer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -523,23 +525,12 @@ module ipm_frame_ctrl
 
   ipm_gated_register #(
     .WIDTH(FRAME_WARP_BITS)
-  ) taken_warp_copy (
-    .clk(clk),
-    .rst_n(rst_n),
-    .load(warp_hold),
-    .test_enable(scan_en),
-    .data_in(pack_frame_warp(vote_cfg)),
-    .data_out(taken_warp)
-  );
-
-  ipm_gated_register #(
-    .WIDTH(FRAME_WARP_BITS)
   ) warp_copy (
     .clk(clk),
     .rst_n(rst_n),
     .load(warp_load),
     .test_enable(scan_en),
-    .data_in(warp_late ? taken_warp : pack_frame_warp(vote_cfg)),
+    .data_in(pack_frame_warp(vote_cfg)),
     .data_out(frame_warp)
   );
 
