@@ -663,8 +663,10 @@ The stream carries edge pixels only, so a frame can begin with no beat in its sk
 all. ``ipm_frame_ctrl`` keeps a line counter that steps on a programmable line period (core cycles per
 camera line) and wraps at a programmable number of lines per frame, blanking included. The wrap starts a
 frame. An accepted ``edge_tuser`` sets the counter to the beat's row. Every accepted beat re-aligns the
-counter to its row field. A re-align to another row, or by ``edge_tuser``, restarts the line period, so a
-counter set to row r on cycle t passes row r + k on cycle t + (k + 1) x line period.
+counter to its row field. It does so once every beat accepted before it has left the skid buffer, so a beat
+accepted behind a held one re-aligns the counter only when the held beat is taken. A re-align to another
+row, or by ``edge_tuser``, restarts the line period, so a counter set to row r on cycle t passes row r + k on
+cycle t + (k + 1) x line period.
 
 Frame n closes at the first of these events:
 
@@ -691,9 +693,10 @@ The close starts the end-of-frame work, which runs in the rows below the region 
 5. Publish the results to the fabric domain and raise the interrupt.
 6. Warp frame n from its luma base address.
 
-Steps 1 to 5 take well under one camera line (about 4,000 cycles at 1080p30). The warp of frame n starts
-only when steps 1 to 5 are done and the line counter has reached the programmable warp row of frame n, or
-frame n's counter frame has ended. Software sets the warp row past the last row that the frame writer
+Steps 1 to 5 take at most 528 clk cycles from the cycle in which the sequencer takes the frame, plus 7 hclk
+cycles for the publish's handshake, which is under one camera line (about 4,000 cycles at 1080p30). The warp
+of frame n starts only when steps 1 to 5 are done and the line counter has reached the programmable warp
+row of frame n, or frame n's counter frame has ended. Software sets the warp row past the last row that the frame writer
 stores, plus its write latency, so the warp never reads luma that the camera has not written. Before the warp
 starts, all 32 tile slots are made invalid, after the previous warp's last fill has completed. A warp that
 is still running when the next one is due finishes first, and the frame that it skips is counted.
