@@ -181,7 +181,41 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $rerouted nets to route again"
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# A pin beside the new cells can be left without an access point, on a net that the repair did not touch,
+# and the detailed router then stops (DRT-1231). The nets of the pins that its messages in this round's
+# log name lose their wires too, and the router runs again, up to three times.
+proc route_eco {block route_args log} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set in [open $log r]
+    set text [read $in]
+    close $in
+    set released {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin of DRT-1231"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend released [$net getName]
+      }
+    }
+    if {[llength $released] == 0} {
+      error "eco: DRT-1231 names no net with a wire left to release"
+    }
+    puts "eco: detailed routing stopped on a pin without an access point; released [join $released { }]"
+  }
+}
+set route_log $::env(LOG_DIR)/6_0_eco_round$round.log
+route_eco $block $route_args $route_log
 # Antenna repair as the flow's routing stage does it: a round of diodes, then routing again.
 set antenna_rounds 0
 set antenna_round_limit 5
@@ -190,7 +224,7 @@ if {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]} {
 }
 while {[check_antennas] && $antenna_rounds < $antenna_round_limit} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_eco $block $route_args $route_log
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
