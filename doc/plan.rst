@@ -1359,9 +1359,12 @@ they are, and then:
 1. synthesizes the patched RTL with the base's synthesis script, as the flow variant ``change``;
 2. simulates the patched netlist and the base's final netlist side by side on random register, SRAM and
    port values, and matches every net of the patched netlist to the base nets of the same signature;
-3. takes as changed each register or output whose next state has no match, and walks back from it until
-   every input is a matched net, a new register or a port, so that the patch is only the logic that the
-   base lacks;
+3. takes as changed each register or output whose next state has no match. Where a changed register's
+   new next state is its base D input combined by OR, AND or XOR with one net of the change, or with its
+   complement, and that net's cone is smaller than the whole, the base's logic up to the old D input
+   stays and the patch is that cone and one gate. Otherwise it walks back from the register until every
+   input is a matched net, a new register or a port. Either way the patch is only the logic that the base
+   lacks;
 4. maps the patch onto the spare functions (ABC with only those cells), and each gate onto the nearest
    free spare of its function;
 5. reconnects the spares, joins each new flop's clock to the nearest leaf of its clock or gate with room
@@ -1375,9 +1378,16 @@ they are, and then:
    names beside a routed one is released and routed too, in up to three passes, and a routed net that
    still breaks the antenna rule is routed again on Metal2 and Metal3 only, so that each of its wires
    joins the driver as it is drawn;
-8. gives a new register's data input that misses hold by 0.05 ns on the flow's extraction the nearest free
-   spare delay cell, routed the same way, checks that no cell was added, removed, moved or resized and
-   that the revision reads 0x02, and writes the database and the GDS.
+8. times every pin of the touched nets on the flow's extraction at every corner of the flow. A net with a
+   pin under 0.05 ns of setup, or over the flow's slew limit, is repaired once, in up to two rounds: a
+   spare delay cell that repeats a connection gives way to the nearest free spare buffer within half a
+   pitch, or to a plain wire where none is left, and any other driver gets the spare buffer that best
+   halves its longest connection, if that is over half a pitch. The repaired nets are routed the same way;
+9. gives a new register's data input that misses hold by 0.05 ns the nearest free spare delay cell, routed
+   the same way;
+10. times the touched pins again, lists each one that misses setup or hold at any corner or is over the
+    slew limit in ``6_0_change_timing.rpt``, checks that no cell was added, removed, moved or resized and
+    that the revision reads 0x02, and writes the database and the GDS.
 
 Signatures are taken over 65,536 patterns in four blocks of different odds (0.5, 0.9, 0.97 and 0.1 for
 each register, SRAM output and input), so that a term that needs many inputs at one, such as the clip

@@ -95,23 +95,13 @@ proc free_spares {block master output} {
   }
   return $free
 }
-set limit [expr {$::env(IPM_SPARE_PITCH) * 1000}]
-set repeaters 0
-set refused {}
-while {1} {
-  set candidates {}
-  foreach entry [long_connections $block $base_connections $limit] {
-    if {[lindex $entry 2] ni $refused} {
-      lappend candidates $entry
-    }
-  }
-  if {[llength $candidates] == 0} {
-    break
-  }
-  lassign [lindex $candidates 0] length driver iterm
+# Puts the free spare buffer that best halves the connection from driver to iterm on it, or a delay
+# cell where no buffer is left near enough; returns the spare, or "" where neither leaves every part
+# within three quarters of the whole.
+proc repeat_connection {block driver iterm} {
   set from [pin_point $driver]
   set to [pin_point $iterm]
-  # A buffer first; where none is left near enough, a delay cell, which is slower but drives the same.
+  set length [manhattan $from $to]
   foreach master {sg13g2_buf_2 sg13g2_dlygate4sd3_1} {
     set best ""
     set best_part $length
@@ -131,18 +121,37 @@ while {1} {
   if {$best eq "" || $best_part > 0.75 * $length} {
     puts [format "change: %s stays %.0f um from its driver, with no spare buffer or delay cell to halve it" \
       $load [expr {$length / 1000.0}]]
-    lappend refused $iterm
-    continue
+    return ""
   }
   set net [$driver getNet]
   set repeated [odb::dbNet_create $block "[$best getName]_net"]
   change_pin $block [$best getName] A $net
   change_pin $block [$best getName] X $repeated
   change_pin $block [[$iterm getInst] getName] [[$iterm getMTerm] getName] $repeated
-  incr repeaters
   puts [format "change: %s was %.0f um from %s/%s; %s leaves at most %.0f um" $load \
     [expr {$length / 1000.0}] [[$driver getInst] getName] [[$driver getMTerm] getName] [$best getName] \
     [expr {$best_part / 1000.0}]]
+  return $best
+}
+set limit [expr {$::env(IPM_SPARE_PITCH) * 1000}]
+set repeaters 0
+set refused {}
+while {1} {
+  set candidates {}
+  foreach entry [long_connections $block $base_connections $limit] {
+    if {[lindex $entry 2] ni $refused} {
+      lappend candidates $entry
+    }
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  lassign [lindex $candidates 0] length driver iterm
+  if {[repeat_connection $block $driver $iterm] eq ""} {
+    lappend refused $iterm
+  } else {
+    incr repeaters
+  }
 }
 set touched [lsort -unique $touched]
 puts "change: $repeaters spare buffers and delay cells repeat long connections"
@@ -154,38 +163,163 @@ route_touched $block $touched edits
 # two lowest signal layers (flow/change/route.tcl). Jumper repair after detailed routing is not run: in
 # run change_1 it mended none of three nets and left minimum-area violations all over the block.
 
-# HOLD
-# Timed on the flow's own extraction of the routed change, made on a copy (flow/change/timing.tcl). A new
-# or changed register's data input that misses hold by the margin gets the nearest free spare delay cell
-# in front of it, and the two nets are routed again. Setup is not repaired here.
+# TIMING OF THE CHANGE
+# On the flow's own extraction of the routed change, made on a copy, at every corner of the flow
+# (flow/change/timing.tcl): the hold, setup and slew slacks of the pins named, as a dictionary by kind
+# and pin. A slew slack is "met" for a pin within the flow's limit.
 proc change_timing {block pins tag} {
   set list $::env(RESULTS_DIR)/6_0_timing_$tag.txt
   set out [open $list w]
   puts $out [join $pins "\n"]
   close $out
   write_db $::env(RESULTS_DIR)/6_0_timing.odb
-  set ::env(CHANGE_HOLD_PINS) $list
+  set ::env(CHANGE_TIMED_PINS) $list
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   set log $::env(LOG_DIR)/6_0_timing_$tag.log
   if {[catch {exec $openroad -exit -no_splash $::change_dir/timing.tcl > $log 2>@1} message]} {
     error "change: timing of the change failed ($log): $message"
   }
   file delete $::env(RESULTS_DIR)/6_0_timing.odb
-  set slacks [dict create]
+  set slacks [dict create hold {} setup {} slew {}]
   set in [open $log r]
   while {[gets $in line] >= 0} {
-    if {[string match "hold *" $line]} {
-      dict set slacks [lindex $line 1] [lindex $line 2]
+    if {[string is list $line] && [llength $line] == 3 && [lindex $line 0] in {hold setup slew}} {
+      dict set slacks {*}$line
     }
   }
   close $in
   foreach pin $pins {
-    if {![dict exists $slacks $pin] || ![string is double -strict [dict get $slacks $pin]]} {
-      error "change: no hold slack for $pin in $log"
+    foreach kind {hold setup slew} {
+      if {![dict exists $slacks $kind $pin] || (![string is double -strict [dict get $slacks $kind $pin]] &&
+                                                  !($kind eq "slew" && [dict get $slacks $kind $pin] eq "met"))} {
+        error "change: no $kind slack for $pin in $log"
+      }
     }
   }
   return [list $slacks $log]
 }
+
+# Every pin on the signal nets that the change routed
+proc touched_pins {block} {
+  set pins {}
+  foreach name $::touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Gives a spare back its base connections (its inputs on the cluster's ties, its output free)
+proc restore_spare {block inst} {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set key "[$inst getName]/$pin"
+      if {[dict exists $::base_connections $key]} {
+        change_pin $block [$inst getName] $pin [$block findNet [dict get $::base_connections $key]]
+      } elseif {[$iterm getNet] ne "NULL"} {
+        lappend ::touched [[$iterm getNet] getName]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# SETUP AND SLEW
+# A touched net with a pin under the margin of setup, or over the flow's slew limit, at any corner has
+# its driver looked at: a spare delay cell that repeats a connection gives way to the nearest free spare
+# buffer within half a pitch, or to a plain wire where none is left, and any other driver gets the spare
+# buffer that best halves its longest connection, if that is over half a pitch. Each net is repaired
+# once, and the repaired nets are routed again before the next round.
+set setup_margin 0.05
+set repaired {}
+for {set setup_round 0} {$setup_round < 2} {incr setup_round} {
+  lassign [change_timing $block [touched_pins $block] setup$setup_round] slacks log
+  set nets {}
+  dict for {pin slack} [dict get $slacks setup] {
+    set slew [dict get $slacks slew $pin]
+    if {$slack < $setup_margin || $slew ne "met"} {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] ni $nets && [$net getName] ni $repaired} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  puts "change: [llength $nets] touched nets carry a pin under $setup_margin ns of setup or over its slew limit"
+  if {[llength $nets] == 0} {
+    break
+  }
+  set mark [llength $touched]
+  foreach name $nets {
+    lappend repaired $name
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      puts "change: $name has no driver or no load to repair"
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1" &&
+        [dict exists $::base_connections "[$inst getName]/A"]} {
+      set input [[$inst findITerm A] getNet]
+      set at [pin_point [$inst findITerm A]]
+      set best ""
+      foreach spare [free_spares $block sg13g2_buf_2 X] {
+        set distance [manhattan $at [pin_point [$spare findITerm A]]]
+        if {$distance <= $limit / 2 && ($best eq "" || $distance < $best_distance)} {
+          set best $spare
+          set best_distance $distance
+        }
+      }
+      restore_spare $block $inst
+      if {$best ne ""} {
+        change_pin $block [$best getName] A $input
+        change_pin $block [$best getName] X $net
+        puts "change: $name: delay cell [$inst getName] gives way to buffer [$best getName]"
+      } else {
+        foreach load $loads {
+          change_pin $block [[$load getInst] getName] [[$load getMTerm] getName] $input
+        }
+        puts "change: $name: delay cell [$inst getName] gives way to a plain wire"
+      }
+      continue
+    }
+    set farthest [lindex $loads 0]
+    foreach load $loads {
+      if {[manhattan [pin_point $driver] [pin_point $load]] > [manhattan [pin_point $driver] [pin_point $farthest]]} {
+        set farthest $load
+      }
+    }
+    if {[manhattan [pin_point $driver] [pin_point $farthest]] <= $limit / 2} {
+      puts "change: $name has no connection over half a pitch to repeat"
+    } elseif {[repeat_connection $block $driver $farthest] ne ""} {
+      puts "change: $name repeated for setup or slew"
+    }
+  }
+  route_touched $block [lsort -unique [lrange $touched $mark end]] setup$setup_round
+  set touched [lsort -unique $touched]
+}
+
+# HOLD
+# A new or changed register's data input that misses hold by the margin gets the nearest free spare
+# delay cell in front of it, and the two nets are routed again.
 set hold_margin 0.05
 for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
   set pins {}
@@ -206,7 +340,7 @@ for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
   }
   lassign [change_timing $block $pins hold$hold_round] slacks log
   set late {}
-  dict for {pin slack} $slacks {
+  dict for {pin slack} [dict get $slacks hold] {
     if {$slack < $hold_margin} {
       lappend late [list [dict get $iterms $pin] $slack]
     }
@@ -286,7 +420,22 @@ puts [format "change: revision 0x%02x" $revision]
 
 # TIMING
 # On the flow's own extraction of the last routing, made on a copy; sign-off extracts the block again.
-lassign [change_timing $block {} final] slacks log
+# Every pin of a touched net that misses setup or hold at any corner, or is over the flow's slew limit,
+# is listed in the report 6_0_change_timing.rpt and counted in the log.
+lassign [change_timing $block [touched_pins $block] final] slacks log
+set out [open $::env(REPORTS_DIR)/6_0_change_timing.rpt w]
+set misses [dict create setup 0 hold 0 slew 0]
+foreach kind {setup hold slew} {
+  dict for {pin slack} [dict get $slacks $kind] {
+    if {$slack ne "met" && $slack < 0} {
+      puts $out [list $kind $pin $slack]
+      dict incr misses $kind
+    }
+  }
+}
+close $out
+puts [format "change: %d pins of %d on touched nets miss setup, %d miss hold, %d are over the slew limit" \
+  [dict get $misses setup] [dict size [dict get $slacks setup]] [dict get $misses hold] [dict get $misses slew]]
 set in [open $log r]
 set text [read $in]
 close $in

@@ -143,6 +143,7 @@ class Design:
             for bit_name in names:
                 held = HELD_PORTS.get(port)
                 self.driver[bit_name] = ("const", held) if held is not None else ("key", f"port:{bit_name}")
+        self.other = None
         self.outputs = [canon(lhs) for lhs, _ in module.assigns]
         for port in module.ports:
             if module.directions[port] == "output":
@@ -196,6 +197,8 @@ class Design:
                 self.values[current] = keyed(kind[1])
             elif kind[0] == "nkey":
                 self.values[current] = MASK ^ keyed(kind[1])
+            elif kind[0] == "base":
+                self.values[current] = self.other.value(kind[1], functions)
             elif kind[0] == "alias":
                 if kind[1] not in self.values:
                     stack.append(kind[1])
@@ -278,6 +281,95 @@ def live_new_flops(change, functions, new_flops):
         if not grown:
             return sorted(live)
         live |= grown
+
+
+# RECTIFICATION
+# A register whose next state changed keeps the base's logic where it can. If the change's next state
+# equals the base's D input combined by OR, AND or XOR with one net of the change's cone, or with its
+# complement, the patch builds only that net's cone and one gate, and the base's own paths up to the old
+# D input stay as they are, with their timing.
+RECTIFIERS = {"or": ("sg13g2_or2_1", lambda b, x: b | x), "and": ("sg13g2_and2_1", lambda b, x: b & x),
+              "xor": ("sg13g2_xor2_1", lambda b, x: b ^ x)}
+
+
+def cone_nets(change, functions, net, new_q, by_value, limit=None):
+    """The gates that the patch needs to build net, and the nets on the way; None past the limit or at
+    a net that no gate drives and no base net matches."""
+    gates, nets, seen, stack = [], [], set(), [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        nets.append(current)
+        if current in new_q:
+            continue
+        if change.value(current, functions) in by_value:
+            continue
+        kind = change.driver.get(current)
+        if kind is None or kind[0] != "gate":
+            return None
+        gates.append(kind[1])
+        if limit is not None and len(gates) > limit:
+            return None
+        stack.extend(n for p, n in change.connections[kind[1]].items()
+                     if p in functions[kind[2]]["inputs"] and n)
+    return gates, nets
+
+
+def rectify(change, base, functions, changed, new_q, by_value, report):
+    rectified = {}
+    for index, inst in enumerate(changed):
+        target = change.flops[inst]["pins"]["D"]
+        base_net = base.flops[inst]["pins"].get("D")
+        if not base_net or target in rectified:
+            continue
+        whole = cone_nets(change, functions, target, new_q, by_value)
+        if whole is None:
+            continue
+        want = change.value(target, functions)
+        have = base.value(base_net, functions)
+        best, best_cost = None, len(whole[0])
+        for net in whole[1]:
+            if net == target:
+                continue
+            value = change.value(net, functions)
+            for inverted in (False, True):
+                operand = value ^ MASK if inverted else value
+                for op, (cell, function) in RECTIFIERS.items():
+                    # the operand's cone, the gate and the inverter must undercut the best so far
+                    limit = best_cost - 2 - inverted
+                    if limit < 0 or function(have, operand) != want:
+                        continue
+                    cone = cone_nets(change, functions, net, new_q, by_value, limit)
+                    if cone is not None:
+                        best_cost = len(cone[0]) + 1 + inverted
+                        best = (best_cost, net, inverted, op, cone[0])
+        if best is None:
+            continue
+        cost, net, inverted, op, cone = best
+        name = f"rectify{index}"
+        stand_in = f"{name}_base"
+        change.driver[stand_in] = ("base", base_net)
+        operand = net
+        gates = [name]
+        if inverted:
+            operand = f"{name}_operand"
+            change.cells[f"{name}_inv"] = "sg13g2_inv_1"
+            change.connections[f"{name}_inv"] = {"A": net, "Y": operand}
+            gates.append(f"{name}_inv")
+        cell, function = RECTIFIERS[op]
+        change.cells[name] = cell
+        change.connections[name] = {"A": stand_in, "B": operand, "X": target}
+
+        def value(stand_in=stand_in, net=net, inverted=inverted, function=function):
+            operand = change.value(net, functions)
+            return function(change.value(stand_in, functions), operand ^ MASK if inverted else operand)
+
+        rectified[target] = {"gates": gates, "inputs": [stand_in, net], "value": value}
+        report.append(f"rectify: {inst} takes the base's D {op} {'not ' if inverted else ''}{net}: "
+                      f"{cost} gates in place of {len(whole[0])}")
+    return rectified
 
 
 def main():
@@ -369,6 +461,8 @@ def main():
             if pin.startswith("Q") and net:
                 new_q[net] = inst
     targets = [change.flops[i]["pins"]["D"] for i in changed + new_flops]
+    change.other = base
+    rectified = rectify(change, base, functions, changed, new_q, by_value, report)
     cut, gates, seen = {}, [], set()
     stack = list(targets)
     while stack:
@@ -377,6 +471,10 @@ def main():
             continue
         seen.add(net)
         if net in new_q:
+            continue
+        if net in rectified:
+            gates.extend(rectified[net]["gates"])
+            stack.extend(rectified[net]["inputs"])
             continue
         value = change.value(net, functions)
         if value in by_value and net not in targets:
@@ -681,6 +779,11 @@ def main():
     wrong = [(c, b) for c, b in sorted(used_pairs) if change.value(c, functions) != base.value(b, functions)]
     if wrong:
         raise ChangeError(f"{len(wrong)} pairings fail on new patterns, first {wrong[0][0]} with {wrong[0][1]}")
+    for target, entry in sorted(rectified.items()):
+        if change.value(target, functions) != entry["value"]():
+            raise ChangeError(f"the rectified next state {target} fails on new patterns")
+    if rectified:
+        report.append(f"check: {len(rectified)} rectified next states hold on patterns of a new seed")
     report.append(f"check: {len(used_pairs)} pairings of change and base nets hold on patterns of a new seed")
     edits.append("set touched [lsort -unique $touched]")
     (args.work / "edits.tcl").write_text("\n".join(edits) + "\n")
