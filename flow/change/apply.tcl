@@ -95,6 +95,16 @@ proc free_spares {block master output} {
   }
   return $free
 }
+# A new net for a spare's output. A spare that a repair gave back and that is used again finds its
+# earlier net still there, so the name takes a number.
+proc spare_net {block inst} {
+  set name "[$inst getName]_net"
+  for {set index 1} {[$block findNet $name] ne "NULL"} {incr index} {
+    set name "[$inst getName]_net$index"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
 # Puts the free spare buffer that best halves the connection from driver to iterm on it, or a delay
 # cell where no buffer is left near enough; returns the spare, or "" where neither leaves every part
 # within three quarters of the whole.
@@ -124,7 +134,7 @@ proc repeat_connection {block driver iterm} {
     return ""
   }
   set net [$driver getNet]
-  set repeated [odb::dbNet_create $block "[$best getName]_net"]
+  set repeated [spare_net $block $best]
   change_pin $block [$best getName] A $net
   change_pin $block [$best getName] X $repeated
   change_pin $block [[$iterm getInst] getName] [[$iterm getMTerm] getName] $repeated
@@ -367,7 +377,7 @@ for {set hold_round 0} {$hold_round < 2} {incr hold_round} {
     }
     set free [lsearch -all -inline -not -exact $free $best]
     set net [$iterm getNet]
-    set delayed [odb::dbNet_create $block "[$best getName]_net"]
+    set delayed [spare_net $block $best]
     change_pin $block [$best getName] A $net
     change_pin $block [$best getName] X $delayed
     change_pin $block [[$iterm getInst] getName] [[$iterm getMTerm] getName] $delayed
