@@ -14,3 +14,7 @@ CHECK_FLOORPLAN_ARGS = --tolerance 0.005 --limits signoff/hakea_ipm_lanes4.limit
 # The routed ECO repairs in up to five rounds. In run lanes4_1 the worst slack rose from -0.130 to
 # -0.009 ns over three rounds, each gaining on the last, and the fourth could only judge.
 ECO_ROUNDS = 5
+
+# The routed ECO's first round removes the clock tree builder's dummy loads (flow/scripts/eco.tcl), which
+# drew 3.0 mW of the idle window in run lanes4_4, against the plan's budget of 28 mW.
+export IPM_ECO_CLOCK_LOADS = 1
