@@ -709,8 +709,8 @@ of release 1.5 and passes on the mended RTL at both lane counts.
        two edges later from the vote copy, which a frame started while it waited had reloaded by then.
        Its warp read the next frame's luma base, border and view size.
      - high
-     - such a frame's warp fields are held from the edge that takes it, and the deferred load takes them
-       from that copy
+     - the vote copy holds from the edge that takes such a frame until the deferred load has taken its
+       warp fields, and a frame start in that window reloads it once the load is done
      - ``test=commit``, pending tail: frame C starts while B waits behind A, at 2, 16 and 30 clk of
        latency; B's and C's views are checked whole against their own configurations
    * - F9

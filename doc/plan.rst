@@ -714,7 +714,9 @@ warped.
 Configuration follows the frame. A commit lands in a core shadow copy. At each frame start a vote copy is
 loaded from the shadow, and at the frame's close the fields that steps 2 to 6 use are taken from that same
 vote copy and carried with the frame. A commit therefore applies to the first frame that starts after it
-lands, through that frame's warp.
+lands, through that frame's warp. When a frame starts while a closed frame waits for the sequencer, or in
+the cycle in which the sequencer takes a frame whose warp fields load on a later edge or in the next, its
+vote copy is loaded once the taken frame's fields have been copied.
 
 Warp engine and tile cache
 ==========================
@@ -1398,29 +1400,19 @@ then differs stops the flow (at 4,096 patterns this stopped it on three false pa
 search, not a proof: sign-off's equivalence against the resynthesized patched RTL is the proof. Fill is never touched, and no antenna diode is added. The change's new flops are plain
 spare flops outside the scan chains, so each one is a loss of test coverage: for this request, eight.
 
-Mapped onto the base of release 1.3 the request takes about 66 spares and 200 pin moves. About 130 nets
-gain a pin (66 new ones and about 60 base nets that are tapped or extended), and about 60 lose one (the
-clusters' tie nets, the spare flops' old clock leaves, the revision ties and the changed register's old
-input), so about 190 nets are routed again. The goal allows 250, since the router may move a few
-neighbours' wires too. In run ``change_1`` the edits touched 188 nets, but sign-off counted 50,910 nets
-whose wires changed: the detailed router reworked the whole block, and the flow's extraction for the hold
-step re-encoded every wire that it read and dropped the wires' patches (run ``change_2``). The flow now
-holds every wire that it does not route, times the change on a copy, and fails if a held wire differs from
-the base's. The repeaters (22 in run ``change_2``), the held nets that the router's markers release (11
-there) and the antenna pass add to the touched nets.
+With the rectified read of STATUS[6], the request takes 30 spares on the base of release 1.7 (8 flops and
+22 gates) and 13 spare repeaters, and sign-off counts 133 nets routed again (run ``change_7``): the nets of
+the spares' pins, the base nets that are tapped or extended, the clusters' tie nets, the spare flops' old
+clock leaves, the revision ties, the changed register's old input, and the held nets that the router's
+markers release. The goal allows 250. The flow holds every wire that it does not route, times the change
+on a copy, and fails if a held wire differs from the base's, since a detailed route of the whole block
+reworked 50,910 nets (run ``change_1``).
 
-The change's longest unrepeated connections are slower than the rest of the block. The flow's final
-report on the changed database of release 1.3 lists 13 pins over its 1.0 ns data slew limit, the worst
-two at 1.38 ns on the net from a spare ``sg13g2_nor2_1`` in one cluster to a spare ``sg13g2_nand2_1``
-in the next cluster up (``change_net48``, an ``hclk`` path into ``ahb_hrdata[6]`` with 3.21 ns of setup
-slack). The clusters are 253 um apart, but with every other wire held the router took 694 um of Metal2
-and Metal3, so the net carries about 100 fF, twice what a spare net is allowed (Spare cells), and no
-free spare buffer lies between the two clusters to repeat it. The 1.0 ns limit is the flow's own
-repair margin (review T8), set only in the flow's constraints; the mode constraints that sign-off reads
-keep the kit's 2.51 ns. On sign-off's slow extraction the same pins read 1.52 ns with 0.98 ns of slack
-against that limit, and 19 pins are over 1.0 ns. The change therefore meets the Liberty limits but not
-the margin that the rest of the block holds. Why the router took the long way was not settled; held
-wires on the direct column are the likely cause, but no routing trial was run.
+The flow's timing of the changed database lists no touched pin under 0 ns of setup or hold, or over its
+1.0 ns data slew limit (run ``change_7``). 27 connections longer than one pitch stay unrepeated, up to
+309 um, where no free spare buffer or delay cell lies between their ends. The 1.0 ns limit is the flow's
+own repair margin (review T8), set only in the flow's constraints; the mode constraints that sign-off
+reads keep the kit's 2.51 ns. The flow's extraction is not sign-off's, so sign-off's slack is the judge.
 
 Timing repair after the change may use only spare buffers and delay cells. The change signs off with a
 configuration of its own that includes the same locked limits. Its ``[frozen]`` table starts from the
@@ -1669,6 +1661,9 @@ Spares, clock tree and power
    * - frame average
      - 40 mW
      - 0.410 x 47.7 + 0.039 x 43.0 + 0.551 x 26.9 = 36.1 mW, at the same line timing
+
+The derivative's routed ECO removes the clock tree builder's dummy loads (``clkload*``), which drew 3.0 mW
+of the idle window in run ``lanes4_4`` and left the clk registers' arrivals as they were.
 
 The frame average keeps the line timing of Power over a frame: the voting rows take the same 41% of the
 frame, since a line lasts 4,000 cycles whatever the edge rate. Voting at one beat in every cycle of those
