@@ -459,7 +459,9 @@ sign-off folder ``build/signoff/hakea_ipm_lanes4``.
   longer; its cell count and power are in its run record.
 
 ``make handoff LANES=4`` wrote the derivative's tables, which follow in the order of the two-lane block's.
-The sign-off report behind them passed (run :doc:`../runs/lanes4_3`).
+The sign-off report behind them passed (run :doc:`../runs/lanes4_4`). The derivative's clock tree is
+over the plan's spread (0.334 ns against 0.3 ns), which sign-off's limits do not hold; it does not reach
+the boundary.
 
 .. include:: integration_tables_lanes4.rst
    :start-after: .. SOURCE
@@ -468,13 +470,11 @@ The sign-off report behind them passed (run :doc:`../runs/lanes4_3`).
 Open items
 ==========
 
-The pending list in ``signoff/`` holds the misses of the last whole ``make signoff``. Three items are open
-on the hand-off itself:
+The pending list in ``signoff/`` holds the project's open misses. Three items are open on the hand-off
+itself:
 
-- The changed database, whose tables these notes hold, is not signed off (run :doc:`../runs/change_6`). It
-  misses setup at slow by 1.264 ns on one path inside the block, ``ahb_regs/address[2]`` to
-  ``ahb_regs/ahb_hrdata[6]`` (the read of STATUS[6]), and three pins on the same part of the change are
-  over the slew limit. The boundary tables are not on that path.
+- No database is signed off in the requirements' sense, since no whole ``make signoff`` ran at one commit.
+  Sign-off passes on the changed database whose tables these notes hold (run :doc:`../runs/change_7`).
 - No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
 - ``write_timing_model`` carries neither the SDC's derates nor an earliest path, and its output tables
   read short of the netlist, so the hand-off rewrites those arcs from its own timing (see `Liberty

@@ -1698,18 +1698,19 @@ Verification at four lanes
 --------------------------
 
 The derivative's sign-off configuration runs the bench and cases on the four-lane RTL; every case is
-valid at both lane counts. In run :doc:`../runs/lanes4_3` the bench reads four lanes, its sustained vote
+valid at both lane counts. In run :doc:`../runs/lanes4_4` the bench reads four lanes, its sustained vote
 run takes a beat in every offered cycle with none held, and the sustained warp gives 0.7474 pixels a
-cycle. Coverage reaches 1,989 of 1,996 lines and 693 of 704 branches. The points that no run reaches are
+cycle. Coverage reaches 1,988 of 1,995 lines and 691 of 702 branches. The points that no run reaches are
 the two-lane block's (handshakes, the frame sequencer's pending frame, the pose estimator's wide overflow
 and the warp's W step) and the saturation of the fabric's counts. The vote lane's single-bank branch and
 the edge input's pacing term are plain assignments with no coverage point, and no mutant is drawn in
 them; the bench's bit-exact results and the lane and edge-rate figures judge them.
 
-In run :doc:`../runs/lanes4_3` the mutants catch 27 of 30 with one proved equivalent, and 19 of 20 in
-control logic. Numbers 15, 22 and 90 survive as in the two-lane block, in the tile cache and the
-coordinate generator, which the lane count does not reach, and their arguments under Verification stand.
-Number 9 survives too, and only at four lanes, where the draw of the mended RTL takes it:
+In run :doc:`../runs/lanes4_4` the mutants catch 28 of 30 with one proved equivalent and two set aside,
+and 19 of 20 in control logic. Numbers 15, 22 and 90 survive as in the two-lane block, in the tile cache
+and the coordinate generator, which the lane count does not reach, and their arguments under Verification
+stand. The command sets number 9 aside in this draw; it survived in run :doc:`../runs/lanes4_3`, and the
+same mutation is number 8 of the two-lane draws:
 
 - 9, the peak finder's clock gate closed during reset (``'!rst_n'`` stuck at 0 in ``ipm_clock_gate``,
   instance ``peak_find.clock_gate``). The gate then opens only with ``finder_active``, which is 0 in
@@ -1746,11 +1747,13 @@ specification and runs on the RTL and on the netlists. Its sustained warp run me
 and gives the activity for power. The tile cache's miss and fill protocol and the accumulator's
 read-modify-write pipeline are model-checked in Murphi (:doc:`protocol_models`).
 
-Three of the sign-off command's 50 drawn mutants survive every bench run. Each of them is equivalent at
-the ports, so no bench run can kill it, and all three stay listed. The change's configuration and the
-derivative's draw the same three, and the derivative's also number 9 (Verification at four lanes), which
-the pending list does not hold. The command sets mutants 8 and 19 aside (19 alone at four lanes), as
-changing only a RAM's idle pins, unused reads, word order or scan mode:
+The command's own analysis sets mutants 8 and 19 aside (9 and 19 at four lanes), as changes that reach
+only a RAM's idle pins or unused reads, or a clock gate's test pin. In the change's configuration number 8,
+the peak finder's clock gate closed during reset, stays a survivor instead; the argument under
+Verification at four lanes holds for it, and the pending list does not hold it. Three of the sign-off
+command's 50 drawn mutants survive every bench run, and the change's configuration and the derivative's
+draw the same three. Each of them is equivalent at the ports, so no bench run can kill it, and all three
+stay listed:
 
 - 15, a cache bank read enabled during its writes (``'~write'`` stuck at 1 in ``ipm_sram_1p_256x64``, bank
   2). With both enables high the macro writes the word and also passes it to its read data. The bank's

@@ -390,3 +390,30 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 53.2% at placement, 64,283 cells; 44.2, 47.8 and 28.9 mW, 37.2 mW over a frame; clock spread 0.319 ns against 0.3; SIGNOFF PASS
+   * - :doc:`signoff_17`
+     - ca624c1, clean clone, 6 threads, beside lanes4_4; sign-off at fb0a912, release at 1c59091
+     - F8 mended without the second warp copy: GDS, two ECO rounds, sign-off, hand-off, release
+     - +0.143
+     - 0
+     - +0.062
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - two-lane base of release 1.7, 54.0% at placement, 42.1 mW; clock spread 0.241 ns; SIGNOFF PASS
+   * - :doc:`change_7`
+     - fb0a912, in the run of signoff_17; sign-off at b2b799a
+     - metal-only change with rectified next states and the setup and slew stage
+     - +0.143
+     - 0
+     - +0.065
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 30 spares and 13 repeaters, 133 nets rerouted; clock spread 0.241 ns; SIGNOFF PASS
+   * - :doc:`lanes4_4`
+     - ca624c1, clean clone, 6 threads; routed ECO again at 1c59091; sign-off at b2b799a
+     - four-lane derivative: GDS, ECO with the dummy clock loads removed, sign-off, power windows, hand-off, release
+     - +0.117
+     - 0
+     - +0.052
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - 53.0% at placement; 40.5, 43.9 and 25.1 mW, 33.4 mW over a frame; clock spread 0.334 ns against 0.3; SIGNOFF PASS

@@ -4,54 +4,54 @@ hakea_ipm,bench_theta_lanes,2
 hakea_ipm,bench_warp_end_ns,196012
 hakea_ipm,bench_warp_px_per_cycle,0.7474
 hakea_ipm,bench_warp_start_ns,35989
-hakea_ipm,cell_area_um2,1.33435e+06
+hakea_ipm,cell_area_um2,1.32409e+06
 hakea_ipm,core_area_um2,4.37048e+06
 hakea_ipm,die_area_um2,4.4712e+06
 hakea_ipm,edge_rate_per_lane_share,1.0002
 hakea_ipm,excepted_endpoints,3220
 hakea_ipm,exceptions,14
-hakea_ipm,hold_slack_ns,0.059264
+hakea_ipm,hold_slack_ns,0.061948
 hakea_ipm,max_delays_ns,7.3
 hakea_ipm,period_ns,7.3
-hakea_ipm,power_mw,43.1506
-hakea_ipm,setup_slack_ns,0.208065
-hakea_ipm,synth_cells,57298
-hakea_ipm,timed_endpoints,52027
-hakea_ipm,wire_length_um,4.34559e+06
+hakea_ipm,power_mw,42.1202
+hakea_ipm,setup_slack_ns,0.142606
+hakea_ipm,synth_cells,57110
+hakea_ipm,timed_endpoints,51613
+hakea_ipm,wire_length_um,4.25221e+06
 hakea_ipm_change,bench_edge_px_per_cycle,0.5001
 hakea_ipm_change,bench_theta_lanes,2
 hakea_ipm_change,bench_warp_end_ns,196012
 hakea_ipm_change,bench_warp_px_per_cycle,0.7474
 hakea_ipm_change,bench_warp_start_ns,35989
-hakea_ipm_change,cell_area_um2,1.33435e+06
+hakea_ipm_change,cell_area_um2,1.32409e+06
 hakea_ipm_change,core_area_um2,4.37048e+06
 hakea_ipm_change,die_area_um2,4.4712e+06
 hakea_ipm_change,edge_rate_per_lane_share,1.0002
 hakea_ipm_change,excepted_endpoints,3224
 hakea_ipm_change,exceptions,14
-hakea_ipm_change,hold_slack_ns,0.059105
+hakea_ipm_change,hold_slack_ns,0.064939
 hakea_ipm_change,max_delays_ns,7.3
 hakea_ipm_change,period_ns,7.3
-hakea_ipm_change,power_mw,43.1219
-hakea_ipm_change,setup_slack_ns,-1.26379
-hakea_ipm_change,synth_cells,57508
-hakea_ipm_change,timed_endpoints,52050
-hakea_ipm_change,wire_length_um,4.39173e+06
+hakea_ipm_change,power_mw,42.0652
+hakea_ipm_change,setup_slack_ns,0.142605
+hakea_ipm_change,synth_cells,57352
+hakea_ipm_change,timed_endpoints,51636
+hakea_ipm_change,wire_length_um,4.26414e+06
 hakea_ipm_lanes4,bench_edge_px_per_cycle,1
 hakea_ipm_lanes4,bench_theta_lanes,4
 hakea_ipm_lanes4,bench_warp_end_ns,196012
 hakea_ipm_lanes4,bench_warp_px_per_cycle,0.7474
 hakea_ipm_lanes4,bench_warp_start_ns,35989
-hakea_ipm_lanes4,cell_area_um2,1.43171e+06
+hakea_ipm_lanes4,cell_area_um2,1.41515e+06
 hakea_ipm_lanes4,core_area_um2,4.64679e+06
 hakea_ipm_lanes4,die_area_um2,4.7428e+06
 hakea_ipm_lanes4,excepted_endpoints,3220
 hakea_ipm_lanes4,exceptions,14
-hakea_ipm_lanes4,hold_slack_ns,0.04765
+hakea_ipm_lanes4,hold_slack_ns,0.052217
 hakea_ipm_lanes4,max_delays_ns,7.3
 hakea_ipm_lanes4,period_ns,7.3
-hakea_ipm_lanes4,power_mw,44.2336
-hakea_ipm_lanes4,setup_slack_ns,0.14996
-hakea_ipm_lanes4,synth_cells,64283
-hakea_ipm_lanes4,timed_endpoints,53797
-hakea_ipm_lanes4,wire_length_um,4.57014e+06
+hakea_ipm_lanes4,power_mw,40.5001
+hakea_ipm_lanes4,setup_slack_ns,0.116526
+hakea_ipm_lanes4,synth_cells,64199
+hakea_ipm_lanes4,timed_endpoints,53329
+hakea_ipm_lanes4,wire_length_um,4.52611e+06
