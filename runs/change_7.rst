@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================================
 change_7: the metal-only change on the base of signoff_17, with the mended change flow
-=====================================================================
+======================================================================================
 
 In :doc:`change_6` the change missed setup at slow by 1.264 ns on its read of STATUS[6], three pins were
 over the slew limit, and it routed 259 nets again against 250. The patch rebuilt the whole ``hrdata[6]``

@@ -1,6 +1,6 @@
-=====================================================================
+===================================================================================================
 lanes4_4: the four-lane derivative without the second warp copy, and without the tree's dummy loads
-=====================================================================
+===================================================================================================
 
 The derivative shares the RTL of commit ca624c1 (review row F8 mended without a second warp copy), so it
 was laid out anew. On a clean clone of ca624c1 with 6 threads, from an empty build folder, ``make eco

@@ -1,6 +1,6 @@
-=====================================================================
+===============================================================================
 signoff_17: two-lane base without the second warp copy, the base of release 1.7
-=====================================================================
+===============================================================================
 
 Commit ca624c1 mends review row F8 again: in place of a second copy of the 76 warp-field bits, the vote
 copy holds from the edge that takes a frame with a late warp load until that load. The base has 75
