@@ -15,6 +15,7 @@ CHECK_FLOORPLAN_ARGS = --tolerance 0.005 --limits signoff/hakea_ipm_lanes4.limit
 # -0.009 ns over three rounds, each gaining on the last, and the fourth could only judge.
 ECO_ROUNDS = 5
 
-# The routed ECO's first round removes the clock tree builder's dummy loads (flow/scripts/eco.tcl), which
-# drew 3.0 mW of the idle window in run lanes4_4, against the plan's budget of 28 mW.
-export IPM_ECO_CLOCK_LOADS = 1
+# The routed ECO's first round mends the clock tree (flow/scripts/eco_clock.tcl). Its dummy loads drew
+# 3.0 mW of the idle window in run lanes4_4, against the plan's budget of 28 mW, and a detour round a
+# tile cache bank and the sinks one level short spread the clk registers over 0.334 ns.
+export IPM_ECO_CLOCK_TCL = $(PROJECT_ROOT)/flow/scripts/eco_clock.tcl

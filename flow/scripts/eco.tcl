@@ -115,14 +115,10 @@ set met [expr {$setup_slack >= $setup_target && $hold_slack >= $hold_target && $
 set verdict [format "eco round %d: setup %.3f ns, hold %.3f ns, %d nets over a limit, targets %.2f and %.2f ns: %s" \
   $round $setup_slack $hold_slack $limit_nets $setup_target $hold_target [expr {$met ? "met" : "not met"}]]
 puts $verdict
-# CLOCK TREE LOADS
-# The tree builder hangs dummy loads (clkload*) on branches that its estimates find fast. Where
-# IPM_ECO_CLOCK_LOADS is set, round 0 removes them, so that a round runs even on a block within its
-# targets. On the routed derivative of run lanes4_4, taking them off left the mean and the 5th and 95th
-# percentiles of the clk registers' arrivals at slow the same to the picosecond, and they drew 3.0 mW of
-# its 28.7 mW idle window.
-set remove_loads [expr {$round == 0 && [info exists ::env(IPM_ECO_CLOCK_LOADS)]}]
-if {($met && !$remove_loads) || $round >= $::env(IPM_ECO_ROUNDS)} {
+# Where IPM_ECO_CLOCK_TCL names a script, round 0 runs it to mend the clock tree, even on a block
+# within its targets.
+set mend_clock [expr {$round == 0 && [info exists ::env(IPM_ECO_CLOCK_TCL)]}]
+if {($met && !$mend_clock) || $round >= $::env(IPM_ECO_ROUNDS)} {
   set final [open $::env(RESULTS_DIR)/6_0_round$round.final w]
   puts $final $verdict
   close $final
@@ -138,33 +134,28 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
-if {$remove_loads} {
-  set loads 0
-  foreach inst [$block getInsts] {
-    if {[string match clkload* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-      incr loads
-    }
+set ::eco_moved {}
+if {$mend_clock} {
+  source $::env(IPM_ECO_CLOCK_TCL)
+} else {
+  set buffered 0
+  foreach net [limit_violating_nets $block] {
+    incr buffered [buffer_driver $block $net]
   }
-  puts "eco: $loads dummy loads of the clock tree removed"
+  puts "eco: $buffered nets over a load or slew limit buffered at their drivers"
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
-set buffered 0
-foreach net [limit_violating_nets $block] {
-  incr buffered [buffer_driver $block $net]
-}
-puts "eco: $buffered nets over a load or slew limit buffered at their drivers"
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
 # New nets have no wires yet (EST-0027); the next round's extraction judges them
 report_state "after repair, new nets without wires"
 
 # PLACEMENT
-# Cells that neither are new nor changed their master stay where they are.
+# Cells that are not new, not moved and kept their master stay where they are.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && $name ni $::eco_moved} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
