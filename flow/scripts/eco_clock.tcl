@@ -108,8 +108,8 @@ puts [format "eco: clk register arrival mean %.3f ns over %d registers, %d tree 
   $register_mean [llength $register_arrivals] [dict size $sink_arrivals]]
 
 # BUFFERS ACROSS A MACRO
-# An SRAM blocks Metal2 to Metal4, and the grid's Metal5 straps cross it, so a clock wire between
-# its two long sides runs round one end. In run lanes4_4 the builder had legalized clkbuf_4_1_0 south
+# An SRAM blocks Metal1 to Metal4, and the grid's Metal5 straps cross it every 10 um, so a clock wire
+# between its two long sides runs round one end. In run lanes4_4 the builder had legalized clkbuf_4_1_0 south
 # of a tile cache bank with its eight loads north of it, and the detour slowed the 687 registers below
 # by 0.225 ns on average. A tree buffer that a macro separates from every one of its loads moves to
 # their centre. Levels are taken from the root down: a buffer that moves after its driver has moved
