@@ -459,9 +459,7 @@ sign-off folder ``build/signoff/hakea_ipm_lanes4``.
   longer; its cell count and power are in its run record.
 
 ``make handoff LANES=4`` wrote the derivative's tables, which follow in the order of the two-lane block's.
-The sign-off report behind them passed (run :doc:`../runs/lanes4_4`). The derivative's clock tree is
-over the plan's spread (0.334 ns against 0.3 ns), which sign-off's limits do not hold; it does not reach
-the boundary.
+The sign-off report behind them passed (run :doc:`../runs/lanes4_5`), and the derivative is signed off.
 
 .. include:: integration_tables_lanes4.rst
    :start-after: .. SOURCE
@@ -473,8 +471,9 @@ Open items
 The pending list in ``signoff/`` holds the project's open misses. Three items are open on the hand-off
 itself:
 
-- No database is signed off in the requirements' sense, since no whole ``make signoff`` ran at one commit.
-  Sign-off passes on the changed database whose tables these notes hold (run :doc:`../runs/change_7`).
+- The two-lane block is not signed off at the targets. One whole ``make signoff`` passed every check on
+  the changed database whose tables these notes hold (run :doc:`../runs/signoff_18`), but the base's
+  utilization at placement is 54.0% against 53%.
 - No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
 - ``write_timing_model`` carries neither the SDC's derates nor an earliest path, and its output tables
   read short of the netlist, so the hand-off rewrites those arcs from its own timing (see `Liberty

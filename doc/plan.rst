@@ -1662,8 +1662,20 @@ Spares, clock tree and power
      - 40 mW
      - 0.410 x 47.7 + 0.039 x 43.0 + 0.551 x 26.9 = 36.1 mW, at the same line timing
 
-The derivative's routed ECO removes the clock tree builder's dummy loads (``clkload*``), which drew 3.0 mW
-of the idle window in run ``lanes4_4`` and left the clk registers' arrivals as they were.
+The derivative's routed ECO mends its clock tree in its first round, on sign-off's extraction of the
+routed block:
+
+- It removes the tree builder's dummy loads (``clkload*``), which drew 3.0 mW of the idle window in run
+  ``lanes4_4`` and left the clk registers' arrivals as they were.
+- A tree buffer that an SRAM separates from every one of its loads moves to their centre. An SRAM blocks
+  Metal1 to Metal4, and the grid's Metal5 straps cross it every 10 um, so a clock wire between its long
+  sides runs round one end. In run ``lanes4_4`` the builder had legalized ``clkbuf_4_1_0`` south of a tile cache
+  bank with its eight loads north of it, and the detour made the 687 registers below 0.225 ns late.
+- A sink that the builder hung on the H-tree's last level, one tree buffer above the rest, gets a
+  ``sg13g2_buf_4`` ahead of it where its registers arrive more than 0.1 ns before the mean.
+
+The mend took the 5th to 95th percentile of the clk registers' arrivals from 0.334 ns (run ``lanes4_4``)
+to 0.234 ns (run ``lanes4_5``).
 
 The frame average keeps the line timing of Power over a frame: the voting rows take the same 41% of the
 frame, since a line lasts 4,000 cycles whatever the edge rate. Voting at one beat in every cycle of those

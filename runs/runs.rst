@@ -417,3 +417,21 @@ the global router's where it ran.
      - 0
      - 0 router markers; KLayout main deck clean
      - 53.0% at placement; 40.5, 43.9 and 25.1 mW, 33.4 mW over a frame; clock spread 0.334 ns against 0.3; SIGNOFF PASS
+   * - :doc:`signoff_18`
+     - 1b5a9b6, clean clone, 6 threads, beside lanes4_5
+     - one whole ``make signoff``: base and change, every check, hand-off, release
+     - +0.143
+     - 0
+     - +0.062
+     - 0
+     - 0 router markers; KLayout main deck clean
+     - the databases of signoff_17 and change_7 byte for byte; 54.0% at placement; SIGNOFF PASS on both
+   * - :doc:`lanes4_5`
+     - 1b5a9b6, clean clone, 6 threads
+     - one whole ``make signoff-lanes4``: GDS, ECO with the clock tree mended, every check, power windows, hand-off, release
+     - +0.249
+     - 0
+     - +0.060
+     - 0
+     - the ECO's router ends on 1,546 of its own violations; sign-off's routing check and KLayout main deck clean
+     - 53.0% at placement; 40.7, 44.2 and 25.3 mW, 33.7 mW over a frame; clock spread 0.234 ns; SIGNOFF PASS

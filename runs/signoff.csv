@@ -42,16 +42,16 @@ hakea_ipm_lanes4,bench_theta_lanes,4
 hakea_ipm_lanes4,bench_warp_end_ns,196012
 hakea_ipm_lanes4,bench_warp_px_per_cycle,0.7474
 hakea_ipm_lanes4,bench_warp_start_ns,35989
-hakea_ipm_lanes4,cell_area_um2,1.41515e+06
+hakea_ipm_lanes4,cell_area_um2,1.41574e+06
 hakea_ipm_lanes4,core_area_um2,4.64679e+06
 hakea_ipm_lanes4,die_area_um2,4.7428e+06
 hakea_ipm_lanes4,excepted_endpoints,3220
 hakea_ipm_lanes4,exceptions,14
-hakea_ipm_lanes4,hold_slack_ns,0.052217
+hakea_ipm_lanes4,hold_slack_ns,0.05972
 hakea_ipm_lanes4,max_delays_ns,7.3
 hakea_ipm_lanes4,period_ns,7.3
-hakea_ipm_lanes4,power_mw,40.5001
-hakea_ipm_lanes4,setup_slack_ns,0.116526
+hakea_ipm_lanes4,power_mw,40.7482
+hakea_ipm_lanes4,setup_slack_ns,0.248842
 hakea_ipm_lanes4,synth_cells,64199
 hakea_ipm_lanes4,timed_endpoints,53329
-hakea_ipm_lanes4,wire_length_um,4.52611e+06
+hakea_ipm_lanes4,wire_length_um,4.52599e+06

@@ -18,72 +18,64 @@ and the chip team's notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.7 lays both builds out again. The frame sequencer mends review row F8 without a second copy of
-the warp fields: the vote copy holds from the edge that takes a frame with a late warp load until that
-load, which brings the base back to 54.0% at placement and the derivative to 53.0%. The change flow keeps
-the base's logic where a changed register's new next state is its old one combined with one net of the
-change, and it times every touched pin for setup, hold and slew at every corner and repairs with spares.
-The derivative's routed ECO removes the clock tree builder's dummy loads. The ten mends of the RTL and
-their tests (rows F1 to F10) stand.
+Release 1.8 mends the derivative's clock tree in its routed ECO. The ECO's first round removes the tree
+builder's dummy loads, moves a tree buffer that an SRAM separates from all of its loads to their side, and
+puts a buffer ahead of each sink that hangs one level short on the H-tree with registers more than 0.1 ns
+early. The derivative's clock spread went from 0.334 ns to 0.234 ns. The RTL, the change flow and the
+two-lane block's flow are those of release 1.7.
 
-**No build is signed off in the requirements' sense, since no whole `make signoff` or `make
-signoff-lanes4` ran at one commit.** Each build was laid out by `make eco` (and `make change`) on a clean
-clone, the project's own checks ran one by one, and sign-off ran at later commits whose RTL and flow files
-act on that build as the layout's did. What passed, and at which commits:
+**The four-lane derivative is signed off at commit 1b5a9b6.** One whole `make signoff-lanes4` and one
+whole `make signoff` ran there on clean clones with 6 threads each, and every check in both passed. The
+two-lane block is not signed off at the targets, since its utilization at placement is 54.0% against the
+requirements' 53% (pending row `utilization`), a figure that neither sign-off's limits nor the floorplan
+check's tolerance of 3 points holds. What passed:
 
-- the two-lane base, laid out at ca624c1 (run [signoff_17](runs/signoff_17.rst)): `SIGNOFF PASS hakea_ipm:
-  29 passed` (`--record`, fb0a912), `SIGNOFF PASS hakea_ipm: 30 passed` (`--release`, 1c59091); check-place with the floorplan
-  check, the clock report and the scan shift and reset simulations pass;
-- the metal-only change on that base, at fb0a912 (run [change_7](runs/change_7.rst)): `SIGNOFF PASS hakea_ipm_change: 30 passed`
-  (`--record`, b2b799a), `SIGNOFF PASS hakea_ipm_change: 31 passed` (`--release`, b2b799a); the clock report and the scan shift and
-  reset simulations pass;
-- the four-lane derivative, laid out at ca624c1 and given its routed ECO at 1c59091 (run
-  [lanes4_4](runs/lanes4_4.rst)): `SIGNOFF PASS hakea_ipm_lanes4: 29 passed` (`--record`,
-  b2b799a), `SIGNOFF PASS hakea_ipm_lanes4: 30 passed` (`--release`, b2b799a); check-place with the floorplan check and the scan
-  shift and reset simulations pass, and the clock report fails on the spread (0.334 ns against 0.3 ns).
+- the two-lane base (run [signoff_18](runs/signoff_18.rst), the database of
+  [signoff_17](runs/signoff_17.rst) byte for byte): `SIGNOFF PASS hakea_ipm: 29 passed`; check-place
+  with the floorplan check, the clock report and the scan shift and reset simulations pass;
+- the metal-only change on that base (the same run, the database of [change_7](runs/change_7.rst)):
+  `SIGNOFF PASS hakea_ipm_change: 30 passed`; the clock report and the scan shift and reset simulations pass;
+- the four-lane derivative (run [lanes4_5](runs/lanes4_5.rst)): `SIGNOFF PASS hakea_ipm_lanes4: 29
+  passed`; check-place with the floorplan check, the clock report and the scan shift and reset
+  simulations pass.
 
-`make handoff` ended `READ-BACK PASS` on the base (at 1c59091), the changed database and the derivative (at b2b799a), and wrote their tables; the changed database's tables read the `--release` report.
+In the same clones, `make handoff` ended `READ-BACK PASS` on the base, the changed database and the
+derivative and wrote their tables, which the integration notes include for the changed database and the
+derivative. `signoff run --release` passed on the base (`30 passed`), the changed database (`31 passed`) and the
+derivative (`30 passed`).
 
-The figures below come from those runs.
+The figures below come from those runs at 1b5a9b6.
 
 | target | required | two-lane base and change | derivative |
 |---|---|---|---|
-| core clock at slow, routed | 7.30 ns, no negative slack | base +0.143 ns, change +0.143 ns | +0.117 ns |
-| setup and hold at every corner | no negative slack | setup typical +1.730, fast +2.468 ns; hold fast +0.062, slow +0.164, typical +0.125 ns (the change within 3 ps of these) | setup +1.762, +2.491 ns; hold +0.052, +0.236, +0.126 ns |
-| shift mode, routed | no negative slack | setup +5.806 ns, hold +0.062 ns | +5.844 ns, +0.052 ns |
+| core clock at slow, routed | 7.30 ns, no negative slack | base +0.143 ns, change +0.143 ns | +0.249 ns |
+| setup and hold at every corner | no negative slack | setup typical +1.730, fast +2.468 ns; hold fast +0.062, slow +0.164, typical +0.125 ns (the change within 3 ps of these) | setup +1.756, +2.484 ns; hold +0.060, +0.236, +0.127 ns |
+| shift mode, routed | no negative slack | setup +5.806 ns, hold +0.062 ns | +5.844 ns, +0.060 ns |
 | slew | within the Liberty limits | passes on both | passes |
-| clock tree on `clk` registers | mean at most 2.2 ns, 5th to 95th percentile at most 0.3 ns | base 1.738 ns, 0.241 ns; change 1.739 ns, 0.241 ns | **1.787 ns, 0.334 ns, missed** (pending) |
+| clock tree on `clk` registers | mean at most 2.2 ns, 5th to 95th percentile at most 0.3 ns | base 1.738 ns, 0.241 ns; change 1.739 ns, 0.241 ns | 1.783 ns, 0.234 ns |
 | edge input | one edge pixel a cycle at four lanes without back-pressure, one every two cycles at two | 0.5001 pixels a cycle (`sustained_vote`) | 1.0000 (5,060 beats in 5,060 offered cycles, none held) |
 | warp rate | at least 0.5 pixels a cycle on the sustained run | 0.7474 | 0.7474 |
 | scan shift and reset simulations, routed | pass | pass on both databases; the memory port's outputs are judged from its reset edge (see Open) | pass |
 | equivalence, RTL match, gate simulation, structure, crossings | pass | pass; the change's equivalence is against the resynthesized patched RTL | pass |
-| routing, antenna, DRC, LVS | clean | 0 router markers, no antenna violation, the kit's main deck clean, LVS passes | the same |
-| static IR drop | at most 3% | 0.060% | 0.048% on the warp, 0.056% voting |
-| power on the sustained warp | at most 70.6 mW; derivative's budget 45 mW | 42.1 mW (clock network 28.3) | 40.5 mW |
-| power over a frame | derivative's budgets 52, 28 and 40 mW | voting 36.3 mW, idle 25.9 mW, 30.8 mW averaged, measured on the base of release 1.3 and not measured again | voting 43.9 mW, idle 25.1 mW, 33.4 mW averaged |
+| routing, antenna, DRC, LVS | clean | 0 router markers, no antenna violation, the kit's main deck clean, LVS passes | sign-off's routing check, antenna, the main deck and LVS clean; the ECO's router ended on 1,546 violations of its own count (see Open) |
+| static IR drop | at most 3% | 0.060% | 0.048% on the warp, 0.057% voting |
+| power on the sustained warp | at most 70.6 mW; derivative's budget 45 mW | 42.1 mW (clock network 28.3) | 40.7 mW |
+| power over a frame | derivative's budgets 52, 28 and 40 mW | voting 36.3 mW, idle 25.9 mW, 30.8 mW averaged, measured on the base of release 1.3 and not measured again | voting 44.2 mW, idle 25.3 mW, 33.7 mW averaged |
 | metal-only change | no cell added, removed, moved or resized; at most 250 nets rerouted | no cell added, removed, moved or resized (`frozen`); 133 nets rerouted; 43 spares in use, 13 of them as repeaters | not applicable |
 | size | about 32,000 cells (requirements), the derivative about 64,000 | 53,556 logic cells, 57,110 after synthesis | 60,363 logic cells, 64,199 after synthesis |
 | outline and utilization | 53% of the notched core | 2760 x 1620 um; **54.0% at placement, missed** (pending) | 2840 x 1670 um; 53.0% |
 | bench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 16 of 16; base 28 of 30 and 19 of 20, change 27 of 30 and 19 of 20; 99.65% of lines, 98.48% of branches | 16 of 16; 28 of 30 and 19 of 20; 99.65% of lines, 98.43% of branches |
-| CI | about 20 minutes | 5 minutes 43 seconds on a clean clone of 4df727a with an empty HOME (rc 0), with nothing else running; 7 minutes 26 seconds at afa8caa beside five sign-off and hand-off runs | |
+| CI | about 20 minutes | 5 minutes 35 seconds on a clean clone of 8bb4dc1 with an empty HOME (rc 0), beside two hand-off and one sign-off run | |
 
 Closed: the specification, interface and review table; the reference model and its cases; the RTL with
 the ten mends and their tests; the testbench, its mutants and coverage; the constraints of both modes;
 the fixed outlines; the flow from synthesis through the routed ECO with scan, port buffers, shared ties,
 the leaf clock tree, reset trees, fitted wires, repair margins, derated SRAM output limits, spare
 clusters and revision ties; the change flow with its rectified next states and its setup, hold and slew
-stages, and its patch on the mended RTL; the derivative's flow variant, its ECO without dummy clock
-loads, and its power windows; the hand-off of each database with its generated tables.
+stages, and its patch on the mended RTL; the derivative's flow variant, its ECO with the clock tree's
+mend, and its power windows; the hand-off of each database with its generated tables.
 
 Open:
-- No build is signed off in the requirements' sense: no whole `make signoff` or `make signoff-lanes4` ran
-  at one commit (see above for what passed where).
-- The derivative's clock tree reads 0.334 ns from the 5th to the 95th percentile against the plan's
-  0.3 ns (pending row `lanes4_clock_spread`; `flow/scripts/clock_report.tcl` fails on it). 429 of the
-  latest 5% of registers are the frame sequencer's wide copies, whose branch is slower once routed than
-  the placement estimate that the tree builder balanced, and 300 of the earliest 5% lie below sinks that
-  the builder put on the H-tree's last level. Moving those sinks alone would leave about 0.323 ns, and no
-  rebuild of the tree beyond the new layout was tried. Sign-off's clock, timing and power checks pass.
 - Utilization is 54.0% of the notched core at placement with the spares, against the specification's 53%
   (pending row `utilization`). The derivative's is 53.0%. The floorplan check, which allows 3 points,
   passes on both.
@@ -114,7 +106,13 @@ Open:
   close_before_warp pairs.
 - The derivative's routed ECO met DRT-1231 (an SRAM pin without an access point) three times in its first
   round, on nets that the repair had not touched, and routed on after each release; the retry stops the
-  flow at a fourth.
+  flow at a fourth. After those releases the router's last passes stayed at 1,546 violations of its own
+  count, mostly shorts on the released nets and the rerouted clock nets (1,451 in run lanes4_4).
+  Sign-off's routing check, the kit's main deck and LVS find none on the database written after it; why
+  the router's count stands was not found.
+- The derivative's clock mend was drawn from the latency map of its own layout, and the two-lane ECO does
+  not run it. One last-level buffer, `clkbuf_7_9`, still drives four loads round the end of a tile cache
+  bank, since its fifth load, that SRAM's clock tap, keeps it on the far side.
 - The spare grid does not reach the notch's inner corner: a point there is up to 360 um from a cluster.
 - The kit's extra DRC rule decks are left out; mutants 15, 22 and 90 survive, argued equivalent in the
   plan (Verification); the two-lane size is 53,556 logic cells against about 32,000; no TopMetal2 feed
@@ -132,17 +130,19 @@ Open:
 
 ## Releases
 
-| release | signed-off build | record | rebuild |
+| release | build and sign-off | record | rebuild |
 |---|---|---|---|
+| 1.8 | commit 1b5a9b6, one whole `make signoff` (base and change) and one whole `make signoff-lanes4`, every check passing, then `make handoff` on the three databases and `--release` of the three configurations; the derivative signed off, the two-lane block not at the targets (utilization 54.0% against 53%) | [signoff_18](runs/signoff_18.rst), [lanes4_5](runs/lanes4_5.rst) | `git checkout 1b5a9b6`, then `make signoff NUM_CORES=6` and `make signoff-lanes4 NUM_CORES=6` (the records give each database's MD5 checksum), `make handoff`, `make handoff LANES=4`, `make handoff HANDOFF_FLOW=build/flow/results/ihp-sg13g2/hakea_ipm/change HANDOFF_SIGNOFF=build/signoff/hakea_ipm_change HANDOFF_OUT=build/handoff_change HANDOFF_RUN=<checkout>`, and `--release` of the three configurations |
 | 1.7 | the RTL of commit ca624c1, both builds laid out anew with 6 threads each; the base's sign-off (`--record`) at fb0a912 and `--release` and hand-off at 1c59091; the change built at fb0a912, its sign-off and `--release` at b2b799a; the derivative's routed ECO at 1c59091 and its sign-off, `--release` and hand-off at b2b799a; none signed off in the requirements' sense (no whole `make signoff` at one commit); the derivative misses its clock spread | [signoff_17](runs/signoff_17.rst), [change_7](runs/change_7.rst), [lanes4_4](runs/lanes4_4.rst) | `git checkout b2b799a`, then `make signoff NUM_CORES=6` and `make signoff-lanes4 NUM_CORES=6` (the records give each database's MD5 checksum), `make handoff`, `make handoff LANES=4`, the change's hand-off as for 1.3 with `HANDOFF_RUN` set to the checkout, and `--release` of the three configurations |
-| 1.6 | the RTL of commit c271fcc, both builds laid out anew with 6 threads each; sign-off (`--record`), `--release` and the hand-off at 9aa566c, whose RTL and flow files are c271fcc's; the base and the derivative signed off, the change **not** (setup -1.264 ns, slew, 259 nets rerouted against 250) | [signoff_16](runs/signoff_16.rst), [change_6](runs/change_6.rst), [lanes4_3](runs/lanes4_3.rst) | `git checkout 9aa566c`, then `make signoff NUM_CORES=6` and `make signoff-lanes4 NUM_CORES=6` (the records give each database's MD5 checksum), `make handoff`, `make handoff LANES=4`, the change's hand-off as for 1.3 with `HANDOFF_RUN` set to the checkout, and `--release` of the three configurations |
-| 1.5 | the mended RTL of commit e3f1e20, both builds laid out anew with 6 threads each; sign-off at 150a14d, hand-off and `--release` at 224ac5a, whose RTL and flow files are e3f1e20's; the base and the derivative signed off, the change **not** (264 nets rerouted against 250) | [signoff_15](runs/signoff_15.rst), [change_5](runs/change_5.rst), [lanes4_2](runs/lanes4_2.rst) | `git checkout 224ac5a`, then `make signoff NUM_CORES=6` and `make signoff-lanes4 NUM_CORES=6` (the records give each database's MD5 checksum), `make handoff`, `make handoff LANES=4`, the change's hand-off as for 1.3 with `HANDOFF_RUN` set to the checkout, and `--release` of the three configurations |
+| 1.6 | the RTL of commit c271fcc, both builds laid out anew with 6 threads each; sign-off (`--record`), `--release` and the hand-off at 9aa566c, whose RTL and flow files are c271fcc's; sign-off passed on the base and the derivative, not on the change (setup -1.264 ns, slew, 259 nets rerouted against 250) | [signoff_16](runs/signoff_16.rst), [change_6](runs/change_6.rst), [lanes4_3](runs/lanes4_3.rst) | `git checkout 9aa566c`, then `make signoff NUM_CORES=6` and `make signoff-lanes4 NUM_CORES=6` (the records give each database's MD5 checksum), `make handoff`, `make handoff LANES=4`, the change's hand-off as for 1.3 with `HANDOFF_RUN` set to the checkout, and `--release` of the three configurations |
+| 1.5 | the mended RTL of commit e3f1e20, both builds laid out anew with 6 threads each; sign-off at 150a14d, hand-off and `--release` at 224ac5a, whose RTL and flow files are e3f1e20's; sign-off passed on the base and the derivative, not on the change (264 nets rerouted against 250) | [signoff_15](runs/signoff_15.rst), [change_5](runs/change_5.rst), [lanes4_2](runs/lanes4_2.rst) | `git checkout 224ac5a`, then `make signoff NUM_CORES=6` and `make signoff-lanes4 NUM_CORES=6` (the records give each database's MD5 checksum), `make handoff`, `make handoff LANES=4`, the change's hand-off as for 1.3 with `HANDOFF_RUN` set to the checkout, and `--release` of the three configurations |
 | 1.4 | commit bfeeb33, one whole `make signoff-lanes4` of the derivative (**not signed off**: setup -0.009 ns on one endpoint) beside one whole `make signoff` of the two-lane base and change (SIGNOFF PASS for both, byte for byte those of 1.3); the derivative's hand-off and `--release` not run | [lanes4_1](runs/lanes4_1.rst), [signoff_14](runs/signoff_14.rst), [change_4](runs/change_4.rst) | `git checkout bfeeb33`, then `make signoff-lanes4`, `make handoff LANES=4` and `signoff run signoff/hakea_ipm_lanes4.toml --release --out build/signoff/release_lanes4`; the two-lane block and change as for 1.3 |
 | 1.3 | commit fab814c, one whole `make signoff` (base and change), `make handoff` on both databases and `--release` of both configurations | [signoff_13](runs/signoff_13.rst), [change_3](runs/change_3.rst) | `git checkout fab814c`, then `make signoff`, `make handoff`, `make handoff HANDOFF_FLOW=build/flow/results/ihp-sg13g2/hakea_ipm/change HANDOFF_SIGNOFF=build/signoff/hakea_ipm_change HANDOFF_OUT=build/handoff_change`, `signoff run signoff/hakea_ipm.toml --release --out build/signoff/release` and `signoff run signoff/hakea_ipm_change.toml --release --out build/signoff/release_change`; the changed database's tables step needs `flow/handoff/tables.py` of commit 1c985a0 |
 | 1.2 | commit 28f6034, one whole `make signoff`, `make handoff` and `--release` on its database | [signoff_11](runs/signoff_11.rst) | `git checkout 28f6034`, then `make signoff`, `make handoff` and `signoff run signoff/hakea_ipm.toml --release --out build/signoff/release` |
 | 1.1 | commit 8ab385c, the same three steps | [signoff_8](runs/signoff_8.rst) | `git checkout 8ab385c`, then the same three commands |
 | 1.0 | commit 3a32e1c | [signoff_5](runs/signoff_5.rst) | `git checkout 3a32e1c`, then `make signoff` and `signoff run signoff/hakea_ipm.toml --release --out build/signoff/release`; its views are those of `make handoff` at commit 65e61dc on that database |
 
+Release 1.8 mends the derivative's clock tree in its routed ECO and builds both configurations in one whole run each at one commit.
 Release 1.7 mends review row F8 without a second warp copy, maps the change with rectified next states and times and repairs its touched pins, retries the routed ECO's detailed route on DRT-1231, and removes the derivative's dummy clock loads in its routed ECO.
 Release 1.6 mends the RTL that both builds share again (review rows F8 to F10), adds the bench's tails for
 them, and has the bench's memory judge the read port only once its outputs are defined at power-up.
@@ -184,7 +184,7 @@ spares and changed nets, `flow/change/patch.py` maps a functional change onto th
 | `make global-place`, `make place` | synthesis, the fixed outline, floorplan, power grid, and global or whole placement in `build/flow`; the clock leaves are hung after global placement |
 | `make check-place` | constraints in both modes, macros and supplies, the scan chains, the floorplan targets, and `signoff run --early` on the placed database (`CHECK_STAGE=3_3_place_gp` for the globally placed one) |
 | `make cts`, `make route`, `make gds` | the clock tree, routing with fill, and the final database and GDS |
-| `make eco` | up to three rounds of repair on the routed block (five for the derivative), each against sign-off's extraction of the round before, in the flow variant `eco`, with its own final database and GDS; the derivative's first round also removes the clock tree builder's dummy loads |
+| `make eco` | up to three rounds of repair on the routed block (five for the derivative), each against sign-off's extraction of the round before, in the flow variant `eco`, with its own final database and GDS; the derivative's first round also mends the clock tree (`flow/scripts/eco_clock.tcl`): it removes the tree builder's dummy loads, moves a tree buffer that an SRAM separates from all of its loads, and buffers the early sinks that hang one level short |
 | `make signoff-lanes4` | the same for the four-lane derivative in `build/lanes4` (flow variants `lanes4` and `lanes4_eco`), with `signoff run signoff/hakea_ipm_lanes4.toml --record`; every other target takes `LANES=4` for the derivative, `make handoff LANES=4` writing `build/lanes4/handoff/` |
 | `make ci-lanes4` | the derivative's `--only lock,design,bench` (part of `make ci`) |
 | `make signoff` | rebuilds the block from an empty `build/flow` to GDS and through the routed ECO, runs check-place (with the floorplan check), the clock report, the scan shift and reset simulations and `signoff run --record`, then builds the change (`make change`) and runs the same checks and `signoff run signoff/hakea_ipm_change.toml --record` on it |
