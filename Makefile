@@ -31,11 +31,11 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) IPM_LANES=$(LANES) FLOW_VARIANT=$(VARIANT)
 SIGNOFF = signoff run signoff/$(BLOCK).toml
 
-.PHONY: ci ci-function ci-flow ci-change ci-lanes4 synth floorplan global-place place check-place cts route gds eco signoff signoff-lanes4 signoff-change model cases check-model clean-flow
+.PHONY: ci ci-function ci-flow ci-change ci-lanes4 ci-antenna antenna synth floorplan global-place place check-place cts route gds eco signoff signoff-lanes4 signoff-change model cases check-model clean-flow
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(MAKE) -j4 ci-function ci-flow ci-change ci-lanes4
+	$(MAKE) -j4 ci-function ci-flow ci-change ci-lanes4 ci-antenna
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 4
@@ -47,6 +47,11 @@ ci-lanes4:
 # The change's patch must still apply to the checkout, and its bench pass on its RTL.
 ci-change: change-tree
 	$(CHANGE_SIGNOFF) --only lock,design,bench --out build/signoff/ci-change -j 2
+
+# The strict antenna check on three drawn gates: bare, with a diode joined by Metal1, and with one
+# joined only by Metal3. The first and the last must be flagged.
+ci-antenna:
+	$(PYTHON) tests/gate/antenna_strict_cases.py --out build/gate/antenna_cases
 
 # The flow's share stops at global placement, which holds every check that CI owes: the scan
 # chains, clock leaves and port buffers are in place, and legalisation changes none of them.
@@ -190,15 +195,32 @@ change: change-tree
 # build folder.
 GATE = $(BUILD_DIR)/gate
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck in a copy that lets a diode or driver protect only the layers from the one
+# that joins it, on the GDS with the macros' own metal and gates (tests/gate/antenna_strict.py).
+# signoff's antenna check sees a macro only through its LEF. The check runs beside the others.
+ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_OUT ?= $(GATE)/antenna
+ANTENNA_THREADS ?= 2
+ANTENNA = $(PYTHON) tests/gate/antenna_strict.py --threads $(ANTENNA_THREADS)
+
+antenna:
+	$(ANTENNA) --gds $(ANTENNA_GDS) --odb $(basename $(ANTENNA_GDS)).odb --out $(ANTENNA_OUT)
+
 signoff:
 	rm -rf $(FLOW_BUILD) $(GATE) $(if $(filter 2,$(LANES)),$(CHANGE))
 	$(MAKE) eco
 	@status=0; \
+	mkdir -p $(GATE); \
+	$(ANTENNA) --gds $(ECO_RESULTS)/6_final.gds --odb $(ECO_RESULTS)/6_final.odb --out $(GATE)/antenna \
+	  > $(GATE)/antenna.log 2>&1 & antenna=$$!; \
 	$(MAKE) check-place || status=1; \
 	IPM_ODB=$(ECO_RESULTS)/6_final.odb IPM_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit flow/scripts/clock_report.tcl || status=1; \
 	$(PYTHON) tests/gate/scan_shift.py --netlist $(ECO_RESULTS)/6_final.odb --out $(GATE)/scan_shift || status=1; \
 	$(PYTHON) tests/gate/reset_x.py --netlist $(ECO_RESULTS)/6_final.odb --out $(GATE)/reset_x || status=1; \
 	$(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
+	wait $$antenna || status=1; \
+	cat $(GATE)/antenna.log; \
 	$(if $(filter 2,$(LANES)),$(MAKE) signoff-change || status=1;) \
 	exit $$status
 
@@ -208,10 +230,15 @@ signoff-lanes4:
 signoff-change:
 	$(MAKE) change
 	@status=0; \
+	mkdir -p $(GATE); \
+	$(ANTENNA) --gds $(CHANGE_RESULTS)/6_final.gds --odb $(CHANGE_RESULTS)/6_final.odb --out $(GATE)/change_antenna \
+	  > $(GATE)/change_antenna.log 2>&1 & antenna=$$!; \
 	IPM_ODB=$(CHANGE_RESULTS)/6_final.odb IPM_SPEF=$(CHANGE_RESULTS)/6_final.spef openroad -exit flow/scripts/clock_report.tcl || status=1; \
 	$(PYTHON) tests/gate/scan_shift.py --netlist $(CHANGE_RESULTS)/6_final.odb --out $(GATE)/change_scan_shift || status=1; \
 	$(PYTHON) tests/gate/reset_x.py --netlist $(CHANGE_RESULTS)/6_final.odb --out $(GATE)/change_reset_x || status=1; \
 	$(CHANGE_SIGNOFF) -j $(NUM_CORES) --record || status=1; \
+	wait $$antenna || status=1; \
+	cat $(GATE)/change_antenna.log; \
 	exit $$status
 
 clean-flow:

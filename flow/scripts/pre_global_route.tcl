@@ -12,3 +12,63 @@
 set ::env(SLEW_MARGIN) 30
 set ::env(SETUP_SLACK_MARGIN) 0.35
 set ::env(HOLD_SLACK_MARGIN) 0.08
+
+# MACRO DIODES
+# OpenROAD's abstract of an SRAM has no antenna rule for the macro's own wire, and a gate whose
+# driver sits inside a macro is protected only from the layer that joins the two. Each macro input
+# and each gate that a macro output drives gets an sg13g2_antennanp beside it, placed here so that
+# the router joins it in the net's first stretch.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_height [$diode_master getHeight]
+set diode_inputs 0
+set diode_loads 0
+
+proc add_macro_diode {block master net x y} {
+  set name "macro_diode_[incr ::macro_diode_count]"
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+set ::macro_diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      # Every pin sits on the macro's south or north edge, so the diode goes below or above it, and
+      # the legalizer takes it to the first row past the halo
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+        set y [expr {[$macro yMin] - $diode_height}]
+      } else {
+        set y [$macro yMax]
+      }
+      add_macro_diode $block $diode_master $net $x $y
+      incr diode_inputs
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [[$gate getMaster] isBlock]} {
+          continue
+        }
+        lassign [$gate getLocation] x y
+        add_macro_diode $block $diode_master $net [expr {$x + [[$gate getMaster] getWidth]}] $y
+        incr diode_loads
+      }
+    }
+  }
+}
+puts "macro diodes: $diode_inputs at macro inputs, $diode_loads at gates that macros drive"
+global_connect
+detailed_placement
+check_placement -verbose
