@@ -12,6 +12,8 @@ module hakea_ipm_tb;
   localparam int WARP_ROW_TOLERANCE = 4;
   localparam int HOLDOFF_TOLERANCE = 2;
   localparam int COUNTER_TOLERANCE = 4;        // cycles the line counter inside may trail this mirror
+  localparam int CLOSE_STEPS_CYCLES = 528;     // clk cycles of end-of-frame steps 1 to 5 at most
+  localparam int PUBLISH_HCLK_CYCLES = 7;      // hclk cycles of the publish's handshake
   localparam int SKID_BEATS = 2;               // beats the edge input takes ahead of the lanes
   localparam int SKIP_LATENCY = 2000;          // memory latency while the skip tail runs
   localparam int TAIL_REGISTERS = 6;
@@ -277,6 +279,10 @@ module hakea_ipm_tb;
   bit mirror_due_marked = 0;
   int due_in_epoch = 0;
   int views_at_epoch = 0;
+  real mirror_start_ns = 0.0;
+  bit close_publish_open = 0;
+  real close_publish_ns = 0.0;
+  int close_publish_row = 0;
   int address_check_cycle [$];
   int address_check_views [$];
 
@@ -632,6 +638,7 @@ module hakea_ipm_tb;
     mirror_by_counter = by_counter;
     mirror_open = 1;
     mirror_beats = 0;
+    mirror_start_ns = $realtime;
     if (by_counter)
       counter_event_cycle = cycle;
     if (frame >= frame_total)
@@ -656,11 +663,34 @@ module hakea_ipm_tb;
         if (mirror_open && mirror_row == region_bottom(frame) + 1) begin
           mirror_open = 0;
           counter_event_cycle = cycle;
+          time_counter_close();
         end
       end
     end else begin
       mirror_phase++;
     end
+  endfunction
+
+  // CLOSE TO PUBLISH
+  // A frame that the wrap opened and no beat reached closes on the line counter alone, which has then run
+  // from the last beat through blanking and the sky rows. Its interrupt must come after that close and
+  // within the end-of-frame bound, so an error in the line period shows once it adds up over those lines.
+  // The frame must be well past its start, so that no earlier frame still waits for the sequencer.
+  function automatic real close_publish_limit_ns();
+    return (CLOSE_STEPS_CYCLES + COUNTER_TOLERANCE) * clk_period_ns + (PUBLISH_HCLK_CYCLES + 1) * HCLK_PERIOD_NS;
+  endfunction
+
+  function automatic bit sequencer_idle_close();
+    return mirror_by_counter && mirror_beats == 0 && hresetn && !fabric_reset_active
+           && $realtime - mirror_start_ns > 2.0 * close_publish_limit_ns();
+  endfunction
+
+  function automatic void time_counter_close();
+    if (!sequencer_idle_close() || irq === 1'b1)
+      return;
+    close_publish_open = 1;
+    close_publish_ns = $realtime;
+    close_publish_row = mirror_row;
   endfunction
 
   // A beat votes when its frame is open and its row is in the region. Close to a frame start or close made by
@@ -723,6 +753,7 @@ module hakea_ipm_tb;
   // CORE RESET BOOKKEEPING
   function automatic void enter_core_reset();
     mirror_active = 0;
+    close_publish_open = 0;
     mirror_open = 0;
     mirror_frame = -1;
     mirror_due_marked = 0;
@@ -876,6 +907,20 @@ module hakea_ipm_tb;
     #0.5;
     if (!hresetn && irq === 1'b1 && hclk_cycle > 2)
       fail("irq high while hresetn is asserted");
+    if (irq === 1'b1 && irq_before !== 1'b1 && mirror_active && mirror_open && sequencer_idle_close())
+      fail($sformatf("irq at cycle %0d with the line counter's frame open at row %0d, before the region's end",
+                     cycle, mirror_row));
+    if (close_publish_open && (!hresetn || fabric_reset_active)) begin
+      close_publish_open = 0;
+    end else if (close_publish_open && irq === 1'b1 && irq_before !== 1'b1) begin
+      close_publish_open = 0;
+      note($sformatf("irq %0.1f ns after the line counter closed its frame at row %0d",
+                     $realtime - close_publish_ns, close_publish_row));
+    end else if (close_publish_open && $realtime - close_publish_ns > close_publish_limit_ns()) begin
+      close_publish_open = 0;
+      fail($sformatf("no irq within %0.1f ns of the line counter's close at row %0d (cycle %0d)",
+                     close_publish_limit_ns(), close_publish_row, cycle));
+    end
     if (irq === 1'b1 && irq_before !== 1'b1) begin
       previous_irq_error_beats = irq_error_beats;
       irq_error_beats = memory.error_beats;
