@@ -14,10 +14,10 @@ set ::env(SETUP_SLACK_MARGIN) 0.35
 set ::env(HOLD_SLACK_MARGIN) 0.08
 
 # MACRO DIODES
-# OpenROAD's abstract of an SRAM has no antenna rule for the macro's own wire, and a gate whose
-# driver sits inside a macro is protected only from the layer that joins the two. Each macro input
-# and each gate that a macro output drives gets an sg13g2_antennanp beside it, placed here so that
-# the router joins it in the net's first stretch.
+# An SRAM's abstract states only part of the macro's own wire between a pin and its gates, and a
+# gate whose driver sits inside a macro is protected only from the layer that joins the two. Each
+# macro input and each gate that a macro output drives gets an sg13g2_antennanp beside it, placed
+# here so that the router joins it in the net's first stretch.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_height [$diode_master getHeight]
