@@ -33,7 +33,8 @@ any mismatch between them (see `Read-back`_).
    * - ``hakea_ipm.lef``
      - abstract with the notched outline, pins, supply pins and obstructions
    * - ``hakea_ipm.v``
-     - netlist for timing, without fill and supplies, with the 115 antenna diodes that the parasitics name
+     - netlist for timing, without fill and supplies, with the antenna diodes that the parasitics name (2,802, of
+       which 2,732 stand beside the SRAMs' pins and the gates that they drive)
    * - ``hakea_ipm_lvs.v``
      - netlist with ``VDD``, ``VSS`` and every physical cell, for chip-level LVS
    * - ``hakea_ipm_<corner>.lib``
@@ -113,6 +114,9 @@ groups are spread evenly over their span in the order shown, each group's bits i
 The abstract states the gate and diffusion area of the cells on each pin's net (``ANTENNAGATEAREA``,
 ``ANTENNADIFFAREA``), but not the area of the block's own wire to them. We therefore advise an antenna
 diode on the chip side next to each input of the block.
+Inside the block, each SRAM input and each gate that an SRAM drives has a diode beside it, and the
+final GDS passes a strict copy of the kit's antenna deck that reads the SRAMs' own metal and gates (run
+:doc:`../runs/signoff_19`).
 
 Supply and power grid
 =====================
@@ -459,7 +463,7 @@ sign-off folder ``build/signoff/hakea_ipm_lanes4``.
   longer; its cell count and power are in its run record.
 
 ``make handoff LANES=4`` wrote the derivative's tables, which follow in the order of the two-lane block's.
-The sign-off report behind them passed (run :doc:`../runs/lanes4_5`), and the derivative is signed off.
+The sign-off report behind them passed (run :doc:`../runs/lanes4_6`), and the derivative is signed off.
 
 .. include:: integration_tables_lanes4.rst
    :start-after: .. SOURCE
@@ -472,7 +476,7 @@ The pending list in ``signoff/`` holds the project's open misses. Three items ar
 itself:
 
 - The two-lane block is not signed off at the targets. One whole ``make signoff`` passed every check on
-  the changed database whose tables these notes hold (run :doc:`../runs/signoff_18`), but the base's
+  the changed database whose tables these notes hold (run :doc:`../runs/signoff_19`), but the base's
   utilization at placement is 54.0% against 53%.
 - No spacing of the chip's TopMetal2 feeds has been analysed for the block's drop.
 - ``write_timing_model`` carries neither the SDC's derates nor an earliest path, and its output tables

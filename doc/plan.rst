@@ -767,6 +767,17 @@ and gives the read path the same time back. The rest is repaired at both corners
 cell per driven input (about 500 inputs). The wrappers tie the bit masks high, the BIST inputs off, and
 A_DLY and B_DLY to 1.
 
+An SRAM's abstract gives each pin's gate area and its Metal2, but not all of the macro's own wire between
+the pin and its gates, and a driver inside a macro protects the gates that it drives only from the layer
+that joins them. The flow therefore places an ``sg13g2_antennanp`` beside each SRAM input and beside each
+gate that an SRAM output drives, after the clock tree and before global routing, and the legalizer takes
+each one to the first free site past the macro's halo. The two-lane block has 2,348 such inputs, 1,840 of
+them tied, and 384 such gates. The flow's own antenna repair and sign-off's antenna check see the macros
+only through their abstracts, so the final GDS is also checked with a strict copy of the kit's antenna deck
+(``tests/gate/antenna_strict.py``, part of ``make signoff``). It reads the macros' own metal and gates,
+counts a layer's metal only where no diffusion joins the gate up to that layer, and holds every gate to the
+technology's ratio of 200.
+
 Clocks, resets and crossings
 ============================
 
@@ -1675,7 +1686,7 @@ routed block:
   ``sg13g2_buf_4`` ahead of it where its registers arrive more than 0.1 ns before the mean.
 
 The mend took the 5th to 95th percentile of the clk registers' arrivals from 0.334 ns (run ``lanes4_4``)
-to 0.234 ns (run ``lanes4_5``).
+to 0.234 ns (run ``lanes4_5``). With the SRAMs' antenna diodes it reads 0.225 ns (run ``lanes4_6``).
 
 The frame average keeps the line timing of Power over a frame: the voting rows take the same 41% of the
 frame, since a line lasts 4,000 cycles whatever the edge rate. Voting at one beat in every cycle of those

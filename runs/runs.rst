@@ -435,3 +435,21 @@ the global router's where it ran.
      - 0
      - the ECO's router ends on 1,546 of its own violations; sign-off's routing check and KLayout main deck clean
      - 53.0% at placement; 40.7, 44.2 and 25.3 mW, 33.7 mW over a frame; clock spread 0.234 ns; SIGNOFF PASS
+   * - :doc:`signoff_19`
+     - 5c84f9d, clean clone, 6 threads, beside lanes4_6; release at 8bfaf3c
+     - one whole ``make signoff`` with the SRAMs' antenna diodes: base and change, every check, strict antenna check, hand-off, release
+     - +0.054
+     - 0
+     - +0.065
+     - 0
+     - 0 router markers; KLayout main deck clean; strict antenna check clean (8 gates over 200 before the diodes)
+     - 54.0% at placement and 14,871 um2 of diodes after it; 42.1 mW; the change's hold +0.060 ns and 131 nets rerouted; SIGNOFF PASS on both
+   * - :doc:`lanes4_6`
+     - 5c84f9d, clean clone, 6 threads; release at 8bfaf3c
+     - one whole ``make signoff-lanes4`` with the SRAMs' antenna diodes: every check, strict antenna check, power windows, hand-off, release
+     - +0.105
+     - 0
+     - +0.058
+     - 0
+     - the ECO's router ends on 518 of its own violations; sign-off's routing check and KLayout main deck clean; strict antenna check clean
+     - 53.0% at placement; 40.7, 44.2 and 25.3 mW, 33.7 mW over a frame; clock spread 0.225 ns; SIGNOFF PASS
