@@ -72,7 +72,7 @@ The figures below come from those runs at 5c84f9d.
 | size | about 32,000 cells (requirements), the derivative about 64,000 | 53,556 logic cells, 57,110 after synthesis | 60,363 logic cells, 64,199 after synthesis |
 | outline and utilization | 53% of the notched core | 2760 x 1620 um; **54.0% at placement, missed** (pending); the diodes add 14,871 um2 after placement | 2840 x 1670 um; 53.0% at placement, with the same diodes after it |
 | bench, mutants, coverage | every run; 26 of 30 and 14 of 20; 90% | 16 of 16; base 28 of 30 and 19 of 20, change 27 of 30 and 19 of 20; 99.65% of lines, 98.48% of branches | 16 of 16; 28 of 30 and 19 of 20; 99.65% of lines, 98.43% of branches |
-| CI | about 20 minutes | 10 minutes 19 seconds on a clean clone of 8bfaf3c with an empty HOME (rc 0), beside three `--release` and three hand-off runs; 6 minutes 0 seconds at 997a53d with nothing else running | |
+| CI | about 20 minutes | 7 minutes 9 seconds on a clean clone of 991b5fa with an empty HOME (rc 0), with nothing else running; 10 minutes 19 seconds at 8bfaf3c beside three `--release` and three hand-off runs | |
 
 Closed: the specification, interface and review table; the reference model and its cases; the RTL with
 the ten mends and their tests; the testbench, its mutants and coverage; the constraints of both modes;
